@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import statistics
+import sys
+
+from constants import L_REL
+from scmb_model import (
+    Combiner, Config, ModelError, SimpleCombiner, bundle_of_cce, cce_llr_position, config_ops, encode_op,
+    expect_word, hashed_candidates, make_beat, op_word, reference_config, release_timeline, require, run_ops,
+    ID_VALUE, LLRS_PER_CCE, OP_BEAT, OP_COMMIT, OP_DEC_HOLD, OP_DRAIN, OP_END, OP_GAP,
+    OP_STATUS, REG_COMMITS, REG_CORESET, REG_ID, REG_OCCASIONS, REG_PRUNED, REG_RELEASED, REG_REPETITION,
+    REG_TRUNCATED,
+)
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RELEASE_GAP = 1500      # idle cycles after an occasion, enough for one release
+HOLD_START_GAP = 300    # last beat to DEC_HOLD, so that the release has begun
+SLOW_DECODER = 0.2      # slowest decoder rate (beats a cycle) at which every case must stay valid
+STATUS_ALL = [REG_OCCASIONS, REG_OCCASIONS + 1, REG_RELEASED, REG_RELEASED + 1, REG_PRUNED, REG_PRUNED + 1,
+              REG_TRUNCATED, REG_COMMITS]
+
+
+# INPUT DATA
+
+def uniform_llrs(rng):
+    return lambda occasion, position: rng.randint(-32, 31)
+
+
+def faded_llrs(cfg, rng, occasions, levels=(0, 2, 5, 9, 14)):
+    """Coherent LLRs whose strength changes by CCE and occasion, so that metrics spread."""
+    owner = {}
+    for e in range(cfg.n_cce):
+        bundle = bundle_of_cce(cfg, e)
+        for m in range(LLRS_PER_CCE):
+            owner[cce_llr_position(cfg, bundle, m)] = e
+    signs = [rng.choice((-1, 1)) for _ in range(8 * cfg.beats)]
+    strength = [[rng.choice(levels) for _ in range(cfg.n_cce)] for _ in range(occasions)]
+
+    def value(occasion, position):
+        level = strength[occasion][owner[position]]
+        return max(-32, min(31, signs[position] * level + rng.randint(-3, 3)))
+    return value
+
+
+def occasion_ops(cfg, occasion, slot_index, source, last_gap):
+    ops = []
+    for symbol in range(cfg.dur):
+        for w in range(cfg.symbol_words):
+            beat = symbol * cfg.symbol_words + w
+            if beat == cfg.beats - 1 and last_gap:
+                ops.append(encode_op(OP_GAP, 0, last_gap))
+            llrs = [source(occasion, 8 * beat + i) for i in range(8)]
+            ops.append(encode_op(OP_BEAT, 0, make_beat(llrs, symbol, slot_index)))
+    return ops
+
+
+def phase_a_gap(cfg, lanes):
+    """Pause before the last beat, so that phase A has ended when it arrives and the count is exact."""
+    layout = cfg.check(lanes)
+    if not layout.rows_a:
+        return 0
+    # 64 cycles of margin leave room for a phase A start later than the model's.
+    return max(0, layout.timing["A"].last_row + 1 - cfg.symbol_words) + 64
+
+
+def status_ops(registers):
+    return [encode_op(OP_DRAIN)] + [encode_op(OP_STATUS, register) for register in registers]
+
+
+def slot_number(occasion, base=0):
+    return (base + 20 * occasion + 7) % 2048
+
+
+def traffic(cfg, lanes, source, occasions, first=0, gaps=None, exact=True, slot_base=0):
+    ops = []
+    last_gap = phase_a_gap(cfg, lanes) if exact else 0
+    for n in range(first, first + occasions):
+        ops += occasion_ops(cfg, n, slot_number(n, slot_base), source, last_gap)
+        ops.append(encode_op(OP_GAP, 0, (gaps or {}).get(n, RELEASE_GAP)))
+    return ops
+
+
+# CASES
+
+def case_workload(lanes):
+    cfg = reference_config()
+    rng = random.Random(101)
+    ops = config_ops(cfg)
+    ops += traffic(cfg, lanes, uniform_llrs(rng), 7)
+    ops += status_ops(STATUS_ALL + [REG_ID])
+    return ops, True
+
+
+def pruning_config(lanes, ops_without_thresholds, factor):
+    """Threshold steps as a fraction of the typical metric a repetition, per aggregation level."""
+    model = Combiner(lanes)
+    run_ops(model, ops_without_thresholds)
+    per_level = {code: [] for code in range(5)}
+    for record in model.pass_log:
+        for (slot, c), (reps, metric) in record["combined"].items():
+            per_level[model.config.cand_al[c]].append(metric / reps)
+    return [min(65535, int(factor * statistics.median(values))) if values else 0
+            for code, values in sorted(per_level.items())]
+
+
+def case_pruning(lanes):
+    cfg = reference_config()
+    occasions = 8
+    data = faded_llrs(cfg, random.Random(202), occasions)
+    body = traffic(cfg, lanes, data, occasions) + status_ops(STATUS_ALL)
+    for factor in (1.0, 0.9, 1.1, 0.8, 1.2, 0.7, 1.3):
+        cfg.thr_step = pruning_config(lanes, config_ops(reference_config()) + body, factor)
+        ops = config_ops(cfg) + body
+        model = Combiner(lanes)
+        run_ops(model, ops)
+        at_rep = [reps for record in model.pass_log for (_, _, reps) in record["pruned"]]
+        if at_rep.count(1) >= 3 and at_rep.count(2) >= 3 and model.counters["released"] >= 8:
+            return ops, True
+    raise ModelError("no threshold gives both pruned and surviving hypotheses")
+
+
+def case_al1(lanes):
+    cfg = Config(enable=1, dur=2, rb12=3, interleaved=0, reps=5, period=2, rq_shift=3)
+    placement = [(0, e) for e in range(2, 10)] + [(1, e) for e in (2, 4, 6, 8)] + [(2, 4)]
+    for c, (code, first) in enumerate(placement):
+        cfg.cand_en[c], cfg.cand_al[c], cfg.cand_first[c] = 1, code, first
+    occasions = 9
+    data = faded_llrs(cfg, random.Random(303), occasions, levels=(1, 4, 10, 31))
+    ops = config_ops(cfg) + traffic(cfg, lanes, data, occasions) + status_ops(STATUS_ALL)
+    return ops, True
+
+
+def case_reconfig(lanes):
+    first = Config(enable=1, dur=3, rb12=2, interleaved=1, size_code=2, n_shift=3, reps=2, period=2, rq_shift=0)
+    for c, (code, cce) in enumerate(hashed_candidates(first.n_cce, [2, 3, 2, 1, 0], key=0x1F3)):
+        first.cand_en[c], first.cand_al[c], first.cand_first[c] = 1, code, cce
+    second = Config(enable=1, dur=1, rb12=6, interleaved=1, size_code=1, n_shift=5, reps=3, period=1, rq_shift=3)
+    for c, (code, cce) in enumerate(hashed_candidates(second.n_cce, [3, 2, 2, 1, 0], key=0x6B1)):
+        second.cand_en[c + 4], second.cand_al[c + 4], second.cand_first[c + 4] = 1, code, cce
+    rng = random.Random(404)
+    ops = config_ops(first) + traffic(first, lanes, uniform_llrs(rng), 6)
+    ops += status_ops([REG_OCCASIONS, REG_RELEASED, REG_COMMITS])
+    ops += config_ops(second) + traffic(second, lanes, uniform_llrs(rng), 5, slot_base=1000)
+    ops += status_ops(STATUS_ALL + [REG_CORESET, REG_REPETITION])
+    return ops, False
+
+
+def case_hold(lanes, held_occasions):
+    """The decoder is held from early in the first release until after `held_occasions` more occasions."""
+    cfg = reference_config()
+    rng = random.Random(500 + held_occasions)
+    source = uniform_llrs(rng)
+    ops = config_ops(cfg)
+    ops += traffic(cfg, lanes, source, 3, exact=False)
+    ops += occasion_ops(cfg, 3, slot_number(3), source, 0)
+    ops += [encode_op(OP_GAP, 0, HOLD_START_GAP), encode_op(OP_DEC_HOLD, 0, 1), encode_op(OP_GAP, 0, RELEASE_GAP)]
+    for n in range(4, 4 + held_occasions):
+        ops += occasion_ops(cfg, n, slot_number(n), source, 0)
+        if n < 3 + held_occasions:
+            ops.append(encode_op(OP_GAP, 0, RELEASE_GAP))
+
+    # two releases are queued when the decoder comes back
+    ops += [encode_op(OP_GAP, 0, HOLD_START_GAP), encode_op(OP_DEC_HOLD, 0, 0),
+            encode_op(OP_GAP, 0, 3 * RELEASE_GAP)]
+    ops += traffic(cfg, lanes, source, 1, first=4 + held_occasions, exact=False)
+    registers = STATUS_ALL if held_occasions == 1 else [REG_OCCASIONS, REG_OCCASIONS + 1, REG_PRUNED,
+                                                       REG_TRUNCATED, REG_COMMITS]
+    return ops + status_ops(registers), False
+
+
+def case_reset(lanes):
+    cfg = Config(enable=1, dur=2, rb12=1, interleaved=1, size_code=0, n_shift=1, reps=2, period=1, rq_shift=1)
+    for c, (code, first) in enumerate([(0, 0), (0, 3), (1, 0), (1, 2), (2, 0)]):
+        cfg.cand_en[c], cfg.cand_al[c], cfg.cand_first[c] = 1, code, first
+    rng = random.Random(606)
+    gaps = {n: 600 for n in range(3)}
+    ops = config_ops(cfg) + traffic(cfg, lanes, uniform_llrs(rng), 3, gaps=gaps)
+    return ops + status_ops(STATUS_ALL + [REG_ID]), True
+
+
+CASES = {
+    "workload": case_workload,
+    "pruning": case_pruning,
+    "al1": case_al1,
+    "reconfig": case_reconfig,
+    "hold1": lambda lanes: case_hold(lanes, 1),
+    "hold2": lambda lanes: case_hold(lanes, 2),
+    "reset": case_reset,
+}
+
+
+# EXPECTED VALUES
+
+def status_value(register, counters, timing, ring):
+    released = timing["released"]
+    values = {
+        REG_OCCASIONS: counters["occasions"] & 0xFF,
+        REG_OCCASIONS + 1: (counters["occasions"] >> 8) & 0xFF,
+        REG_RELEASED: released & 0xFF,
+        REG_RELEASED + 1: (released >> 8) & 0xFF,
+        REG_PRUNED: counters["pruned"] & 0xFF,
+        REG_PRUNED + 1: (counters["pruned"] >> 8) & 0xFF,
+        REG_TRUNCATED: min(timing["truncated"], 255),
+        REG_COMMITS: counters["commits"] & 0xFF,
+        REG_ID: ID_VALUE,
+    }
+    if register in values:
+        return values[register]
+    require(register < 0x40, "no expected value for register %#x" % register)
+    return ring[register]
+
+
+def build(name, lanes):
+    ops, exact = CASES[name](lanes)
+    ops = ops + [encode_op(OP_END)]
+
+    model = Combiner(lanes)
+    events = []
+    for op in ops:
+        events += run_ops(model, [op])
+        require(not (op[0] == OP_COMMIT and model.commit_pending), name + ": commit waits for traffic")
+    simple = SimpleCombiner()
+    run_ops(simple, ops)
+    require(model.output == simple.output, name + ": the two computations disagree on the stream")
+    for key in simple.counters:
+        require(model.counters[key] == simple.counters[key], name + ": counters disagree")
+
+    fast = release_timeline(ops, events, 1.0)
+    slow = release_timeline(ops, events, SLOW_DECODER)
+    require(fast["cut"] == slow["cut"], name + ": cut releases depend on the decoder rate")
+    held = any(op[0] == OP_DEC_HOLD for op in ops)
+    require(held or not fast["cut"], name + ": a release is cut without a held decoder")
+
+    # status values at each read, replayed alongside the functional run
+    result = []
+    status_index = 0
+    for op, event in zip(ops, events):
+        if op[0] == OP_STATUS:
+            register = op[1]
+            timing = fast["statuses"][status_index]
+            if register in (REG_RELEASED, REG_RELEASED + 1):
+                require(timing["released"] == slow["statuses"][status_index]["released"],
+                        name + ": released count depends on the decoder rate")
+            if register == REG_TRUNCATED:
+                require(timing["truncated"] == slow["statuses"][status_index]["truncated"],
+                        name + ": truncated count depends on the decoder rate")
+            op = encode_op(OP_STATUS, register, status_value(register, event[1], timing, event[2]))
+            status_index += 1
+        result.append(op)
+
+    layouts = {id(record["layout"]): record["layout"] for record in model.pass_log}
+    beats_per_occasion = {layout.cfg.beats for layout in layouts.values()}
+    require(len(beats_per_occasion) == 1, name + ": occasions of different sizes")
+    combine = 0
+    if exact:
+        require(len(layouts) == 1, name + ": exact count needs one configuration")
+        combine = next(iter(layouts.values())).combine_cycles()
+        require(not any(fast["phase_a_late"]), name + ": phase A still running at the last beat")
+        require(set(fast["combine"]) == {combine}, name + ": combine count varies")
+    meta = [len(result), len(model.output), combine, beats_per_occasion.pop(), model.pass_count, L_REL]
+    return result, model, meta, fast
+
+
+def write_case(folder, ops, model, meta):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "ops.hex"), "w") as handle:
+        handle.writelines("%020x\n" % op_word(op) for op in ops)
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        handle.writelines("%040x\n" % expect_word(beat) for beat in model.output)
+    with open(os.path.join(folder, "meta.hex"), "w") as handle:
+        handle.writelines("%08x\n" % value for value in meta)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases and their expected results.")
+    parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
+    parser.add_argument("cases", nargs="*", default=list(CASES), help=", ".join(CASES))
+    args = parser.parse_args()
+    for name in args.cases:
+        if name not in CASES:
+            parser.error("no case named " + name)
+
+    saturated = {"sum": 0, "output": 0}
+    for name in args.cases:
+        ops, model, meta, timing = build(name, args.lanes)
+        write_case(os.path.join(args.out, name), ops, model, meta)
+        print("%-9s ops %5d  beats %5d  combine %3d  occasions %2d  releases %2d  saturated %4d %4d  cut %s" % (
+            name, meta[0], meta[1], meta[2], meta[4], model.release_count, model.saturations["sum"],
+            model.saturations["output"], timing["cut"] or "none"))
+        for kind in saturated:
+            saturated[kind] += model.saturations[kind]
+    require(len(args.cases) < len(CASES) or all(saturated.values()), "no case saturates a sum or an output")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
