@@ -1,0 +1,30 @@
+# FLOORPLAN
+set core_utilization 0.56        ;# cells and macros over the core, at the scan netlist's area
+set core_utilization_tolerance 0.04  ;# placement adds port buffers and repair
+set core_aspect 0.5              ;# height over width, long side east-west
+set core_margin 2.16             ;# die edge to core edge
+set macro_master fakeram_256x64
+set macro_halo 1.08              ;# rows cut round every macro
+set lane_channel_min 8.0         ;# between a lane's two macros, pins facing
+set lane_channel_max 11.0
+set band_end_min 10.0            ;# free core at each end of a band of eight lanes
+set buffer_west_gap 12.0         ;# ingress logic between the west core edge and the buffer macros
+set middle_macro_gap 4.0         ;# between the pairs in the middle region
+set through_bus_span 0.6         ;# through-bus pins stay in this middle share of the width
+set through_bus_pin_inset 1.0    ;# through-bus pins keep off a macro's side edges
+set through_bus_strip_rows 8     ;# stage-1 and stage-2 strips
+set eco_room_height 8.0          ;# partial blockage at the control end of each lane channel
+set eco_room_density 60         ;# percent of that area open to cells
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+
+# CELLS
+set slvt_max_share 0.28
+set tap_distance 25
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* ICGx*DC*}
+
+# PLACEMENT
+set place_density 0.62

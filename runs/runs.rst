@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of ``make`` at full size. Slack is read at the slow corner with
+the SDC's 5% derates and 20 ps setup uncertainty. Synthesis rows give the
+synthesis estimate of the core clock's miss. Placement rows give the worst slack
+of the core clock's register paths (WNS clk), the total negative slack of all
+endpoints and the worst hold slack, on ideal clocks and estimated wires.
+Router DRC is not run before routing, and global-route overflow only in a trial.
+
+======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
+Run                     Lanes  Stage reached   WNS clk   TNS         Hold    Overflow  DRC  Design area  Cells    Record
+                                               (ps)      (ps)        (ps)                   (um2)
+======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
+lanes8                  8      synthesis       -211 est  n/a         n/a     n/a       n/a  34,271       67,516   ``lane-count.rst``
+lanes20                 20     synthesis       -267 est  n/a         n/a     n/a       n/a  45,143       106,411  ``lane-count.rst``
+placement, no repair    16     placement       -564.5    -1,097,835  +11.0   not run   n/a  40,288       104,172  ``first-placement.rst``
+placement, repair       16     placement       -533.4    -410,830    +18.8   not run   n/a  40,152       101,664  ``first-placement.rst``
+unit guides             16     legalization    n/a       n/a         n/a     n/a       n/a  n/a          n/a      ``unit-guides.rst``
+                               failed
+scmb                    16     placement       -536.4    -360,992    +18.6   85 (1)    n/a  40,296       102,676  ``first-placement.rst``
+======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
+
+(1) Overflowing tracks of a trial global route of this placement, outside the flow.
+
+The ``scmb`` run synthesized 90,872 cells (``lane-count.rst``), and its
+placement is shown in ``scmb-placement.png``.
+
+For placement rows, design area is the placed cells and the 36 macros, and
+cells are the placed logic cells without taps and macros. Synthesis rows give
+the synthesis report's area (cells and macros) and the netlist's cells. The placement trials and the ``scmb`` row used successive
+revisions of the RTL, so only rows that name the same database compare
+directly: the two "placement" rows start from one power-grid database.
+
+Records
+-------
+
+- ``lane-count.rst``: cells at 8, 16 and 20 lanes, and the choice of 16.
+- ``first-placement.rst``: the floorplan at the real area, timing at
+  placement, and the RTL and constraint causes of the worst paths.
+- ``unit-guides.rst``: region guides for the middle-region units, which failed.
+- ``floorplan-check.rst``: the floorplan check failing on bad layouts.
