@@ -1,0 +1,31 @@
+// Sizes, configuration record and shared helpers of the soft combiner.
+package scmb_pkg;
+
+  // SIZES
+  parameter int LANES = 16;                        // 8, 16 or 20
+  localparam int GPR = LANES / 4;                  // groups of four slots per row
+  localparam int ROW_BITS = (LANES == 8) ? 9 : 8;  // bank row address
+  localparam int CANDS = 16;
+  localparam int SLOTS = 4;
+  localparam int HYPS = 64;
+  localparam int MAX_CCE = 36;
+  localparam int WORDS_PER_CCE = 14;
+
+  // CONFIGURATION
+  typedef struct packed {
+    logic                   enable;
+    logic [1:0]             dur;          // CORESET symbols, 1..3
+    logic [2:0]             rb12;         // N_RB / 12, 1..6
+    logic                   interleaved;
+    logic [1:0]             ilv_size;     // 0: 2, 1: 3, 2: 6
+    logic [5:0]             n_shift;
+    logic [3:0]             reps;         // R
+    logic [3:0]             period;       // P
+    logic [1:0]             rq_shift;
+    logic [4:0][15:0]       thr_step;     // by AL code
+    logic [CANDS-1:0]       cand_en;
+    logic [CANDS-1:0][5:0]  cand_first;
+    logic [CANDS-1:0][2:0]  cand_al;      // AL = 1 << code
+  } cfg_t;
+
+endpackage
