@@ -3,6 +3,6 @@
 
 G_LAT = 3      # last buffer read of a CCE to the first row that may use it
 L_B0 = 3       # last beat accepted at the pins to the gather start of phase B
-D_END = 12     # issue of the last phase B row to dec_pass_done at the pins
-D_EMPTY = 15   # last beat accepted to dec_pass_done for a pass without rows
-L_REL = 5      # dec_pass_done at the pins to the first dec_valid of a release
+D_END = 18     # issue of the last phase B row to dec_pass_done at the pins
+D_EMPTY = 21   # last beat accepted to dec_pass_done for a pass without rows
+L_REL = 6      # dec_pass_done at the pins to the first dec_valid of a release

@@ -60,10 +60,10 @@ module scmb_release
   typedef struct packed {
     logic [ROW_BITS-1:0]  row_a;
     logic [2:0]           gm_a;
-    logic [LANE_BITS-1:0] rmod_a;
+    logic [5:0]           base_a;      // row modulo LANES plus slot
     logic [ROW_BITS-1:0]  row_b;
     logic [2:0]           gm_b;
-    logic [LANE_BITS-1:0] rmod_b;
+    logic [5:0]           base_b;
     logic [3:0]           cand;
     logic                 cand_first;
     logic                 cand_last;
@@ -118,12 +118,12 @@ module scmb_release
 
   // Row and lane of word q of a block
   function automatic word_t locate(input block_t block, input logic [3:0] q,
-                                   input logic [1:0] dur, input logic [1:0] slot);
+                                   input logic [1:0] dur);
     word_t               word;
     logic [4:0]          phase;
     logic [2:0]          gm_base;
     logic [ROW_BITS-1:0] row_base;
-    logic [LANE_BITS-1:0] rmod_base;
+    logic [5:0]          lane_base;
     logic [4:0]          gm;
     logic [2:0]          carry;
     logic [4:0]          gm_rest;
@@ -132,7 +132,7 @@ module scmb_release
     phase = phase_of(dur, q);
     gm_base = phase[4] ? block.gm_b : block.gm_a;
     row_base = phase[4] ? block.row_b : block.row_a;
-    rmod_base = phase[4] ? block.rmod_b : block.rmod_a;
+    lane_base = phase[4] ? block.base_b : block.base_a;
     gm = 5'(gm_base) + 5'(phase[3:0]);
     if (GPR == 2) begin
       carry = gm[3:1];
@@ -148,7 +148,7 @@ module scmb_release
       carry = 3'd0;
     end
     gm_rest = gm - 5'(carry) * 5'(GPR);
-    lane_sum = 6'(gm_rest) * 6'd4 + 6'(slot) + 6'(rmod_base) + 6'(carry);
+    lane_sum = 6'(gm_rest) * 6'd4 + lane_base + 6'(carry);
     if (LANES == 20) begin
       if (lane_sum >= 6'd40) begin
         lane_sum = lane_sum - 6'd40;
@@ -175,6 +175,30 @@ module scmb_release
     end
     return LANE_BITS'(row);
   endfunction
+
+  // CANDIDATE CONSTANTS
+  // Copied and derived from the static configuration on every clock. A load
+  // is followed by layout work and a whole pass before any release reads
+  // them, so the two cycles of lag never show.
+  logic [CANDS-1:0]      cand_en;
+  logic [CANDS-1:0][5:0] cand_first;
+  logic [CANDS-1:0][2:0] cand_al;
+  logic [1:0]            dur;
+  logic [1:0]            rq_shift;
+  logic [CANDS-1:0][6:0] cand_last_cce;
+  logic [CANDS-1:0][8:0] cand_quads;
+
+  always_ff @(posedge clk) begin
+    cand_en <= cfg.cand_en;
+    cand_first <= cfg.cand_first;
+    cand_al <= cfg.cand_al;
+    dur <= cfg.dur;
+    rq_shift <= cfg.rq_shift;
+    for (int c = 0; c < CANDS; c++) begin
+      cand_last_cce[c] <= 7'(cand_first[c]) + (7'd1 << cand_al[c]) - 7'd1;
+      cand_quads[c] <= 9'd27 << cand_al[c];
+    end
+  end
 
   // RELEASE QUEUE
   // A release arrives early in its pass and takes its bank at the decision.
@@ -284,6 +308,7 @@ module scmb_release
 
   // BLOCK SEQUENCER
   logic              seq_has;
+  logic              seq_armed;     // seq_e_last follows seq_cand a cycle late
   logic [3:0]        seq_cand;
   logic [6:0]        seq_e;
   logic [6:0]        seq_e_last;
@@ -318,10 +343,18 @@ module scmb_release
   end
 
   always_ff @(posedge clk) begin
+    if (rst || cut_now) begin
+      seq_armed <= 1'b0;
+    end else begin
+      seq_armed <= seq_has;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seq_e_last <= cand_last_cce[seq_cand];
     if (!seq_has) begin
       seq_cand <= next_cand;
-      seq_e <= 7'(cfg.cand_first[next_cand]);
-      seq_e_last <= 7'(cfg.cand_first[next_cand]) + (7'd1 << cfg.cand_al[next_cand]) - 7'd1;
+      seq_e <= 7'(cand_first[next_cand]);
       seq_first <= 1'b1;
     end else if (seq_emit) begin
       seq_e <= seq_e + 7'd1;
@@ -329,11 +362,11 @@ module scmb_release
     end
   end
 
-  assign seq_emit = seq_has & block_room & ~cut_now;
+  assign seq_emit = seq_has & seq_armed & block_room & ~cut_now;
 
   // BLOCK ROWS
-  // Four stages: CCE rank and prefix, phase offsets, division into rows,
-  // rows modulo LANES.
+  // Six stages: covering candidates and prefix, rank, blocks before, phase
+  // offsets, division into rows, rows modulo LANES.
   logic              p1_valid;
   logic [3:0]        p1_cand;
   logic [5:0]        p1_e;
@@ -341,15 +374,24 @@ module scmb_release
   logic              p2_valid;
   logic [3:0]        p2_cand;
   logic [2:0]        p2_flags;
-  logic [3:0]        p2_rank;
+  logic [CANDS-1:0]  p2_before;     // enabled lower candidates covering the CCE
   logic [6:0]        p2_prefix;
   logic              p3_valid;
   logic [3:0]        p3_cand;
   logic [2:0]        p3_flags;
-  logic [10:0]       p3_off_a;
-  logic [10:0]       p3_off_b;
+  logic [4:0]        p3_rank;
+  logic [6:0]        p3_prefix;
   logic              p4_valid;
-  block_t            p4_block;
+  logic [3:0]        p4_cand;
+  logic [2:0]        p4_flags;
+  logic [7:0]        p4_blocks;
+  logic              p5_valid;
+  logic [3:0]        p5_cand;
+  logic [2:0]        p5_flags;
+  logic [10:0]       p5_off_a;
+  logic [10:0]       p5_off_b;
+  logic              p6_valid;
+  block_t            p6_block;
 
   always_ff @(posedge clk) begin
     if (rst || cut_now) begin
@@ -357,11 +399,15 @@ module scmb_release
       p2_valid <= 1'b0;
       p3_valid <= 1'b0;
       p4_valid <= 1'b0;
+      p5_valid <= 1'b0;
+      p6_valid <= 1'b0;
     end else begin
       p1_valid <= seq_emit;
       p2_valid <= p1_valid;
       p3_valid <= p2_valid;
       p4_valid <= p3_valid;
+      p5_valid <= p4_valid;
+      p6_valid <= p5_valid;
     end
   end
 
@@ -375,28 +421,43 @@ module scmb_release
 
   always_ff @(posedge clk) begin
     if (p1_valid) begin
-      logic [3:0] rank;
-      rank = '0;
       for (int c = 0; c < CANDS; c++) begin
-        if (cfg.cand_en[c] && c < 32'(p1_cand)
-            && 7'(p1_e) >= 7'(cfg.cand_first[c])
-            && 7'(p1_e) < 7'(cfg.cand_first[c]) + (7'd1 << cfg.cand_al[c])) begin
-          rank = rank + 4'd1;
-        end
+        p2_before[c] <= cand_en[c] && c < 32'(p1_cand)
+                        && 7'(p1_e) >= 7'(cand_first[c]) && 7'(p1_e) <= cand_last_cce[c];
       end
       p2_cand <= p1_cand;
       p2_flags <= p1_flags;
-      p2_rank <= rank;
       p2_prefix <= (32'(p1_e) < MAX_CCE) ? k_prefix[p1_e] : 7'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (p2_valid) begin
-      logic [7:0] blocks_before;
+      logic [4:0] rank;
+      rank = '0;
+      for (int c = 0; c < CANDS; c++) begin
+        rank = rank + 5'(p2_before[c]);
+      end
+      p3_cand <= p2_cand;
+      p3_flags <= p2_flags;
+      p3_rank <= rank;
+      p3_prefix <= p2_prefix;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p3_valid) begin
+      p4_cand <= p3_cand;
+      p4_flags <= p3_flags;
+      p4_blocks <= 8'(p3_prefix) + 8'(p3_rank);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p4_valid) begin
       logic [3:0] words_a;
       logic [3:0] words_b;
-      case (cfg.dur)
+      case (dur)
         2'd3: begin
           words_a = 4'd8;
           words_b = 4'd6;
@@ -410,33 +471,32 @@ module scmb_release
           words_b = 4'd14;
         end
       endcase
-      blocks_before = 8'(p2_prefix) + 8'(p2_rank);
-      p3_cand <= p2_cand;
-      p3_flags <= p2_flags;
-      p3_off_a <= 11'(blocks_before) * 11'(words_a);
-      p3_off_b <= 11'(blocks_before) * 11'(words_b);
+      p5_cand <= p4_cand;
+      p5_flags <= p4_flags;
+      p5_off_a <= 11'(p4_blocks) * 11'(words_a);
+      p5_off_b <= 11'(p4_blocks) * 11'(words_b);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (p3_valid) begin
+    if (p5_valid) begin
       logic [10:0] rows_a;
       logic [10:0] rows_b;
       if (GPR == 5) begin
-        rows_a = 11'((25'(p3_off_a) * 25'd3277) >> 14);
-        rows_b = 11'((25'(p3_off_b) * 25'd3277) >> 14);
+        rows_a = 11'((25'(p5_off_a) * 25'd3277) >> 14);
+        rows_b = 11'((25'(p5_off_b) * 25'd3277) >> 14);
       end else begin
-        rows_a = p3_off_a >> $clog2(GPR);
-        rows_b = p3_off_b >> $clog2(GPR);
+        rows_a = p5_off_a >> $clog2(GPR);
+        rows_b = p5_off_b >> $clog2(GPR);
       end
-      p4_block.row_a <= ROW_BITS'(rows_a);
-      p4_block.gm_a <= 3'(p3_off_a - rows_a * 11'(GPR));
-      p4_block.row_b <= row_base_b + ROW_BITS'(rows_b);
-      p4_block.gm_b <= 3'(p3_off_b - rows_b * 11'(GPR));
-      p4_block.rmod_a <= '0;
-      p4_block.rmod_b <= '0;
-      p4_block.cand <= p3_cand;
-      {p4_block.cand_first, p4_block.cand_last, p4_block.rel_last} <= p3_flags;
+      p6_block.row_a <= ROW_BITS'(rows_a);
+      p6_block.gm_a <= 3'(p5_off_a - rows_a * 11'(GPR));
+      p6_block.row_b <= row_base_b + ROW_BITS'(rows_b);
+      p6_block.gm_b <= 3'(p5_off_b - rows_b * 11'(GPR));
+      p6_block.base_a <= '0;
+      p6_block.base_b <= '0;
+      p6_block.cand <= p5_cand;
+      {p6_block.cand_first, p6_block.cand_last, p6_block.rel_last} <= p5_flags;
     end
   end
 
@@ -449,15 +509,17 @@ module scmb_release
   block_t     head_block;
 
   assign block_room = (32'(block_count) + 32'(p1_valid) + 32'(p2_valid) + 32'(p3_valid)
-                       + 32'(p4_valid)) < BLOCK_DEPTH;
+                       + 32'(p4_valid) + 32'(p5_valid) + 32'(p6_valid)) < BLOCK_DEPTH;
   assign head_block = blocks[block_rd];
 
+  // The release slot is fixed while its blocks are located, so it joins the
+  // lane base here.
   always_ff @(posedge clk) begin
-    if (p4_valid) begin
+    if (p6_valid) begin
       block_t entry;
-      entry = p4_block;
-      entry.rmod_a = row_mod(p4_block.row_a);
-      entry.rmod_b = row_mod(p4_block.row_b);
+      entry = p6_block;
+      entry.base_a = 6'(row_mod(p6_block.row_a)) + 6'(open_rel.slot);
+      entry.base_b = 6'(row_mod(p6_block.row_b)) + 6'(open_rel.slot);
       blocks[block_wr] <= entry;
     end
   end
@@ -468,9 +530,9 @@ module scmb_release
       block_rd <= '0;
       block_count <= '0;
     end else begin
-      block_wr <= block_wr + 2'(p4_valid);
+      block_wr <= block_wr + 2'(p6_valid);
       block_rd <= block_rd + 2'(block_pop);
-      block_count <= block_count + 3'(p4_valid) - 3'(block_pop);
+      block_count <= block_count + 3'(p6_valid) - 3'(block_pop);
     end
   end
 
@@ -479,20 +541,20 @@ module scmb_release
   logic [2:0] word_wr;
   logic [2:0] word_rd;
   logic [3:0] word_count;
-  logic [3:0] word_q;
+  logic [1:0] word_step;      // words 4*step .. 4*step+3 of the head block
   logic       locate_go;
   logic [2:0] locate_n;
   logic [2:0] issue_n;
 
   assign locate_go = (block_count != '0) & (word_count <= 4'(WORD_DEPTH - 4)) & ~cut_now;
-  assign locate_n = (word_q >= 4'd10) ? 3'(5'd14 - 5'(word_q)) : 3'd4;
-  assign block_pop = locate_go & (word_q >= 4'd10);
+  assign locate_n = (word_step == 2'd3) ? 3'd2 : 3'd4;
+  assign block_pop = locate_go & (word_step == 2'd3);
 
   always_ff @(posedge clk) begin
     if (rst || cut_now) begin
-      word_q <= '0;
+      word_step <= '0;
     end else if (locate_go) begin
-      word_q <= block_pop ? 4'd0 : word_q + 4'd4;
+      word_step <= word_step + 2'd1;
     end
   end
 
@@ -500,7 +562,7 @@ module scmb_release
     if (locate_go) begin
       for (int i = 0; i < 4; i++) begin
         if (3'(i) < locate_n) begin
-          words[word_wr + 3'(i)] <= locate(head_block, word_q + 4'(i), cfg.dur, open_rel.slot);
+          words[word_wr + 3'(i)] <= locate(head_block, {word_step, 2'(i)}, dur);
         end
       end
     end
@@ -533,14 +595,21 @@ module scmb_release
   assign read_allowed = ~pass_start & (~pass_active | pass_done) & ~cut_busy
                       & open_rel.valid & (open_rel.decided | pass_done);
 
+  // Quads of the first i+1 head words, and room left in the packing buffer
+  logic [3:0][3:0]    cumulative;
+  logic [QUAD_BITS:0] room;
+
+  assign room = (QUAD_BITS+1)'(QUAD_DEPTH) - committed;
+
   always_comb begin
-    logic [3:0] cumulative;
-    logic       chain;
-    cumulative = '0;
+    logic chain;
     chain = read_allowed;
     for (int i = 0; i < 4; i++) begin
       head[i] = words[word_rd + 3'(i)];
-      cumulative = cumulative + (head[i].word13 ? 4'd1 : 4'd2);
+      cumulative[i] = head[i].word13 ? 4'd1 : 4'd2;
+      if (i > 0) begin
+        cumulative[i] = cumulative[i] + cumulative[i-1];
+      end
       if (32'(word_count) <= i) begin
         chain = 1'b0;
       end
@@ -552,24 +621,52 @@ module scmb_release
           chain = 1'b0;
         end
       end
-      if (7'(cumulative) + 7'(committed) > 7'(QUAD_DEPTH)) begin
+      if (7'(cumulative[i]) > 7'(room)) begin
         chain = 1'b0;
       end
-      if (i == 0 && head[0].cand_first && desc_count == 3'(DESC_DEPTH)) begin
+      if (i == 0 && head[0].cand_first && desc_count + 3'(desc_push_q) >= 3'(DESC_DEPTH)) begin
         chain = 1'b0;
       end
       take[i] = chain;
     end
-    issue_n = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
+    // The taken words are a prefix of the head, so the counts are selected.
+    issue_n = '0;
     issue_quads = '0;
     read_done = 1'b0;
     for (int i = 0; i < 4; i++) begin
       if (take[i]) begin
-        issue_quads = issue_quads + (head[i].word13 ? 4'd1 : 4'd2);
+        issue_n = 3'(i + 1);
+        issue_quads = cumulative[i];
         read_done = read_done | head[i].rel_last;
       end
     end
     desc_push = take[0] & head[0].cand_first;
+  end
+
+  // LANE READS
+  // The chosen words are registered beside the issue logic and decoded to
+  // the lanes one cycle later, because the lanes are far apart.
+  logic [3:0]                      issued;
+  logic [3:0][LANE_BITS-1:0]       issued_lane;
+  logic [3:0][ROW_BITS-1:0]        issued_row;
+  logic [3:0]                      issued_word13;
+  logic                            issued_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued <= '0;
+    end else begin
+      issued <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      issued_lane[i] <= head[i].lane;
+      issued_row[i] <= head[i].row;
+      issued_word13[i] <= head[i].word13;
+    end
+    issued_bank <= open_rel.decided ? open_rel.bank : ~bank_sel;
   end
 
   always_ff @(posedge clk) begin
@@ -580,7 +677,7 @@ module scmb_release
         logic hit;
         hit = 1'b0;
         for (int i = 0; i < 4; i++) begin
-          hit = hit | (take[i] & (head[i].lane == LANE_BITS'(l)));
+          hit = hit | (issued[i] & (issued_lane[i] == LANE_BITS'(l)));
         end
         rel_rd_en[l] <= hit;
       end
@@ -592,17 +689,19 @@ module scmb_release
       logic [ROW_BITS-1:0] row;
       row = '0;
       for (int i = 0; i < 4; i++) begin
-        if (take[i] && head[i].lane == LANE_BITS'(l)) begin
-          row = row | head[i].row;
+        if (issued[i] && issued_lane[i] == LANE_BITS'(l)) begin
+          row = row | issued_row[i];
         end
       end
       rel_rd_addr[l] <= row;
     end
-    rel_bank <= open_rel.decided ? open_rel.bank : ~bank_sel;
+    rel_bank <= issued_bank;
   end
 
   // RETURN PIPELINE
-  // Issue, macro read, lane capture, then one register on the release bus.
+  // Issue, lane decode, macro read, lane capture, then one register on the
+  // release bus.
+  logic                         issued_cut;
   logic [3:0]                   a_valid;
   logic [3:0][LANE_BITS-1:0]    a_lane;
   logic [3:0]                   a_word13;
@@ -622,6 +721,7 @@ module scmb_release
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      issued_cut <= 1'b0;
       a_valid <= '0;
       a_cut <= 1'b0;
       b_valid <= '0;
@@ -631,8 +731,9 @@ module scmb_release
       d_valid <= '0;
       d_cut <= 1'b0;
     end else begin
-      a_valid <= take;
-      a_cut <= cut_now & ~cut_busy;
+      issued_cut <= cut_now & ~cut_busy;
+      a_valid <= issued;
+      a_cut <= issued_cut;
       b_valid <= a_valid;
       b_cut <= a_cut;
       c_valid <= b_valid;
@@ -644,8 +745,8 @@ module scmb_release
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      a_lane[i] <= head[i].lane;
-      a_word13[i] <= head[i].word13;
+      a_lane[i] <= issued_lane[i];
+      a_word13[i] <= issued_word13[i];
       b_lane[i] <= a_lane[i];
       b_word13[i] <= a_word13[i];
       for (int l = 0; l < LANES; l++) begin
@@ -679,7 +780,7 @@ module scmb_release
       for (int j = 0; j < 8; j++) begin
         logic signed [7:0] shifted;
         logic [5:0]        llr;
-        shifted = $signed(d_word[i][8*j +: 8]) >>> cfg.rq_shift;
+        shifted = $signed(d_word[i][8*j +: 8]) >>> rq_shift;
         if (shifted > 8'sd31) begin
           llr = 6'd31;
         end else if (shifted < -8'sd32) begin
@@ -746,32 +847,53 @@ module scmb_release
 
   // DESCRIPTOR QUEUE
   desc_t      descs [DESC_DEPTH];
+  logic [8:0] desc_quads [DESC_DEPTH];   // LLR quads of the candidate
   logic [1:0] desc_wr;
   logic [1:0] desc_rd;
   logic       desc_pop;
   desc_t      head_desc;
-  desc_t      new_desc;
+  logic       desc_push_q;
+  logic [3:0] push_cand;
+  desc_t      pushed_desc;
 
   assign head_desc = descs[desc_rd];
 
+  // A descriptor enters the queue a cycle after its first read, still well
+  // ahead of the read data. The candidate is registered on every cycle, so
+  // the issue decision only reaches the push flag, and its constants are
+  // looked up behind the register. open_rel still holds the same release at
+  // the push, because a candidate spans more than one cycle of reads.
   always_comb begin
-    new_desc.cand = head[0].cand;
-    new_desc.al = cfg.cand_al[head[0].cand];
-    new_desc.first = cfg.cand_first[head[0].cand];
-    new_desc.slot = open_rel.slot;
-    new_desc.reps = open_rel.reps;
-    new_desc.slot_index = open_rel.slot_index;
+    pushed_desc.slot_index = open_rel.slot_index;
+    pushed_desc.reps = open_rel.reps;
+    pushed_desc.slot = open_rel.slot;
+    pushed_desc.first = cand_first[push_cand];
+    pushed_desc.al = cand_al[push_cand];
+    pushed_desc.cand = push_cand;
   end
 
   always_ff @(posedge clk) begin
-    if (desc_push) begin
-      descs[desc_wr] <= new_desc;
+    if (rst) begin
+      desc_push_q <= 1'b0;
+    end else begin
+      desc_push_q <= desc_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_cand <= head[0].cand;
+    if (desc_push_q) begin
+      descs[desc_wr] <= pushed_desc;
+      desc_quads[desc_wr] <= cand_quads[push_cand];
     end
   end
 
   // BEAT ASSEMBLY
-  logic [8:0]  consumed;
+  // The quads left of the head candidate are kept in a register, loaded
+  // from the next descriptor when the head changes.
   logic [8:0]  quads_left;
+  logic [8:0]  next_quads;
+  logic        started;       // head candidate has sent a beat
   logic        beat_ready;
   logic        beat_last;
   logic        flag_needed;
@@ -781,11 +903,11 @@ module scmb_release
   logic [95:0] beat_llr;
   logic [31:0] beat_desc;
 
-  assign quads_left = (9'd27 << head_desc.al) - consumed;
+  assign next_quads = (desc_count >= 3'd2) ? desc_quads[desc_rd + 2'd1] : cand_quads[push_cand];
   assign beat_need = (quads_left >= 9'd4) ? 3'd4 : 3'(quads_left);
   assign beat_last = quads_left <= 9'd4;
   assign beat_ready = (desc_count != '0) & (quad_count >= (QUAD_BITS+1)'(beat_need));
-  assign flag_needed = (desc_count != '0) & (consumed != '0);
+  assign flag_needed = (desc_count != '0) & started;
   assign beat_take = skid_room & beat_ready;
   assign flag_beat = skid_room & cut_pending & ~beat_ready & flag_needed;
   assign cut_clear = cut_pending & ~beat_ready & (skid_room | ~flag_needed);
@@ -813,7 +935,8 @@ module scmb_release
       desc_wr <= '0;
       desc_rd <= '0;
       desc_count <= '0;
-      consumed <= '0;
+      quads_left <= '0;
+      started <= 1'b0;
       cut_pending <= 1'b0;
     end else if (cut_clear) begin
       quad_rd <= quad_wr;
@@ -821,18 +944,33 @@ module scmb_release
       committed <= '0;
       desc_rd <= desc_wr;
       desc_count <= '0;
-      consumed <= '0;
+      started <= 1'b0;
       cut_pending <= 1'b0;
     end else begin
+      // Both outcomes of the beat are prepared ahead, so beat_take only
+      // selects, and the late issue count comes in at the last adder.
+      logic [QUAD_BITS:0] count_kept;
+      logic [QUAD_BITS:0] committed_base;
+      count_kept = quad_count + (QUAD_BITS+1)'(push_n);
+      committed_base = beat_take ? committed - (QUAD_BITS+1)'(beat_need) : committed;
       quad_wr <= quad_wr + QUAD_BITS'(push_n);
-      quad_rd <= quad_rd + (beat_take ? QUAD_BITS'(beat_need) : '0);
-      quad_count <= quad_count + (QUAD_BITS+1)'(push_n) - (beat_take ? (QUAD_BITS+1)'(beat_need) : '0);
-      committed <= committed + (QUAD_BITS+1)'(issue_quads) - (beat_take ? (QUAD_BITS+1)'(beat_need) : '0);
-      desc_wr <= desc_wr + 2'(desc_push);
-      desc_rd <= desc_rd + 2'(desc_pop);
-      desc_count <= desc_count + 3'(desc_push) - 3'(desc_pop);
+      committed <= committed_base + (QUAD_BITS+1)'(issue_quads);
       if (beat_take) begin
-        consumed <= beat_last ? 9'd0 : consumed + 9'd4;
+        quad_rd <= quad_rd + QUAD_BITS'(beat_need);
+        quad_count <= count_kept - (QUAD_BITS+1)'(beat_need);
+      end else begin
+        quad_count <= count_kept;
+      end
+      desc_wr <= desc_wr + 2'(desc_push_q);
+      desc_rd <= desc_rd + 2'(desc_pop);
+      desc_count <= desc_count + 3'(desc_push_q) - 3'(desc_pop);
+      if (beat_take) begin
+        started <= ~beat_last;
+      end
+      if (beat_take && !beat_last) begin
+        quads_left <= quads_left - 9'd4;
+      end else if (beat_take || desc_count == '0) begin
+        quads_left <= next_quads;
       end
       if (d_cut) begin
         cut_pending <= 1'b1;
@@ -902,7 +1040,7 @@ module scmb_release
 
   // CLOCK REQUEST
   assign rel_busy = open_rel.valid | pend_rel.valid | cut_busy | cut_pending | (committed != '0)
-                  | (desc_count != '0) | main_valid | spare_valid | cnt_released | cnt_truncated
-                  | a_cut | b_cut | c_cut | d_cut;
+                  | (desc_count != '0) | desc_push_q | main_valid | spare_valid | cnt_released
+                  | cnt_truncated | issued_cut | a_cut | b_cut | c_cut | d_cut;
 
 endmodule
