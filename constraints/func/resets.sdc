@@ -1,0 +1,6 @@
+# ASYNCHRONOUS RESETS
+# rst_n and ring_rst_n are asynchronous to both clocks and reach only the clear pins of their reset synchronizers,
+# so each is bounded to one core period.
+set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# An asynchronous reset has no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
