@@ -1,0 +1,191 @@
+Battambang-SCMB design review
+=============================
+
+The plan was reviewed by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults they could show. A second review of the plan added five cases. The
+tables keep each failing case, its severity, what we did and what covers it.
+Testbench run names refer to runs of the self-checking top-level testbench.
+
+Where a case is answered by a change to the plan, the fix column says so. Those
+changes are part of the specification: lane words of one owner, the one-to-one
+lane rotation, the release without a first-beat prefetch, and the commit rules.
+Changes of the architecture made after these reviews get the same review.
+
+
+The plan's design review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Blocks dealt whole to lanes give 17 x 13.5 = 229.5 words on eight
+       lanes, and the reference pass ends at E234 to E238 after the last
+       beat, over the 230-cycle goal.
+     - serious
+     - One static sequence dealt a row a cycle over all lanes, with phase A
+       run during the last symbol. Plan change: the unit is a whole lane word,
+       231 rows (132 + 99). Phase B is now limited by the gather (six cycles a
+       CCE), at least 144 cycles before the pipeline constants.
+     - testbench run workload (combine cycles), model self-test (cycle count
+       for random configurations)
+   * - 2
+     - One occasion in two single-port macros gives at most two reads a cycle.
+       A CCE's 13.5 words need about 15 reads, so the gather supplies at most
+       1.8 CCE words a cycle, too few for the pass.
+     - serious
+     - Each occasion striped over all four macros, gather priority over the
+       ingress, window of two CCEs.
+     - model self-test (reads per cycle), testbench runs back_to_back and
+       workload
+   * - 3
+     - A block's words in one macro need two or three reads for a 16-LLR
+       beat, so the release gives 8 LLRs a cycle and a first beat at E8 or E9.
+     - serious
+     - Plan change: the lane rotation spreads a beat's words over lanes, the
+       release reads up to four words a cycle from different lanes, and the
+       first-beat prefetch is dropped (second review, case 4).
+     - testbench run workload (release latency, beat rate)
+   * - 4
+     - A registered ``dec_ready`` is seen a cycle late, so a beat is lost,
+       repeated or the rate halves.
+     - serious
+     - Two-entry skid buffers on both streams, ``dec_ready`` pops directly,
+       ``eq_ready`` is the registered room.
+     - testbench runs random_flow and workload
+   * - 5
+     - Two hypotheses share a physical word. Each reads bank ``sel`` and
+       writes bank ``!sel`` whole, so the second write loses the first's
+       update, and a first-repetition load destroys the other half.
+     - serious
+     - Plan change: every lane word has one owner (14 words a block, the last
+       half padded), so the hazard cannot arise.
+     - model self-test (one read and one write per live word per pass),
+       testbench run al1
+   * - 6
+     - A synchronous reset does not reach flops behind a closed clock gate,
+       so a core reset while idle leaves live entries and ``dec_valid``.
+     - serious
+     - The synchronized core reset forces every gate open and holds every
+       ``ce_in`` low, with the minimum length that the specification derives.
+     - testbench runs idle_reset, core_reset and reset_min, four-state reset
+       simulation
+   * - 7
+     - A ring reset drops a toggled commit request, which the core reads as a
+       commit of default or torn registers.
+     - serious
+     - Four-phase level handshake, a request falling in ring reset is an
+       abort, and registers clear two ring cycles after the request drops.
+     - testbench runs ring_reset, core_reset, reset_min and reconfig
+   * - 8
+     - ``dec_ready`` held across the next occasion needs 330 blocks and 80
+       entries, and the selects toggle under a running release.
+     - serious
+     - Four fixed start slots of 16 entries. Released sums stay in their bank
+       until the second pass after the decision, and a release still open
+       then is cut with a flagged zero beat and counted.
+     - testbench runs hold1 and hold2
+   * - 9
+     - At 0.112 um2 a cell the core is about 351 by 175 um, narrower than
+       eight 44.4 um lanes with joints.
+     - serious
+     - Channels of 8 to 11 um, lanes back to back, and seven lanes a band
+       with two in the middle region where eight leave under 10 um at each
+       end. Checked at the first synthesis's area before the outline is
+       frozen.
+     - layout runs (runs/, the first placement holds eight lanes a band in a
+       373.9 um core), floorplan check in CI
+   * - 10
+     - Rev B: a hypothesis with every repetition erased would be released with
+       another's sums.
+     - minor
+     - Entries clear when opened, and Rev B closes such a hypothesis at its
+       deadline without a release and counts it.
+     - testbench run on Rev B with every repetition of a start erased
+   * - 11
+     - North-band orientation puts the read enables at the die edge and adds
+       about 41 um to the one-cycle prune path.
+     - minor
+     - North band R180 and MX.
+     - placed timing of the prune path in layout runs (runs/). The first
+       placement still misses it, for causes in the RTL rather than the
+       orientation.
+   * - 12
+     - Through-bus wires cross lane channels where its pins stand over them.
+     - minor
+     - Through-bus pins only over macro x-ranges.
+     - floorplan check in CI, congestion map in layout runs (runs/)
+   * - 13
+     - Sign-off adds the configured 3 mW to each macro's Liberty power (about
+       4 mW), so a macro draws about 7 mW, not 3 mW.
+     - minor
+     - Grid sized for about 11 mA a macro, with M5 straps over each macro's
+       whole height.
+     - sign-off IR drop in layout runs (runs/)
+
+
+A second review of the plan
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The half-word skew by position rank sends two words of one row to the
+       same lane and address whenever the rank changes within a row, and does
+       not separate release beats that span phases or CCEs.
+     - serious
+     - Plan change: the lane is the column rotated by the row number, which is
+       one-to-one in every row, and the release reads up to four whole words a
+       cycle from different lanes.
+     - model self-test (one word per lane per row), testbench runs
+       random_flow and workload
+   * - 2
+     - A commit loaded between passes moves every stored address under live
+       sums, and a commit that waits for no live hypothesis never loads with
+       staggered starts.
+     - serious
+     - Plan change: a pending commit blocks new starts, the ingress holds the
+       next occasion once no hypothesis is live, and the load waits for the
+       block to be idle.
+     - testbench run reconfig
+   * - 3
+     - After a core reset in mid-commit the detector takes the high request as
+       its baseline, never loads and never acknowledges, which blocks every
+       later commit.
+     - serious
+     - Plan change: no baseline. A request still high after a core reset is a
+       pending commit.
+     - testbench runs core_reset and reset_min
+   * - 4
+     - The first-beat fetch during phase B reads a bank that every lane is
+       writing, and in Rev B, after an erased last occasion, it reads a stale
+       bank.
+     - serious
+     - Plan change: no prefetch. The release reads the bank named by ``sel``
+       after the decision, only while no pass is active, and an erased pass
+       holds ``sel``.
+     - testbench runs workload (latency without the prefetch) and hold1,
+       testbench run on Rev B with an erased last occasion
+   * - 5
+     - A ring reset clears the registers while the core copies them, and the
+       shadow keeps a mixture of old and default bits.
+     - serious
+     - Plan change: the request drops at the first ring edge and the registers
+       clear two ring cycles later, which the 8-cycle minimum ring reset
+       covers.
+     - testbench runs ring_reset and reset_min (every cycle of a commit),
+       sign-off crossing check

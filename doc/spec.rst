@@ -1,0 +1,708 @@
+Battambang-SCMB specification
+=============================
+
+The soft combiner (SCMB) sits between the control-region equalizer and the two
+control decoders of the NR RedCap and NB-IoT modem. It stores the control-region
+LLRs of each monitoring occasion, adds them into 8-bit saturating soft sums for
+every live decoding hypothesis, prunes the weak hypotheses and streams the
+survivors to the decoders at their deadlines. Both decoders sit outside the
+block. Configuration arrives on an 8-bit daisy-chained register ring.
+
+We implement the block flat on ASAP7 at 1474.56 MHz. At the planned 16 lanes it
+has 36 SRAM macros of 256 words by 64 bits. The plan estimated about 82,000
+cells, and the first synthesis gives more (see Outline). The ports, registers
+and every outcome seen at the pins are given in the interface specification
+(*Battambang-SCMB interface*).
+
+
+Data flow
+---------
+
+Beats of eight 6-bit LLRs enter through a two-entry skid buffer and are written
+into the CORESET buffer in arrival order. The buffer holds two occasions, so one
+can be written while the other is combined. Once every symbol of an occasion but
+the last is in the buffer, its combine pass starts. The gather reads the
+CORESET back in CCE order through the REG-bundle interleaver into a window of
+two CCEs. The scheduler walks a static pass sequence and issues one row a cycle,
+and the crossbar hands every lane one word of eight LLRs. Each lane reads the
+old sums from one of its two banks, adds with saturation and writes the other
+bank, and returns the soft magnitudes of the new sums to the hypothesis table.
+When the pass ends the table takes all release and pruning decisions in one
+cycle. The release unit then reads the final sums of the candidates that reached
+their deadline, requantizes them to 6 bits and streams 16 LLRs a beat to the
+decoders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Unit
+     - Module
+     - Function
+   * - ingress
+     - ``scmb_ingress``
+     - input skid buffer, beat and occasion count, buffer writes
+   * - CORESET buffer
+     - ``scmb_coreset_buffer``
+     - four macros holding two occasions, striped by word
+   * - gather
+     - ``scmb_gather``
+     - CCE reads through the interleaver into the two-CCE window, up to four
+       buffer reads a cycle
+   * - scheduler
+     - ``scmb_scheduler``
+     - walks the pass sequence, one row (``LANES`` words) a cycle
+   * - crossbar
+     - ``scmb_crossbar``
+     - broadcast spine of the window, with the word select at each lane
+   * - lanes
+     - ``scmb_lane`` x ``LANES``
+     - read, add or load, write, soft magnitude of each word
+   * - hypothesis table
+     - ``scmb_hyp_table``
+     - 64 entries in flops (four start slots of 16), metrics, thresholds,
+       pruning, deadlines, decisions
+   * - release
+     - ``scmb_release``
+     - reads the released sums, requantizes, packs 16 LLRs a beat with the
+       descriptor, output skid buffer
+   * - through-bus
+     - ``scmb_through_bus``
+     - the neighbor's two pipeline stages
+   * - ring node
+     - ``scmb_ring_node``
+     - ring register stage, frame decode and configuration registers
+   * - configuration crossing
+     - ``scmb_config_cdc``
+     - commit and snapshot handshakes, shadow configuration, status return
+   * - wrappers
+     - ``scmb_sram_256x64``, ``scmb_clock_gate``, ``scmb_sync``,
+       ``scmb_reset_sync``
+     - one module around each kit cell
+
+The sizing parameter is ``LANES`` in ``scmb_pkg``. The SRAM is
+``fakeram_256x64`` and is only ever instantiated through ``scmb_sram_256x64``.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - ``clk``
+     - 1474.56 MHz (48 x 30.72 MHz)
+     - 678.168 ps
+     - everything except the ring node
+   * - ``ring_clk``
+     - 61.44 MHz, asynchronous
+     - 16.276 ns
+     - ring node, configuration registers, status copies
+   * - both, mode ``shift``
+     - 100 MHz
+     - 10 ns
+     - scan shift
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps in both modes. Timing is
+signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+Control crosses between the domains as single bits. The commit and snapshot
+requests go to the core and their acknowledges come back, each through a
+two-flop synchronizer (``scmb_sync``). The ring reset is synchronized into the
+core as well. The configuration registers and the status snapshot cross as
+buses that the handshake holds stable while they are sampled, so they are
+qualified crossings. Every crossing path has ``set_max_delay`` of one core
+period and no hold check.
+
+
+Resets
+------
+
+Each domain has one reset synchronizer (``scmb_reset_sync``) with asynchronous
+assertion and synchronous release. ``test_mode`` bypasses it so that the reset
+comes straight from the pin in test. Every other flop takes a synchronous reset
+from the synchronizer output or none, because no ASAP7 scan flop has an
+asynchronous reset. Datapath registers whose content is qualified by a valid
+bit have no reset. The through-bus stages are never reset, because they belong
+to the neighbor's pipeline.
+
+The two resets are independent. Either can be asserted alone, at any time, or
+both together in any order.
+
+Core reset
+~~~~~~~~~~
+
+While the synchronized core reset is asserted, every clock gate is forced open
+and every macro's ``ce_in`` is held low, so flops behind a closed gate still see
+clock edges and no macro is written. The reset clears the hypothesis table,
+the pass and release state, the ingress and its buffer occupancy, both skid
+buffers, the status counters, the commit acknowledge and the shadow
+configuration. A cleared shadow is all zero, so the block is disabled until the
+next commit. The snapshot register and its acknowledge are not reset, so the
+ring never copies a snapshot that is changing under it. The ring registers and
+the through-bus keep running.
+
+After the reset, a commit request that is still high is a pending commit and is
+loaded and acknowledged like any other. There is no baseline taken at reset.
+
+The minimum length of ``rst_n`` low is 16 core cycles, made up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Step
+     - Cycles
+     - Reason
+   * - reset synchronizer
+     - 2
+     - The assertion is asynchronous, but we count both flops so that the sum
+       holds for an assertion that is only seen at a clock edge.
+   * - clock gate latch
+     - 1
+     - The forced-open enable passes the gate's latch while ``clk`` is low.
+   * - two gated edges
+     - 2
+     - The first edge resets every flop with a reset. The second loads the
+       registers computed from them (macro enables, pin registers).
+   * - deepest pipeline
+     - 11
+     - A stage that is flushed rather than reset drains one stage a cycle. The
+       RTL keeps every such pipeline at 11 stages or fewer. The deepest in the
+       plan is the release path, at most 7 stages.
+   * - total
+     - 16
+     -
+
+Ring reset
+~~~~~~~~~~
+
+While the ring reset is asserted the node forwards nothing and ignores incoming
+frames. The commit and snapshot requests drop at the first ring edge. The
+configuration registers and the status copies return to their reset values only
+from the third ring edge on, two cycles after the request drops. By then the
+core has seen the request fall and blocks every load, so a load that saw the
+request high always copies stable registers. A request that falls because of a
+ring reset is an abort, never a commit. The core keeps its shadow and keeps
+running.
+
+The minimum length of ``ring_rst_n`` low is 8 ring cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Step
+     - Cycles
+     - Reason
+   * - reset synchronizer
+     - 2
+     - as for the core
+   * - request drop
+     - 1
+     - Commit and snapshot requests fall at the first ring edge.
+   * - delayed clear
+     - 2
+     - Registers return to their reset values two cycles after the request
+       drops.
+   * - acknowledge return
+     - 3
+     - The core drops its acknowledge within one ring cycle of seeing the
+       request fall, and the ring's acknowledge synchronizer shows it two edges
+       later, so COMMIT and SNAPSHOT read 0 when the reset ends.
+   * - total
+     - 8
+     -
+
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1474.56 MHz, ``ring_clk`` 61.44 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both at 100 MHz
+
+The design is full scan with eight chains. Chains 0 to 6 hold the core domain
+and chain 7 the ring domain, so no chain mixes clocks. The RTL ties
+``scan_out`` low. The flops are swapped for scan flops after the floorplan and
+the chains are stitched by location after the first global placement. The
+through-bus stages are scan flops in the core chains like every other flop.
+Chain lengths are measured in runs/.
+
+
+Clock gating
+------------
+
+All gates are ``scmb_clock_gate`` (ICG cells) with the test enable on
+``scan_en``.
+
+* One coarse gate covers the gather, scheduler, crossbar, hypothesis table and
+  release. It is open while a pass is pending or active, while a release is
+  open, and for the cycles that carry a decision to the pins. Otherwise the
+  back end stops for the rest of the slot.
+* One gate a lane sits below it and opens for the lane's pass rows and release
+  reads.
+* Per-entry enables in the hypothesis table are left to synthesis, which turns
+  them into gates.
+* The ingress, buffer control, configuration crossing, through-bus and
+  synchronizers run on the free-running clock.
+
+
+The combine pass
+----------------
+
+Lane words
+~~~~~~~~~~
+
+A block is one hypothesis's share of one CCE, (start slot ``s``, candidate
+``c``, CCE ``e``). A block is stored as 14 lane words. Word ``q`` holds CCE LLRs
+``8q`` to ``8q+7`` of that hypothesis. Word 13 holds LLRs 104 to 107 and four
+pad LLRs whose input is always zero, so their sums stay zero. Every lane word
+belongs to exactly one hypothesis, so a word is read at most once and written
+at most once in a pass and no update can be lost to a shared word.
+
+Phases
+~~~~~~
+
+A word is in phase B if any of its real LLRs lies in the last symbol of the
+CORESET (REG ``j`` of a CCE lies in symbol ``j mod dur``), and in phase A
+otherwise. Phase A runs while the last symbol is still arriving, so only phase
+B follows the last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 36 18
+
+   * - ``dur``
+     - Phase A words
+     - Phase B words
+     - ``n_A`` + ``n_B``
+   * - 3
+     - 0, 1, 2, 3, 7, 8, 9, 10
+     - 4, 5, 6, 11, 12, 13
+     - 8 + 6
+   * - 2
+     - 0, 1, 5, 9, 10
+     - 2, 3, 4, 6, 7, 8, 11, 12, 13
+     - 5 + 9
+   * - 1
+     - none
+     - 0 to 13
+     - 0 + 14
+
+Sequence
+~~~~~~~~
+
+Candidate ``c`` covers CCE ``e`` when it is enabled and ``first(c) <= e <
+first(c) + AL(c)``. Let ``k(e)`` be the number of candidates covering ``e``,
+``K`` the sum of ``k(e)`` (the sum of the enabled aggregation levels),
+``Kprefix(e)`` the sum of ``k`` below ``e`` and ``rank(c, e)`` the number of
+covering candidates below ``c``.
+
+A group is one word position of one candidate on one CCE in one phase, taken
+for all four start slots. The pass walks the groups in phase order, then by CCE,
+then by candidate, then by word over the phase's list. Group ``G`` of the pass
+is::
+
+    G      = base_P + n_P * (Kprefix(e) + rank(c, e)) + qi
+    base_A = 0
+    base_B = GPR * ceil(n_A * K / GPR)
+
+where ``qi`` is the index of ``q`` in its phase list and ``GPR = LANES / 4`` is
+the number of groups in a row. Phase A is padded with idle groups to a whole row
+so that phase B starts on a row boundary. The sequence depends on the
+configuration alone, so every pass of one configuration issues the same rows
+in the same cycles relative to its start, whatever hypotheses are live.
+
+Lane mapping
+~~~~~~~~~~~~
+
+Word ``W = 4G + s`` of the sequence is stored at::
+
+    row     = W div LANES
+    col     = W mod LANES
+    lane    = (col + row) mod LANES
+    address = row
+
+Within one row the lane is a rotation of the column, so every lane gets exactly
+one word of every row and no two words share a lane and address. The rotation
+also spreads the words of one release beat over several lanes. At 8 lanes a
+bank is two macros deep and address bit 8 picks the macro.
+
+Lane operations
+~~~~~~~~~~~~~~~
+
+For every word of a row the lane takes one of three actions from the hypothesis
+table. ADD (live with at least one repetition combined, not pruned) reads bank
+``sel`` in the lane-input cycle and writes the new sums to bank ``!sel``. LOAD
+(live with no repetition combined yet) writes the sign-extended LLRs to bank
+``!sel`` without a read. IDLE (pruned, closed, never opened or padding) leaves
+both macros alone with ``ce_in`` low. The macro has no write mask, so a word is
+always written whole, which is safe because the word has one owner. The select
+flops of all lanes toggle together when the pass's decisions are taken.
+
+Gather and scheduler
+~~~~~~~~~~~~~~~~~~~~
+
+The rules below fix the pass timing exactly. The reference model simulates them
+cycle by cycle.
+
+* CORESET buffer word ``w`` of occasion ``o`` is at macro ``w mod 4``, address
+  ``128 (o mod 2) + w div 4``. The ingress writes beats in arrival order. A
+  gather read has priority, and the ingress holds its beat for a cycle in which
+  its macro is read.
+* A phase walks the CCEs with ``k(e) > 0`` in ascending order. The words of a
+  CCE are the words of each needed segment in ascending symbol order (phase A
+  symbols 0 to ``dur``-2, phase B every symbol), each segment in ascending
+  address. The window is empty at the start of each phase.
+* One CCE is loaded at a time, into a free window slot, in list order. Each
+  cycle the gather issues up to four reads of the CCE's next words in order,
+  stopping before the first word whose macro is already read in that cycle.
+  Reads of the next CCE start no earlier than the cycle after the previous
+  CCE's last read.
+* Rows issued ``G_LAT`` or more cycles after a CCE's last read may use it. A
+  slot is free in the cycle after the last row that uses its CCE was issued.
+* The scheduler issues at most one row a cycle, in order, and only when every
+  CCE that the row's valid groups use may be used.
+* Phase A starts when every beat of symbols 0 to ``dur``-2 is in the buffer and
+  the previous pass has ended. With a one-symbol CORESET phase A is empty and
+  the pass starts when the occasion's first beat has been written. Phase B's
+  gather starts at the later of ``L_B0`` cycles after the last beat is
+  accepted and the cycle after phase A's last row.
+* ``dec_pass_done`` is high at the pins ``D_END`` cycles after phase B's last
+  row is issued, or ``D_EMPTY`` cycles after the last beat for a configuration
+  without rows (no candidate enabled).
+
+A pass is active from its start to its decision cycle.
+
+Hypothesis table
+~~~~~~~~~~~~~~~~
+
+Entry (slot, candidate) is fixed by construction and never searched for. The
+rules for opening, threshold, pruning and deadlines are given in the interface
+specification, section Hypotheses and decisions. The prune flag of an entry
+changes only after a decision. The threshold that the next decision applies is
+copied in the cycle after the decision and compared with the finished metric in
+the cycle after that, and the flag then holds for the whole next pass. From the
+flag registers to the ``ce_in`` of every accumulator macro is one cycle: the
+broadcast of the 64 flags, the lane's select and the enable. This path is a
+designed critical path and is never made multicycle, so a pruned hypothesis
+never reaches its next repetition's read. A metric is at most 16 x 108 x 128 =
+221,184, so 18 bits suffice, and a threshold fits 20 bits.
+
+Release
+~~~~~~~
+
+The release reads the bank that ``sel`` names after the decision's toggle,
+captured at the decision, because the final sums of a pass are in the bank it
+wrote. It issues reads only while no pass is active, so it never takes a macro
+cycle from a pass and never meets a bank that the lanes are writing. Each cycle
+it reads up to four of the candidate's next words in stream order, at most one
+a lane, stopping at the first lane that repeats, while its packing buffer has
+room. There is no first-beat prefetch. The released sums stay in their bank
+until the second pass after the decision writes it, which bounds how long a
+release may stay open (interface specification, section Conflicts and
+ordering).
+
+
+Sizes
+-----
+
+Reference search space
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reference CORESET has 3 symbols by 48 PRBs (``dur`` 3, ``rb12`` 4), bundles
+of six REGs and interleaver size 2, so it has 24 CCEs and 324 beats an
+occasion. Each repetition start has 16 candidates at aggregation levels 1, 2, 4,
+8 and 16 (2, 6, 5, 2 and 1 candidates), placed by the hash in the reference
+model. That gives ``K`` = 66 blocks a start. With four starts the pass combines
+264 blocks, or 28,512 values, stored in 3,696 lane words a bank.
+
+Storage
+~~~~~~~
+
+The rows of a pass are::
+
+    RA = ceil(n_A * K / GPR)
+    RB = ceil(n_B * K / GPR)
+
+and must fit one bank, 256 rows (512 at 8 lanes). For the reference at 16 lanes
+``RA`` = 132 and ``RB`` = 99, 231 rows, which leaves 25 rows. Whole-word groups
+cost 8 rows against dealing half-words, which would need 223. The largest
+``K`` that fits is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``LANES``
+     - ``dur`` 1
+     - ``dur`` 2
+     - ``dur`` 3
+   * - 8
+     - 73 (511 rows)
+     - 73 (512)
+     - 73 (511)
+   * - 16
+     - 73 (256)
+     - 72 (252)
+     - 73 (256)
+   * - 20
+     - 91 (255)
+     - 91 (255)
+     - 91 (256)
+
+A two-symbol CORESET loses one block at 16 lanes because both phases round up
+(73 blocks need 92 + 165 = 257 rows). The software limit in the interface
+specification is therefore 72 at 16 lanes. The hypothesis table needs no margin
+of its own, since its 64 entries are the four slots of 16 candidates.
+
+CORESET buffer
+~~~~~~~~~~~~~~
+
+The largest CORESET (36 CCEs) has 486 beats an occasion. Striped over four
+macros that is 122 addresses a macro, within the 128 of each occasion's half.
+
+Throughput
+~~~~~~~~~~
+
+Combine cycles (defined in the interface specification, section Throughput at
+the ports) equal ``L_B0`` plus the span of phase B's row issue plus ``D_END``.
+
+* Phase B of the reference has 99 rows.
+* The gather reads 15 words a CCE in phase B (five for each symbol's segment).
+  In the reference each symbol's segment starts 108 words after the previous
+  one, a multiple of four, so a segment's fifth word and the next segment's
+  first word fall in one macro. Each CCE therefore takes six gather cycles (4,
+  1, 4, 1, 4 and 1 reads), and phase B is limited by the gather, not by the
+  rows.
+* All 24 CCEs are covered in the reference, so phase B spans at least 24 x 6 =
+  144 cycles. A CCE with more than four candidates has more rows (``1.5 k(e)``)
+  than gather cycles and holds its window slot for the difference. The CCE
+  after the next one waits for that slot, so its six gather cycles and
+  ``G_LAT`` follow the long CCE's last row instead of overlapping its rows.
+* That leaves 86 cycles under the combine goal of the interface specification
+  for ``L_B0``, ``G_LAT``, ``D_END`` and the rows of CCEs with five or more
+  candidates.
+
+Phase A has 132 rows against the 108 beats of the last symbol, so with those
+beats back to back phase A is still running at the last beat and phase B
+starts after it. The goal applies when phase A has ended before the last beat,
+which holds at the equalizer's symbol rate. The reference model gives the exact
+count for any configuration. The figure is measured by the workload run in
+runs/.
+
+Pipeline constants
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Name
+     - Meaning (core cycles)
+     - Value
+   * - ``G_LAT``
+     - last buffer read of a CCE to the first row that may use it
+     - fixed by the RTL, see runs/
+   * - ``L_B0``
+     - last beat accepted at the pins to phase B's gather start
+     - fixed by the RTL, see runs/
+   * - ``D_END``
+     - issue of phase B's last row to ``dec_pass_done`` at the pins
+     - fixed by the RTL, see runs/
+   * - ``D_EMPTY``
+     - last beat accepted to ``dec_pass_done`` for a pass without rows
+     - fixed by the RTL, see runs/
+   * - ``L_REL``
+     - ``dec_pass_done`` at the pins to the first ``dec_valid`` of a release,
+       with no other release in flight and ``dec_ready`` high
+     - fixed by the RTL, see runs/
+
+The reference model and the test cases take these from one place in the model,
+so a change in the RTL is followed by regenerating the cases.
+
+
+Timing budgets at SS
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 20 38
+
+   * - Path
+     - Budget
+     - Basis
+   * - clock period less setup uncertainty
+     - 658 ps
+     - 678 - 20, with about 5% of each path taken by OCV
+   * - SRAM clock to output
+     - 240 ps
+     - 218 ps typical view, derated 10%, captured by a flop within 10 um of
+       the pins
+   * - SRAM setup
+     - 55 ps
+     - 50 ps, derated 10%
+   * - equalizer pin to first flop
+     - about 320 ps
+     - 678 - 305 - 20, less setup and OCV
+   * - through-bus pin to stage 1, stage 2 to pin
+     - about 260 ps each
+     - 678 - 373 - 20, less setup or clock to output, and OCV
+   * - decoder output flop to pin
+     - about 330 ps
+     - 678 - 271 - 20, less clock to output and OCV
+   * - ``dec_ready`` pin to the output skid buffer enables
+     - about 350 ps
+     - 678 - 271 - 20, less setup and OCV, logic at the east edge
+   * - prune flag to macro read enable
+     - one cycle
+     - table flag registers to the farthest macro, about 230 um
+
+SRAM figures rest on the abstract, typical-only macro model and are estimates.
+Long paths are cut in the RTL while that is cheap. No pipeline stage crosses the
+die without a register, and the crossbar spine and the release bus each carry
+one register stage in the middle.
+
+
+Floorplan
+---------
+
+The macro is 16.72 um wide and 42 um tall. Its pins are on M4 along one long
+side (west in R0): read data at the bottom, write data in the middle, and
+address, enables and clock at the top. Its obstructions end at M4.
+
+* The 32 accumulator macros stand in two bands, one along the north edge of the
+  core and one along the south edge. A lane's two banks face each other, pins
+  inward, with a channel of 8 to 11 um between them for the lane logic and hold
+  buffers. Neighboring lanes stand back to back with no gap.
+* The south band uses MY and R0 and the north band R180 and MX, so the address,
+  enable and clock pins face the middle region in both bands and the prune path
+  does not cross a macro.
+* The four buffer macros stand as two facing pairs at the west end of the middle
+  region, next to the equalizer pins.
+* The data flow runs west to east through the middle region, with the gather
+  and scheduler at the west, the hypothesis table near the center (shortest
+  one-cycle path to the farthest macro) and the release unit at the east next
+  to the decoder pins. The crossbar spine and the release bus run east-west
+  along it. The units are left to timing-driven placement, because placement
+  regions for them act as fences and legalization failed (runs/, *Unit guides
+  in the middle region*). Only the two through-bus strips are fenced.
+* The through-bus pins stand at the same x on the north and south edges, in bit
+  order, only over macro x-ranges of the bands, never over a lane channel, and
+  within the middle 60% of the width. Its wires cross the bands on M5 and M7
+  over the macros. Stage 1 sits in a strip at the top of the middle region and
+  stage 2 in a strip at its bottom.
+* Macros keep a halo for taps and for the pin-side channel, and their pins are
+  reached on M4 from the channel.
+
+A lane is 33.44 um of macros plus its channel, 41.44 to 44.44 um, so eight
+lanes a band need 331.5 to 355.5 um. Eight lanes stand in a band only if that
+leaves at least 10 um at each end, which needs a core at least 351.5 um wide.
+Otherwise each band holds seven lanes and the two remaining lanes stand in the
+middle region next to the buffer macros. The arrangement for 8 and 20 lanes is
+checked at trial placement before any such choice.
+
+The two bands take 84 um of the core height and the rest, about 100 um less
+halos, is the middle region for the 42 um buffer pairs, the logic and the two
+stage strips. The 257 through-bus pins of one edge need a pitch well under
+1 um over the macro x-ranges of the middle 60%, which M5 and M7 give easily.
+
+Power grid
+~~~~~~~~~~
+
+The standard-cell rails are on M1 and M2, straps over the rows on M5 and M6,
+and the top grid on M8 and M9. Signals use M1 to M7 only. Macros join the grid
+through their M4 pins by M5 straps over their whole height. The static IR-drop
+limit is 2% a rail (12.6 mV at 0.63 V). Sign-off adds the configured 3 mW to
+each macro's Liberty power, which is about 4 mW at full clock (1.345 pJ an edge
+in the typical-only model, an estimate). The grid is therefore sized for about
+7 mW, or 11 mA, a macro. The 1.5 mW figure for the buffer macros is covered by
+the 3 mW, because sign-off takes one figure per macro name.
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze from
+56% utilization (cells and macros over the core). The 36 macros take 25,281 um2
+at their LEF footprint. The plan assumed 82,000 cells of 0.11 to 0.15 um2, a
+core of about 350 by 175 um to 366 by 183 um, where the narrow end would need
+the seven-lane bands.
+
+The first synthesis at 16 lanes gives about 91,000 cells before scan (runs/,
+*Lane count from the first synthesis*). The first placement sizes the core from
+the netlist after the scan swap, about 13,900 um2 of cells, and gets a core of
+373.90 by 187.38 um (runs/, *First placement at full size*). At that width both
+bands hold eight lanes, with the channels widened to 10.80 um so that each band
+end is 10.00 um. The middle region is then 101.2 um tall between the band
+halos, and the through-bus pins stand 0.573 um apart over x = 85.2 to 293.0 um.
+The floorplan script derives these from the netlist's area at every run. The
+RTL still changes, so the outline is not yet frozen.
+
+
+Lane count
+----------
+
+``LANES`` may be 8, 16 or 20, and 16 is the plan.
+
+* 16 lanes use two macros a lane, 32 in the store and 36 in all.
+* 8 lanes use four macros a lane (each bank two macros deep, 512 rows). The
+  reference then has 198 phase B rows, so the combine goal holds only if the
+  constants and the tail stay within 32 cycles, which the reference model must
+  confirm before 8 lanes are chosen.
+* 20 lanes use two macros a lane, 40 in the store and 44 in all. Phase B of the
+  reference stays gather-limited, so the gain is in storage (``K`` up to 91),
+  not in combine cycles.
+* 17 to 19 are not supported. The sequence is dealt in groups of four start
+  slots, so a row must hold whole groups and ``LANES`` must be a multiple of
+  four. Other multiples of four below 16 are ruled out because 32 macros do not
+  divide evenly into two banks a lane.
+
+The first synthesis kept 16 lanes, the count nearest the planned cell count
+(runs/, *Lane count from the first synthesis*).
+
+
+Rev B change
+------------
+
+In Rev B the reserved sideband bit (``eq_data[63]``) of an occasion's first beat
+marks that occasion as erased. The flag is taken from the first beat because
+phase A starts before the last symbol has arrived. It is kept with the occasion
+in the buffer. In the pass of an erased occasion:
+
+* every lane skips its accumulator writes,
+* the select flops hold, so bank ``sel`` still holds the last good sums,
+* metrics and repetition counters hold,
+* the deadline counter still advances, so the repetition counts toward the
+  release deadline.
+
+A hypothesis whose repetitions were all erased reaches its deadline with no
+sums of its own. It is closed without a release and counted with the pruned
+hypotheses. The release needs no change, because it reads the bank that
+``sel`` names after the decision, and an erased pass does not toggle it.
+
+The change sits in each lane's write-enable and select cone next to the macro
+pins, about 60 gates and 3 flops. In the base revision this cone is small and
+flat, and placement leaves room beside it, with spare fan-out on the lane clock
+gates. Macros and the clock tree are frozen. The ECO may add up to 150 cells and
+move up to 400, and its new flops join existing clock-gate leaves and scan
+chains. It is applied as a script on the routed base database, proved
+equivalent to the changed RTL and signed off to the same targets.
