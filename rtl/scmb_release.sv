@@ -590,6 +590,7 @@ module scmb_release
   logic [3:0]         take;
   logic [3:0]         issue_quads;
   logic               desc_push;
+  logic               desc_push_q;
   word_t [3:0]        head;
 
   assign read_allowed = ~pass_start & (~pass_active | pass_done) & ~cut_busy
@@ -852,7 +853,6 @@ module scmb_release
   logic [1:0] desc_rd;
   logic       desc_pop;
   desc_t      head_desc;
-  logic       desc_push_q;
   logic [3:0] push_cand;
   desc_t      pushed_desc;
 

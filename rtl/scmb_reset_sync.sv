@@ -8,6 +8,7 @@ module scmb_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,7 +20,20 @@ module scmb_reset_sync (
     end
   end
 
-  // Test mode takes the reset straight from the pin, so scan controls it.
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // TEST MODE BYPASS
+  // Built from kit cells because synthesis otherwise adds a consensus term (pin and stage2) that lets the raw
+  // reset reach the logic in functional mode.
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional_mode),
+    .B2 (stage2),
+    .Y  (rst_n_sync)
+  );
 
 endmodule
