@@ -80,3 +80,80 @@ check-floorplan: $(OUT)/5_place.odb
 
 clean-run:
 	rm -rf $(OUT)
+
+# ROUTING AND GDS
+# Scan stitching, clock tree, global and detailed routing and the final database, from the placement on.
+# The GDS is merged from the final DEF and the kit's cell layouts.
+KLAYOUT ?= klayout
+SHIFT_SDC_FILE ?= constraints/shift/scmb.sdc
+SHIFT_SDC_FILES ?= $(wildcard constraints/shift/*.sdc) $(SHIFT_SDC_FILE)
+TIMING_SCRIPTS = flow/common.tcl flow/settings.tcl flow/scenes.tcl flow/clock_report.tcl $(SDC_FILES) $(SHIFT_SDC_FILES)
+export SHIFT_SDC_FILE
+
+.PHONY: stitch cts grt route final gds layout
+stitch: $(OUT)/6_stitch.odb
+cts: $(OUT)/7_cts.odb
+grt: $(OUT)/8_grt.odb
+route: $(OUT)/9_route.odb
+final: $(OUT)/final.def
+gds: $(OUT)/final.gds
+layout: final gds
+
+$(eval $(call stamp,6_stitch,$(OUT)/5_place.odb flow/common.tcl flow/settings.tcl flow/stitch.tcl $(wildcard tools/hooks/stitch*.tcl),$(CELL_FLAVOURS)))
+$(eval $(call stamp,7_cts,$(OUT)/6_stitch.odb $(TIMING_SCRIPTS) flow/cts.tcl $(wildcard tools/hooks/cts*.tcl),$(CELL_FLAVOURS)))
+$(eval $(call stamp,8_grt,$(OUT)/7_cts.odb $(TIMING_SCRIPTS) flow/grt.tcl $(wildcard tools/hooks/grt*.tcl),$(CELL_FLAVOURS)))
+$(eval $(call stamp,9_route,$(OUT)/8_grt.odb $(TIMING_SCRIPTS) flow/route.tcl $(wildcard tools/hooks/route*.tcl),$(CELL_FLAVOURS)))
+$(eval $(call stamp,10_final,$(OUT)/9_route.odb $(TIMING_SCRIPTS) flow/final.tcl $(wildcard tools/hooks/final*.tcl),$(CELL_FLAVOURS)))
+$(eval $(call stamp,final_gds,$(OUT)/10_final.def flow/gds.py))
+
+$(OUT)/10_final.def: $(OUT)/10_final.odb ;
+
+$(OUT)/final.def: $(OUT)/10_final.def
+	cp $< $@
+
+$(OUT)/final.gds: $(OUT)/final_gds.hash
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file_name=$(OUT)/10_final.def -rd platform=$(PLATFORM_DIR) \
+	  -rd macro=fakeram_256x64 -rd gds_file_name=$@ > $(OUT)/final_gds.log 2>&1 || { tail -20 $(OUT)/final_gds.log; exit 1; }
+
+# EQUIVALENCE
+# The netlist of the final database is proved against the RTL, again whenever the database changes.
+include tools/equiv.mk
+EQUIV_DIR = build/equiv/$(RUN)
+EQUIV_DATABASE ?= $(OUT)/10_final.odb
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DATABASE) $(SYNTH_RTL) $(SDC_FILES) $(EQUIV_SCRIPTS)
+	RTL_FILES="$(SYNTH_RTL)" $(EQUIV_CHECK) $(DESIGN) $(EQUIV_DATABASE) $(EQUIV_DIR)
+	touch $@
+
+# SIMULATION
+# Every testbench run of design.json in four-state simulation. Sign-off runs the same list two-state.
+BENCH_FILES = $(RTL_FILES) tb/models/fakeram_256x64.v tb/models/asap7_cells.v tb/scmb_tb.sv
+CLOCK_PERIOD_NS = 0.678168
+
+.PHONY: sim
+sim:
+	@mkdir -p build/sim
+	@printf '%s\n' $(BENCH_FILES) > build/sim/files.f
+	@$(PYTHON) -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' > build/sim/runs.txt
+	@run=0; failed=0; while read -r args; do \
+	  run=$$((run + 1)); \
+	  $(SIMULATE) -f build/sim/files.f $$args +period_ns=$(CLOCK_PERIOD_NS) > build/sim/run$$run.log 2>&1; \
+	  if [ "$$(tail -n 1 build/sim/run$$run.log)" = "BENCH PASS" ]; then echo "pass  $$args"; \
+	  else echo "FAIL  $$args (build/sim/run$$run.log)"; failed=$$((failed + 1)); fi; \
+	done < build/sim/runs.txt; \
+	echo "$$((run - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# CONTINUOUS INTEGRATION
+# Function checks, the flow through GDS with its own checks, the constraints on the placed design and the
+# equivalence of the final netlist.
+SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+.PHONY: ci
+ci:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) layout check-floorplan
+	$(SIGNOFF) --early $(OUT)/5_place.def --out build/signoff/ci_early
+	$(MAKE) equiv
