@@ -105,13 +105,40 @@ def pruning_config(lanes, ops_without_thresholds, factor):
             for code, values in sorted(per_level.items())]
 
 
+def first_metrics(lanes, ops):
+    """Metric of every hypothesis after its first repetition, by aggregation level."""
+    model = Combiner(lanes)
+    run_ops(model, ops)
+    per_level = {code: set() for code in range(5)}
+    for record in model.pass_log:
+        for (slot, c), (reps, metric) in record["combined"].items():
+            if reps == 1:
+                per_level[model.config.cand_al[c]].add(metric)
+    return per_level
+
+
+def on_boundary(steps, metrics, keep_levels):
+    """Moves each step onto the nearest first-repetition metric. At the levels in keep_levels that hypothesis
+    meets the threshold exactly and stays live, at the others it misses it by one and is pruned."""
+    result = []
+    for code, step in enumerate(steps):
+        if not metrics[code]:
+            result.append(step)
+            continue
+        nearest = min(sorted(metrics[code]), key=lambda metric: abs(metric - step))
+        result.append(nearest if code in keep_levels else nearest + 1)
+    return result
+
+
 def case_pruning(lanes):
     cfg = reference_config()
     occasions = 8
     data = faded_llrs(cfg, random.Random(202), occasions)
     body = traffic(cfg, lanes, data, occasions) + status_ops(STATUS_ALL)
+    metrics = first_metrics(lanes, config_ops(reference_config()) + body)
     for factor in (1.0, 0.9, 1.1, 0.8, 1.2, 0.7, 1.3):
-        cfg.thr_step = pruning_config(lanes, config_ops(reference_config()) + body, factor)
+        steps = pruning_config(lanes, config_ops(reference_config()) + body, factor)
+        cfg.thr_step = on_boundary(steps, metrics, keep_levels=(1, 3))
         ops = config_ops(cfg) + body
         model = Combiner(lanes)
         run_ops(model, ops)
@@ -140,9 +167,12 @@ def case_reconfig(lanes):
     for c, (code, cce) in enumerate(hashed_candidates(second.n_cce, [3, 2, 2, 1, 0], key=0x6B1)):
         second.cand_en[c + 4], second.cand_al[c + 4], second.cand_first[c + 4] = 1, code, cce
     rng = random.Random(404)
-    ops = config_ops(first) + traffic(first, lanes, uniform_llrs(rng), 6)
+
+    # Some occasions follow on without a pause, so that a first beat arrives while the previous pass runs and a
+    # release is interrupted by the next pass.
+    ops = config_ops(first) + traffic(first, lanes, uniform_llrs(rng), 6, gaps={0: 0, 1: 0, 4: 0})
     ops += status_ops([REG_OCCASIONS, REG_RELEASED, REG_COMMITS])
-    ops += config_ops(second) + traffic(second, lanes, uniform_llrs(rng), 5, slot_base=1000)
+    ops += config_ops(second) + traffic(second, lanes, uniform_llrs(rng), 5, gaps={0: 0, 2: 0}, slot_base=1000)
     ops += status_ops(STATUS_ALL + [REG_CORESET, REG_REPETITION])
     return ops, False
 

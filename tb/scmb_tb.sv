@@ -26,6 +26,7 @@ module scmb_tb;
   localparam logic [7:0] REG_CTRL = 8'h01;
   localparam logic [7:0] REG_CORESET = 8'h02;
   localparam logic [7:0] REG_REPETITION = 8'h05;
+  localparam logic [7:0] REG_REQUANT = 8'h06;
   localparam logic [7:0] REG_COMMIT = 8'h40;
   localparam logic [7:0] REG_SNAPSHOT = 8'h41;
   localparam logic [7:0] REG_COMMITS = 8'h57;
@@ -35,6 +36,7 @@ module scmb_tb;
   localparam int LATENCY_LIMIT = 7;
   localparam int CORE_RESET_MIN = 16;
   localparam int RING_RESET_MIN = 8;
+  localparam int FIRST_BEAT_WAIT = 24;   // skid stall allowed on a first beat while a buffer half is free
   localparam real RING_PERIOD_NS = 16.276;
 
   logic [79:0]  ops0 [MAX_OPS];
@@ -127,6 +129,8 @@ module scmb_tb;
   int        beats_dropped = 0;
   int        edges_after_reset = 1000;
   int        eq_stall = 0;
+  int        first_wait = 0;
+  int        first_wait_max = 0;
   int        beat_in_occasion;
   int        beats_per_occasion;
   longint    last_beat_cycles [$];
@@ -173,10 +177,15 @@ module scmb_tb;
   longint    ring_cycle = 0;
 
   // HELPERS
-  function automatic logic [31:0] next_random(inout logic [31:0] state);
+  function automatic logic [31:0] xorshift(logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state = xorshift(state);
     return state;
   endfunction
 
@@ -229,6 +238,7 @@ module scmb_tb;
       fail($sformatf("%0d releases cut short, expected %0d", cuts_seen, expected_cuts));
     $display("NOTE %0d input beats accepted (%0d dropped while disabled), %0d output beats, %0d passes, %0d releases cut",
              beats_accepted, beats_dropped, beats_received, passes_seen, cuts_seen);
+    $display("NOTE longest wait of a first beat with a buffer half free: %0d cycles", first_wait_max);
     finish_run();
   endtask
 
@@ -285,16 +295,20 @@ module scmb_tb;
     // Through-bus, two stages in every run
     if (bus_warmup >= 3) begin
       if ({tb_out_valid, tb_out_data} !== bus_history[2])
-        fail($sformatf("through-bus output %0h, expected %0h", {tb_out_valid, tb_out_data[15:0]},
-                       {bus_history[2][256], bus_history[2][15:0]}));
+        fail($sformatf("through-bus output %065h, expected %065h", {tb_out_valid, tb_out_data}, bus_history[2]));
     end else begin
       bus_warmup++;
     end
     bus_history[2] = bus_history[1];
     bus_history[1] = bus_history[0];
-    tb_in_valid_next = chance(rng_bus, 50);
-    for (int i = 0; i < 8; i++)
-      tb_in_data_next[32*i +: 32] = next_random(rng_bus);
+    // The bus state is stepped without an inout argument. Verilator 5.046 lost it through next_random here, and
+    // the bus stayed at zero.
+    rng_bus = xorshift(rng_bus);
+    tb_in_valid_next = rng_bus[16];
+    for (int i = 0; i < 8; i++) begin
+      rng_bus = xorshift(rng_bus);
+      tb_in_data_next[32*i +: 32] = rng_bus;
+    end
     bus_history[0] = {tb_in_valid_next, tb_in_data_next};
 
     if (core_checks_on) begin
@@ -317,6 +331,18 @@ module scmb_tb;
         fail("input beat not taken for 20000 cycles");
         finish_run();
       end
+
+      // A first beat may wait for a buffer half only while two occasions are in the buffer
+      if (eq_valid && !eq_ready && rst_n && beats_per_occasion != 0 && beat_in_occasion == 0 &&
+          last_beat_cycles.size() < 2)
+        first_wait++;
+      else
+        first_wait = 0;
+      if (first_wait > first_wait_max)
+        first_wait_max = first_wait;
+      if (first_wait == FIRST_BEAT_WAIT + 1)
+        fail($sformatf("first beat of an occasion held %0d cycles with %0d occasion(s) in the buffer", first_wait,
+                       last_beat_cycles.size()));
       if (eq_held && (eq_valid !== 1'b1 || eq_data !== eq_held_data))
         fail("input beat withdrawn before it was accepted");
       accepted = eq_valid && eq_ready;
@@ -601,6 +627,32 @@ module scmb_tb;
 
   task automatic ring_read(logic [7:0] address, output logic [7:0] value);
     ring_access(CMD_READ, address, 8'h00, value);
+  endtask
+
+  // Three bytes of a write frame, then a cycle with ring_in_valid low that carries other data. The frame is
+  // abandoned, so the register must keep its value.
+  task automatic abandoned_write(logic [7:0] address, logic [7:0] data);
+    logic [7:0] bytes [3];
+    logic [7:0] value;
+    ring_acquire();
+    ring_tolerant = 1'b1;
+    bytes = '{HOP_HERE, CMD_WRITE, address};
+    for (int i = 0; i < 3; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[i];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = data;
+    repeat (2) @(negedge ring_clk);
+    ring_in_data = 8'(next_random(rng_test));
+    await_and_release();
+    ring_tolerant = 1'b0;
+    ring_read(address, value);
+    if (value != ring_mirror[address])
+      fail($sformatf("register %02h reads %02h after a write frame abandoned before its data byte, expected %02h",
+                     address, value, ring_mirror[address]));
   endtask
 
   task automatic poll_clear(logic [7:0] address);
@@ -916,6 +968,7 @@ module scmb_tb;
       run_case(0);
       ring_reset_in_traffic(beats_accepted + beat_total(0) / 2, RING_RESET_MIN + 4);
     join
+    abandoned_write(REG_REQUANT, 8'h03);
   endtask
 
   // A run cannot ask the simulator for random initial values, so the first resets come after a random number of
