@@ -97,7 +97,7 @@ grt: $(OUT)/8_grt.odb
 route: $(OUT)/9_route.odb
 final: $(OUT)/final.def
 gds: $(OUT)/final.gds
-layout: final gds
+layout: final gds $(OUT)/10_final.png
 
 $(eval $(call stamp,6_stitch,$(OUT)/5_place.odb flow/common.tcl flow/settings.tcl flow/stitch.tcl $(wildcard tools/hooks/stitch*.tcl),$(CELL_FLAVOURS)))
 $(eval $(call stamp,7_cts,$(OUT)/6_stitch.odb $(TIMING_SCRIPTS) flow/cts.tcl $(wildcard tools/hooks/cts*.tcl),$(CELL_FLAVOURS)))
@@ -107,6 +107,12 @@ $(eval $(call stamp,10_final,$(OUT)/9_route.odb $(TIMING_SCRIPTS) flow/final.tcl
 $(eval $(call stamp,final_gds,$(OUT)/10_final.def flow/gds.py))
 
 $(OUT)/10_final.def: $(OUT)/10_final.odb ;
+
+$(eval $(call stamp,10_final_picture,$(OUT)/10_final.def flow/picture.tcl))
+
+$(OUT)/10_final.png: $(OUT)/10_final_picture.hash
+	PICTURE_STAGE=10_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -log $(OUT)/10_final_picture.log flow/picture.tcl > /dev/null
+	$(MAGICK) $@ -filter Box -resize 900x -colors 64 $(OUT)/10_final_small.png
 
 $(OUT)/final.def: $(OUT)/10_final.def
 	cp $< $@
