@@ -43,7 +43,7 @@ The plan's design review
      - serious
      - Each occasion striped over all four macros, gather priority over the
        ingress, window of two CCEs.
-     - model self-test (reads per cycle), testbench runs back_to_back and
+     - model self-test (reads per cycle), testbench runs hold1 and reconfig (beats back to back) and
        workload
    * - 3
      - A block's words in one macro need two or three reads for a 16-LLR
@@ -75,7 +75,7 @@ The plan's design review
      - serious
      - The synchronized core reset forces every gate open and holds every
        ``ce_in`` low, with the minimum length that the specification derives.
-     - testbench runs idle_reset, core_reset and reset_min, four-state reset
+     - testbench runs core_reset (also while the gates are closed) and reset_min, four-state reset
        simulation
    * - 7
      - A ring reset drops a toggled commit request, which the core reads as a
@@ -187,5 +187,5 @@ A second review of the plan
      - Plan change: the request drops at the first ring edge and the registers
        clear two ring cycles later, which the 8-cycle minimum ring reset
        covers.
-     - testbench runs ring_reset and reset_min (every cycle of a commit),
+     - testbench runs ring_reset, reset_min and reset_sweep (every cycle of a commit),
        sign-off crossing check

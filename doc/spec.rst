@@ -522,23 +522,26 @@ Pipeline constants
      - Value
    * - ``G_LAT``
      - last buffer read of a CCE to the first row that may use it
-     - fixed by the RTL, see runs/
+     - 3
    * - ``L_B0``
      - last beat accepted at the pins to phase B's gather start
-     - fixed by the RTL, see runs/
+     - 3
    * - ``D_END``
      - issue of phase B's last row to ``dec_pass_done`` at the pins
-     - fixed by the RTL, see runs/
+     - 18
    * - ``D_EMPTY``
      - last beat accepted to ``dec_pass_done`` for a pass without rows
-     - fixed by the RTL, see runs/
+     - 21
    * - ``L_REL``
      - ``dec_pass_done`` at the pins to the first ``dec_valid`` of a release,
        with no other release in flight and ``dec_ready`` high
-     - fixed by the RTL, see runs/
+     - 6
 
-The reference model and the test cases take these from one place in the model,
-so a change in the RTL is followed by regenerating the cases.
+The values are those of the RTL that the testbench ran at the commit named in
+the README. The reference model and the test cases take them from one place in
+the model, so a change in the RTL is followed by regenerating the cases. With
+them the model gives 212 combine cycles for the reference search space at 16
+lanes, and the workload run measures 212.
 
 
 Timing budgets at SS
@@ -677,7 +680,71 @@ Lane count
   divide evenly into two banks a lane.
 
 The first synthesis kept 16 lanes, the count nearest the planned cell count
-(runs/, *Lane count from the first synthesis*).
+(runs/, *Lane count from the first synthesis*). After the back end was
+pipelined for the clock, 16 lanes synthesize to about 108,000 cells, and 8 lanes
+would come nearer the plan's 82,000. We keep 16 because at 8 lanes the
+reference model gives 240 combine cycles with the RTL's constants, over the
+goal of 230.
+
+
+Verification
+------------
+
+The reference model (``model/``) computes the expected decoder stream, the
+status counters and the combine cycle count of every case, and checks the
+storage rules of the design review on each pass: one word for every lane in
+every row, at most one read and one write of a lane word in a pass, and the
+buffer reads per cycle. ``model/gen_cases.py`` writes the cases under
+``tests/cases/``. The self-checking testbench plays them and scoreboards every
+beat. Its runs, by the names used in the review table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Name
+     - Plusargs
+     - What it covers
+   * - workload
+     - ``+case=workload +test=play``
+     - reference search space, four staggered starts, prints
+       ``FIGURE combine_cycles`` and ``FIGURE release_latency``, activity for
+       power
+   * - random_flow
+     - ``+case=workload +test=play +eq_rate=50 +dec_rate=50 +seed=2``
+     - random ``eq_valid`` and ``dec_ready``
+   * - pruning
+     - ``+case=pruning +test=play``
+     - hypotheses pruned at their second to fourth repetition, thresholds on
+       the metric boundary
+   * - al1
+     - ``+case=al1 +test=play +eq_rate=80 +dec_rate=60 +seed=3``
+     - AL1 and AL2 candidates on a two-symbol CORESET, saturating sums
+   * - reconfig
+     - ``+case=reconfig +test=play``
+     - reconfiguration over the ring, back-to-back occasions, a release
+       interrupted by the next pass
+   * - hold1
+     - ``+case=hold1 +test=play +cuts=0``
+     - ``dec_ready`` low across one occasion, last-symbol beats back to back
+   * - hold2
+     - ``+case=hold2 +test=play +cuts=1``
+     - ``dec_ready`` low across two occasions, the cut release
+   * - core_reset
+     - ``+case=reset +test=core_reset``
+     - core reset alone in mid-traffic and while the clock gates are closed,
+       an access in the first cycle after it
+   * - ring_reset
+     - ``+case=reset +test=ring_reset``
+     - ring reset alone in mid-traffic, an abandoned frame, an access in the
+       first cycle after it
+   * - reset_min
+     - ``+case=reset +test=min_reset +seed=5``
+     - both resets at their minimum length, together and alone, from a random
+       start
+   * - reset_sweep
+     - ``+case=reset +alt=reconfig +test=sweep``
+     - minimum-length resets in every cycle of a commit between the clocks
 
 
 Rev B change
