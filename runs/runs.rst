@@ -19,9 +19,21 @@ placement, repair       16     placement       -533.4    -410,830    +18.8   not
 unit guides             16     legalization    n/a       n/a         n/a     n/a       n/a  n/a          n/a      ``unit-guides.rst``
                                failed
 scmb                    16     placement       -536.4    -360,992    +18.6   85 (1)    n/a  40,296       102,676  ``first-placement.rst``
+pipelined back end      16     placement       -3.7      -3.7        n/a     not run   n/a  n/a          n/a      ``backend-pipelining.rst``
+layout trial            16     GDS             +1.6      0 (clk)     +9.6    16 (2)    0    n/a          n/a      ``routing-first.rst``
+scmb at ``9341100``     16     GDS             +5.9      0           +3.6    62 (2)    0    44,641       126,680  ``routing-first.rst``,
+                                                                                                                  ``signoff-first-full-run.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
+
+(2) Tracks over the global router's adjusted capacity (every such edge still has
+free tracks). Detailed routing ended with 0 violations on both runs.
+
+Rows from the "layout trial" on give routed slack at SS with extracted wires
+and hold at FF. The last row's sign-off run gives +3.3 ps setup and +3.3 ps hold
+at the worst mode and corner. Its synthesis gave 107,731 cells; the cell column
+there counts placed logic cells without taps and fill (repair and clock tree buffers included).
 
 The ``scmb`` run synthesized 90,872 cells (``lane-count.rst``), and its
 placement is shown in ``scmb-placement.png``.
@@ -40,3 +52,7 @@ Records
   placement, and the RTL and constraint causes of the worst paths.
 - ``unit-guides.rst``: region guides for the middle-region units, which failed.
 - ``floorplan-check.rst``: the floorplan check failing on bad layouts.
+- ``backend-pipelining.rst``: the RTL changes that took the core clock from
+  -536 ps to -3.7 ps at placement.
+- ``routing-first.rst``: scan stitching, clock tree and routing to GDS.
+- ``signoff-first-full-run.rst``: excerpts of the first whole sign-off run.
