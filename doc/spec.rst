@@ -657,7 +657,10 @@ the netlist after the scan swap, about 13,900 um2 of cells, and gets a core of
 bands hold eight lanes, with the channels widened to 10.80 um so that each band
 end is 10.00 um. The middle region is then 101.2 um tall between the band
 halos, and the through-bus pins stand 0.573 um apart over x = 85.2 to 293.0 um.
-The floorplan script derives these from the netlist's area at every run. The
+The floorplan script derives these from the netlist's area at every run. After
+the back end was pipelined (runs/, *Scan stitching, clock tree and routing to
+GDS*) the cells take 17,185 um2 and the core is 389.45 by 194.94 um at 55.9%,
+still eight lanes a band, with 11.00 um channels and 16.96 um band ends. The
 RTL still changes, so the outline is not yet frozen.
 
 
