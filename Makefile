@@ -161,14 +161,15 @@ sim:
 	echo "$$((run - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # CONTINUOUS INTEGRATION
-# Function checks, the flow through GDS with its own checks, the constraints on the placed design and the
-# equivalence of the final netlist. A failure of our own checks passes only as an item that signoff/pending lists.
+# Function checks, the flow through GDS with its own checks, legal macros and connected supplies on the final
+# database, the constraints on the placed design and the equivalence of the final netlist. A failure of our own checks passes only as an item that signoff/pending lists.
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 .PHONY: ci
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) layout check-floorplan
+	$(SIGNOFF) --only placement,macros,grid --out build/signoff/ci_layout
 	$(SIGNOFF) --early $(OUT)/5_place.def --out build/signoff/ci_early
 	$(MAKE) equiv-layout
 	$(MAKE) equiv-rtl || scripts/open_item.sh equivalence_rtl
