@@ -18,7 +18,7 @@ foreach file [library_files FF] {
   }
 }
 
-# Every stage that sources this file runs behind the clock tree. With clock_tree_built set, the SDC helper
+# Every stage that sources this file runs behind the clock tree. With clock_tree_built set, the SDC procedure
 # for port budgets takes its reference from the tree's arrivals, and the clocks are propagated in both modes.
 proc read_modes {} {
   read_sdc -mode func $::env(SDC_FILE)

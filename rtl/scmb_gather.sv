@@ -48,33 +48,7 @@ module scmb_gather
 
   localparam int CCE_LLRS = 108;
 
-  // HELPERS
-  function automatic logic [5:0] lowest_cce(input logic [MAX_CCE-1:0] used);
-    logic [5:0] index;
-    index = '0;
-    for (int i = MAX_CCE - 1; i >= 0; i--) begin
-      if (used[i]) begin
-        index = 6'(i);
-      end
-    end
-    return index;
-  endfunction
-
-  // Returns {wrapped, index} of the next used CCE after e, in list order.
-  function automatic logic [6:0] next_cce(input logic [MAX_CCE-1:0] used, input logic [5:0] e);
-    logic       found;
-    logic [5:0] index;
-    found = 1'b0;
-    index = '0;
-    for (int i = MAX_CCE - 1; i >= 0; i--) begin
-      if (used[i] && 6'(i) > e) begin
-        found = 1'b1;
-        index = 6'(i);
-      end
-    end
-    return found ? {1'b0, index} : {1'b1, lowest_cce(used)};
-  endfunction
-
+  // FUNCTIONS
   // Stream position of CCE LLR p within the concatenated segments.
   function automatic int segment_position(input int dur, input int p);
     int reg_index;

@@ -1,4 +1,4 @@
-// Sizes, configuration record and shared helpers of the soft combiner.
+// Sizes, configuration record and shared functions of the soft combiner.
 package scmb_pkg;
 
   // SIZES
@@ -27,5 +27,32 @@ package scmb_pkg;
     logic [CANDS-1:0][5:0]  cand_first;
     logic [CANDS-1:0][2:0]  cand_al;      // AL = 1 << code
   } cfg_t;
+
+  // CCE LISTS
+  function automatic logic [5:0] lowest_cce(input logic [MAX_CCE-1:0] used);
+    logic [5:0] index;
+    index = '0;
+    for (int i = MAX_CCE - 1; i >= 0; i--) begin
+      if (used[i]) begin
+        index = 6'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Returns {wrapped, index} of the next used CCE after e, in list order.
+  function automatic logic [6:0] next_cce(input logic [MAX_CCE-1:0] used, input logic [5:0] e);
+    logic       found;
+    logic [5:0] index;
+    found = 1'b0;
+    index = '0;
+    for (int i = MAX_CCE - 1; i >= 0; i--) begin
+      if (used[i] && 6'(i) > e) begin
+        found = 1'b1;
+        index = 6'(i);
+      end
+    end
+    return found ? {1'b0, index} : {1'b1, lowest_cce(used)};
+  endfunction
 
 endpackage

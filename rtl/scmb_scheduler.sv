@@ -53,7 +53,7 @@ module scmb_scheduler
   localparam int ROT_BITS = $clog2(LANES);
   localparam int DIV_BITS = 12;
 
-  // HELPERS
+  // FUNCTIONS
   function automatic logic [CANDS-1:0] cover_mask(input logic [CANDS-1:0] enable, input logic [CANDS-1:0][5:0] first_cce,
                                                   input logic [CANDS-1:0][2:0] al_code, input logic [5:0] e);
     logic [CANDS-1:0] mask;
@@ -74,32 +74,6 @@ module scmb_scheduler
       count = count + 5'(mask[i]);
     end
     return count;
-  endfunction
-
-  function automatic logic [5:0] lowest_cce(input logic [MAX_CCE-1:0] used);
-    logic [5:0] index;
-    index = '0;
-    for (int i = MAX_CCE - 1; i >= 0; i--) begin
-      if (used[i]) begin
-        index = 6'(i);
-      end
-    end
-    return index;
-  endfunction
-
-  // Returns {wrapped, index} of the next used CCE after e, in list order.
-  function automatic logic [6:0] next_cce(input logic [MAX_CCE-1:0] used, input logic [5:0] e);
-    logic       found;
-    logic [5:0] index;
-    found = 1'b0;
-    index = '0;
-    for (int i = MAX_CCE - 1; i >= 0; i--) begin
-      if (used[i] && 6'(i) > e) begin
-        found = 1'b1;
-        index = 6'(i);
-      end
-    end
-    return found ? {1'b0, index} : {1'b1, lowest_cce(used)};
   endfunction
 
   function automatic logic [3:0] lowest_cand(input logic [CANDS-1:0] mask);

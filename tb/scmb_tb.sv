@@ -176,7 +176,7 @@ module scmb_tb;
   event      frame_last_byte;
   longint    ring_cycle = 0;
 
-  // HELPERS
+  // FUNCTIONS
   function automatic logic [31:0] xorshift(logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
