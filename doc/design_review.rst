@@ -161,7 +161,9 @@ A second review of the plan
      - Plan change: a pending commit blocks new starts, the ingress holds the
        next occasion once no hypothesis is live, and the load waits for the
        block to be idle.
-     - testbench run reconfig
+     - model self-test (commit pending while hypotheses are live), testbench
+       run reconfig (commit while idle); a testbench run with a commit during
+       live traffic is still to be written
    * - 3
      - After a core reset in mid-commit the detector takes the high request as
        its baseline, never loads and never acknowledges, which blocks every
