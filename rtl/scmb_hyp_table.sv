@@ -42,31 +42,6 @@ module scmb_hyp_table
   localparam int MERGED_BITS = 14;
   localparam int HALF = (GPR + 1) / 2;
 
-  // Carry-select sum in groups of `group` bits. Each group is added for
-  // both incoming carries, so the carry passes one multiplexer a group.
-  function automatic logic [20:0] add_select(input logic [19:0] a, input logic [19:0] b,
-                                             input logic carry_in, input int group);
-    logic [20:0] mask;
-    logic [20:0] result;
-    logic        carry;
-    mask = (21'd1 << group) - 21'd1;
-    result = '0;
-    carry = carry_in;
-    for (int base = 0; base < 21; base++) begin
-      if (base % group == 0) begin
-        logic [20:0] sum0;
-        logic [20:0] sum1;
-        logic [20:0] chosen;
-        sum0 = ((21'(a) >> base) & mask) + ((21'(b) >> base) & mask);
-        sum1 = ((21'(a) >> base) & mask) + (((21'(b) >> base) & mask) + 21'd1);
-        chosen = carry ? sum1 : sum0;
-        result = result | ((chosen & mask) << base);
-        carry = chosen[group];
-      end
-    end
-    return result;
-  endfunction
-
   // a < b from four five-bit compares joined as a tree
   function automatic logic less_than(input logic [19:0] a, input logic [19:0] b);
     logic [3:0] less;

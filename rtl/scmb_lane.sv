@@ -34,31 +34,6 @@ module scmb_lane
   localparam int MACROS = 2 * DEPTH;
   localparam int MACRO_BITS = (MACROS > 2) ? 2 : 1;
 
-  // Carry-select sum in groups of `group` bits. Each group is added for
-  // both incoming carries, so the carry passes one multiplexer a group.
-  function automatic logic [11:0] add_select(input logic [10:0] a, input logic [10:0] b,
-                                             input logic carry_in, input int group);
-    logic [11:0] mask;
-    logic [11:0] result;
-    logic        carry;
-    mask = (12'd1 << group) - 12'd1;
-    result = '0;
-    carry = carry_in;
-    for (int base = 0; base < 12; base++) begin
-      if (base % group == 0) begin
-        logic [11:0] sum0;
-        logic [11:0] sum1;
-        logic [11:0] chosen;
-        sum0 = ((12'(a) >> base) & mask) + ((12'(b) >> base) & mask);
-        sum1 = ((12'(a) >> base) & mask) + (((12'(b) >> base) & mask) + 12'd1);
-        chosen = carry ? sum1 : sum0;
-        result = result | ((chosen & mask) << base);
-        carry = chosen[group];
-      end
-    end
-    return result;
-  endfunction
-
   // INPUT STAGE
   // The crossbar registers sit by the crossbar and the mode vectors by the
   // table, so the lane registers the word and its mode beside its macros.

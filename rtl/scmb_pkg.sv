@@ -28,6 +28,32 @@ package scmb_pkg;
     logic [CANDS-1:0][2:0]  cand_al;      // AL = 1 << code
   } cfg_t;
 
+  // ADDERS
+  // Carry-select sum in groups of `group` bits. Each group is added for
+  // both incoming carries, so the carry passes one multiplexer a group.
+  function automatic logic [20:0] add_select(input logic [19:0] a, input logic [19:0] b,
+                                             input logic carry_in, input int group);
+    logic [20:0] mask;
+    logic [20:0] result;
+    logic        carry;
+    mask = (21'd1 << group) - 21'd1;
+    result = '0;
+    carry = carry_in;
+    for (int base = 0; base < 21; base++) begin
+      if (base % group == 0) begin
+        logic [20:0] sum0;
+        logic [20:0] sum1;
+        logic [20:0] chosen;
+        sum0 = ((21'(a) >> base) & mask) + ((21'(b) >> base) & mask);
+        sum1 = ((21'(a) >> base) & mask) + (((21'(b) >> base) & mask) + 21'd1);
+        chosen = carry ? sum1 : sum0;
+        result = result | ((chosen & mask) << base);
+        carry = chosen[group];
+      end
+    end
+    return result;
+  endfunction
+
   // CCE LISTS
   function automatic logic [5:0] lowest_cce(input logic [MAX_CCE-1:0] used);
     logic [5:0] index;
