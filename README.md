@@ -21,7 +21,7 @@ the macro columns.
 
 Figures come from the layout of commit `cc0ba9d` (RTL of `9341100`) and its
 first whole sign-off run (`runs/signoff-first-full-run.rst`). Later commits
-changed tests, documents and scripts, and moved two RTL functions into the
+changed tests, documents and scripts, and moved shared RTL functions into the
 package with a byte-identical synthesized netlist. The
 design is **not signed off**: that run passed every check except `record`, which
 needs one more whole run with `--record`, so its verdict with today's pending
