@@ -121,10 +121,31 @@ $(OUT)/final.gds: $(OUT)/final_gds.hash
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file_name=$(OUT)/10_final.def -rd platform=$(PLATFORM_DIR) \
 	  -rd macro=fakeram_256x64 -rd gds_file_name=$@ > $(OUT)/final_gds.log 2>&1 || { tail -20 $(OUT)/final_gds.log; exit 1; }
 
+# HAND-OFF VIEWS
+# Abstract, SDC and one Liberty model a corner, each from a session of its own, with the final netlist,
+# SPEF and GDS beside them.
+VIEW_FILES = $(addprefix $(OUT)/views/,scmb.lef scmb.sdc scmb_ss.lib scmb_ff.lib scmb.v scmb.spef scmb.gds)
+$(eval $(call stamp,views,$(OUT)/10_final.def $(OUT)/final.gds flow/views.tcl $(SDC_FILES)))
+
+.PHONY: views
+views: $(OUT)/views/scmb.lef
+
+$(OUT)/views/scmb.lef: $(OUT)/views.hash
+	@mkdir -p $(@D)
+	@for step in abstract SS FF; do \
+	  VIEW_STEP=$$step $(LAYOUT) -log $(OUT)/views_$$step.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(OUT)/views_$$step.log; exit 1; }; \
+	done
+	cp $(OUT)/10_final.v $(OUT)/views/scmb.v
+	cp $(OUT)/10_final.spef $(OUT)/views/scmb.spef
+	cp $(OUT)/final.gds $(OUT)/views/scmb.gds
+	@ls -l $(VIEW_FILES)
+
 # EQUIVALENCE
 # The final netlist is proved equal to the one after the scan flop swap (layout step), and that one to the
 # RTL (rtl step). Each reruns whenever its databases, the RTL or the scripts change.
 include tools/equiv.mk
+-include tools/netsim.mk
 EQUIV_DIR = build/equiv/$(RUN)
 EQUIV_SWAPPED ?= $(OUT)/3_scan.odb
 EQUIV_DATABASE ?= $(OUT)/10_final.odb
@@ -162,14 +183,54 @@ sim:
 
 # CONTINUOUS INTEGRATION
 # Function checks, the flow through GDS with its own checks, legal macros and connected supplies on the final
-# database, the constraints on the placed design and the equivalence of the final netlist. A failure of our own checks passes only as an item that signoff/pending lists.
+# database, the constraints on the placed design, routed slack and the equivalence of the final netlist.
+# A failure of our own checks passes only as an item that signoff/pending lists.
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 .PHONY: ci
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) layout check-floorplan
+	scripts/routed_slack.sh $(OUT)/10_final.slack.rpt || scripts/open_item.sh routed_slack
 	$(SIGNOFF) --only placement,macros,grid --out build/signoff/ci_layout
 	$(SIGNOFF) --early $(OUT)/5_place.def --out build/signoff/ci_early
 	$(MAKE) equiv-layout
 	$(MAKE) equiv-rtl || scripts/open_item.sh equivalence_rtl
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then our own checks of what it does not measure. Each of
+# ours that fails must stand in signoff/pending under its key. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = layout_targets floorplan routed_slack scan_shift reset_state equivalence_layout equivalence_rtl
+
+.PHONY: signoff own-checks $(addprefix own-,$(OWN_CHECKS))
+signoff: layout views
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory own-$$check > build/own_$$check.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "pass  $$check"; \
+	  elif scripts/open_item.sh $$check; then :; \
+	  else failed=$$((failed + 1)); tail -5 build/own_$$check.log; fi; \
+	done; echo "own checks: $$failed unlisted failures"; [ $$failed -eq 0 ]
+
+own-layout_targets: layout
+	$(PYTHON) scripts/layout_targets.py --netlist $(OUT)/10_final.v --def $(OUT)/10_final.def \
+	  --pin-access $(OUT)/9_route.pin_access.rpt --clock-report $(OUT)/10_final.clock.rpt \
+	  --settings flow/settings.tcl --sdc 'constraints/*/*.sdc'
+
+own-floorplan: check-floorplan
+
+own-routed_slack: layout
+	scripts/routed_slack.sh $(OUT)/10_final.slack.rpt
+
+own-equivalence_layout: equiv-layout
+
+own-equivalence_rtl: equiv-rtl
+
+own-scan_shift: scan-sim
+
+own-reset_state: reset-sim

@@ -112,8 +112,8 @@ to the block's M9 grid adds to that and must fit the chip's own share.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout for both revisions. None
-of them is committed.
+``make views`` builds them from the final database into ``build/scmb/views/``.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -121,18 +121,25 @@ of them is committed.
 
    * - View
      - Content
-   * - GDS
+   * - ``scmb.gds``
      - the merged layout
-   * - LEF
-     - abstract with pins, obstructions and the M8 and M9 power grid
-   * - Liberty
-     - timing model at SS and FF, mode ``func``
-   * - netlist
-     - Verilog of the routed design, with scan
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - the constraints of modes ``func`` and ``shift``
+   * - ``scmb.lef``
+     - abstract with the signal pins, the VDD and VSS pins of the M8 and M9
+       grid, and every used layer blocked over the die
+   * - ``scmb_ss.lib``, ``scmb_ff.lib``
+     - timing model of mode ``func`` at the slow and the fast corner, each
+       written with only that corner's libraries loaded
+   * - ``scmb.v``
+     - Verilog of the routed design with the scan ports, without taps and
+       fillers
+   * - ``scmb.spef``
+     - parasitics extracted from the final layout with the kit's typical rules
+   * - ``scmb.sdc``
+     - the constraints of mode ``func``, with the port budgets resolved
+       against the built clock tree
 
-Until ``make signoff`` passes for both revisions the views come from the best
-routed database, and the README says that the block is not signed off.
+The timing models are written without the port driving cells, because a
+driving cell on ``clk`` would add its delay to every arc. The SDC of mode
+``shift`` is ``constraints/shift/scmb.sdc``. Until ``make signoff`` passes the
+views come from the best routed database, and the README says that the block
+is not signed off.

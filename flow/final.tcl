@@ -16,6 +16,18 @@ check_placement -verbose
 # Written before extraction, which drops the router's patches.
 write_stage 10_final
 
+# NETLIST
+# Taps and fillers have no function and no simulation model, so the netlist leaves them out.
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $out/10_final.v
+
 # REPORTS
 read_extraction 10_final
 report_scenes 10_final
