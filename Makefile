@@ -145,7 +145,7 @@ $(OUT)/views/scmb.lef: $(OUT)/views.hash
 # The final netlist is proved equal to the one after the scan flop swap (layout step), and that one to the
 # RTL (rtl step). Each reruns whenever its databases, the RTL or the scripts change.
 include tools/equiv.mk
--include tools/netsim.mk
+include tools/netsim.mk
 EQUIV_DIR = build/equiv/$(RUN)
 EQUIV_SWAPPED ?= $(OUT)/3_scan.odb
 EQUIV_DATABASE ?= $(OUT)/10_final.odb
