@@ -611,6 +611,12 @@ Resets at the ports
      - cleared, shadow all zero (disabled)
      - kept, the core keeps running on its shadow
 
+Data outputs (``dec_llr``, ``dec_desc``, ``dec_last``, ``ring_out_data``,
+``tb_out_data``) are defined only while their valid is high, and may be unknown
+in simulation at other times. ``tb_out_valid`` has no reset and is known two
+``clk`` edges after ``tb_in_valid`` is. ``scan_out`` is defined in mode
+``shift`` only.
+
 With ``test_mode`` high both resets are taken straight from the pins. The
 minimum lengths and their derivation are in the specification, section
 Resets.
