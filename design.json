@@ -65,7 +65,8 @@
       "+case=reset +test=core_reset",
       "+case=reset +test=ring_reset",
       "+case=reset +test=min_reset +seed=5",
-      "+case=reset +alt=reconfig +test=sweep"
+      "+case=reset +alt=reconfig +test=sweep",
+      "+case=commit_live +test=play"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,9 +9,9 @@ from constants import L_REL
 from scmb_model import (
     Combiner, Config, ModelError, SimpleCombiner, bundle_of_cce, cce_llr_position, config_ops, encode_op,
     expect_word, hashed_candidates, make_beat, op_word, reference_config, release_timeline, require, run_ops,
-    ID_VALUE, LLRS_PER_CCE, OP_BEAT, OP_COMMIT, OP_DEC_HOLD, OP_DRAIN, OP_END, OP_GAP,
-    OP_STATUS, REG_COMMITS, REG_CORESET, REG_ID, REG_OCCASIONS, REG_PRUNED, REG_RELEASED, REG_REPETITION,
-    REG_TRUNCATED,
+    ID_VALUE, LLRS_PER_CCE, OP_BEAT, OP_COMMIT, OP_COMMIT_LOAD, OP_COMMIT_REQUEST, OP_DEC_HOLD, OP_DRAIN, OP_END,
+    OP_GAP, OP_RING_WRITE, OP_STATUS, REG_COMMITS, REG_CORESET, REG_ID, REG_OCCASIONS, REG_PRUNED, REG_RELEASED,
+    REG_REPETITION, REG_REQUANT, REG_TRUNCATED,
 )
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -210,6 +210,127 @@ def case_reset(lanes):
     return ops + status_ops(STATUS_ALL + [REG_ID]), True
 
 
+def changed_writes(cfg, ring):
+    """Ring writes of the registers that differ from `ring`, which is updated."""
+    ops = []
+    for address, value in cfg.registers():
+        if ring.get(address, 0) != value:
+            ops.append(encode_op(OP_RING_WRITE, address, value))
+            ring[address] = value
+    return ops
+
+
+def split_occasion(ops, beats):
+    """Splits an occasion's operations after its first `beats` beats."""
+    seen = 0
+    for index, op in enumerate(ops):
+        if seen == beats:
+            return ops[:index], ops[index:]
+        seen += op[0] == OP_BEAT
+    raise ModelError("occasion shorter than the split")
+
+
+def case_commit_live(lanes):
+    """Commits requested while hypotheses are live: early in an occasion, in its last symbol, while a release
+    streams, and with no hypothesis live but an occasion partly in the buffer. Every configuration has 162 beats
+    an occasion, so the occasion size stays fixed while its layout changes."""
+    configs = []
+    shapes = [
+        dict(dur=2, rb12=3, interleaved=1, size_code=1, n_shift=2, reps=3, period=1, rq_shift=1),
+        dict(dur=3, rb12=2, interleaved=0, reps=2, period=1, rq_shift=2),
+        dict(dur=1, rb12=6, interleaved=1, size_code=2, n_shift=5, reps=4, period=1, rq_shift=0),
+        dict(dur=2, rb12=3, interleaved=0, reps=1, period=2, rq_shift=2),
+        dict(dur=3, rb12=2, interleaved=1, size_code=0, n_shift=1, reps=2, period=1, rq_shift=1),
+    ]
+    levels = [[2, 2, 2, 1, 0], [3, 2, 1, 1, 0], [0, 2, 2, 1, 0], [4, 2, 0, 1, 0], [2, 1, 2, 1, 0]]
+    for index, (shape, counts) in enumerate(zip(shapes, levels)):
+        cfg = Config(enable=1, **shape)
+        offset = 3 * index
+        for c, (code, first) in enumerate(hashed_candidates(cfg.n_cce, counts, key=0x3C1 + 97 * index)):
+            cand = (c + offset) % 16
+            cfg.cand_en[cand], cfg.cand_al[cand], cfg.cand_first[cand] = 1, code, first
+        configs.append(cfg)
+    configs[1].thr_step[1] = 3460
+    rng = random.Random(707)
+    source = uniform_llrs(rng)
+    ring = {}
+    occasion = [0]
+
+    def occasion_at(cfg):
+        ops = occasion_ops(cfg, occasion[0], slot_number(occasion[0]), source, phase_a_gap(cfg, lanes))
+        occasion[0] += 1
+        return ops
+
+    def run(cfg, count):
+        ops = []
+        for _ in range(count):
+            ops += occasion_at(cfg) + [encode_op(OP_GAP, 0, RELEASE_GAP)]
+        return ops
+
+    def hold_gap(cfg):
+        # The next first beat arrives after the last decision, so no hypothesis is live then, and while the
+        # release of that decision still streams, so the ingress has to hold it until the load.
+        return cfg.check(lanes).combine_cycles() + 64
+
+    def request_in(cfg, beats):
+        head, tail = split_occasion(occasion_at(cfg), beats)
+        return head + [encode_op(OP_COMMIT_REQUEST)] + tail
+
+    first, second, third, fourth, fifth = configs
+    phase_a = (first.dur - 1) * first.symbol_words
+    ops = changed_writes(first, ring) + [encode_op(OP_COMMIT)]
+
+    # early in an occasion, two starts live, and a write while the registers are locked
+    ops += run(first, 4) + changed_writes(second, ring)
+    head, tail = split_occasion(occasion_at(first), 12)
+    require(12 + 8 < phase_a, "request too close to the pass start")
+    ops += head + [encode_op(OP_COMMIT_REQUEST), encode_op(OP_RING_WRITE, REG_REQUANT, 3)] + tail
+    ops += [encode_op(OP_GAP, 0, RELEASE_GAP)] + occasion_at(first) + [encode_op(OP_GAP, 0, hold_gap(first))]
+
+    # in the last symbol, after the pass has started and opened its start
+    ops += run(second, 2) + changed_writes(third, ring)
+    phase_a = (second.dur - 1) * second.symbol_words
+    ops += request_in(second, phase_a + 20) + [encode_op(OP_GAP, 0, RELEASE_GAP)]
+    ops += occasion_at(second) + [encode_op(OP_GAP, 0, hold_gap(second))]
+
+    # while a release streams, three starts still live
+    ops += run(third, 3) + changed_writes(fourth, ring)
+    ops += occasion_at(third) + [encode_op(OP_GAP, 0, hold_gap(third) - 20), encode_op(OP_COMMIT_REQUEST, 1),
+                                  encode_op(OP_GAP, 0, RELEASE_GAP)]
+    ops += run(third, 2) + occasion_at(third) + [encode_op(OP_GAP, 0, hold_gap(third))]
+
+    # nothing live, an occasion partly in the buffer
+    ops += run(fourth, 1) + changed_writes(fifth, ring)
+    ops += request_in(fourth, 40) + [encode_op(OP_GAP, 0, RELEASE_GAP)]
+
+    ops += run(fifth, 3)
+    ops += status_ops(STATUS_ALL + [REG_REQUANT, REG_REPETITION])
+    return ops, False
+
+
+def mark_loads(ops, lanes):
+    """Puts a load mark after the operation at which the model takes a commit requested during traffic. Its data
+    is the number of output beats decided before the load."""
+    if not any(op[0] == OP_COMMIT_REQUEST for op in ops):
+        return ops
+    model = Combiner(lanes)
+    result = []
+    requested = False
+    for op in ops:
+        if op[0] == OP_COMMIT_REQUEST:
+            require(not requested, "commit requested while one is pending")
+            requested = True
+        elif requested:
+            require(op[0] in (OP_BEAT, OP_GAP, OP_RING_WRITE), "operation %02x while a commit is pending" % op[0])
+        run_ops(model, [op])
+        result.append(op)
+        if requested and not model.commit_pending:
+            result.append(encode_op(OP_COMMIT_LOAD, 0, len(model.output)))
+            requested = False
+    require(not requested, "a requested commit is never loaded")
+    return result
+
+
 CASES = {
     "workload": case_workload,
     "pruning": case_pruning,
@@ -218,6 +339,7 @@ CASES = {
     "hold1": lambda lanes: case_hold(lanes, 1),
     "hold2": lambda lanes: case_hold(lanes, 2),
     "reset": case_reset,
+    "commit_live": case_commit_live,
 }
 
 
@@ -244,7 +366,7 @@ def status_value(register, counters, timing, ring):
 
 def build(name, lanes):
     ops, exact = CASES[name](lanes)
-    ops = ops + [encode_op(OP_END)]
+    ops = mark_loads(ops + [encode_op(OP_END)], lanes)
 
     model = Combiner(lanes)
     events = []

@@ -26,6 +26,8 @@ OP_GAP = 0x04
 OP_DRAIN = 0x05
 OP_STATUS = 0x06
 OP_DEC_HOLD = 0x07
+OP_COMMIT_REQUEST = 0x08
+OP_COMMIT_LOAD = 0x09
 
 # REGISTER ADDRESSES
 REG_ID = 0x00
@@ -499,6 +501,7 @@ class Combiner:
         self.release_words = set()
         self.release_pass = -2
         self.commit_pending = False
+        self.start_blocked = False
 
     # ring and commit
 
@@ -540,9 +543,13 @@ class Combiner:
         self.buffer[w % BUFFER_MACROS][half + w // BUFFER_MACROS] = data
         self.beat_index += 1
         event = None
+        # A start is opened when its pass starts, so a commit requested later in the occasion does not block it.
         if cfg.dur > 1 and self.beat_index == (cfg.dur - 1) * cfg.symbol_words:
             event = ("phase_a", self.layout)
+            self.start_blocked = self.commit_pending
         if self.beat_index == cfg.beats:
+            if cfg.dur == 1:
+                self.start_blocked = self.commit_pending
             event = ("end", self.combine_pass())
             self.beat_index = 0
             self.ingress_occasion += 1
@@ -563,7 +570,7 @@ class Combiner:
         cfg = self.config
         layout = self.layout
         opened = None
-        if self.occasion % cfg.period == 0 and not self.commit_pending:
+        if self.occasion % cfg.period == 0 and not self.start_blocked:
             opened = (self.occasion // cfg.period) % START_SLOTS
             for c in cfg.enabled_candidates():
                 self.table[(opened, c)].open()
@@ -722,6 +729,7 @@ class SimpleCombiner:
         self.release_count = 0
         self.output = []
         self.pending = False
+        self.start_blocked = False
 
     def ring_write(self, address, value):
         if not self.pending:
@@ -770,7 +778,10 @@ class SimpleCombiner:
         if not self.stream:
             self.slot_index = (data >> 52) & 0x7FF
         self.stream.extend(llrs_of_word(data))
-        if len(self.stream) == 8 * self.config.beats:
+        cfg = self.config
+        if len(self.stream) == 8 * max(cfg.dur - 1, 1) * cfg.symbol_words:
+            self.start_blocked = self.pending
+        if len(self.stream) == 8 * cfg.beats:
             self.combine()
             self.stream = []
             self.occasion += 1
@@ -779,7 +790,7 @@ class SimpleCombiner:
 
     def combine(self):
         cfg = self.config
-        if self.occasion % cfg.period == 0 and not self.pending:
+        if self.occasion % cfg.period == 0 and not self.start_blocked:
             slot = (self.occasion // cfg.period) % START_SLOTS
             for c in cfg.enabled_candidates():
                 self.hypotheses[(slot, c)] = {"reps": 0, "metric": 0, "sums": None}
@@ -838,7 +849,7 @@ def run_ops(model, ops):
         event = None
         if op == OP_RING_WRITE:
             model.ring_write(arg, data & 0xFF)
-        elif op == OP_COMMIT:
+        elif op in (OP_COMMIT, OP_COMMIT_REQUEST):
             model.commit()
         elif op == OP_BEAT:
             event = model.beat(data)
@@ -954,7 +965,7 @@ def release_timeline(ops, events, rate):
             hold = bool(data & 1)
         elif op == OP_DRAIN:
             time = settle("drain")
-        elif op == OP_COMMIT:
+        elif op in (OP_COMMIT, OP_COMMIT_LOAD):
             time = settle("commit")
         elif op == OP_STATUS:
             require(previous in (OP_DRAIN, OP_STATUS), "status read without a drain before it")

@@ -16,6 +16,8 @@ module scmb_tb;
   localparam logic [7:0] OP_DRAIN = 8'h05;
   localparam logic [7:0] OP_STATUS = 8'h06;
   localparam logic [7:0] OP_DEC_HOLD = 8'h07;
+  localparam logic [7:0] OP_COMMIT_REQUEST = 8'h08;
+  localparam logic [7:0] OP_COMMIT_LOAD = 8'h09;
 
   localparam logic [7:0] CMD_WRITE = 8'h01;
   localparam logic [7:0] CMD_READ = 8'h02;
@@ -38,6 +40,7 @@ module scmb_tb;
   localparam int RING_RESET_MIN = 8;
   localparam int FIRST_BEAT_WAIT = 24;   // skid stall allowed on a first beat while a buffer half is free
   localparam real RING_PERIOD_NS = 16.276;
+  localparam int COMMIT_WAIT = 100000;  // core cycles from a request during traffic to COMMIT reading 0
 
   logic [79:0]  ops0 [MAX_OPS];
   logic [79:0]  ops1 [MAX_OPS];
@@ -176,6 +179,25 @@ module scmb_tb;
   event      frame_last_byte;
   longint    ring_cycle = 0;
 
+  // COMMIT DURING TRAFFIC
+  logic      commit_busy = 1'b0;       // COMMIT written, not yet read back as 0
+  logic      load_marked = 1'b0;       // the case has passed the point at which the model loads
+  logic      first_beat_hold = 1'b0;
+  int        first_beat_held = 0;
+  int        epoch = 0;
+  int        occasions_in_epoch = 0;
+  logic [7:0] epoch_coreset = '0;
+  int        epoch_reps [int];
+  int        epoch_period [int];
+  logic      epoch_checked [int];      // configurations around a commit during traffic
+  int        started_before_request [int];
+  int        slot_epoch [int];
+  int        slot_occasion [int];
+  int        old_passes_needed;
+  int        old_stream_beats;
+  int        starts_checked = 0;
+  logic      candidate_first = 1'b1;
+
   // FUNCTIONS
   function automatic logic [31:0] xorshift(logic [31:0] state);
     state ^= state << 13;
@@ -239,6 +261,9 @@ module scmb_tb;
     $display("NOTE %0d input beats accepted (%0d dropped while disabled), %0d output beats, %0d passes, %0d releases cut",
              beats_accepted, beats_dropped, beats_received, passes_seen, cuts_seen);
     $display("NOTE longest wait of a first beat with a buffer half free: %0d cycles", first_wait_max);
+    if (started_before_request.num() > 0)
+      $display("NOTE %0d commit(s) requested during traffic, %0d candidate starts checked against them",
+               started_before_request.num(), starts_checked);
     finish_run();
   endtask
 
@@ -334,7 +359,7 @@ module scmb_tb;
 
       // A first beat may wait for a buffer half only while two occasions are in the buffer
       if (eq_valid && !eq_ready && rst_n && beats_per_occasion != 0 && beat_in_occasion == 0 &&
-          last_beat_cycles.size() < 2)
+          last_beat_cycles.size() < 2 && !first_beat_hold)
         first_wait++;
       else
         first_wait = 0;
@@ -348,8 +373,10 @@ module scmb_tb;
       accepted = eq_valid && eq_ready;
       eq_held = eq_valid && !eq_ready && rst_n;
       eq_held_data = eq_data;
+      if (first_beat_hold && eq_valid && !eq_ready)
+        first_beat_held++;
       if (accepted)
-        input_accepted();
+        input_accepted(eq_data);
 
       // Output skid rule
       if (skid_held && rst_n && (dec_valid !== 1'b1 || {dec_desc, dec_last, dec_llr} !== skid_value))
@@ -380,11 +407,20 @@ module scmb_tb;
     dec_ready_next = !dec_hold && chance(rng_dec, dec_rate);
   end
 
-  task automatic input_accepted();
+  task automatic input_accepted(logic [63:0] data);
     beats_accepted++;
     if (beats_per_occasion == 0) begin
       beats_dropped++;
       return;
+    end
+    if (beat_in_occasion == 0) begin
+      slot_epoch[int'(data[62:52])] = epoch;
+      slot_occasion[int'(data[62:52])] = occasions_in_epoch;
+      occasions_in_epoch++;
+    end
+    if (first_beat_hold) begin
+      $display("NOTE cycle %0d: first beat after the load point held %0d cycles", cycle, first_beat_held);
+      first_beat_hold = 1'b0;
     end
     beat_in_occasion++;
     if (beat_in_occasion == beats_per_occasion) begin
@@ -453,6 +489,9 @@ module scmb_tb;
       return;
     end
     expected = expect_at(stream_slot, stream_index);
+    if (candidate_first)
+      check_start(dec_desc);
+    candidate_first = dec_last;
     if (cand_beats > 0 && (dec_desc & ~32'h4000_0000) != (cand_desc & ~32'h4000_0000))
       fail($sformatf("descriptor %08h changed within a candidate (was %08h)", dec_desc, cand_desc));
 
@@ -621,7 +660,7 @@ module scmb_tb;
   task automatic ring_write(logic [7:0] address, logic [7:0] data);
     logic [7:0] unused;
     ring_access(CMD_WRITE, address, data, unused);
-    if (address != REG_COMMIT && address != REG_SNAPSHOT)
+    if (address != REG_COMMIT && address != REG_SNAPSHOT && !commit_busy)
       ring_mirror[address] = data;
   endtask
 
@@ -672,6 +711,141 @@ module scmb_tb;
     beats_per_occasion = occasion_beats(ring_mirror[REG_CORESET]);
     if (beat_in_occasion != 0)
       fail("commit completed with a partial occasion sent");
+    new_epoch();
+  endtask
+
+  task automatic new_epoch();
+    epoch++;
+    occasions_in_epoch = 0;
+    epoch_coreset = ring_mirror[REG_CORESET];
+    epoch_reps[epoch] = int'(ring_mirror[REG_REPETITION][3:0]);
+    epoch_period[epoch] = int'(ring_mirror[REG_REPETITION][7:4]);
+  endtask
+
+  // COMMIT DURING TRAFFIC
+  // Occasions whose pass has started. A pass starts once every symbol but the last is in the buffer, and for a
+  // one-symbol CORESET after the last beat. The case leaves the previous pass time to end before a request.
+  function automatic int occasions_started();
+    int dur;
+    int phase_a_beats;
+    dur = int'(epoch_coreset[1:0]);
+    phase_a_beats = (dur - 1) * 27 * int'(epoch_coreset[6:4]);
+    if (beat_in_occasion == 0 || (dur > 1 && beat_in_occasion >= phase_a_beats))
+      return occasions_in_epoch;
+    return occasions_in_epoch - 1;
+  endfunction
+
+  // The descriptor's slot index names the occasion of the decision, and a release comes R occasions after its
+  // start, so the start occasion follows from the descriptor alone. A start opened while a commit was pending
+  // shows either as a start after the request or as a release too early in the next configuration.
+  task automatic check_start(logic [31:0] desc);
+    int slot_index;
+    int owner;
+    int start;
+    slot_index = int'(desc[29:19]);
+    if (!slot_epoch.exists(slot_index) || !epoch_checked.exists(slot_epoch[slot_index]))
+      return;
+    owner = slot_epoch[slot_index];
+    start = slot_occasion[slot_index] - epoch_reps[owner] + 1;
+    starts_checked++;
+    if (start < 0)
+      fail($sformatf("candidate %08h released in occasion %0d after a load, before any start of that configuration has %0d repetitions",
+                     desc, slot_occasion[slot_index], epoch_reps[owner]));
+    else if (started_before_request.exists(owner) && start >= started_before_request[owner])
+      fail($sformatf("candidate %08h started in occasion %0d, after the commit request (%0d occasions started)",
+                     desc, start, started_before_request[owner]));
+    else if (start % epoch_period[owner] != 0 || int'(desc[14:13]) != (start / epoch_period[owner]) % 4 ||
+             int'(desc[18:15]) != epoch_reps[owner])
+      fail($sformatf("candidate %08h released in occasion %0d does not match a start of period %0d and %0d repetitions",
+                     desc, slot_occasion[slot_index], epoch_period[owner], epoch_reps[owner]));
+  endtask
+
+  // The request is written while hypotheses are live, and COMMIT is polled in the background while the case
+  // goes on. With request_streaming set, a release must be streaming while the request is written.
+  task automatic request_commit(logic request_streaming);
+    int received;
+    await_commit_done();
+    started_before_request[epoch] = occasions_started();
+    epoch_checked[epoch] = 1'b1;
+    received = beats_received;
+    load_marked = 1'b0;
+    ring_write(REG_COMMIT, 8'h01);
+    commit_busy = 1'b1;
+    $display("NOTE cycle %0d: commit requested at beat %0d of occasion %0d, %0d occasions started, %0d output beats during the write",
+             cycle, beat_in_occasion, occasions_in_epoch - (beat_in_occasion != 0), started_before_request[epoch],
+             beats_received - received);
+    if (request_streaming && beats_received == received)
+      fail("no release was streaming while the commit request was written");
+    fork
+      watch_commit();
+    join_none
+  endtask
+
+  task automatic watch_commit();
+    logic [7:0] value;
+    logic acknowledged;
+    longint start;
+    start = cycle;
+    acknowledged = 1'b0;
+    do begin
+      repeat (2) @(posedge ring_clk);
+      ring_read(REG_COMMIT, value);
+      if (value[1] && !acknowledged) begin
+        acknowledged = 1'b1;
+        acknowledge_seen();
+      end
+    end while (value[1:0] != 2'b00 && cycle - start < COMMIT_WAIT);
+    if (value[1:0] != 2'b00)
+      fail($sformatf("COMMIT still reads %02h %0d cycles after a request during traffic", value, COMMIT_WAIT));
+    else if (!acknowledged)
+      acknowledge_seen();
+    commit_busy = 1'b0;
+  endtask
+
+  // The load needs every pass of the old configuration decided and its last release read. The ring sees the
+  // acknowledge two ring edges after the load at the earliest, which is more than dec_pass_done and the last
+  // beats need to reach the pins with dec_ready high.
+  task automatic acknowledge_seen();
+    $display("NOTE cycle %0d: commit acknowledge seen on the ring", cycle);
+    if (!load_marked) begin
+      fail("commit acknowledged while occasions of the old configuration were still to come");
+      return;
+    end
+    if (passes_seen < old_passes_needed)
+      fail($sformatf("commit acknowledged with %0d passes of the old configuration still to come",
+                     old_passes_needed - passes_seen));
+    if (dec_rate == 100 && !dec_hold && stream_index < old_stream_beats)
+      fail($sformatf("commit acknowledged with %0d beats of the old releases still to come",
+                     old_stream_beats - stream_index));
+  endtask
+
+  // From here on the beats belong to the new configuration. The ingress may hold the next first beat until the
+  // load.
+  task automatic commit_load_point(int slot, int decided_beats);
+    if (!commit_busy)
+      fail("load point without a commit request in progress");
+    if (beat_in_occasion != 0)
+      fail("load point with a partial occasion sent");
+    old_passes_needed = passes_seen + last_beat_cycles.size();
+    old_stream_beats = decided_beats;
+    load_marked = 1'b1;
+    first_beat_hold = 1'b1;
+    first_beat_held = 0;
+    beats_per_occasion = occasion_beats(ring_mirror[REG_CORESET]);
+    if (meta_at(slot, 3) != 0 && beats_per_occasion != int'(meta_at(slot, 3)))
+      fail($sformatf("case %s: %0d beats an occasion from its registers, %0d in its metadata",
+                     case_name[slot], beats_per_occasion, meta_at(slot, 3)));
+    new_epoch();
+    epoch_checked[epoch] = 1'b1;
+  endtask
+
+  task automatic await_commit_done();
+    longint start;
+    start = cycle;
+    while (commit_busy && cycle - start < COMMIT_WAIT)
+      @(posedge clk);
+    if (commit_busy)
+      fail("commit handshake did not finish");
   endtask
 
   task automatic read_status(logic [7:0] address, output logic [7:0] value);
@@ -731,10 +905,13 @@ module scmb_tb;
         OP_BEAT: beat_queue.push_back(op[63:0]);
         OP_RING_WRITE: begin
           wait_beats_done();
+          if (load_marked)
+            await_commit_done();
           ring_write(op[71:64], op[7:0]);
         end
         OP_COMMIT: begin
           wait_beats_done();
+          await_commit_done();
           do_commit();
           if (meta_at(slot, 3) != 0 && beats_per_occasion != int'(meta_at(slot, 3)))
             fail($sformatf("case %s: %0d beats an occasion from its registers, %0d in its metadata",
@@ -744,9 +921,13 @@ module scmb_tb;
           wait_beats_done();
           repeat (int'(op[31:0])) @(posedge clk);
         end
-        OP_DRAIN: drain();
+        OP_DRAIN: begin
+          await_commit_done();
+          drain();
+        end
         OP_STATUS: begin
           wait_beats_done();
+          await_commit_done();
           if (!skip_status) begin
             read_status(op[71:64], value);
             if (value != op[7:0])
@@ -757,6 +938,14 @@ module scmb_tb;
         OP_DEC_HOLD: begin
           wait_beats_done();
           dec_hold = op[0];
+        end
+        OP_COMMIT_REQUEST: begin
+          wait_beats_done();
+          request_commit(op[64]);
+        end
+        OP_COMMIT_LOAD: begin
+          wait_beats_done();
+          commit_load_point(slot, int'(op[31:0]));
         end
         default: fail($sformatf("case %s: unknown operation %02h at %0d", case_name[slot], op[79:72], i));
       endcase
@@ -789,6 +978,7 @@ module scmb_tb;
   task automatic run_case(int slot);
     start_stream(slot);
     play(slot, 0, op_count(slot), 1'b0);
+    await_commit_done();
     drain();
     check_stream_complete();
     check_passes(slot);
@@ -850,6 +1040,7 @@ module scmb_tb;
     skid_held = 1'b0;
     eq_held = 1'b0;
     cand_beats = 0;
+    candidate_first = 1'b1;
   endtask
 
   // Asserted from the current time, released on a falling edge after `length` rising edges.
