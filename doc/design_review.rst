@@ -162,8 +162,8 @@ A second review of the plan
        next occasion once no hypothesis is live, and the load waits for the
        block to be idle.
      - model self-test (commit pending while hypotheses are live), testbench
-       run reconfig (commit while idle); a testbench run with a commit during
-       live traffic is still to be written
+       runs reconfig (commit while idle) and commit_live (commits at four
+       points with live hypotheses)
    * - 3
      - After a core reset in mid-commit the detector takes the high request as
        its baseline, never loads and never acknowledges, which blocks every

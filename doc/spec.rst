@@ -748,6 +748,11 @@ beat. Its runs, by the names used in the review table:
    * - reset_sweep
      - ``+case=reset +alt=reconfig +test=sweep``
      - minimum-length resets in every cycle of a commit between the clocks
+   * - commit_live
+     - ``+case=commit_live +test=play``
+     - commits requested early in an occasion, in the last symbol, while a
+       release streams and with an occasion half buffered, each with live
+       hypotheses; no start while pending, acknowledge only after the load
 
 
 Rev B change
