@@ -5,8 +5,8 @@ The block is one flat hard macro on ASAP7 (top module ``scmb``), delivered in
 two revisions. Rev B is an ECO on the routed base database, so both revisions
 share the outline, pin positions, macro placement and clock tree. Their
 sign-off configurations are ``scmb`` and ``scmb_revb``, with the same limits.
-The outline is a 2:1 rectangle, long side east-west. It is fixed at RTL freeze
-and has not been frozen yet, so pin positions are provisional. The ports,
+The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze: the
+die is 393.768 by 199.260 um, with the core 2.16 um inside it on every side. The ports,
 budgets and reset behaviour are specified in the interface specification.
 
 

@@ -660,8 +660,30 @@ halos, and the through-bus pins stand 0.573 um apart over x = 85.2 to 293.0 um.
 The floorplan script derives these from the netlist's area at every run. After
 the back end was pipelined (runs/, *Scan stitching, clock tree and routing to
 GDS*) the cells take 17,185 um2 and the core is 389.45 by 194.94 um at 55.9%,
-still eight lanes a band, with 11.00 um channels and 16.96 um band ends. The
-RTL still changes, so the outline is not yet frozen.
+still eight lanes a band, with 11.00 um channels and 16.96 um band ends.
+
+The RTL was frozen at commit ``ef8adee``, and the outline with it. At that
+netlist the cells after the scan swap take 17,184.5 um2 and the macros
+25,280.6 um2, so 56% gives a core of 75,831 um2. Rounded up to whole pairs of
+sites and rows it is fixed as follows (``core_fixed_size`` in the flow
+settings):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Box
+     - Width x height (um)
+     - Area (um2)
+   * - Core
+     - 389.448 x 194.940
+     - 75,919
+   * - Die (2.16 um margin)
+     - 393.768 x 199.260
+     - 78,462
+
+The starting utilization is 55.9%. Later RTL changes need a reason from a
+report, a review or a failing test, and they keep this outline.
 
 
 Lane count

@@ -42,6 +42,11 @@ set site_width [um [$site getWidth]]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {ceil(sqrt($core_target / $core_aspect) / (2 * $site_width)) * 2 * $site_width}]
 set core_height [expr {ceil($core_aspect * $core_width / (2 * $row_height)) * 2 * $row_height}]
+
+# The outline was fixed at RTL freeze from that netlist's area, so later netlists keep it.
+if {[info exists core_fixed_size]} {
+  lassign $core_fixed_size core_width core_height
+}
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -2,6 +2,7 @@
 set core_utilization 0.56        ;# cells and macros over the core, at the scan netlist's area
 set core_utilization_tolerance 0.04  ;# placement adds port buffers and repair
 set core_aspect 0.5              ;# height over width, long side east-west
+set core_fixed_size {389.448 194.940}  ;# core in um, fixed at RTL freeze from 56% of that netlist
 set core_margin 2.16             ;# die edge to core edge
 set macro_master fakeram_256x64
 set macro_halo 1.08              ;# rows cut round every macro
