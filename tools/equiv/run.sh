@@ -5,7 +5,7 @@ top=$1
 swapped=$2
 final=$3
 work=$(realpath -m "$4")
-step=$5   # layout: final against the swapped netlist; rtl: the swapped netlist against the RTL
+step=$5   # layout: final against the swapped netlist; rtl: final against the RTL
 tools=$(cd "$(dirname "$0")" && pwd)
 export THREADS=4
 
@@ -34,8 +34,8 @@ gatesyn ref --top "$top" --remove-port scan_out "${lib_options[@]}" \
   || { tail -20 "$work/ref.log"; exit 1; }
 
 # NETLISTS
-stages=(scan)
-[ "$step" = layout ] && stages+=(final)
+stages=(final)
+[ "$step" = layout ] && stages+=(scan)
 for stage in "${stages[@]}"; do
   database=$swapped
   [ $stage = final ] && database=$final
@@ -52,10 +52,11 @@ sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${quoted%, }|" "$tools/$job.yaml" > "$wo
 
 # PROOF
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the
-# resolved folder with the inputs one level down. The outer time-out only guards against a hang.
+# resolved folder with the inputs one level down. The outer time-out only guards against a hang,
+# and stays a minute above the job's own budget.
 cd "$work"
 status=0
-timeout 2000 eqcheck --config $job.yaml > $job.out 2>&1 || status=$?
+timeout 660 eqcheck --config $job.yaml > $job.out 2>&1 || status=$?
 echo "$job: $(grep -h 'Verdict' $job.out || tail -20 $job.out)"
 if [ $status -ne 0 ]; then
   echo "equivalence: $job.yaml failed with exit $status, see $work/$job.out"
