@@ -142,8 +142,8 @@ $(OUT)/views/scmb.lef: $(OUT)/views.hash
 	@ls -l $(VIEW_FILES)
 
 # EQUIVALENCE
-# The final netlist is proved equal to the one after the scan flop swap (layout step), and that one to the
-# RTL (rtl step). Each reruns whenever its databases, the RTL or the scripts change.
+# The final netlist is proved equal to the RTL (rtl step), and to the one after the scan flop swap
+# (layout step). Each reruns whenever its databases, the RTL or the scripts change.
 include tools/equiv.mk
 include tools/netsim.mk
 EQUIV_DIR = build/equiv/$(RUN)
@@ -159,7 +159,7 @@ $(EQUIV_DIR)/layout.pass: $(EQUIV_SWAPPED) $(EQUIV_DATABASE) $(EQUIV_SCRIPTS)
 	RTL_FILES="$(SYNTH_RTL)" $(EQUIV_CHECK) $(DESIGN) $(EQUIV_SWAPPED) $(EQUIV_DATABASE) $(EQUIV_DIR)/layout layout
 	touch $@
 
-$(EQUIV_DIR)/rtl.pass: $(EQUIV_SWAPPED) $(SYNTH_RTL) $(SDC_FILES) $(EQUIV_SCRIPTS)
+$(EQUIV_DIR)/rtl.pass: $(EQUIV_DATABASE) $(SYNTH_RTL) $(SDC_FILES) $(EQUIV_SCRIPTS)
 	RTL_FILES="$(SYNTH_RTL)" $(EQUIV_CHECK) $(DESIGN) $(EQUIV_SWAPPED) $(EQUIV_DATABASE) $(EQUIV_DIR)/rtl rtl
 	touch $@
 
@@ -195,7 +195,7 @@ ci:
 	$(SIGNOFF) --only placement,macros,grid --out build/signoff/ci_layout
 	$(SIGNOFF) --early $(OUT)/5_place.def --out build/signoff/ci_early
 	$(MAKE) equiv-layout
-	$(MAKE) equiv-rtl || scripts/open_item.sh equivalence_rtl
+	$(MAKE) equiv-rtl
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then our own checks of what it does not measure. Each of
