@@ -4,9 +4,45 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
+# CROWDED AREA
+# The hypothesis table's lane selects, the crossbar and the release unit meet in the lower half of the middle
+# region, and their east-west buses overflowed the global route there. A partial blockage holds the cell
+# density down in that area during global placement. It is removed before legalization, because the tap
+# cells under it would fail the placement check, and repair buffers may use the room later.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle_lly [$core yMin]
+set middle_ury [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] <= [$core yMin] + $dbu} {
+    set middle_lly [expr {max($middle_lly, [$box yMax])}]
+  } elseif {[$box yMax] >= [$core yMax] - $dbu} {
+    set middle_ury [expr {min($middle_ury, [$box yMin])}]
+  }
+}
+set core_width [expr {[$core xMax] - [$core xMin]}]
+lassign $place_crowded_span west east
+set crowded_area [list \
+  [expr {([$core xMin] + $west * $core_width) / double($dbu)}] \
+  [expr {$middle_lly / double($dbu) + $place_crowded_rise}] \
+  [expr {([$core xMin] + $east * $core_width) / double($dbu)}] \
+  [expr {($middle_lly + $middle_ury) / 2.0 / $dbu}]]
+set crowded_blockage [create_blockage -region $crowded_area -max_density $place_crowded_density]
+
 # GLOBAL PLACEMENT
 # Macros stay where the floorplan put them. Timing weights come from the SDC's clock, derates and budgets.
-global_placement -timing_driven -routability_driven -density $place_density
+# The route checks start early, so that cells in the middle region get swollen over several rounds before
+# the placement converges. The target leaves a tenth of the tracks for the scan chains, the clock tree and
+# the hold buffers, which all join after placement.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -routability_check_overflow $place_route_check_overflow -routability_target_rc_metric $place_route_target
+
+odb::dbBlockage_destroy $crowded_blockage
 
 # PORT BUFFERS AND REPAIR
 # Setup is repaired at the real clock already here, so the clock tree stage starts from what placement can reach.

@@ -21,6 +21,8 @@ set eco_room_density 60         ;# percent of that area open to cells
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
+set pin_layer_adjustment 0.25    ;# share of the M2 and M3 tracks that global routing leaves to the detailed router
+set upper_layer_adjustment 0.2   ;# the same on M4 to M7
 
 # CELLS
 set slvt_max_share 0.28
@@ -29,3 +31,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* I
 
 # PLACEMENT
 set place_density 0.62
+set place_route_check_overflow 0.6  ;# density overflow share at which the placer starts to look at routes
+set place_route_target 0.9          ;# routing demand over adjusted capacity that cell swelling aims at
+set place_crowded_span {0.40 0.72}  ;# share of the core width where the buses of the middle region meet
+set place_crowded_rise 12.0         ;# um above the south band where that area starts, and it ends halfway up
+set place_crowded_density 45        ;# percent of that area open to cells during global placement
