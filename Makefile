@@ -82,7 +82,8 @@ clean-run:
 	rm -rf $(OUT)
 
 # ROUTING AND GDS
-# Scan stitching, clock tree, global and detailed routing and the final database, from the placement on.
+# Scan stitching, clock tree, global and detailed routing, the timing ECO on the routed database and the
+# final database, from the placement on.
 # The GDS is merged from the final DEF and the kit's cell layouts.
 KLAYOUT ?= klayout
 SHIFT_SDC_FILE ?= constraints/shift/scmb.sdc
@@ -90,11 +91,12 @@ SHIFT_SDC_FILES ?= $(wildcard constraints/shift/*.sdc) $(SHIFT_SDC_FILE)
 TIMING_SCRIPTS = flow/common.tcl flow/settings.tcl flow/scenes.tcl flow/clock_report.tcl $(SDC_FILES) $(SHIFT_SDC_FILES)
 export SHIFT_SDC_FILE
 
-.PHONY: stitch cts grt route final gds layout
+.PHONY: stitch cts grt route eco final gds layout
 stitch: $(OUT)/6_stitch.odb
 cts: $(OUT)/7_cts.odb
 grt: $(OUT)/8_grt.odb
 route: $(OUT)/9_route.odb
+eco: $(OUT)/9_eco.odb
 final: $(OUT)/final.def
 gds: $(OUT)/final.gds
 layout: final gds $(OUT)/10_final.png
@@ -103,7 +105,8 @@ $(eval $(call stamp,6_stitch,$(OUT)/5_place.odb flow/common.tcl flow/settings.tc
 $(eval $(call stamp,7_cts,$(OUT)/6_stitch.odb $(TIMING_SCRIPTS) flow/cts.tcl $(wildcard tools/hooks/cts*.tcl),$(CELL_FLAVOURS)))
 $(eval $(call stamp,8_grt,$(OUT)/7_cts.odb $(TIMING_SCRIPTS) flow/grt.tcl $(wildcard tools/hooks/grt*.tcl),$(CELL_FLAVOURS)))
 $(eval $(call stamp,9_route,$(OUT)/8_grt.odb $(TIMING_SCRIPTS) flow/route.tcl $(wildcard tools/hooks/route*.tcl),$(CELL_FLAVOURS)))
-$(eval $(call stamp,10_final,$(OUT)/9_route.odb $(TIMING_SCRIPTS) flow/final.tcl $(wildcard tools/hooks/final*.tcl),$(CELL_FLAVOURS)))
+$(eval $(call stamp,9_eco,$(OUT)/9_route.odb $(TIMING_SCRIPTS) flow/eco.tcl,$(CELL_FLAVOURS)))
+$(eval $(call stamp,10_final,$(OUT)/9_eco.odb $(TIMING_SCRIPTS) flow/final.tcl $(wildcard tools/hooks/final*.tcl),$(CELL_FLAVOURS)))
 $(eval $(call stamp,final_gds,$(OUT)/10_final.def flow/gds.py))
 
 $(OUT)/10_final.def: $(OUT)/10_final.odb ;

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-read_stage 9_route
+read_stage 9_eco
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scenes.tcl
 source $::env(FLOW_DIR)/clock_report.tcl

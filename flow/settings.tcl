@@ -36,3 +36,8 @@ set place_route_target 0.9          ;# routing demand over adjusted capacity tha
 set place_crowded_span {0.40 0.72}  ;# share of the core width where the buses of the middle region meet
 set place_crowded_rise 12.0         ;# um above the south band where that area starts, and it ends halfway up
 set place_crowded_density 45        ;# percent of that area open to cells during global placement
+
+# TIMING ECO
+set eco_setup_margin 12          ;# ps of setup slack that the routed paths must reach at the slow corner
+set eco_path_count 200           ;# worst paths examined in each round
+set eco_rounds 4
