@@ -24,6 +24,14 @@ else
 fi
 mapfile -t liberty < "$work/in/liberty.txt"
 
+# The timing ECO on the routed database swaps some cells to their SLVT twins, which synthesis never uses.
+for lib in "${liberty[@]}"; do
+  slvt=${lib/_RVT_/_SLVT_}
+  if [ "$slvt" != "$lib" ] && [ -f "$slvt" ]; then
+    liberty+=("$slvt")
+  fi
+done
+
 # REFERENCE
 lib_options=()
 for lib in "${liberty[@]}"; do
