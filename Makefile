@@ -205,7 +205,7 @@ ci:
 # ours that fails must stand in signoff/pending under its key. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = layout_targets floorplan routed_slack scan_shift reset_state equivalence_layout equivalence_rtl
+OWN_CHECKS = layout_targets floorplan routed_slack review_layout scan_shift reset_state equivalence_layout equivalence_rtl
 
 .PHONY: signoff own-checks $(addprefix own-,$(OWN_CHECKS))
 signoff: layout views
@@ -226,6 +226,11 @@ own-layout_targets: layout
 	  --settings flow/settings.tcl --sdc 'constraints/*/*.sdc'
 
 own-floorplan: check-floorplan
+
+# The design review's layout checks: the one-cycle prune path and the through-bus against the lane channels.
+own-review_layout: layout
+	REVIEW_STAGE=10_final REVIEW_DIR=$(OUT) $(LAYOUT) -log $(OUT)/10_final_review.log flow/review_report.tcl \
+	  > /dev/null || { tail -20 $(OUT)/10_final_review.log; exit 1; }
 
 own-routed_slack: layout
 	scripts/routed_slack.sh $(OUT)/10_final.slack.rpt

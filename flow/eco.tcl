@@ -26,7 +26,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       if {[lsearch -exact $eco_swaps $instance] >= 0} {
         continue
       }
-      if {[replace_cell $cell ${base}_ASAP7_75t_SL]} {
+      # Cells kept from repair refuse the swap and keep their flavour.
+      if {![catch {replace_cell $cell ${base}_ASAP7_75t_SL} done] && $done} {
         lappend eco_swaps $instance
         incr swapped
       }

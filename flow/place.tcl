@@ -48,6 +48,50 @@ odb::dbBlockage_destroy $crowded_blockage
 # Setup is repaired at the real clock already here, so the clock tree stage starts from what placement can reach.
 estimate_parasitics -placement
 buffer_ports
+
+# THROUGH-BUS PORT CELLS
+# Each through-bus port buffer, and the inverter between a stage 2 flop and its output buffer, joins its
+# stage's strip right under its pin and is kept from repair. Left to placement they sit at the end of the
+# lane channel under the pin, and the bus wire then runs down a channel that the macro buses need.
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match tb_* $port]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set net [$bterm getNet]
+  set cells {}
+  if {[string match tb_in_* $port]} {
+    set group [$block findGroup stage1_strip]
+    foreach iterm [$net getITerms] {
+      lappend cells [$iterm getInst]
+    }
+  } else {
+    set group [$block findGroup stage2_strip]
+    set buffer [[$net getFirstOutput] getInst]
+    lappend cells $buffer
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+          lappend cells [$driver getInst]
+        }
+      }
+    }
+  }
+  set strip_box [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst $cells {
+    if {[[$inst getMaster] isBlock] || [regexp {u_through_bus} [$inst getName]]} {
+      continue
+    }
+    $group addInst $inst
+    $inst setLocation $pin_x [expr {([$strip_box yMin] + [$strip_box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin 0
 
