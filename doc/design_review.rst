@@ -114,14 +114,17 @@ The plan's design review
        about 41 um to the one-cycle prune path.
      - minor
      - North band R180 and MX.
-     - placed timing of the prune path in layout runs (runs/). The first
-       placement still misses it, for causes in the RTL rather than the
-       orientation.
+     - the prune path check of ``flow/review_report.tcl`` in make signoff.
+       Met at one cycle placed and routed, worst step 40 ps routed
+       (runs/, *Layout checks of the design review*).
    * - 12
      - Through-bus wires cross lane channels where its pins stand over them.
      - minor
      - Through-bus pins only over macro x-ranges.
-     - floorplan check in CI, congestion map in layout runs (runs/)
+     - floorplan check in CI (pins), the through-bus check of
+       ``flow/review_report.tcl`` in make signoff (no bus wire or buffer in a
+       channel once the port cells were moved into the strips), congestion
+       map (runs/, *Layout checks of the design review*)
    * - 13
      - Sign-off adds the configured 3 mW to each macro's Liberty power (about
        4 mW), so a macro draws about 7 mW, not 3 mW.

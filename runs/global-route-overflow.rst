@@ -130,5 +130,33 @@ routing gave -8.8 ps. Closing it needs a change outside placement and routing:
 a later clock at the coarse gate in the clock tree stage, or a register on its
 enable in the RTL.
 
-Not checked: sign-off was not run on these databases, and the routed timing is
-the flow's own extraction.
+Timing ECO
+----------
+
+The miss is fixed on the routed database by a scripted stage
+(``flow/eco.tcl``, between routing and the final stage). Logic cells on the
+paths that end under 12 ps of setup slack at the slow corner take their SLVT
+twin, which has the same footprint and pins, so no wire moves. Registers, clock
+gates and the clock tree keep their flavour, so no clock arrival moves. On the
+``grt_fix`` database it took two rounds:
+
+::
+
+   Timing ECO round 1: 320 cells to SLVT, worst setup 10.93 ps
+   Timing ECO round 2: 24 cells to SLVT, worst setup 12.05 ps
+   Timing ECO: 344 cells to SLVT in all
+
+==================================  ========  ========  ========  ===========
+Routed ``grt_fix``                  WNS (ps)  TNS (ps)  Hold      SLVT cells
+                                                        (ps)
+==================================  ========  ========  ========  ===========
+Before the timing ECO               -10.3     -11.1     +4.5      0
+After it                            +12.05    0         +4.45     344 (0.27%)
+==================================  ========  ========  ========  ===========
+
+The through-bus port cells were then moved into their strips
+(``review-layout.rst``). On that layout (run ``tbfix``) routing ends at
+-10.2 ps and the ECO takes 421 cells to reach +12.03 ps, with hold at +2.91 ps.
+
+Not checked: sign-off was not run on the ``grt_fix`` databases, and the routed
+timing is the flow's own extraction.
