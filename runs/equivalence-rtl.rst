@@ -61,14 +61,19 @@ Bad inputs
 Two copies of the final database were made with one cell changed each and run
 through the same target (times of the whole target):
 
-=================================================  ==========================  =========
-Change                                             Result                      Time
-=================================================  ==========================  =========
-output buffer of ``dec_valid`` made an inverter    exit 1, differs at          254 s
-                                                   ``dec_valid``, target fails
-AND2 on the next state of                          exit 2, undecided, target   548 s
-``u_hyp_table.first[41]`` made an OR2              fails
-=================================================  ==========================  =========
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Change
+     - Result
+     - Time
+   * - output buffer of ``dec_valid`` made an inverter
+     - exit 1, differs at ``dec_valid``, target fails
+     - 254 s
+   * - AND2 on the next state of ``u_hyp_table.first[41]`` made an OR2
+     - exit 2, undecided, target fails
+     - 548 s
 
 The second case shows that a real difference can end without an answer. Only
 exit 0 passes the target, so it fails either way.
