@@ -23,6 +23,10 @@ pipelined back end      16     placement       -3.7      -3.7        n/a     not
 layout trial            16     GDS             +1.6      0 (clk)     +9.6    16 (2)    0    n/a          n/a      ``routing-first.rst``
 scmb at ``9341100``     16     GDS             +5.9      0           +3.6    62 (2)    0    44,641       126,680  ``routing-first.rst``,
                                                                                                                   ``signoff-first-full-run.rst``
+grt_fix                 16     GDS             -10.3     -11.1       +4.5    0 (2)     0    44,683       128,616  ``global-route-overflow.rst``
+grt_fix, timing ECO     16     timing ECO      +12.05    0           +4.45   n/a       n/a  44,683       n/a      ``global-route-overflow.rst``
+tbfix                   16     GDS             +12.03    0           +2.91   0 (2)     0    44,805       128,268  ``review-layout.rst``
+scmb at ``ee7488b``     16     GDS             +12.03    0           +2.91   0 (2)     0    44,805       128,268  ``signoff-second-full-run.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
@@ -31,7 +35,11 @@ scmb at ``9341100``     16     GDS             +5.9      0           +3.6    62 
 free tracks). Detailed routing ended with 0 violations on both runs.
 
 Rows from the "layout trial" on give routed slack at SS with extracted wires
-and hold at FF. The last row's sign-off run gives +3.3 ps setup and +3.3 ps hold
+and hold at FF. From ``grt_fix`` on, the flow has a timing ECO stage after
+routing, and the GDS rows give the slack after it, except the ``grt_fix`` row,
+whose own run had no such stage (its second row is the stage run on its routed
+database). The ``tbfix`` run and the last row are the same committed flow and
+came out identical. The last row's sign-off run gives +3.3 ps setup and +3.3 ps hold
 at the worst mode and corner. Its synthesis gave 107,731 cells; the cell column
 there counts placed logic cells without taps and fill (repair and clock tree buffers included).
 
@@ -56,3 +64,12 @@ Records
   -536 ps to -3.7 ps at placement.
 - ``routing-first.rst``: scan stitching, clock tree and routing to GDS.
 - ``signoff-first-full-run.rst``: excerpts of the first whole sign-off run.
+- ``equivalence-rtl.rst``: the proof of the final netlist against the RTL.
+- ``global-route-overflow.rst``: global routing without overflow, and the
+  timing ECO stage.
+- ``review-layout.rst``: the prune path and the through-bus against the lane
+  channels, with the congestion maps.
+- ``signoff-second-full-run.rst``: the recorded whole sign-off run.
+- ``signoff.csv``: the main figures of that run, written by the sign-off
+  command (``make signoff SIGNOFF_FLAGS=--record``), which later runs compare
+  against. It is not edited by hand.
