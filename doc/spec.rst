@@ -613,7 +613,10 @@ address, enables and clock at the top. Its obstructions end at M4.
   order, only over macro x-ranges of the bands, never over a lane channel, and
   within the middle 60% of the width. Its wires cross the bands on M5 and M7
   over the macros. Stage 1 sits in a strip at the top of the middle region and
-  stage 2 in a strip at its bottom.
+  stage 2 in a strip at its bottom. Each bit's port buffer, and the inverter
+  behind its stage 2 flop, stand in the same strip under the pin, because left
+  to placement they sit at the ends of the lane channels and draw the bus
+  wire down the channels (runs/, *Layout checks of the design review*).
 * Macros keep a halo for taps and for the pin-side channel, and their pins are
   reached on M4 from the channel.
 
