@@ -60,6 +60,24 @@ Our own checks followed, all passing::
    pass  equivalence_rtl
    own checks: 0 unlisted failures
 
+Each of our own checks was seen to fail once on a bad input before this run:
+
+- ``layout_targets``: a copy of the router's pin access report with one pin of
+  every macro marked without access (36 without access, FAIL), and a netlist
+  cut short (no cell read, FAIL).
+- ``routed_slack``: a copy of the slack report with hold at -0.40 ps, and a
+  missing report (both fail).
+- ``review_layout``: a constraint copy with a two-cycle path on the prune
+  flags, and a database copy with one through-bus pin moved over a lane
+  channel (``review-layout.rst``).
+- ``scan_shift``: a netlist copy with one chain cut, one with a flop left out
+  and one with two flops of different chains swapped, each reported with the
+  chain and the shift count at which its output first became known.
+- ``reset_state``: a netlist copy in which the flop behind ``dec_valid`` has no
+  reset (``dec_valid`` unknown from core cycle 18).
+- ``equivalence_rtl``: a copy of the final database with the output buffer of
+  ``dec_valid`` made an inverter (``equivalence-rtl.rst``).
+
 Figures
 -------
 
