@@ -42,6 +42,7 @@ place: $(OUT)/5_place.odb
 picture: $(OUT)/5_place.png
 
 # CONTENT STAMPS
+FLOW_BASE = flow/common.tcl flow/settings.tcl flow/procs.tcl
 # A stage reruns when the hash of its inputs changes, whatever their dates.
 define stamp
 $(OUT)/$(1).hash: $(2) FORCE | $(OUT)
@@ -53,10 +54,10 @@ $(OUT):
 	mkdir -p $@
 
 $(eval $(call stamp,1_synth,$(SYNTH_RTL) $(SDC_FILES) flow/synth.tcl tools/synth.tcl,$(CELL_FLAVOURS) $(LANES)))
-$(eval $(call stamp,2_floorplan,$(OUT)/1_synth.v $(SDC_FILES) flow/common.tcl flow/settings.tcl flow/floorplan.tcl,$(CELL_FLAVOURS)))
-$(eval $(call stamp,3_scan,$(OUT)/2_floorplan.odb flow/common.tcl flow/settings.tcl flow/scan.tcl))
-$(eval $(call stamp,4_pdn,$(OUT)/3_scan.odb flow/common.tcl flow/settings.tcl flow/pdn.tcl))
-$(eval $(call stamp,5_place,$(OUT)/4_pdn.odb $(SDC_FILES) flow/common.tcl flow/settings.tcl flow/place.tcl $(wildcard tools/hooks/place*.tcl),$(CELL_FLAVOURS)))
+$(eval $(call stamp,2_floorplan,$(OUT)/1_synth.v $(SDC_FILES) $(FLOW_BASE) flow/floorplan.tcl,$(CELL_FLAVOURS)))
+$(eval $(call stamp,3_scan,$(OUT)/2_floorplan.odb $(FLOW_BASE) flow/scan.tcl))
+$(eval $(call stamp,4_pdn,$(OUT)/3_scan.odb $(FLOW_BASE) flow/pdn.tcl))
+$(eval $(call stamp,5_place,$(OUT)/4_pdn.odb $(SDC_FILES) $(FLOW_BASE) flow/place.tcl $(wildcard tools/hooks/place*.tcl),$(CELL_FLAVOURS)))
 $(eval $(call stamp,5_place_picture,$(OUT)/5_place.def flow/picture.tcl))
 
 $(OUT)/rtl/scmb_pkg.sv: rtl/scmb_pkg.sv
@@ -88,7 +89,7 @@ clean-run:
 KLAYOUT ?= klayout
 SHIFT_SDC_FILE ?= constraints/shift/scmb.sdc
 SHIFT_SDC_FILES ?= $(wildcard constraints/shift/*.sdc) $(SHIFT_SDC_FILE)
-TIMING_SCRIPTS = flow/common.tcl flow/settings.tcl flow/scenes.tcl flow/clock_report.tcl $(SDC_FILES) $(SHIFT_SDC_FILES)
+TIMING_SCRIPTS = $(FLOW_BASE) flow/scenes.tcl flow/clock_report.tcl $(SDC_FILES) $(SHIFT_SDC_FILES)
 export SHIFT_SDC_FILE
 
 .PHONY: stitch cts grt route eco final gds layout
@@ -101,7 +102,7 @@ final: $(OUT)/final.def
 gds: $(OUT)/final.gds
 layout: final gds $(OUT)/10_final.png
 
-$(eval $(call stamp,6_stitch,$(OUT)/5_place.odb flow/common.tcl flow/settings.tcl flow/stitch.tcl $(wildcard tools/hooks/stitch*.tcl),$(CELL_FLAVOURS)))
+$(eval $(call stamp,6_stitch,$(OUT)/5_place.odb $(FLOW_BASE) flow/stitch.tcl $(wildcard tools/hooks/stitch*.tcl),$(CELL_FLAVOURS)))
 $(eval $(call stamp,7_cts,$(OUT)/6_stitch.odb $(TIMING_SCRIPTS) flow/cts.tcl $(wildcard tools/hooks/cts*.tcl),$(CELL_FLAVOURS)))
 $(eval $(call stamp,8_grt,$(OUT)/7_cts.odb $(TIMING_SCRIPTS) flow/grt.tcl $(wildcard tools/hooks/grt*.tcl),$(CELL_FLAVOURS)))
 $(eval $(call stamp,9_route,$(OUT)/8_grt.odb $(TIMING_SCRIPTS) flow/route.tcl $(wildcard tools/hooks/route*.tcl),$(CELL_FLAVOURS)))
@@ -128,7 +129,7 @@ $(OUT)/final.gds: $(OUT)/final_gds.hash
 # Abstract, SDC and one Liberty model a corner, each from a session of its own, with the final netlist,
 # SPEF and GDS beside them.
 VIEW_FILES = $(addprefix $(OUT)/views/,scmb.lef scmb.sdc scmb_ss.lib scmb_ff.lib scmb.v scmb.spef scmb.gds)
-$(eval $(call stamp,views,$(OUT)/10_final.def $(OUT)/final.gds flow/views.tcl $(SDC_FILES)))
+$(eval $(call stamp,views,$(OUT)/10_final.def $(OUT)/final.gds flow/views.tcl flow/settings.tcl flow/procs.tcl $(SDC_FILES)))
 
 .PHONY: views
 views: $(OUT)/views/scmb.lef

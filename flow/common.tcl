@@ -5,19 +5,15 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # Every flavour is read so that any netlist can be timed, and repair only uses the flavours that synthesis was given.
-set vt_tags {LVT L RVT R SLVT SL}
+source $::env(FLOW_DIR)/procs.tcl
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach {vt tag} $vt_tags {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/$macro_master.lef
-foreach {vt tag} $vt_tags {
-  foreach group {AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz
-                 SEQ_@_SS_nldm_220123.lib SIMPLE_@_SS_nldm_211120.lib.gz} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list @ $vt] $group]
-  }
+foreach file [library_files SS] {
+  read_liberty $file
 }
-read_liberty $platform_dir/lib/NLDM/$macro_master.lib
 
 set layout_dont_use $dont_use_cells
 foreach {vt tag} $vt_tags {

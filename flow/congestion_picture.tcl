@@ -4,6 +4,7 @@ set out $::env(OUT_DIR)
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "8_grt"}]
 set picture_dir [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : $out}]
 
+source $::env(FLOW_DIR)/procs.tcl
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach tag {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -24,19 +25,7 @@ global_route -allow_congestion
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set middle_lly [$core yMin]
-set middle_ury [$core yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] <= [$core yMin] + $dbu} {
-    set middle_lly [expr {max($middle_lly, [$box yMax])}]
-  } elseif {[$box yMax] >= [$core yMax] - $dbu} {
-    set middle_ury [expr {min($middle_ury, [$box yMin])}]
-  }
-}
+lassign [middle_region $block] middle_lly middle_ury
 set area [lmap value [list [$core xMin] [expr {$middle_lly - 5 * $dbu}] [$core xMax] [expr {$middle_ury + 5 * $dbu}]] {
   expr {$value / double($dbu)}
 }]

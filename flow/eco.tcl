@@ -3,9 +3,7 @@ read_stage 9_route
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scenes.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  read_spef -corner $scene $out/9_route.spef
-}
+read_stage_spef 9_route
 
 # TIMING ECO
 # Logic cells on the paths that end under the margin at the slow corner take their SLVT twin. The twin has

@@ -12,19 +12,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set middle_lly [$core yMin]
-set middle_ury [$core yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] <= [$core yMin] + $dbu} {
-    set middle_lly [expr {max($middle_lly, [$box yMax])}]
-  } elseif {[$box yMax] >= [$core yMax] - $dbu} {
-    set middle_ury [expr {min($middle_ury, [$box yMin])}]
-  }
-}
+lassign [middle_region $block] middle_lly middle_ury
 set core_width [expr {[$core xMax] - [$core xMin]}]
 lassign $place_crowded_span west east
 set crowded_area [list \

@@ -15,9 +15,7 @@ if {$stage in {5_place 6_stitch}} {
   source $::env(FLOW_DIR)/scenes.tcl
   set scene_args {-scenes func_slow}
   if {$routed} {
-    foreach scene {func_slow func_fast shift_slow shift_fast} {
-      read_spef -corner $scene $out/$stage.spef
-    }
+    read_stage_spef $stage
   } elseif {$stage eq "8_grt"} {
     estimate_parasitics -global_routing
   } else {

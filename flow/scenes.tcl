@@ -1,17 +1,6 @@
 # SCENES
 # Setup and hold are repaired on four scenes at once: the functional and the shift constraints, each at
 # the slow corner and the fast one. The slow libraries come from common.tcl, the fast ones are read here.
-proc library_files {corner} {
-  set files {}
-  foreach {vt tag} $::vt_tags {
-    foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
-                   SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
-      lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_[string map [list @ $vt # $corner] $group]
-    }
-  }
-  lappend files $::platform_dir/lib/NLDM/$::macro_master.lib
-}
-
 foreach file [library_files FF] {
   if {![string match *$macro_master.lib $file]} {
     read_liberty $file
@@ -66,6 +55,10 @@ proc report_scenes {stage} {
 proc read_extraction {stage} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::out/$stage.spef
+  read_stage_spef $stage
+}
+
+proc read_stage_spef {stage} {
   foreach scene {func_slow func_fast shift_slow shift_fast} {
     read_spef -corner $scene $::out/$stage.spef
   }

@@ -10,14 +10,12 @@ file mkdir $views
 # The abstract and the SDC come from a first session at the slow corner.
 set step $::env(VIEW_STEP)
 set corner [expr {$step eq "abstract" ? "SS" : $step}]
+set corner_name [string tolower $corner]
 read_db $out/10_final.odb
-foreach {vt tag} {LVT L RVT R SLVT SL} {
-  foreach group {AO_@_#_nldm_211120.lib.gz INVBUF_@_#_nldm_220122.lib.gz OA_@_#_nldm_211120.lib.gz
-                 SEQ_@_#_nldm_220123.lib SIMPLE_@_#_nldm_211120.lib.gz} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list @ $vt # $corner] $group]
-  }
+source $::env(FLOW_DIR)/procs.tcl
+foreach file [library_files $corner] {
+  read_liberty $file
 }
-read_liberty $platform_dir/lib/NLDM/$macro_master.lib
 source $platform_dir/setRC.tcl
 
 # CONSTRAINTS
@@ -32,7 +30,7 @@ if {$step eq "abstract"} {
   exit
 }
 set sdc_in [open $views/scmb.sdc]
-set sdc_out [open $views/scmb_model_[string tolower $corner].sdc w]
+set sdc_out [open $views/scmb_model_$corner_name.sdc w]
 foreach line [split [read $sdc_in] \n] {
   if {![string match "set_driving_cell*" $line]} {
     puts $sdc_out $line
@@ -40,9 +38,9 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
-read_sdc $views/scmb_model_[string tolower $corner].sdc
+read_sdc $views/scmb_model_$corner_name.sdc
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
 read_spef $out/10_final.spef
-write_timing_model -library_name scmb_[string tolower $corner] $views/scmb_[string tolower $corner].lib
+write_timing_model -library_name scmb_$corner_name $views/scmb_$corner_name.lib

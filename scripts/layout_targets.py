@@ -4,20 +4,12 @@ import glob
 import re
 import sys
 
+from check_floorplan import read_settings
+
 
 def fail(message):
     print(f"FAIL  {message}")
     sys.exit(1)
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+([^\s;{]+)", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
 
 
 def netlist_cells(path):
@@ -152,4 +144,5 @@ def main():
     sys.exit(1 if failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -25,7 +25,9 @@ The design is **signed off** for the base revision: a whole run of
 passed every one of our own checks (`runs/signoff-second-full-run.rst`). The
 figures below come from that run, on the layout of commit `ee7488b`, whose RTL
 is frozen at commit `ef8adee`; `runs/signoff.csv` records them.
-`signoff/pending` is empty. Later commits change only documents. Rev B (the
+`signoff/pending` is empty. Later commits changed documents and moved
+procedures that several flow scripts share into `flow/procs.tcl`; the flow then
+rebuilt the same final DEF, GDS and netlist, byte for byte. Rev B (the
 erasure ECO) is not built yet.
 
 | Target (the specification's) | Measured | Run | State |
