@@ -91,3 +91,8 @@ max = 230
 [[goal]]
 figure = "bench_release_latency" # release decision to the first beat at the east pins
 max = 7
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"          # 2:1 outline fixed at RTL freeze from 56% starting utilization: die 393.768 x 199.260 um
+max = 78463
