@@ -243,3 +243,7 @@ own-equivalence_rtl: equiv-rtl
 own-scan_shift: scan-sim
 
 own-reset_state: reset-sim
+
+# REV B
+-include eco/revb.mk
+-include eco/layout.mk
