@@ -113,6 +113,11 @@ class Config:
         return self.dur * self.symbol_words
 
     @property
+    def symbol_stride(self):
+        # Padded so that symbol s starts on buffer macro s mod 4.
+        return self.symbol_words + (1 - self.symbol_words) % BUFFER_MACROS
+
+    @property
     def interleaver_size(self):
         return INTERLEAVER_SIZES[self.size_code]
 
@@ -232,6 +237,12 @@ def cce_llr_position(cfg, bundle, m):
     k = m % LLRS_PER_PRB
     symbol = j % cfg.dur
     return segment_start(cfg, bundle, symbol) + (j // cfg.dur) * LLRS_PER_PRB + k
+
+
+def buffer_position(cfg, beat):
+    """Word position of an occasion's beat in the CORESET buffer: macro position % 4, address position // 4."""
+    symbol, offset = divmod(beat, cfg.symbol_words)
+    return symbol * cfg.symbol_stride + offset
 
 
 def word_phases(dur):
@@ -364,6 +375,11 @@ def simulate_phase(layout, phase, reader=None):
     first_row = layout.first_row[phase]
     cce_list = [e for e in range(layout.cfg.n_cce) if layout.cover[e]]
     word_lists = [layout.cce_words(phase, e) for e in cce_list]
+    for words in word_lists:
+        per_macro = [0] * BUFFER_MACROS
+        for word in words:
+            per_macro[buffer_position(layout.cfg, word) % BUFFER_MACROS] += 1
+        require(max(per_macro) <= -(-len(words) // BUFFER_MACROS), "a CCE's words crowd one buffer macro")
     position = {e: i for i, e in enumerate(cce_list)}
     row_uses = [[position[e] for e in layout.row_cces[first_row + r]] for r in range(len(rows))]
     last_use = {}
@@ -400,9 +416,10 @@ def simulate_phase(layout, phase, reader=None):
             macros = set()
             while loaded_words < len(words) and reads < 4:
                 word = words[loaded_words]
-                if word % BUFFER_MACROS in macros:
+                macro = buffer_position(layout.cfg, word) % BUFFER_MACROS
+                if macro in macros:
                     break
-                macros.add(word % BUFFER_MACROS)
+                macros.add(macro)
                 timing.read_log[cce_list[loading]][word] = reader(word) if reader else cycle
                 loaded_words += 1
                 reads += 1
@@ -490,6 +507,7 @@ class Combiner:
         self.beat_index = 0
         self.slot_index = 0
         self.buffer = [[None] * BUFFER_DEPTH for _ in range(BUFFER_MACROS)]
+        self.occasion_words = set()
         self.banks = [[[None] * 512 for _ in range(2)] for _ in range(lanes)]
         self.sel = [0] * lanes
         self.pass_count = 0
@@ -540,7 +558,11 @@ class Combiner:
         if w == 0:
             self.slot_index = (data >> 52) & 0x7FF
         half = 128 * (self.ingress_occasion % 2)
-        self.buffer[w % BUFFER_MACROS][half + w // BUFFER_MACROS] = data
+        position = buffer_position(cfg, w)
+        require(position // BUFFER_MACROS < 128, "occasion beyond its buffer half")
+        require(position not in self.occasion_words, "buffer word written twice in one occasion")
+        self.occasion_words.add(position)
+        self.buffer[position % BUFFER_MACROS][half + position // BUFFER_MACROS] = data
         self.beat_index += 1
         event = None
         # A start is opened when its pass starts, so a commit requested later in the occasion does not block it.
@@ -552,6 +574,7 @@ class Combiner:
                 self.start_blocked = self.commit_pending
             event = ("end", self.combine_pass())
             self.beat_index = 0
+            self.occasion_words = set()
             self.ingress_occasion += 1
             self.occasion += 1
             self.load_if_idle()
@@ -560,7 +583,8 @@ class Combiner:
     def buffer_read(self, word):
         require(word < self.config.beats, "read beyond the occasion")
         half = 128 * (self.ingress_occasion % 2)
-        data = self.buffer[word % BUFFER_MACROS][half + word // BUFFER_MACROS]
+        position = buffer_position(self.config, word)
+        data = self.buffer[position % BUFFER_MACROS][half + position // BUFFER_MACROS]
         require(data is not None, "read of an unwritten buffer word")
         return data
 

@@ -60,8 +60,8 @@ def check_reference():
             timing_b.cycles, sum(timing_b.reads), sum(timing_b.reads) / timing_b.cycles))
         print("  pass     %3d cycles  %3d buffer reads  %.2f a cycle, peak %d" % (
             cycles, reads, reads / cycles, max(timing_a.reads + timing_b.reads)))
-        print("  combine_cycles %d (phase A ended before the last beat), %d estimated with the last symbol "
-              "back to back"
+        print("  combine_cycles %d (phase A ended before the last beat), at most %d with the last symbol "
+              "back to back (ingress holds left out)"
               % (layout.combine_cycles(), back_to_back))
         print("  release %d beats, %d lane read cycles, latency %d" % (
             len(release["beats"]), release["read_cycles"], L_REL))
@@ -76,6 +76,30 @@ def back_to_back_combine(lanes):
     model = Combiner(lanes)
     events = run_ops(model, ops)
     return max(release_timeline(ops, events, 1.0)["combine"])
+
+
+# COMBINE GOAL
+# Every lane count at both input timings, except the listed misses. A listed miss must still miss, so that
+# the list stays true.
+
+COMBINE_GOAL = 230
+LISTED_MISSES = {
+    (8, "back to back"): "phase A has 264 rows at 8 lanes, so it runs far past the 108 beats of the last symbol",
+}
+
+
+def check_combine_goal():
+    figures = []
+    for lanes in SUPPORTED_LANES:
+        rate = reference_config().check(lanes).combine_cycles()
+        for timing, cycles in (("equalizer rate", rate), ("back to back", back_to_back_combine(lanes))):
+            figures.append("%d lanes %s %d" % (lanes, timing, cycles))
+            if (lanes, timing) in LISTED_MISSES:
+                require(cycles > COMBINE_GOAL, "listed miss at %d lanes %s now meets the goal" % (lanes, timing))
+            else:
+                require(cycles <= COMBINE_GOAL, "combine cycles %d over %d at %d lanes, %s" % (
+                    cycles, COMBINE_GOAL, lanes, timing))
+    return ", ".join(figures)
 
 
 # WORD PHASES
@@ -227,7 +251,8 @@ def check_cases_current():
 
 
 def main():
-    checks = [("phases", check_phases), ("reference", check_reference), ("store limit", check_store_limit),
+    checks = [("phases", check_phases), ("reference", check_reference), ("combine", check_combine_goal),
+              ("store limit", check_store_limit),
               ("commit", check_commit_pending)]
     checks += [("random %d" % i, lambda i=i: check_random(i)) for i in range(RANDOM_CONFIGS)]
     checks.append(("case files", check_cases_current))

@@ -64,20 +64,23 @@ module scmb_gather
   endfunction
 
   // DERIVED SIZES
-  logic [7:0] sym_words;      // words per symbol
+  logic [7:0] sym_stride;     // buffer words per symbol, padded to start symbol s on macro s mod 4
+  logic [1:0] sym_pad;
   logic [5:0] n_cce;
   logic [5:0] ilv_cols;       // C = N_CCE / R
   logic [2:0] ilv_rows;       // R
 
+  assign sym_pad = 2'd1 - 2'(cfg.rb12) * 2'd3;
+
   always_ff @(posedge clk_gated) begin
     if (rst) begin
-      sym_words <= '0;
-      n_cce     <= '0;
-      ilv_cols  <= '0;
-      ilv_rows  <= '0;
+      sym_stride <= '0;
+      n_cce      <= '0;
+      ilv_cols   <= '0;
+      ilv_rows   <= '0;
     end else begin
-      sym_words <= 8'(cfg.rb12) * 8'd27;
-      n_cce     <= 6'(cfg.dur) * 6'(cfg.rb12) * 6'd2;
+      sym_stride <= 8'(cfg.rb12) * 8'd27 + 8'(sym_pad);
+      n_cce      <= 6'(cfg.dur) * 6'(cfg.rb12) * 6'd2;
       case (cfg.ilv_size)
         2'd1: begin
           ilv_rows <= 3'd3;
@@ -196,7 +199,7 @@ module scmb_gather
       default: seg_count = 4'd5;
     endcase
     for (int s = 0; s < 3; s++) begin
-      seg_word[s] = 9'(s4_base[11:3]) + 9'(s) * 9'(sym_words);
+      seg_word[s] = 9'(s4_base[11:3]) + 9'(s) * 9'(sym_stride);
       xbase = 7'(s) * seg_length + 7'd8 - 7'(s4_base[2:0]);
       seg_xword[s] = xbase[6:3];
       seg_xshift[s] = xbase[2:0];

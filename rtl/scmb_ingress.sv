@@ -37,6 +37,8 @@ module scmb_ingress
   logic       enabled;
   logic [8:0] occasion_last;  // beats per occasion less one
   logic [8:0] a_beats;        // beats of symbols 0 to dur-2
+  logic [7:0] symbol_last;    // beats per symbol less one
+  logic [1:0] symbol_pad;     // words skipped after each symbol
 
   assign enabled = cfg.enable && cfg.dur != 2'd0 && cfg.rb12 != 3'd0;
 
@@ -44,9 +46,13 @@ module scmb_ingress
     if (rst) begin
       occasion_last <= '0;
       a_beats       <= '0;
+      symbol_last   <= '0;
+      symbol_pad    <= '0;
     end else begin
       occasion_last <= 9'(cfg.dur) * 9'(cfg.rb12) * 9'd27 - 9'd1;
       a_beats       <= (9'(cfg.dur) - 9'd1) * 9'(cfg.rb12) * 9'd27;
+      symbol_last   <= 8'(cfg.rb12) * 8'd27 - 8'd1;
+      symbol_pad    <= 2'd1 - 2'(cfg.rb12) * 2'd3;
     end
   end
 
@@ -135,22 +141,40 @@ module scmb_ingress
   end
 
   // WRITE SEQUENCE
+  // Each symbol's segment starts on macro (symbol mod 4), so the words that a
+  // CCE reads from consecutive symbols spread over all four macros.
   logic [8:0] wr_beat;
+  logic [8:0] wr_word;
+  logic [7:0] wr_symbol_beat;
   logic       wr_half;
   logic       wr_last;
+  logic       wr_symbol_end;
 
-  assign wr_last  = wr_beat == occasion_last;
-  assign wr_macro = wr_beat[1:0];
-  assign wr_addr  = {wr_half, wr_beat[8:2]};
+  assign wr_last       = wr_beat == occasion_last;
+  assign wr_symbol_end = wr_symbol_beat == symbol_last;
+  assign wr_macro      = wr_word[1:0];
+  assign wr_addr       = {wr_half, wr_word[8:2]};
 
   always_ff @(posedge clk) begin
     if (rst || cfg_load) begin
-      wr_beat <= '0;
-      wr_half <= 1'b0;
+      wr_beat        <= '0;
+      wr_word        <= '0;
+      wr_symbol_beat <= '0;
+      wr_half        <= 1'b0;
     end else if (pop) begin
-      wr_beat <= wr_last ? 9'd0 : wr_beat + 9'd1;
       if (wr_last) begin
-        wr_half <= !wr_half;
+        wr_beat        <= '0;
+        wr_word        <= '0;
+        wr_symbol_beat <= '0;
+        wr_half        <= !wr_half;
+      end else if (wr_symbol_end) begin
+        wr_beat        <= wr_beat + 9'd1;
+        wr_word        <= wr_word + 9'd1 + 9'(symbol_pad);
+        wr_symbol_beat <= '0;
+      end else begin
+        wr_beat        <= wr_beat + 9'd1;
+        wr_word        <= wr_word + 9'd1;
+        wr_symbol_beat <= wr_symbol_beat + 8'd1;
       end
     end
   end
