@@ -126,24 +126,42 @@ $(OUT)/final.gds: $(OUT)/final_gds.hash
 	  -rd macro=fakeram_256x64 -rd gds_file_name=$@ > $(OUT)/final_gds.log 2>&1 || { tail -20 $(OUT)/final_gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Abstract, SDC and one Liberty model a corner, each from a session of its own, with the final netlist,
-# SPEF and GDS beside them.
-VIEW_FILES = $(addprefix $(OUT)/views/,scmb.lef scmb.sdc scmb_ss.lib scmb_ff.lib scmb.v scmb.spef scmb.gds)
-$(eval $(call stamp,views,$(OUT)/10_final.def $(OUT)/final.gds flow/views.tcl flow/settings.tcl flow/procs.tcl $(SDC_FILES)))
+# GDS, LEF, netlist, the SDC of both modes, and Liberty and SPEF at SS and FF, from the final database of RUN
+# (RUN=scmb_revb for Rev B). The base's views follow its layout. Any other run's database is taken as it
+# stands, because its own rules build it.
+VIEW_DATABASE = $(addprefix $(OUT)/,10_final.odb 10_final.v final.gds)
+VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl flow/procs.tcl scripts/check_views.py scripts/liberty_model.py \
+  $(SDC_FILES) $(SHIFT_SDC_FILES)
+ifeq ($(RUN),$(DESIGN))
+VIEW_LAYOUT = $(OUT)/10_final.def $(OUT)/final.gds
+endif
 
-.PHONY: views
+.PHONY: views views-all
 views: $(OUT)/views/scmb.lef
 
-$(OUT)/views/scmb.lef: $(OUT)/views.hash
-	@mkdir -p $(@D)
-	@for step in abstract SS FF; do \
-	  VIEW_STEP=$$step $(LAYOUT) -log $(OUT)/views_$$step.log flow/views.tcl > /dev/null \
-	    || { tail -20 $(OUT)/views_$$step.log; exit 1; }; \
+views-all:
+	$(MAKE) views RUN=$(DESIGN)
+	$(MAKE) views RUN=$(DESIGN)_revb
+
+$(OUT)/views.hash: $(VIEW_LAYOUT) FORCE
+	@for file in $(VIEW_DATABASE); do \
+	  [ -f $$file ] || { echo "$$file is missing: the final database of $(RUN) is not built"; exit 1; }; \
 	done
-	cp $(OUT)/10_final.v $(OUT)/views/scmb.v
-	cp $(OUT)/10_final.spef $(OUT)/views/scmb.spef
-	cp $(OUT)/final.gds $(OUT)/views/scmb.gds
-	@ls -l $(VIEW_FILES)
+	@sha256sum $(VIEW_DATABASE) $(VIEW_SCRIPTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The slow corner's session writes the constraints, the abstract and the slow SPEF; each corner's model follows
+# in a session of its own.
+$(OUT)/views/scmb.lef: $(OUT)/views.hash
+	rm -rf $(@D) && mkdir -p $(@D)
+	@for step in constraints SS FF; do \
+	  VIEW_STEP=$$step $(LAYOUT) -log $(OUT)/views_$$step.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(OUT)/views_$$step.log; rm -f $@; exit 1; }; \
+	done
+	cp $(OUT)/10_final.v $(@D)/scmb.v
+	cp $(OUT)/final.gds $(@D)/scmb.gds
+	$(PYTHON) scripts/check_views.py --views $(@D) > $(OUT)/views_check.log 2>&1; \
+	  status=$$?; cat $(OUT)/views_check.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
 # EQUIVALENCE
 # The final netlist is proved equal to the RTL (rtl step), and to the one after the scan flop swap
