@@ -129,9 +129,11 @@ $(OUT)/final.gds: $(OUT)/final_gds.hash
 # GDS, LEF, netlist, the SDC of both modes, and Liberty and SPEF at SS and FF, from the final database of RUN
 # (RUN=scmb_revb for Rev B). The base's views follow its layout. Any other run's database is taken as it
 # stands, because its own rules build it.
+VIEW_NAMES = scmb.gds scmb.lef scmb.v scmb_func.sdc scmb_shift.sdc scmb_ss.lib scmb_ff.lib scmb_ss.spef scmb_ff.spef
 VIEW_DATABASE = $(addprefix $(OUT)/,10_final.odb 10_final.v final.gds)
 VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl flow/procs.tcl scripts/check_views.py scripts/liberty_model.py \
   $(SDC_FILES) $(SHIFT_SDC_FILES)
+VIEW_WORK = $(OUT)/views/work
 ifeq ($(RUN),$(DESIGN))
 VIEW_LAYOUT = $(OUT)/10_final.def $(OUT)/final.gds
 endif
@@ -143,25 +145,26 @@ views-all:
 	$(MAKE) views RUN=$(DESIGN)
 	$(MAKE) views RUN=$(DESIGN)_revb
 
-$(OUT)/views.hash: $(VIEW_LAYOUT) FORCE
+$(VIEW_WORK)/inputs.hash: $(VIEW_LAYOUT) FORCE
 	@for file in $(VIEW_DATABASE); do \
 	  [ -f $$file ] || { echo "$$file is missing: the final database of $(RUN) is not built"; exit 1; }; \
 	done
+	@mkdir -p $(@D)
 	@sha256sum $(VIEW_DATABASE) $(VIEW_SCRIPTS) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The slow corner's session writes the constraints, the abstract and the slow SPEF; each corner's model follows
 # in a session of its own.
-$(OUT)/views/scmb.lef: $(OUT)/views.hash
-	rm -rf $(@D) && mkdir -p $(@D)
+$(OUT)/views/scmb.lef: $(VIEW_WORK)/inputs.hash
+	rm -f $(addprefix $(@D)/,$(VIEW_NAMES))
 	@for step in constraints SS FF; do \
-	  VIEW_STEP=$$step $(LAYOUT) -log $(OUT)/views_$$step.log flow/views.tcl > /dev/null \
-	    || { tail -20 $(OUT)/views_$$step.log; rm -f $@; exit 1; }; \
+	  VIEW_STEP=$$step $(LAYOUT) -log $(VIEW_WORK)/$$step.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(VIEW_WORK)/$$step.log; rm -f $@; exit 1; }; \
 	done
 	cp $(OUT)/10_final.v $(@D)/scmb.v
 	cp $(OUT)/final.gds $(@D)/scmb.gds
-	$(PYTHON) scripts/check_views.py --views $(@D) > $(OUT)/views_check.log 2>&1; \
-	  status=$$?; cat $(OUT)/views_check.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/check_views.py --views $(@D) > $(VIEW_WORK)/check.log 2>&1; \
+	  status=$$?; cat $(VIEW_WORK)/check.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
 # EQUIVALENCE
 # The final netlist is proved equal to the RTL (rtl step), and to the one after the scan flop swap

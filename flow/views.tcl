@@ -47,7 +47,7 @@ if {$step ne "SS"} {
 
 # TIMING MODEL
 # The SPEF is read after the constraints, whose output loads are otherwise timed without the wires.
-set model_sdc $out/views_model.sdc
+set model_sdc $views/work/model.sdc
 if {$step ne "constraints"} {
   read_sdc $model_sdc
   read_spef $spef
@@ -76,11 +76,10 @@ foreach clock [all_clocks] {
   }
 }
 foreach mode {func shift} {
-  write_sdc -mode $mode -digits 3 $views/written_$mode.sdc
-  copy_sdc $views/written_$mode.sdc $views/scmb_$mode.sdc $clock_ports
+  write_sdc -mode $mode -digits 3 $views/work/$mode.sdc
+  copy_sdc $views/work/$mode.sdc $views/scmb_$mode.sdc $clock_ports
 }
-copy_sdc $views/written_func.sdc $model_sdc [lmap port [all_inputs] {get_full_name $port}]
-file delete $views/written_func.sdc $views/written_shift.sdc
+copy_sdc $views/work/func.sdc $model_sdc [lmap port [all_inputs] {get_full_name $port}]
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $views/scmb.lef
