@@ -3,28 +3,358 @@ Battambang-SCMB integration notes
 
 The block is one flat hard macro on ASAP7 (top module ``scmb``), delivered in
 two revisions. Rev B is an ECO on the routed base database, so both revisions
-share the outline, pin positions, macro placement and clock tree. Their
+share the outline, pins, macro placement, power grid and clock tree. Their
 sign-off configurations are ``scmb`` and ``scmb_revb``, with the same limits.
-The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze: the
-die is 393.768 by 199.260 um, with the core 2.16 um inside it on every side. The ports,
-budgets and reset behaviour are specified in the interface specification.
+The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze. The
+die is 393.768 by 199.260 um and the core sits 2.16 um inside it on every side.
+What the block does at its ports is specified in the interface specification
+(*Battambang-SCMB interface*).
+
+We hand over the views of each revision (section Hand-off views) and these
+notes. The tables that follow a "From ..." line are written by
+``scripts/integration_tables.py`` from the final database, the clock report and
+the timing views of a run, and each names the file and commit it was read from.
+``make integration-tables`` rewrites them, and nothing in them is edited by
+hand.
+
+.. generated: revb
+
+**Rev B figures pending.** Rev B's database is not built yet, so every table below gives the base
+only, from ``build/h4_base`` at commit ``659f6b9``. Rev B's pins, supply stripes and clock tree are
+the base's, because the ECO keeps them frozen, and its chain lengths and timing figures are pending
+until its database is built.
+
+.. end of generated: revb
+
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. The equalizer stream, the ring, the clocks, the resets and the
+test ports enter on the west edge, the decoder stream leaves on the east edge,
+and the through-bus crosses from north to south. The LEF view gives every
+pin's exact shape.
+
+.. generated: pins
+
+From ``build/h4_base/10_final.def`` of commit ``659f6b9``. Positions are pin centers in um from the
+die's lower left corner, along the edge (y on the west and east edges, x on the north and south
+edges). The die is 393.768 by 199.260 um. Order is that of rising bit index along the edge, and
+pitch the least distance between two of its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 6 8 7 22 10 11
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Layer
+     - Position (um)
+     - Pitch (um)
+     - Order
+   * - ``clk``
+     - input
+     - 1
+     - west
+     - M4
+     - 97.116
+     -
+     -
+   * - ``eq_data``
+     - input
+     - 64
+     - west
+     - M4
+     - 98.268 to 116.124
+     - 0.192
+     - unordered
+   * - ``eq_ready``
+     - output
+     - 1
+     - west
+     - M4
+     - 119.004
+     -
+     -
+   * - ``eq_valid``
+     - input
+     - 1
+     - west
+     - M4
+     - 120.540
+     -
+     -
+   * - ``ring_clk``
+     - input
+     - 1
+     - west
+     - M4
+     - 116.316
+     -
+     -
+   * - ``ring_in_data``
+     - input
+     - 8
+     - west
+     - M4
+     - 105.180 to 113.052
+     - 0.192
+     - unordered
+   * - ``ring_in_valid``
+     - input
+     - 1
+     - west
+     - M4
+     - 106.332
+     -
+     -
+   * - ``ring_out_data``
+     - output
+     - 8
+     - west
+     - M4
+     - 105.372 to 111.708
+     - 0.192
+     - unordered
+   * - ``ring_out_valid``
+     - output
+     - 1
+     - west
+     - M4
+     - 108.252
+     -
+     -
+   * - ``ring_rst_n``
+     - input
+     - 1
+     - west
+     - M4
+     - 107.100
+     -
+     -
+   * - ``rst_n``
+     - input
+     - 1
+     - west
+     - M4
+     - 106.524
+     -
+     -
+   * - ``scan_en``
+     - input
+     - 1
+     - west
+     - M4
+     - 99.804
+     -
+     -
+   * - ``scan_in``
+     - input
+     - 8
+     - west
+     - M4
+     - 45.468 to 153.948
+     - 0.192
+     - falling
+   * - ``scan_out``
+     - output
+     - 8
+     - west
+     - M4
+     - 118.620 to 120.156
+     - 0.192
+     - unordered
+   * - ``test_mode``
+     - input
+     - 1
+     - west
+     - M4
+     - 108.060
+     -
+     -
+   * - ``tb_in_data``
+     - input
+     - 256
+     - north
+     - M5
+     - 92.556 to 300.636
+     - 0.528
+     - rising
+   * - ``tb_in_valid``
+     - input
+     - 1
+     - north
+     - M5
+     - 301.212
+     -
+     -
+   * - ``tb_out_data``
+     - output
+     - 256
+     - south
+     - M5
+     - 92.556 to 300.636
+     - 0.528
+     - rising
+   * - ``tb_out_valid``
+     - output
+     - 1
+     - south
+     - M5
+     - 301.212
+     -
+     -
+   * - ``dec_desc``
+     - output
+     - 32
+     - east
+     - M4
+     - 84.444 to 94.236
+     - 0.192
+     - unordered
+   * - ``dec_last``
+     - output
+     - 1
+     - east
+     - M4
+     - 84.828
+     -
+     -
+   * - ``dec_llr``
+     - output
+     - 96
+     - east
+     - M4
+     - 59.484 to 78.108
+     - 0.192
+     - unordered
+   * - ``dec_pass_done``
+     - output
+     - 1
+     - east
+     - M4
+     - 104.796
+     -
+     -
+   * - ``dec_ready``
+     - input
+     - 1
+     - east
+     - M4
+     - 85.212
+     -
+     -
+   * - ``dec_valid``
+     - output
+     - 1
+     - east
+     - M4
+     - 89.052
+     -
+     -
+
+Each of the 257 ``tb_out`` pins stands at the x of its ``tb_in`` pin.
+
+.. end of generated: pins
 
 
 Clocks
 ------
 
-* ``clk`` is the 1474.56 MHz core clock (48 times the 30.72 MHz sample clock).
-  It enters on the west edge.
-* ``ring_clk`` is the 61.44 MHz ring clock, asynchronous to ``clk``. It enters
-  on the west edge.
+* ``clk`` is the 1474.56 MHz core clock (678.168 ps), 48 times the 30.72 MHz
+  sample clock.
+* ``ring_clk`` is the 61.44 MHz ring clock, asynchronous to ``clk``.
 * In mode ``shift`` both clocks run at 100 MHz.
 
-The block generates no clocks. Its only clock logic is its own clock gates,
+The block generates no clock. Its only clock logic is its own clock gates,
 whose test enable is ``scan_en``. The crossings between the two clocks are
-inside the block and are constrained there. The chip needs no constraint
-between ``clk`` and ``ring_clk`` other than treating them as asynchronous. The
-insertion delay from the ``clk`` pin to the port registers is part of the
-Liberty view and is measured in runs/.
+inside the block and are constrained there, so the chip treats ``clk`` and
+``ring_clk`` as asynchronous and needs no other constraint between them.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The chip's tree must therefore reach the block's clock
+pin earlier than its own registers by about the mean insertion delay below,
+so that both sides see the same edge. The timing models carry this insertion
+as minimum and maximum clock-tree arcs of ``clk`` and ``ring_clk``, which a
+tree builder can balance against.
+
+.. generated: clock
+
+From ``build/h4_base/10_final.clock.rpt`` of commit ``659f6b9``. Arrivals are in ps from the clock
+pin to the clock pins of the registers or the macros, with the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 12 12 8 8 8 8 8
+
+   * - Revision
+     - Corner
+     - Clock
+     - Sinks
+     - Pins
+     - Min
+     - Mean
+     - Max
+     - Spread
+   * - base
+     - SS
+     - ``clk``
+     - registers
+     - 22,186
+     - 395.4
+     - 409.5
+     - 441.0
+     - 45.6
+   * - base
+     - SS
+     - ``clk``
+     - macros
+     - 36
+     - 410.3
+     - 425.0
+     - 441.0
+     - 30.7
+   * - base
+     - SS
+     - ``ring_clk``
+     - registers
+     - 367
+     - 250.2
+     - 258.3
+     - 260.4
+     - 10.2
+   * - base
+     - FF
+     - ``clk``
+     - registers
+     - 22,186
+     - 219.8
+     - 233.9
+     - 252.5
+     - 32.7
+   * - base
+     - FF
+     - ``clk``
+     - macros
+     - 36
+     - 233.6
+     - 242.0
+     - 252.5
+     - 18.9
+   * - base
+     - FF
+     - ``ring_clk``
+     - registers
+     - 367
+     - 139.5
+     - 146.4
+     - 150.1
+     - 10.6
+
+.. end of generated: clock
 
 
 Resets
@@ -32,9 +362,25 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asserted low, asynchronously,
 and released inside the block through its own synchronizers. They are
-independent and may be asserted alone, together or in any order. Each must
-last at least its minimum length (the specification, section Resets), and its
-clock must run during the reset.
+independent and may be asserted alone, together or in any order. The clock of
+each must run for the whole reset, because the flops behind the synchronizer
+take a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Reset
+     - Minimum length
+     - What it must clear
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - synchronizer, clock gate latch, two gated edges and the deepest
+       pipeline (specification, section Core reset)
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - synchronizer, request drop, delayed clear and acknowledge return
+       (specification, section Ring reset)
 
 * After a core reset the block is disabled until software commits a
   configuration again. The ring registers keep their contents, so a write of
@@ -42,23 +388,160 @@ clock must run during the reset.
 * A ring reset returns every ring register to its reset value. The core keeps
   running on the configuration it last loaded.
 * The through-bus stages are never reset.
+* With ``test_mode`` high both resets bypass their synchronizers.
 
-With ``test_mode`` high both resets bypass their synchronizers.
 
+Port timing
+-----------
 
-Port budgets
-------------
+The budgets are the delays outside the block, counted from the mean clock
+arrival at its registers. They are set per interface and apply to both
+directions of it.
 
-The budgets in the interface specification (section Ports) are the delays
-outside the block, relative to ``clk`` (or ``ring_clk``) at the block's pin.
-Every data port is registered at its pin. The chip-side logic must meet these
-points:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
 
-* ``dec_ready`` drives the output skid buffer's enables through logic at the
-  east edge, so the decoder must drive it straight from a flop.
-* ``eq_ready`` and ``dec_valid`` are flop outputs gated by the synchronized core
-  reset. They fall as soon as ``rst_n`` is asserted.
-* The ring ports connect point to point to the previous and the next node.
+   * - Interface
+     - Budget
+     - Note
+   * - equalizer (``eq_*``)
+     - 305 ps
+     - every input is registered at its pin
+   * - decoder (``dec_*``)
+     - 271 ps
+     - ``dec_ready`` drives the output skid buffer's enables through logic
+       at the east edge, so the decoder must drive it straight from a flop
+   * - through-bus (``tb_*``)
+     - 373 ps in, 373 ps out
+     - see Through-bus
+   * - ring (``ring_in_*``, ``ring_out_*``)
+     - 8 ns
+     - point to point to the previous and the next node
+   * - resets
+     - one ``clk`` period
+     - to the synchronizers only
+
+``eq_ready``, ``dec_valid`` and ``dec_pass_done`` are flop outputs gated by the
+synchronized core reset, so they fall as soon as ``rst_n`` is asserted.
+
+The timing models give the same boundary against the edge at the block's clock
+pin, with the insertion delay inside. The tables below read them at one point
+of their slew and load tables, for a first check of the chip's paths.
+
+.. generated: timing
+
+From ``build/h4_base/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``659f6b9``, mode ``func``.
+Each figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read
+at 20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and
+the earliest output at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 14 14
+
+   * - Revision
+     - Input
+     - Clock
+     - Setup at SS
+     - Hold at FF
+   * - base
+     - ``eq_valid``
+     - ``clk``
+     - -100.8
+     - 187.2
+   * - base
+     - ``eq_data``
+     - ``clk``
+     - -169.2
+     - 185.4
+   * - base
+     - ``dec_ready``
+     - ``clk``
+     - -87.8
+     - 167.6
+   * - base
+     - ``tb_in_valid``
+     - ``clk``
+     - -180.0
+     - 169.2
+   * - base
+     - ``tb_in_data``
+     - ``clk``
+     - -177.5
+     - 197.4
+   * - base
+     - ``ring_in_valid``
+     - ``ring_clk``
+     - 536.8
+     - 88.7
+   * - base
+     - ``ring_in_data``
+     - ``ring_clk``
+     - 439.5
+     - 93.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 14 14
+
+   * - Revision
+     - Output
+     - Clock
+     - Latest at SS
+     - Earliest at FF
+   * - base
+     - ``eq_ready``
+     - ``clk``
+     - 655.5
+     - 323.3
+   * - base
+     - ``dec_valid``
+     - ``clk``
+     - 700.7
+     - 364.6
+   * - base
+     - ``dec_llr``
+     - ``clk``
+     - 650.2
+     - 306.1
+   * - base
+     - ``dec_desc``
+     - ``clk``
+     - 697.8
+     - 313.5
+   * - base
+     - ``dec_last``
+     - ``clk``
+     - 622.1
+     - 319.7
+   * - base
+     - ``dec_pass_done``
+     - ``clk``
+     - 691.2
+     - 320.0
+   * - base
+     - ``tb_out_valid``
+     - ``clk``
+     - 519.9
+     - 276.2
+   * - base
+     - ``tb_out_data``
+     - ``clk``
+     - 524.4
+     - 272.1
+   * - base
+     - ``ring_out_valid``
+     - ``ring_clk``
+     - 587.8
+     - 285.6
+   * - base
+     - ``ring_out_data``
+     - ``ring_clk``
+     - 597.1
+     - 259.1
+
+.. end of generated: timing
 
 
 Through-bus
@@ -67,15 +550,23 @@ Through-bus
 The demapper-to-LDPC bus (``tb_in_valid`` and ``tb_in_data[255:0]``) crosses
 the block from north to south. Exactly two of its pipeline stages are inside
 the outline, so ``tb_out_*`` equals ``tb_in_*`` delayed by exactly two ``clk``
-cycles, with no reset, enable or stall.
+cycles, with no reset, enable or stall. The neighbor's pipeline must count
+these two stages.
 
-The north and south pins of one bit stand at the same x, in bit order, over
-accumulator macros within the middle 60% of the block's width. Stage 1 sits at
-the top of the middle region and stage 2 at its bottom. The neighbor's pipeline
-must count these two stages.
-
-The stages are scan flops in the core chains, so in mode ``shift`` the bus
-carries scan data.
+* Stage 1 sits in a strip at the top of the middle region and stage 2 in a
+  strip at its bottom. Each bit's port buffer stands in the strip under its
+  pin.
+* The north and south pins of one bit stand at the same x, in bit order, over
+  the accumulator macros and never over a lane channel. The wires cross the
+  macro bands on M5 and M7.
+* The neighbor's logic may take 373 ps before ``tb_in_*`` and 373 ps after
+  ``tb_out_*``. Inside the block the input side is the tightest path. In the
+  recorded sign-off run of the signed-off base layout (commit ``ee7488b``,
+  runs/, *Recorded whole sign-off run*, section Figures) the worst setup
+  path of the block was ``tb_in_data[38]`` to stage 1 at +5.4 ps, so the
+  neighbor must not take more than its budget.
+* The stages are scan flops in the core chains, so in mode ``shift`` the bus
+  carries scan data.
 
 
 Scan
@@ -96,50 +587,252 @@ Scan
    * - ``scan_in[7]``, ``scan_out[7]``
      - chain 7, ``ring_clk`` domain
 
-The chains are stitched by location after placement and their lengths are
-recorded in runs/. The Rev B ECO adds its new flops to existing chains, so the
-scan patterns of Rev B must be generated from its own netlist.
+The chains are stitched by location after placement. The scan flops have an
+inverting output only, so a chain that passes an odd number of flops and
+inverters inverts its data, as the last column shows. The Rev B ECO adds its new flops to existing
+chains, so the scan patterns of each revision must be generated from its own
+netlist.
+
+.. generated: scan
+
+Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in
+``build/h4_base/10_final.v`` of commit ``659f6b9``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 16 16 12 10 10
+
+   * - Revision
+     - Chain
+     - In
+     - Out
+     - Clock
+     - Flops
+     - Inverting
+   * - base
+     - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 3,164
+     - no
+   * - base
+     - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 3,164
+     - no
+   * - base
+     - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 3,164
+     - no
+   * - base
+     - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 3,164
+     - no
+   * - base
+     - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 3,164
+     - no
+   * - base
+     - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 3,164
+     - no
+   * - base
+     - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 3,164
+     - no
+   * - base
+     - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``ring_clk``
+     - 365
+     - yes
+
+.. end of generated: scan
 
 
 Power
 -----
 
-The block's grid uses M8 and M9. Signals use M1 to M7 only. The block is
-signed off at 2% static IR drop a rail within its own grid. The chip's drop up
-to the block's M9 grid adds to that and must fit the chip's own share.
+The block's grid has its top layers on M8 and M9, and signals use M1 to M7
+only. The chip connects VDD and VSS on the M9 stripes, which run north-south
+over the whole core. The static IR-drop run of sign-off fed each supply at its
+18 M9 stripes, so the chip should reach every one of them.
+
+.. generated: supply
+
+From the supply pins of ``build/h4_base/10_final.def`` of commit ``659f6b9``. The first stripe's
+lower or left edge is given in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 14 8 12 12 14
+
+   * - Net
+     - Layer
+     - Stripes
+     - Count
+     - Width (um)
+     - Pitch (um)
+     - First at (um)
+   * - VDD
+     - M9
+     - north-south
+     - 18
+     - 1.600
+     - 21.600
+     - 6.560
+   * - VDD
+     - M8
+     - east-west
+     - 9
+     - 1.600
+     - 21.600
+     - 6.560
+   * - VSS
+     - M9
+     - north-south
+     - 18
+     - 1.600
+     - 21.600
+     - 3.360
+   * - VSS
+     - M8
+     - east-west
+     - 9
+     - 1.600
+     - 21.600
+     - 3.360
+
+.. end of generated: supply
+
+In the recorded sign-off run of commit ``ee7488b`` the block's own drop was
+1.25% on VDD and 1.27% on VSS, against its limit of 2% a rail. The chip's drop
+up to the M9 stripes adds to this. If the chip holds the whole path to 2% a
+rail, its own share is 0.75% on VDD and 0.73% on VSS.
+
+
+Rev B
+-----
+
+In Rev B the reserved sideband bit ``eq_data[63]`` on the first beat of an
+occasion marks that occasion as erased. The lanes then skip their accumulator
+writes, and the bank selects, metrics and repetition counters hold, but the
+repetition still counts toward the release deadline. A hypothesis whose
+repetitions were all erased closes at its deadline without a release and is
+counted with the pruned ones. The bit is ignored on every other beat, and the
+base revision ignores it everywhere. The interface specification (section
+Rev B) states the outcome at the ports.
+
+For integration the two revisions differ as follows.
+
+* The ports, pin positions, outline, macros, power grid and clock tree are
+  the same, because the ECO keeps them frozen.
+* The ECO adds at most 150 cells and moves at most 400, next to the lane
+  control logic. Its new flops join existing clock-gate leaves and scan
+  chains, so the chain lengths change.
+* Each revision has its own netlist, GDS, SPEF and timing models, and Rev B is
+  signed off on its own configuration to the same limits. A chip built with
+  one revision must use that revision's views throughout.
 
 
 Hand-off views
 --------------
 
-``make views`` builds them from the final database into ``build/scmb/views/``.
-None of them is committed.
+``make views`` writes the views of the base into ``build/scmb/views/``.
+``make views RUN=scmb_revb`` does the same for Rev B into
+``build/scmb_revb/views/`` once its database exists, and ``make views-all``
+makes both. None of them is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
    * - View
      - Content
    * - ``scmb.gds``
      - the merged layout
    * - ``scmb.lef``
-     - abstract with the signal pins, the VDD and VSS pins of the M8 and M9
-       grid, and every used layer blocked over the die
-   * - ``scmb_ss.lib``, ``scmb_ff.lib``
-     - timing model of mode ``func`` at the slow and the fast corner, each
-       written with only that corner's libraries loaded
+     - abstract with the signal pins, the VDD and VSS pins on M8 and M9, and
+       every used layer blocked over the die
    * - ``scmb.v``
      - Verilog of the routed design with the scan ports, without taps and
        fillers
-   * - ``scmb.spef``
-     - parasitics extracted from the final layout with the kit's typical rules
-   * - ``scmb.sdc``
-     - the constraints of mode ``func``, with the port budgets resolved
-       against the built clock tree
+   * - ``scmb_func.sdc``, ``scmb_shift.sdc``
+     - the constraints of modes ``func`` and ``shift``, with the port budgets
+       resolved against the built clock tree
+   * - ``scmb_ss.lib``, ``scmb_ff.lib``
+     - timing model of mode ``func`` at SS (0.63 V) and FF (0.77 V)
+   * - ``scmb_ss.spef``, ``scmb_ff.spef``
+     - parasitics extracted from the final layout in each corner's session
 
-The timing models are written without the port driving cells, because a
-driving cell on ``clk`` would add its delay to every arc. The SDC of mode
-``shift`` is ``constraints/shift/scmb.sdc``. Until ``make signoff`` passes the
-views come from the best routed database, and the README says that the block
-is not signed off.
+We write each corner's model in a session of its own with only that corner's
+libraries and its own SPEF loaded. With both corners loaded the fast model
+would take the slow clock-to-output and hide hold misses at the chip. The kit
+has one set of extraction rules, so both SPEF files hold the same values.
+
+The SDC files carry no driving cell on ``clk`` and ``ring_clk``, because the
+chip's tree drives those pins. The other inputs keep the block's boundary
+driver (``BUFx2_ASAP7_75t_R``) for a standalone run. The models are written
+from the functional SDC without any driving cell, since a driving cell on the
+clock pin would add its delay to every arc.
+
+``scripts/check_views.py`` runs at the end of ``make views`` and fails it when
+any of the following does not hold.
+
+* Every view exists and is not empty.
+* The LEF, both models and the netlist have the same ports, and the LEF has
+  VDD and VSS shapes on M9.
+* Each model is at its corner's voltage.
+* At FF every clock-tree and clock-to-output arc is below 0.8 times the same
+  arc at SS, and the median hold arc over the inputs is at least 50 ps below
+  its value at SS. All arcs are read at 20 ps of slew and 5 fF of load. A fast
+  model written with slow delays gives a ratio of 1 and a difference of 0.
+* Each SDC creates ``clk`` and ``ring_clk``, gives no clock port a driving
+  cell, and holds ``scan_en`` at 0 (``func``) or 1 (``shift``).
+* Both SPEF files are of design ``scmb`` and hold nets.
+
+.. generated: checks
+
+From the timing models in ``build/h4_base/views/`` of commit ``659f6b9``, read as the check reads
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 26 20 18
+
+   * - Revision
+     - Clock tree, FF over SS
+     - Clock to output, FF over SS
+     - Hold, median SS minus FF
+     - Hold arcs lower at FF
+   * - base
+     - 0.55 to 0.57
+     - 0.50 to 0.57 (406 arcs)
+     - 123.0 ps
+     - 341 of 342
+
+.. end of generated: checks
+
+The timing models leave out the path exceptions that name end pins. In this
+block those are the one-period bounds from the reset pins to the clear pins of
+the synchronizers, so the reset arcs in the models are ordinary setup and hold
+checks against the clock rather than that bound.

@@ -75,6 +75,37 @@ def spef_totals(path):
     return design, count, total
 
 
+# FAST AGAINST SLOW
+# Clock-tree arcs and clock-to-output arcs as (FF over SS, pin, arc, SS, FF), hold arcs as (SS minus FF, pin,
+# clock, SS, FF). Each is read at 20 ps of input slew and 5 fF of load, and the delays are late ones.
+def fast_against_slow(slow, fast):
+    outputs = []
+    holds = []
+    trees = []
+    for pin in sorted(set(slow.pins) & set(fast.pins)):
+        slow_arcs = slow.arcs(pin)
+        fast_arcs = fast.arcs(pin)
+        for key, slow_timing in slow_arcs.items():
+            related, kind, early = key
+            if key not in fast_arcs:
+                fail(f"{pin}: arc {kind} from {related} is in the SS view only")
+                continue
+            fast_timing = fast_arcs[key]
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                values = [liberty_model.worst(library, timing, ("cell_rise", "cell_fall"), POINT)
+                          for library, timing in ((slow, slow_timing), (fast, fast_timing))]
+                trees.append((values[1] / values[0], pin, kind, *values))
+            elif kind == "rising_edge" and not early:
+                values = [liberty_model.worst(library, timing, ("cell_rise", "cell_fall"), POINT)
+                          for library, timing in ((slow, slow_timing), (fast, fast_timing))]
+                outputs.append((values[1] / values[0], pin, related, *values))
+            elif kind == "hold_rising":
+                values = [liberty_model.worst(library, timing, ("rise_constraint", "fall_constraint"), POINT)
+                          for library, timing in ((slow, slow_timing), (fast, fast_timing))]
+                holds.append((values[0] - values[1], pin, related, *values))
+    return sorted(trees), sorted(outputs), sorted(holds)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
@@ -118,32 +149,7 @@ def main():
     slow, fast = libraries["ss"], libraries["ff"]
 
     # FAST AGAINST SLOW
-    # Each arc is read at 20 ps of input slew and 5 fF of load. Clock-tree and clock-to-output arcs are late delays.
-    outputs = []
-    holds = []
-    trees = []
-    for pin in sorted(set(slow.pins) & set(fast.pins)):
-        slow_arcs = slow.arcs(pin)
-        fast_arcs = fast.arcs(pin)
-        for key, slow_timing in slow_arcs.items():
-            related, kind, early = key
-            if key not in fast_arcs:
-                fail(f"{pin}: arc {kind} from {related} is in the SS view only")
-                continue
-            fast_timing = fast_arcs[key]
-            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                values = [liberty_model.worst(library, timing, ("cell_rise", "cell_fall"), POINT)
-                          for library, timing in ((slow, slow_timing), (fast, fast_timing))]
-                trees.append((values[1] / values[0], pin, kind, *values))
-            elif kind == "rising_edge" and not early:
-                values = [liberty_model.worst(library, timing, ("cell_rise", "cell_fall"), POINT)
-                          for library, timing in ((slow, slow_timing), (fast, fast_timing))]
-                outputs.append((values[1] / values[0], pin, related, *values))
-            elif kind == "hold_rising":
-                values = [liberty_model.worst(library, timing, ("rise_constraint", "fall_constraint"), POINT)
-                          for library, timing in ((slow, slow_timing), (fast, fast_timing))]
-                holds.append((values[0] - values[1], pin, related, *values))
-
+    trees, outputs, holds = fast_against_slow(slow, fast)
     for ratio, pin, kind, slow_value, fast_value in trees:
         print(f"clock tree: {pin} {kind} SS {slow_value:.1f} ps, FF {fast_value:.1f} ps (ratio {ratio:.2f})")
         if ratio > FAST_RATIO_MAX:
@@ -154,7 +160,6 @@ def main():
     if not outputs:
         fail("no clock-to-output arc found")
     else:
-        outputs.sort()
         ratio, pin, related, slow_value, fast_value = outputs[-1]
         print(f"clock to output: {len(outputs)} arcs, FF over SS from {outputs[0][0]:.2f} to {ratio:.2f}; "
               f"slowest ratio at {pin} from {related}: SS {slow_value:.1f} ps, FF {fast_value:.1f} ps")
@@ -166,7 +171,6 @@ def main():
     if not holds:
         fail("no hold arc found")
     else:
-        holds.sort()
         drop = statistics.median(item[0] for item in holds)
         lower = sum(1 for item in holds if item[0] > 0)
         print(f"hold: {len(holds)} arcs, lower at FF on {lower}; median SS minus FF {drop:.1f} ps; "
