@@ -810,6 +810,13 @@ any of the following does not hold.
   cell, and holds ``scan_en`` at 0 (``func``) or 1 (``shift``).
 * Both SPEF files are of design ``scmb`` and hold nets.
 
+We saw the check fail on three bad copies of the base views of commit
+``659f6b9``. With the SS model renamed as the FF one it failed on the four
+clock-tree arcs, on all 406 clock-to-output arcs and on the hold median
+(0.0 ps). With the functional SDC as the earlier views step wrote it, which
+gave ``clk`` and ``ring_clk`` a driving cell, it failed on both ports. Without
+``scmb_ff.spef`` it failed on the missing file.
+
 .. generated: checks
 
 From the timing models in ``build/h4_base/views/`` of commit ``659f6b9``, read as the check reads
