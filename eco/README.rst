@@ -1,0 +1,94 @@
+Rev B erasure patch
+===================
+
+Rev B adds the erasure flag (``eq_data[63]`` on the first beat of an
+occasion) to the frozen base. The base RTL, model, testbench and cases stay
+as they are in the tree, so make still rebuilds the base. Everything that Rev B
+changes in them is one patch, ``eco/revb.patch``, for ``patch -p1`` from the
+project root.
+
+Building the copy
+-----------------
+
+``make revb`` copies the base sources (``rtl/``, ``model/``, ``tb/`` and
+``design.json``) to ``build/revb/src``, applies the patch with no fuzz, and
+regenerates every case there with the patched generator. The copy is rebuilt
+whenever the patch or a base file changes content. The cases are not carried
+in the patch, because they follow the base model's pipeline constants. With
+the flag at 0 the patched model writes the base cases byte for byte.
+
+``build/revb/design.json`` is the copy's ``design.json`` with its paths made
+relative to the project root, and ``+cases=`` added to every run so that the
+testbench reads the copy's cases. ``signoff/scmb_revb.toml`` points at it and
+otherwise mirrors the base configuration, with the same locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it does
+   * - ``revb``
+     - the patched copy and its cases
+   * - ``revb-model``
+     - the patched model's own checks
+   * - ``revb-bench``
+     - lock, design and testbench checks of the copy
+   * - ``revb-coverage``, ``revb-mutants``
+     - coverage and mutants of the copy
+
+The RTL change
+--------------
+
+The ingress keeps the flag of each buffer half beside its slot index, and the
+scheduler copies the flag of the next pass at its start (``pass_erased``),
+next to ``pass_slot_index``. These are the three new flops. In an erased pass:
+
+* each lane clears ``s1_valid``, so no word is written and no magnitude
+  reaches the table, and the lane's ``sel`` does not toggle,
+* the release unit's copy of the select holds as well, and a release decided
+  in that pass reads the held bank,
+* each slot's ``dl`` advances while its ``reps_next`` and thresholds hold,
+  and ``first`` stays set,
+* the metric sums are not cleared at the pass start, so the compare after the
+  pass repeats the last result,
+* the descriptor keeps the repetitions and slot index of the last combined
+  occasion,
+* a slot that reaches its deadline with no repetition combined is not
+  released, and its entries are counted in PRUNED.
+
+The lanes still read in an erased pass. The erasure is kept off the path from
+the mode registers to ``ce_in``, which is the one-cycle prune path.
+
+Testbench runs
+--------------
+
+Rev B replaces six of the base runs with erasure cases built on them, so
+every base check stays on. Each erasure case is a base case whose chosen
+occasions carry the flag. Bit 63 is also set at random on later beats of every
+occasion, where it must be ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Run
+     - Replaces
+     - Erased occasions
+   * - ``erasure``
+     - ``random_flow`` (workload)
+     - one, mid-traffic: the last repetition of one start and the first of
+       another
+   * - ``erasure_pruning``
+     - ``pruning``
+     - two, while entries are pruned
+   * - ``erasure_void``
+     - ``al1``
+     - every repetition of one start
+   * - ``erasure_last``
+     - ``hold1``
+     - the first and the last repetition of one start, whose release comes
+       from the held bank at full decoder rate
+   * - ``erasure_reset``
+     - ``core_reset``
+     - one, with the core reset asserted in its pass, then while idle

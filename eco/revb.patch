@@ -1,0 +1,781 @@
+diff --git a/design.json b/design.json
+index 127c8dc..50dd8d0 100644
+--- a/design.json
++++ b/design.json
+@@ -56,13 +56,13 @@
+     "seconds": 40,
+     "plusargs": [
+       "+case=workload +test=play",
+-      "+case=workload +test=play +eq_rate=50 +dec_rate=50 +seed=2",
+-      "+case=pruning +test=play",
+-      "+case=al1 +test=play +eq_rate=80 +dec_rate=60 +seed=3",
++      "+case=erasure +test=play +eq_rate=50 +dec_rate=50 +seed=2",
++      "+case=erasure_pruning +test=play",
++      "+case=erasure_void +test=play +eq_rate=80 +dec_rate=60 +seed=3",
+       "+case=reconfig +test=play",
+-      "+case=hold1 +test=play +cuts=0",
++      "+case=erasure_last +test=play +cuts=0",
+       "+case=hold2 +test=play +cuts=1",
+-      "+case=reset +test=core_reset",
++      "+case=erasure_reset +test=erased_reset",
+       "+case=reset +test=ring_reset",
+       "+case=reset +test=min_reset +seed=5",
+       "+case=reset +alt=reconfig +test=sweep",
+diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 2f4f850..c244f1e 100644
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -448,5 +448,94 @@ def main():
+     return 0
+ 
+ 
++# ERASED OCCASIONS
++# Each case below is a base case with erased occasions. Bit 63 is set on the first beat of every erased occasion
++# and at random on later beats of any occasion, where it must be ignored.
++
++def erase_occasions(ops, erased, seed):
++    rng = random.Random(seed)
++    beats = None
++    occasion = 0
++    position = 0
++    result = []
++    for op, arg, data in ops:
++        if op == OP_RING_WRITE and arg == REG_CORESET:
++            beats = (data & 3) * 27 * ((data >> 4) & 7)
++        elif op == OP_BEAT:
++            require(beats, "beat before the CORESET size is known")
++            if position == 0:
++                flag = occasion in erased
++            else:
++                flag = rng.random() < 0.25
++            data = (data & ~(1 << 63)) | (int(flag) << 63)
++            position += 1
++            if position == beats:
++                position = 0
++                occasion += 1
++        result.append((op, arg, data))
++    require(occasion > max(erased), "an erased occasion is beyond the case")
++    return result
++
++
++def erased_passes(lanes, ops):
++    model = Combiner(lanes)
++    run_ops(model, ops)
++    return [record for record in model.pass_log if record["erased"]], model
++
++
++def case_erasure(lanes):
++    """The workload with one erased occasion. It is the last repetition of the first start and the first of the
++    fourth."""
++    ops, exact = case_workload(lanes)
++    ops = erase_occasions(ops, {3}, 811)
++    records, _ = erased_passes(lanes, ops)
++    require(records[0]["release"] and records[0]["opened"] is not None, "erasure: no release or start in the erased pass")
++    return ops, exact
++
++
++def case_erasure_pruning(lanes):
++    """The pruning case with two erased occasions, in which live hypotheses are pruned."""
++    ops, exact = case_pruning(lanes)
++    ops = erase_occasions(ops, {2, 5}, 812)
++    records, model = erased_passes(lanes, ops)
++    require(all(record["pruned"] for record in records), "erasure_pruning: an erased pass prunes nothing")
++    require(model.counters["released"] >= 4, "erasure_pruning: too few releases")
++    return ops, exact
++
++
++def case_erasure_void(lanes):
++    """The AL1 case with every repetition of its second start erased. The first start loses its last three."""
++    ops, exact = case_al1(lanes)
++    ops = erase_occasions(ops, {2, 3, 4, 5, 6}, 813)
++    records, _ = erased_passes(lanes, ops)
++    require(any(reps == 0 for record in records for (_, _, reps) in record["pruned"]),
++            "erasure_void: no start closes with every repetition erased")
++    return ops, exact
++
++
++def case_erasure_last(lanes):
++    """The first hold case with the first and the last repetition of its third start erased."""
++    ops, exact = case_hold(lanes, 1)
++    ops = erase_occasions(ops, {2, 5}, 814)
++    records, _ = erased_passes(lanes, ops)
++    require(records[-1]["release"], "erasure_last: no release after the erased last repetition")
++    return ops, exact
++
++
++def case_erasure_reset(lanes):
++    """The reset case with its second occasion erased, in whose pass the core reset is asserted."""
++    ops, exact = case_reset(lanes)
++    return erase_occasions(ops, {1}, 815), exact
++
++
++CASES.update({
++    "erasure": case_erasure,
++    "erasure_pruning": case_erasure_pruning,
++    "erasure_void": case_erasure_void,
++    "erasure_last": case_erasure_last,
++    "erasure_reset": case_erasure_reset,
++})
++
++
+ if __name__ == "__main__":
+     sys.exit(main())
+diff --git a/model/scmb_model.py b/model/scmb_model.py
+index a44856f..fbd67e1 100644
+--- a/model/scmb_model.py
++++ b/model/scmb_model.py
+@@ -506,6 +506,9 @@ class Combiner:
+         self.ingress_occasion = 0
+         self.beat_index = 0
+         self.slot_index = 0
++        self.erased = False
++        self.combined_pass = -1
++        self.combined_slot_index = 0
+         self.buffer = [[None] * BUFFER_DEPTH for _ in range(BUFFER_MACROS)]
+         self.occasion_words = set()
+         self.banks = [[[None] * 512 for _ in range(2)] for _ in range(lanes)]
+@@ -557,6 +560,7 @@ class Combiner:
+         w = self.beat_index
+         if w == 0:
+             self.slot_index = (data >> 52) & 0x7FF
++            self.erased = bool(data >> 63)
+         half = 128 * (self.ingress_occasion % 2)
+         position = buffer_position(cfg, w)
+         require(position // BUFFER_MACROS < 128, "occasion beyond its buffer half")
+@@ -622,7 +626,7 @@ class Combiner:
+                     slot, c, e, q = item
+                     require(layout.location(slot, c, e, q) == (lane, address), "location formula disagrees")
+                     entry = self.table[(slot, c)]
+-                    if not entry.live or prune[(slot, c)]:
++                    if not entry.live or prune[(slot, c)] or self.erased:
+                         continue
+                     llrs = self.window_llrs(timing.read_log[e], e, q)
+                     tag = (slot, c, e, q)
+@@ -630,7 +634,7 @@ class Combiner:
+                         new = llrs
+                     else:
+                         stored = self.banks[lane][self.sel[lane]][address]
+-                        require(stored is not None and stored[1] == tag and stored[2] == self.pass_count - 1,
++                        require(stored is not None and stored[1] == tag and stored[2] == self.combined_pass,
+                                 "accumulator read finds another word")
+                         reads[(lane, address)] = reads.get((lane, address), 0) + 1
+                         exact = [a + b for a, b in zip(stored[0], llrs)]
+@@ -660,17 +664,25 @@ class Combiner:
+                 entry.live = 0
+                 pruned.append((s, c, entry.reps))
+                 continue
+-            entry.reps += 1
++            # An erased occasion counts toward the deadline and changes nothing else.
+             entry.deadline += 1
+-            entry.metric = entry.metric_acc
+-            entry.metric_acc = 0
+-            combined[(s, c)] = (entry.reps, entry.metric)
++            if not self.erased:
++                entry.reps += 1
++                entry.metric = entry.metric_acc
++                entry.metric_acc = 0
++                combined[(s, c)] = (entry.reps, entry.metric)
+             if entry.deadline == cfg.reps:
+                 entry.live = 0
+                 require(release_slot in (None, s), "two slots reach a deadline in one pass")
+                 release_slot = s
+-                released.append(c)
+-        self.sel = [1 - s for s in self.sel]
++                if entry.reps:
++                    released.append(c)
++                else:
++                    pruned.append((s, c, 0))
++        if not self.erased:
++            self.sel = [1 - s for s in self.sel]
++            self.combined_pass = self.pass_count
++            self.combined_slot_index = self.slot_index
+         self.counters["occasions"] += 1
+         self.counters["pruned"] += len(pruned)
+ 
+@@ -678,7 +690,7 @@ class Combiner:
+         self.release_words = set()
+         if released:
+             reps = self.table[(release_slot, released[0])].reps
+-            beats = release_beats(cfg, self.release_count, released, release_slot, reps, self.slot_index,
++            beats = release_beats(cfg, self.release_count, released, release_slot, reps, self.combined_slot_index,
+                                   lambda c, e: self.stored_sums(release_slot, c, e), self.saturations)
+             self.release_pass = self.pass_count
+             release = {"id": self.release_count, "pass": self.pass_count, "candidates": released,
+@@ -687,7 +699,7 @@ class Combiner:
+             self.output.extend(beats)
+             self.counters["released"] += len(released)
+         record = {"pass": self.pass_count, "occasion": self.occasion, "opened": opened, "pruned": pruned,
+-                  "release": release, "layout": layout, "combined": combined}
++                  "release": release, "layout": layout, "combined": combined, "erased": self.erased}
+         self.pass_log.append(record)
+         self.pass_count += 1
+         return record
+@@ -711,7 +723,7 @@ class Combiner:
+             lane, address = self.layout.location(slot, c, e, q)
+             self.release_words.add((lane, self.sel[lane], address))
+             stored = self.banks[lane][self.sel[lane]][address]
+-            require(stored is not None and stored[1] == (slot, c, e, q) and stored[2] == self.pass_count,
++            require(stored is not None and stored[1] == (slot, c, e, q) and stored[2] == self.combined_pass,
+                     "release reads another word")
+             if q == WORDS_PER_CCE - 1:
+                 require(stored[0][4:] == [0, 0, 0, 0], "pad sums are not zero")
+@@ -748,6 +760,8 @@ class SimpleCombiner:
+         self.occasion = 0
+         self.stream = []
+         self.slot_index = 0
++        self.erased = False
++        self.combined_slot_index = 0
+         self.hypotheses = {}
+         self.counters = {"occasions": 0, "released": 0, "pruned": 0, "commits": 0}
+         self.release_count = 0
+@@ -801,6 +815,7 @@ class SimpleCombiner:
+     def beat(self, data):
+         if not self.stream:
+             self.slot_index = (data >> 52) & 0x7FF
++            self.erased = bool(data >> 63)
+         self.stream.extend(llrs_of_word(data))
+         cfg = self.config
+         if len(self.stream) == 8 * max(cfg.dur - 1, 1) * cfg.symbol_words:
+@@ -817,7 +832,7 @@ class SimpleCombiner:
+         if self.occasion % cfg.period == 0 and not self.start_blocked:
+             slot = (self.occasion // cfg.period) % START_SLOTS
+             for c in cfg.enabled_candidates():
+-                self.hypotheses[(slot, c)] = {"reps": 0, "metric": 0, "sums": None}
++                self.hypotheses[(slot, c)] = {"reps": 0, "occasions": 0, "metric": 0, "sums": None}
+         released = []
+         release_slot = None
+         for (slot, c) in sorted(self.hypotheses):
+@@ -826,25 +841,34 @@ class SimpleCombiner:
+                 del self.hypotheses[(slot, c)]
+                 self.counters["pruned"] += 1
+                 continue
+-            llrs = []
+-            for e in range(cfg.cand_first[c], cfg.cand_first[c] + cfg.aggregation(c)):
+-                llrs.extend(self.cce_llrs(e))
+-            if h["sums"] is None:
+-                h["sums"] = llrs
+-            else:
+-                h["sums"] = [max(-128, min(127, a + b)) for a, b in zip(h["sums"], llrs)]
+-            h["reps"] += 1
+-            h["metric"] = sum(abs(v) for v in h["sums"])
+-            if h["reps"] == cfg.reps:
+-                released.append(c)
+-                release_slot = slot
++            h["occasions"] += 1
++            if not self.erased:
++                llrs = []
++                for e in range(cfg.cand_first[c], cfg.cand_first[c] + cfg.aggregation(c)):
++                    llrs.extend(self.cce_llrs(e))
++                if h["sums"] is None:
++                    h["sums"] = llrs
++                else:
++                    h["sums"] = [max(-128, min(127, a + b)) for a, b in zip(h["sums"], llrs)]
++                h["reps"] += 1
++                h["metric"] = sum(abs(v) for v in h["sums"])
++            if h["occasions"] == cfg.reps:
++                if h["reps"]:
++                    released.append(c)
++                    release_slot = slot
++                else:
++                    del self.hypotheses[(slot, c)]
++                    self.counters["pruned"] += 1
++        if not self.erased:
++            self.combined_slot_index = self.slot_index
+         self.counters["occasions"] += 1
+         if released:
+             def sums_of(c, e):
+                 offset = LLRS_PER_CCE * (e - cfg.cand_first[c])
+                 return self.hypotheses[(release_slot, c)]["sums"][offset:offset + LLRS_PER_CCE]
+-            self.output.extend(release_beats(cfg, self.release_count, released, release_slot, cfg.reps,
+-                                             self.slot_index, sums_of))
++            reps = self.hypotheses[(release_slot, released[0])]["reps"]
++            self.output.extend(release_beats(cfg, self.release_count, released, release_slot, reps,
++                                             self.combined_slot_index, sums_of))
+             for c in released:
+                 del self.hypotheses[(release_slot, c)]
+             self.release_count += 1
+@@ -862,8 +886,8 @@ def config_ops(cfg):
+     return writes + [encode_op(OP_COMMIT)]
+ 
+ 
+-def make_beat(llrs, symbol, slot_index):
+-    return pack_llrs(llrs) | (symbol << 48) | ((slot_index & 0x7FF) << 52)
++def make_beat(llrs, symbol, slot_index, erased=0):
++    return pack_llrs(llrs) | (symbol << 48) | ((slot_index & 0x7FF) << 52) | (erased << 63)
+ 
+ 
+ def run_ops(model, ops):
+diff --git a/rtl/scmb.sv b/rtl/scmb.sv
+index 6cc243f..4abb0b9 100644
+--- a/rtl/scmb.sv
++++ b/rtl/scmb.sv
+@@ -155,6 +155,7 @@ module scmb
+   logic                  occasion_b_ready;
+   logic                  occasion_half;
+   logic [10:0]           occasion_slot_index;
++  logic                  occasion_erased;
+   logic [3:0]            buffer_rd_en;
+   logic [3:0][7:0]       buffer_rd_addr;
+   logic [3:0][63:0]      buffer_rd_data;
+@@ -180,6 +181,7 @@ module scmb
+     .occasion_b_ready    (occasion_b_ready),
+     .occasion_half       (occasion_half),
+     .occasion_slot_index (occasion_slot_index),
++    .occasion_erased     (occasion_erased),
+     .front_idle          (front_idle)
+   );
+ 
+@@ -219,6 +221,7 @@ module scmb
+   logic                           pass_open;
+   logic [1:0]                     pass_open_slot;
+   logic [10:0]                    pass_slot_index;
++  logic                           pass_erased;
+   logic                           pass_active;
+ 
+   scmb_scheduler u_scheduler (
+@@ -231,6 +234,7 @@ module scmb
+     .occasion_a_ready    (occasion_a_ready),
+     .occasion_b_ready    (occasion_b_ready),
+     .occasion_slot_index (occasion_slot_index),
++    .occasion_erased     (occasion_erased),
+     .layout_busy         (layout_busy),
+     .cce_used            (cce_used),
+     .k_prefix            (k_prefix),
+@@ -253,6 +257,7 @@ module scmb
+     .pass_open           (pass_open),
+     .pass_open_slot      (pass_open_slot),
+     .pass_slot_index     (pass_slot_index),
++    .pass_erased         (pass_erased),
+     .pass_active         (pass_active),
+     .front_busy          (front_busy)
+   );
+@@ -366,6 +371,7 @@ module scmb
+       .hyp_first    (hyp_first),
+       .hyp_prune    (hyp_prune),
+       .pass_done    (pass_done),
++      .pass_erased  (pass_erased),
+       .mag_valid    (mag_valid[i]),
+       .mag_hyp      (mag_hyp[i]),
+       .mag_value    (mag_value[i]),
+@@ -392,6 +398,7 @@ module scmb
+     .pass_open       (pass_open),
+     .pass_open_slot  (pass_open_slot),
+     .pass_slot_index (pass_slot_index),
++    .pass_erased     (pass_erased),
+     .lane_pass_end   (lane_pass_end),
+     .mag_valid       (mag_valid),
+     .mag_hyp         (mag_hyp),
+@@ -419,6 +426,7 @@ module scmb
+     .pass_start     (pass_start),
+     .pass_active    (pass_active),
+     .pass_done      (pass_done),
++    .pass_erased    (pass_erased),
+     .k_prefix       (k_prefix),
+     .row_base_b     (row_base_b),
+     .rel_valid      (rel_valid),
+diff --git a/rtl/scmb_hyp_table.sv b/rtl/scmb_hyp_table.sv
+index b953f07..0fa2c2e 100644
+--- a/rtl/scmb_hyp_table.sv
++++ b/rtl/scmb_hyp_table.sv
+@@ -11,6 +11,7 @@ module scmb_hyp_table
+   input  logic                        pass_open,
+   input  logic [1:0]                  pass_open_slot,
+   input  logic [10:0]                 pass_slot_index,
++  input  logic                        pass_erased,
+   input  logic                        lane_pass_end,
+ 
+   // LANE MAGNITUDES
+@@ -98,6 +99,7 @@ module scmb_hyp_table
+   logic                 settle;        // cycle after the decision
+   logic                 settle_compare;
+   logic [10:0]          slot_index;
++  logic                 acc_clear;     // metric sums restart
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -119,13 +121,15 @@ module scmb_hyp_table
+     end
+   end
+ 
++  // The descriptor names the last occasion that was combined.
+   always_ff @(posedge clk) begin
+-    if (pass_start) begin
++    if (pass_start && !pass_erased) begin
+       slot_index <= pass_slot_index;
+     end
+   end
+ 
+   assign pass_done = end_pipe[END_DELAY-1];
++  assign acc_clear = started & ~pass_erased;
+   assign cnt_occasion = pass_done;
+ 
+   // SLOT ROUTING
+@@ -257,11 +261,13 @@ module scmb_hyp_table
+         slot_last[s] <= reps_limit == 4'd1;
+         threshold[s] <= '0;
+       end else if (counted) begin
+-        reps_next[s] <= reps_next[s] + 4'd1;
+         dl[s] <= dl[s] + 4'd1;
+         slot_last[s] <= dl[s] + 4'd2 == reps_limit;
+-        for (int a = 0; a < 5; a++) begin
+-          threshold[s][a] <= 20'(add_select(threshold[s][a], 20'(thr_step[a]), 1'b0, 5));
++        if (!pass_erased) begin
++          reps_next[s] <= reps_next[s] + 4'd1;
++          for (int a = 0; a < 5; a++) begin
++            threshold[s][a] <= 20'(add_select(threshold[s][a], 20'(thr_step[a]), 1'b0, 5));
++          end
+         end
+       end
+     end
+@@ -302,7 +308,7 @@ module scmb_hyp_table
+         first[h] <= 1'b0;
+       end else if (opened) begin
+         first[h] <= cand_en[CAND];
+-      end else if (pass_done) begin
++      end else if (pass_done && !pass_erased) begin
+         first[h] <= 1'b0;
+       end
+     end
+@@ -332,11 +338,13 @@ module scmb_hyp_table
+     // The upper eight bits take their part of the value and the carry a cycle
+     // after the lower ten, so the sum is complete one cycle after the
+     // decision, ahead of the compare.
++    // The sum is cleared as the next combined pass starts, so an erased pass
++    // keeps the last metric and the compare after it repeats the last result.
+     logic       acc_carry;
+     logic [3:0] acc_upper;
+ 
+     always_ff @(posedge clk) begin
+-      if (opened || settle_compare) begin
++      if (opened || acc_clear) begin
+         metric_acc[h] <= '0;
+         acc_carry <= 1'b0;
+         acc_upper <= '0;
+@@ -377,6 +385,25 @@ module scmb_hyp_table
+     end
+   end
+ 
++  // Entries that reach their deadline with every repetition erased close
++  // without a release and count here too. They are the announced mask, taken
++  // a quarter at a time in four cycles of the decision pipeline that carry no
++  // prune count, because a four-bit count is far smaller than a full one.
++  logic       due_void;            // every repetition of the due slot erased
++  logic [3:0] void_part;
++  logic [2:0] void_count;
++
++  always_comb begin
++    void_part = (rel_mask[3:0] & {4{end_pipe[END_DELAY-5]}})
++              | (rel_mask[7:4] & {4{end_pipe[END_DELAY-4]}})
++              | (rel_mask[11:8] & {4{end_pipe[END_DELAY-3]}})
++              | (rel_mask[15:12] & {4{end_pipe[END_DELAY-1]}});
++    void_count = '0;
++    for (int c = 0; c < 4; c++) begin
++      void_count = void_count + 3'(void_part[c]);
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       cnt_pruned_n <= '0;
+@@ -388,7 +415,7 @@ module scmb_hyp_table
+       end
+       cnt_pruned_n <= count;
+     end else begin
+-      cnt_pruned_n <= '0;
++      cnt_pruned_n <= due_void ? 7'(void_count) : '0;
+     end
+   end
+ 
+@@ -413,11 +440,13 @@ module scmb_hyp_table
+     due_reps = reps_next[due_slot];
+   end
+ 
++  assign due_void = pass_erased & (due_reps == 4'd1);
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       rel_valid <= 1'b0;
+     end else begin
+-      rel_valid <= announce & (|slot_due);
++      rel_valid <= announce & (|slot_due) & ~due_void;
+     end
+   end
+ 
+@@ -425,7 +454,7 @@ module scmb_hyp_table
+     if (announce) begin
+       rel_slot <= due_slot;
+       rel_mask <= deadline[32'(due_slot)*CANDS +: CANDS];
+-      rel_reps <= due_reps;
++      rel_reps <= due_reps - 4'(pass_erased);
+       rel_slot_index <= slot_index;
+     end
+   end
+diff --git a/rtl/scmb_ingress.sv b/rtl/scmb_ingress.sv
+index 0fb135a..1ae0d05 100644
+--- a/rtl/scmb_ingress.sv
++++ b/rtl/scmb_ingress.sv
+@@ -30,6 +30,7 @@ module scmb_ingress
+   output logic        occasion_b_ready,
+   output logic        occasion_half,
+   output logic [10:0] occasion_slot_index,
++  output logic        occasion_erased,
+   output logic        front_idle
+ );
+ 
+@@ -210,11 +211,13 @@ module scmb_ingress
+   logic [1:0]       complete;
+   logic [1:0]       b_time;
+   logic [1:0][10:0] slot_index;
++  logic [1:0]       erased;      // sideband bit 63 of the first beat
+   logic             pass_half;
+ 
+   always_ff @(posedge clk) begin
+     if (pin_valid && pin_first) begin
+       slot_index[pin_half] <= pin_data[62:52];
++      erased[pin_half]     <= pin_data[63];
+     end
+   end
+ 
+@@ -252,6 +255,7 @@ module scmb_ingress
+   assign occasion_b_ready    = complete[pass_half] && b_time[pass_half];
+   assign occasion_half       = pass_half;
+   assign occasion_slot_index = slot_index[pass_half];
++  assign occasion_erased     = erased[pass_half];
+ 
+   // READY
+   // Every beat waits while the shadow configuration loads and the layout is
+diff --git a/rtl/scmb_lane.sv b/rtl/scmb_lane.sv
+index 9452c2c..1e38fc5 100644
+--- a/rtl/scmb_lane.sv
++++ b/rtl/scmb_lane.sv
+@@ -17,6 +17,7 @@ module scmb_lane
+   input  logic [HYPS-1:0]     hyp_first,
+   input  logic [HYPS-1:0]     hyp_prune,
+   input  logic                pass_done,
++  input  logic                pass_erased,
+   output logic                mag_valid,
+   output logic [5:0]          mag_hyp,
+   output logic [10:0]         mag_value,
+@@ -82,7 +83,7 @@ module scmb_lane
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       sel <= 1'b0;
+-    end else if (pass_done) begin
++    end else if (pass_done && !pass_erased) begin
+       sel <= ~sel;
+     end
+   end
+@@ -118,6 +119,9 @@ module scmb_lane
+   logic [5:0]          s6_hyp;
+   logic [1:0][9:0]     s6_quad;
+ 
++  // An erased pass starts no write, so its words reach neither the bank nor
++  // the metric. The reads of an erased pass still run, because the erasure
++  // is kept off the path from the mode registers to ce_in.
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       s1_valid <= 1'b0;
+@@ -127,7 +131,7 @@ module scmb_lane
+       s5_valid <= 1'b0;
+       s6_valid <= 1'b0;
+     end else begin
+-      s1_valid <= do_write;
++      s1_valid <= do_write & ~pass_erased;
+       s2_valid <= s1_valid;
+       s3_valid <= s2_valid;
+       s4_valid <= s3_valid;
+@@ -153,8 +157,7 @@ module scmb_lane
+   end
+ 
+   // MACROS
+-  // Write enables and the select flop form a small cone beside the macros,
+-  // which is where the erasure hold of Rev B is added.
++  // Write enables and the select flop form a small cone beside the macros.
+   logic [MACROS-1:0]       ce;
+   logic [MACROS-1:0]       we;
+   logic [MACROS-1:0]       rd_hit;
+diff --git a/rtl/scmb_release.sv b/rtl/scmb_release.sv
+index bb1032b..8aafede 100644
+--- a/rtl/scmb_release.sv
++++ b/rtl/scmb_release.sv
+@@ -10,6 +10,7 @@ module scmb_release
+   input  logic                              pass_start,
+   input  logic                              pass_active,
+   input  logic                              pass_done,
++  input  logic                              pass_erased,
+   input  logic [MAX_CCE-1:0][6:0]           k_prefix,
+   input  logic [ROW_BITS-1:0]               row_base_b,
+ 
+@@ -208,6 +209,7 @@ module scmb_release
+   release_t pend_rel;
+   logic     open_started;
+   logic     bank_sel;
++  logic     bank_after;    // bank_sel after the decision
+   logic     read_done;
+   logic     cut_now;
+   logic     cut_busy;
+@@ -215,11 +217,14 @@ module scmb_release
+ 
+   assign cut_now = pass_start & open_rel.valid & open_rel.decided & (open_rel.age == 2'd1);
+ 
++  // The lanes hold their select through an erased pass, so this copy holds too.
++  assign bank_after = bank_sel ^ ~pass_erased;
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       bank_sel <= 1'b0;
+     end else if (pass_done) begin
+-      bank_sel <= ~bank_sel;
++      bank_sel <= bank_after;
+     end
+   end
+ 
+@@ -241,11 +246,11 @@ module scmb_release
+       if (pass_done) begin
+         if (open_next.valid && !open_next.decided) begin
+           open_next.decided = 1'b1;
+-          open_next.bank = ~bank_sel;
++          open_next.bank = bank_after;
+         end
+         if (pend_next.valid && !pend_next.decided) begin
+           pend_next.decided = 1'b1;
+-          pend_next.bank = ~bank_sel;
++          pend_next.bank = bank_after;
+         end
+       end
+ 
+@@ -667,7 +672,7 @@ module scmb_release
+       issued_row[i] <= head[i].row;
+       issued_word13[i] <= head[i].word13;
+     end
+-    issued_bank <= open_rel.decided ? open_rel.bank : ~bank_sel;
++    issued_bank <= open_rel.decided ? open_rel.bank : bank_after;
+   end
+ 
+   always_ff @(posedge clk) begin
+diff --git a/rtl/scmb_scheduler.sv b/rtl/scmb_scheduler.sv
+index 0e25f5b..9dd048d 100644
+--- a/rtl/scmb_scheduler.sv
++++ b/rtl/scmb_scheduler.sv
+@@ -15,6 +15,7 @@ module scmb_scheduler
+   input  logic                      occasion_a_ready,
+   input  logic                      occasion_b_ready,
+   input  logic [10:0]               occasion_slot_index,
++  input  logic                      occasion_erased,
+ 
+   // LAYOUT TABLES
+   output logic                      layout_busy,
+@@ -45,6 +46,7 @@ module scmb_scheduler
+   output logic                      pass_open,
+   output logic [1:0]                pass_open_slot,
+   output logic [10:0]               pass_slot_index,
++  output logic                      pass_erased,
+   output logic                      pass_active,
+ 
+   output logic                      front_busy
+@@ -451,6 +453,7 @@ module scmb_scheduler
+       pass_open          <= 1'b0;
+       pass_open_slot     <= '0;
+       pass_slot_index    <= '0;
++      pass_erased        <= 1'b0;
+       pass_active        <= 1'b0;
+       occasion_in_period <= '0;
+       period_slot        <= '0;
+@@ -496,6 +499,7 @@ module scmb_scheduler
+             pass_open       <= occasion_in_period == 4'd0 && !commit_pending;
+             pass_open_slot  <= period_slot;
+             pass_slot_index <= occasion_slot_index;
++            pass_erased     <= occasion_erased;
+             if (occasion_in_period + 4'd1 >= period) begin
+               occasion_in_period <= '0;
+               period_slot        <= period_slot + 2'd1;
+diff --git a/tb/scmb_tb.sv b/tb/scmb_tb.sv
+index aa3ce43..539efde 100644
+--- a/tb/scmb_tb.sv
++++ b/tb/scmb_tb.sv
+@@ -49,6 +49,7 @@ module scmb_tb;
+   logic [31:0]  meta0 [META_WORDS];
+   logic [31:0]  meta1 [META_WORDS];
+   string        case_name [2];
++  string        case_dir;
+ 
+   // DUT
+   logic         clk;
+@@ -1144,6 +1145,51 @@ module scmb_tb;
+     core_reset_and_rerun(0, CORE_RESET_MIN);
+   endtask
+ 
++  // Op index of the last beat of the first occasion whose first beat carries the erasure flag.
++  function automatic int erased_last_beat(int slot);
++    int per_occasion;
++    int beat;
++    logic [79:0] op;
++    per_occasion = occasion_beats(case_register(slot, REG_CORESET));
++    beat = 0;
++    for (int i = 0; i < op_count(slot); i++) begin
++      op = op_at(slot, i);
++      if (op[79:72] != OP_BEAT)
++        continue;
++      if (per_occasion != 0 && beat % per_occasion == 0 && op[63])
++        return beat_op_index(slot, beat + per_occasion - 1);
++      beat++;
++    end
++    return op_count(slot);
++  endfunction
++
++  // Core reset in the pass of an erased occasion, after its last beat and before its dec_pass_done, then while
++  // idle. The case must give the exact combine count, which bounds the pass.
++  task automatic test_erased_reset();
++    int last;
++    int combine;
++    int offset;
++    start_stream(0);
++    last = erased_last_beat(0);
++    combine = int'(meta_at(0, 2));
++    if (last >= op_count(0) || combine < 16) begin
++      fail($sformatf("case %s: no erased occasion, or no exact combine count", case_name[0]));
++      return;
++    end
++    play(0, 0, last + 1, 1'b0);
++    wait_beats_done();
++    offset = 4 + int'(next_random(rng_test) % 32'(combine - 12));
++    repeat (offset) @(posedge clk);
++    if (last_beat_cycles.size() != 1)
++      fail($sformatf("%0d passes outstanding at the core reset, expected the erased one alone",
++                     last_beat_cycles.size()));
++    $display("NOTE cycle %0d: core reset %0d cycles after the last beat of an erased occasion", cycle, offset);
++    core_reset_and_rerun(0, CORE_RESET_MIN + 24);
++    repeat (300) @(posedge clk);
++    $display("NOTE cycle %0d: core reset while idle", cycle);
++    core_reset_and_rerun(0, CORE_RESET_MIN);
++  endtask
++
+   task automatic ring_reset_in_traffic(longint beats, int length);
+     wait (beats_accepted >= beats);
+     $display("NOTE cycle %0d: ring reset during traffic", cycle);
+@@ -1333,6 +1379,8 @@ module scmb_tb;
+       case_name[0] = "workload";
+     if (!$value$plusargs("alt=%s", case_name[1]))
+       case_name[1] = "";
++    if (!$value$plusargs("cases=%s", case_dir))
++      case_dir = "tests/cases";
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "play";
+     if (!$value$plusargs("seed=%d", seed))
+@@ -1375,7 +1423,7 @@ module scmb_tb;
+         meta0[i] = (slot == 0) ? NO_META : meta0[i];
+         meta1[i] = (slot == 1) ? NO_META : meta1[i];
+       end
+-      text = {"tests/cases/", case_name[slot], "/"};
++      text = {case_dir, "/", case_name[slot], "/"};
+       if (slot == 0) begin
+         $readmemh({text, "meta.hex"}, meta0);
+         $readmemh({text, "ops.hex"}, ops0);
+@@ -1404,6 +1452,7 @@ module scmb_tb;
+       case (test_name)
+         "play": test_play();
+         "core_reset": test_core_reset();
++        "erased_reset": test_erased_reset();
+         "ring_reset": test_ring_reset();
+         "sweep": test_sweep();
+         default: fail($sformatf("unknown test %s", test_name));
