@@ -20,8 +20,8 @@ hand.
 .. generated: revb
 
 **Rev B figures pending.** Rev B's database is not built yet, so every table below gives the base
-only, from ``build/h4_base`` at commit ``659f6b9``. Rev B's pins, supply stripes and clock tree are
-the base's, because the ECO keeps them frozen, and its chain lengths and timing figures are pending
+only, from ``build/scmb`` at commit ``c4f368f``. Rev B's pins, supply stripes and clock tree are the
+base's, because the ECO keeps them frozen, and its chain lengths and timing figures are pending
 until its database is built.
 
 .. end of generated: revb
@@ -38,7 +38,7 @@ pin's exact shape.
 
 .. generated: pins
 
-From ``build/h4_base/10_final.def`` of commit ``659f6b9``. Positions are pin centers in um from the
+From ``build/scmb/10_final.def`` of commit ``c4f368f``. Positions are pin centers in um from the
 die's lower left corner, along the edge (y on the west and east edges, x on the north and south
 edges). The die is 393.768 by 199.260 um. Order is that of rising bit index along the edge, and
 pitch the least distance between two of its pins.
@@ -60,7 +60,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 97.116
+     - 100.380
      -
      -
    * - ``eq_data``
@@ -68,7 +68,7 @@ pitch the least distance between two of its pins.
      - 64
      - west
      - M4
-     - 98.268 to 116.124
+     - 97.692 to 115.548
      - 0.192
      - unordered
    * - ``eq_ready``
@@ -76,7 +76,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 119.004
+     - 119.196
      -
      -
    * - ``eq_valid``
@@ -84,7 +84,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 120.540
+     - 121.884
      -
      -
    * - ``ring_clk``
@@ -92,7 +92,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 116.316
+     - 110.364
      -
      -
    * - ``ring_in_data``
@@ -100,7 +100,7 @@ pitch the least distance between two of its pins.
      - 8
      - west
      - M4
-     - 105.180 to 113.052
+     - 118.428 to 120.156
      - 0.192
      - unordered
    * - ``ring_in_valid``
@@ -108,7 +108,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 106.332
+     - 116.892
      -
      -
    * - ``ring_out_data``
@@ -116,7 +116,7 @@ pitch the least distance between two of its pins.
      - 8
      - west
      - M4
-     - 105.372 to 111.708
+     - 117.084 to 120.348
      - 0.192
      - unordered
    * - ``ring_out_valid``
@@ -124,7 +124,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 108.252
+     - 116.700
      -
      -
    * - ``ring_rst_n``
@@ -132,7 +132,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 107.100
+     - 111.132
      -
      -
    * - ``rst_n``
@@ -140,7 +140,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 106.524
+     - 111.708
      -
      -
    * - ``scan_en``
@@ -148,7 +148,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 99.804
+     - 101.148
      -
      -
    * - ``scan_in``
@@ -156,7 +156,7 @@ pitch the least distance between two of its pins.
      - 8
      - west
      - M4
-     - 45.468 to 153.948
+     - 45.276 to 153.948
      - 0.192
      - falling
    * - ``scan_out``
@@ -164,7 +164,7 @@ pitch the least distance between two of its pins.
      - 8
      - west
      - M4
-     - 118.620 to 120.156
+     - 114.396 to 117.276
      - 0.192
      - unordered
    * - ``test_mode``
@@ -172,7 +172,7 @@ pitch the least distance between two of its pins.
      - 1
      - west
      - M4
-     - 108.060
+     - 112.860
      -
      -
    * - ``tb_in_data``
@@ -212,7 +212,7 @@ pitch the least distance between two of its pins.
      - 32
      - east
      - M4
-     - 84.444 to 94.236
+     - 100.764 to 117.276
      - 0.192
      - unordered
    * - ``dec_last``
@@ -220,7 +220,7 @@ pitch the least distance between two of its pins.
      - 1
      - east
      - M4
-     - 84.828
+     - 101.340
      -
      -
    * - ``dec_llr``
@@ -228,7 +228,7 @@ pitch the least distance between two of its pins.
      - 96
      - east
      - M4
-     - 59.484 to 78.108
+     - 63.132 to 95.196
      - 0.192
      - unordered
    * - ``dec_pass_done``
@@ -236,7 +236,7 @@ pitch the least distance between two of its pins.
      - 1
      - east
      - M4
-     - 104.796
+     - 124.188
      -
      -
    * - ``dec_ready``
@@ -244,7 +244,7 @@ pitch the least distance between two of its pins.
      - 1
      - east
      - M4
-     - 85.212
+     - 101.148
      -
      -
    * - ``dec_valid``
@@ -252,7 +252,7 @@ pitch the least distance between two of its pins.
      - 1
      - east
      - M4
-     - 89.052
+     - 109.404
      -
      -
 
@@ -283,8 +283,8 @@ tree builder can balance against.
 
 .. generated: clock
 
-From ``build/h4_base/10_final.clock.rpt`` of commit ``659f6b9``. Arrivals are in ps from the clock
-pin to the clock pins of the registers or the macros, with the extracted wires.
+From ``build/scmb/10_final.clock.rpt`` of commit ``c4f368f``. Arrivals are in ps from the clock pin
+to the clock pins of the registers or the macros, with the extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -303,56 +303,56 @@ pin to the clock pins of the registers or the macros, with the extracted wires.
      - SS
      - ``clk``
      - registers
-     - 22,186
-     - 395.4
-     - 409.5
-     - 441.0
-     - 45.6
+     - 22,213
+     - 427.6
+     - 439.2
+     - 516.2
+     - 88.6
    * - base
      - SS
      - ``clk``
      - macros
      - 36
-     - 410.3
-     - 425.0
-     - 441.0
-     - 30.7
+     - 437.8
+     - 454.0
+     - 516.2
+     - 78.4
    * - base
      - SS
      - ``ring_clk``
      - registers
      - 367
-     - 250.2
-     - 258.3
-     - 260.4
-     - 10.2
+     - 308.9
+     - 319.0
+     - 320.2
+     - 11.3
    * - base
      - FF
      - ``clk``
      - registers
-     - 22,186
-     - 219.8
-     - 233.9
-     - 252.5
-     - 32.7
+     - 22,213
+     - 238.6
+     - 251.0
+     - 277.3
+     - 38.7
    * - base
      - FF
      - ``clk``
      - macros
      - 36
-     - 233.6
-     - 242.0
-     - 252.5
-     - 18.9
+     - 250.8
+     - 258.0
+     - 277.3
+     - 26.5
    * - base
      - FF
      - ``ring_clk``
      - registers
      - 367
-     - 139.5
-     - 146.4
-     - 150.1
-     - 10.6
+     - 169.4
+     - 176.8
+     - 179.1
+     - 9.7
 
 .. end of generated: clock
 
@@ -431,10 +431,10 @@ of their slew and load tables, for a first check of the chip's paths.
 
 .. generated: timing
 
-From ``build/h4_base/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``659f6b9``, mode ``func``.
-Each figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read
-at 20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and
-the earliest output at FF.
+From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``c4f368f``, mode ``func``. Each
+figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read at
+20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and the
+earliest output at FF.
 
 .. list-table::
    :header-rows: 1
@@ -448,38 +448,38 @@ the earliest output at FF.
    * - base
      - ``eq_valid``
      - ``clk``
-     - -100.8
-     - 187.2
+     - -164.0
+     - 207.2
    * - base
      - ``eq_data``
      - ``clk``
-     - -169.2
-     - 185.4
+     - -193.1
+     - 201.9
    * - base
      - ``dec_ready``
      - ``clk``
-     - -87.8
-     - 167.6
+     - -133.9
+     - 198.8
    * - base
      - ``tb_in_valid``
      - ``clk``
-     - -180.0
-     - 169.2
+     - -245.4
+     - 204.8
    * - base
      - ``tb_in_data``
      - ``clk``
-     - -177.5
-     - 197.4
+     - -231.3
+     - 220.1
    * - base
      - ``ring_in_valid``
      - ``ring_clk``
-     - 536.8
-     - 88.7
+     - 482.0
+     - 133.2
    * - base
      - ``ring_in_data``
      - ``ring_clk``
-     - 439.5
-     - 93.0
+     - 393.4
+     - 108.6
 
 .. list-table::
    :header-rows: 1
@@ -493,53 +493,57 @@ the earliest output at FF.
    * - base
      - ``eq_ready``
      - ``clk``
-     - 655.5
-     - 323.3
+     - 711.4
+     - 347.6
    * - base
      - ``dec_valid``
      - ``clk``
-     - 700.7
-     - 364.6
+     - 728.2
+     - 363.5
    * - base
      - ``dec_llr``
      - ``clk``
-     - 650.2
-     - 306.1
+     - 681.9
+     - 335.4
    * - base
      - ``dec_desc``
      - ``clk``
-     - 697.8
-     - 313.5
+     - 723.8
+     - 343.0
    * - base
      - ``dec_last``
      - ``clk``
-     - 622.1
-     - 319.7
+     - 679.4
+     - 365.6
    * - base
      - ``dec_pass_done``
      - ``clk``
-     - 691.2
-     - 320.0
+     - 715.5
+     - 355.8
    * - base
      - ``tb_out_valid``
      - ``clk``
-     - 519.9
-     - 276.2
+     - 589.4
+     - 314.2
    * - base
      - ``tb_out_data``
      - ``clk``
-     - 524.4
-     - 272.1
+     - 621.3
+     - 293.7
    * - base
      - ``ring_out_valid``
      - ``ring_clk``
-     - 587.8
-     - 285.6
+     - 787.9
+     - 301.8
    * - base
      - ``ring_out_data``
      - ``ring_clk``
-     - 597.1
-     - 259.1
+     - 643.6
+     - 285.6
+
+In ``build/scmb/10_final.setup.rpt`` of commit ``c4f368f``, the base's worst path from a through-bus
+input runs from ``tb_in_data[82]`` to ``u_through_bus.stage1[82]`` with +12.0 ps of setup slack at
+SS, the worst setup path of the block.
 
 .. end of generated: timing
 
@@ -560,11 +564,12 @@ these two stages.
   the accumulator macros and never over a lane channel. The wires cross the
   macro bands on M5 and M7.
 * The neighbor's logic may take 373 ps before ``tb_in_*`` and 373 ps after
-  ``tb_out_*``. Inside the block the input side is the tightest path. In the
-  recorded sign-off run of the signed-off base layout (commit ``ee7488b``,
-  runs/, *Recorded whole sign-off run*, section Figures) the worst setup
-  path of the block was ``tb_in_data[38]`` to stage 1 at +5.4 ps, so the
-  neighbor must not take more than its budget.
+  ``tb_out_*``. Section Port timing gives the setup slack from the input
+  pins to stage 1 for each run. In every layout so far it was the block's
+  worst setup path, so the neighbor must not take more than its budget. The
+  recorded sign-off run of the earlier base layout
+  (commit ``ee7488b``, runs/, *Recorded whole sign-off run*, section Figures)
+  found the same path, ``tb_in_data[38]`` to stage 1 at +5.4 ps.
 * The stages are scan flops in the core chains, so in mode ``shift`` the bus
   carries scan data.
 
@@ -596,7 +601,7 @@ netlist.
 .. generated: scan
 
 Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in
-``build/h4_base/10_final.v`` of commit ``659f6b9``.
+``build/scmb/10_final.v`` of commit ``c4f368f``.
 
 .. list-table::
    :header-rows: 1
@@ -614,49 +619,49 @@ Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flop
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 3,164
+     - 3,168
      - no
    * - base
      - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 3,164
+     - 3,168
      - no
    * - base
      - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 3,164
+     - 3,168
      - no
    * - base
      - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 3,164
-     - no
+     - 3,167
+     - yes
    * - base
      - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 3,164
+     - 3,168
      - no
    * - base
      - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 3,164
+     - 3,168
      - no
    * - base
      - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 3,164
+     - 3,168
      - no
    * - base
      - 7
@@ -679,8 +684,8 @@ over the whole core. The static IR-drop run of sign-off fed each supply at its
 
 .. generated: supply
 
-From the supply pins of ``build/h4_base/10_final.def`` of commit ``659f6b9``. The first stripe's
-lower or left edge is given in um from the die's lower left corner.
+From the supply pins of ``build/scmb/10_final.def`` of commit ``c4f368f``. The first stripe's lower
+or left edge is given in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -724,10 +729,11 @@ lower or left edge is given in um from the die's lower left corner.
 
 .. end of generated: supply
 
-In the recorded sign-off run of commit ``ee7488b`` the block's own drop was
-1.25% on VDD and 1.27% on VSS, against its limit of 2% a rail. The chip's drop
-up to the M9 stripes adds to this. If the chip holds the whole path to 2% a
-rail, its own share is 0.75% on VDD and 0.73% on VSS.
+In the recorded sign-off run of the earlier base layout (commit ``ee7488b``)
+the block's own drop was 1.25% on VDD and 1.27% on VSS, against its limit of 2%
+a rail. That run has not been repeated on the current layout. The chip's drop
+up to the M9 stripes adds to the block's. If the chip holds the whole path to
+2% a rail, its own share on those figures is 0.75% on VDD and 0.73% on VSS.
 
 
 Rev B
@@ -819,8 +825,7 @@ gave ``clk`` and ``ring_clk`` a driving cell, it failed on both ports. Without
 
 .. generated: checks
 
-From the timing models in ``build/h4_base/views/`` of commit ``659f6b9``, read as the check reads
-them.
+From the timing models in ``build/scmb/views/`` of commit ``c4f368f``, read as the check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -832,10 +837,10 @@ them.
      - Hold, median SS minus FF
      - Hold arcs lower at FF
    * - base
-     - 0.55 to 0.57
+     - 0.55 to 0.56
      - 0.50 to 0.57 (406 arcs)
-     - 123.0 ps
-     - 341 of 342
+     - 139.1 ps
+     - 342 of 342
 
 .. end of generated: checks
 

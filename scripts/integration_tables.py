@@ -265,7 +265,36 @@ def timing_section(runs):
     lines += table(["Revision", "Input", "Clock", "Setup at SS", "Hold at FF"], inputs, [14, 26, 14, 14, 14])
     lines += [""]
     lines += table(["Revision", "Output", "Clock", "Latest at SS", "Earliest at FF"], outputs, [14, 26, 14, 14, 14])
+    for run in runs:
+        lines += ["", through_bus_path(run)]
     return lines
+
+
+# Worst setup path from a through-bus input in the final setup report, which lists the worst paths of each group.
+def through_bus_path(run):
+    path = run.path("10_final.setup.rpt")
+    if not os.path.isfile(path):
+        fail(f"missing setup report {path}")
+    paths = []
+    start = end = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("Startpoint:"):
+                start = line.split()[1]
+            elif line.startswith("Endpoint:"):
+                end = line.split()[1]
+            elif re.search(r"slack \((MET|VIOLATED)\)", line):
+                paths.append((float(line.split()[0]), start, end))
+    worst = min(paths) if paths else None
+    bus = [item for item in paths if item[1].startswith("tb_in_")]
+    if worst is None or not bus:
+        return f"{run.source('10_final.setup.rpt')} lists no path from a through-bus input."
+    slack, start, end = min(bus)
+    text = (f"In {run.source('10_final.setup.rpt')}, the {run.label}'s worst path from a through-bus input "
+            f"runs from ``{start}`` to ``{end.split('$')[0]}`` with {slack:+.1f} ps of setup slack at SS")
+    if (slack, start, end) == worst:
+        return text + ", the worst setup path of the block."
+    return text + f", against {worst[0]:+.1f} ps for the worst path of the block."
 
 
 # SCAN CHAINS
