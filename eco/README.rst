@@ -50,8 +50,8 @@ next to ``pass_slot_index``. These are the three new flops. In an erased pass:
   in that pass reads the held bank,
 * each slot's ``dl`` advances while its ``reps_next`` and thresholds hold,
   and ``first`` stays set,
-* the metric sums are not cleared at the pass start, so the compare after the
-  pass repeats the last result,
+* the metric compare after the pass is skipped and every prune flag is
+  cleared instead, because each entry that stays live had it clear,
 * the descriptor keeps the repetitions and slot index of the last combined
   occasion,
 * a slot that reaches its deadline with no repetition combined is not
@@ -83,8 +83,9 @@ occasion, where it must be ignored.
      - ``pruning``
      - two, while entries are pruned
    * - ``erasure_void``
-     - ``al1``
-     - every repetition of one start
+     - ``reconfig``
+     - every repetition of one start, and in the one-symbol configuration
+       the last repetition of a start
    * - ``erasure_last``
      - ``hold1``
      - the first and the last repetition of one start, whose release comes

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 127c8dc..50dd8d0 100644
+index 127c8dc..9d78698 100644
 --- a/design.json
 +++ b/design.json
 @@ -56,13 +56,13 @@
@@ -8,12 +8,12 @@ index 127c8dc..50dd8d0 100644
        "+case=workload +test=play",
 -      "+case=workload +test=play +eq_rate=50 +dec_rate=50 +seed=2",
 -      "+case=pruning +test=play",
--      "+case=al1 +test=play +eq_rate=80 +dec_rate=60 +seed=3",
 +      "+case=erasure +test=play +eq_rate=50 +dec_rate=50 +seed=2",
 +      "+case=erasure_pruning +test=play",
-+      "+case=erasure_void +test=play +eq_rate=80 +dec_rate=60 +seed=3",
-       "+case=reconfig +test=play",
+       "+case=al1 +test=play +eq_rate=80 +dec_rate=60 +seed=3",
+-      "+case=reconfig +test=play",
 -      "+case=hold1 +test=play +cuts=0",
++      "+case=erasure_void +test=play",
 +      "+case=erasure_last +test=play +cuts=0",
        "+case=hold2 +test=play +cuts=1",
 -      "+case=reset +test=core_reset",
@@ -22,10 +22,10 @@ index 127c8dc..50dd8d0 100644
        "+case=reset +test=min_reset +seed=5",
        "+case=reset +alt=reconfig +test=sweep",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 2f4f850..c244f1e 100644
+index 2f4f850..3aecfd0 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -448,5 +448,94 @@ def main():
+@@ -448,5 +448,95 @@ def main():
      return 0
  
  
@@ -85,9 +85,10 @@ index 2f4f850..c244f1e 100644
 +
 +
 +def case_erasure_void(lanes):
-+    """The AL1 case with every repetition of its second start erased. The first start loses its last three."""
-+    ops, exact = case_al1(lanes)
-+    ops = erase_occasions(ops, {2, 3, 4, 5, 6}, 813)
++    """The reconfiguration case with every repetition of the second start of its first configuration erased, and
++    in its second, one-symbol configuration the last repetition of the first start."""
++    ops, exact = case_reconfig(lanes)
++    ops = erase_occasions(ops, {2, 3, 8}, 813)
 +    records, _ = erased_passes(lanes, ops)
 +    require(any(reps == 0 for record in records for (_, _, reps) in record["pruned"]),
 +            "erasure_void: no start closes with every repetition erased")
@@ -374,7 +375,7 @@ index 6cc243f..4abb0b9 100644
      .row_base_b     (row_base_b),
      .rel_valid      (rel_valid),
 diff --git a/rtl/scmb_hyp_table.sv b/rtl/scmb_hyp_table.sv
-index b953f07..0fa2c2e 100644
+index b953f07..2d1a4ec 100644
 --- a/rtl/scmb_hyp_table.sv
 +++ b/rtl/scmb_hyp_table.sv
 @@ -11,6 +11,7 @@ module scmb_hyp_table
@@ -385,15 +386,20 @@ index b953f07..0fa2c2e 100644
    input  logic                        lane_pass_end,
  
    // LANE MAGNITUDES
-@@ -98,6 +99,7 @@ module scmb_hyp_table
+@@ -97,6 +98,7 @@ module scmb_hyp_table
+   logic                 announce;
    logic                 settle;        // cycle after the decision
    logic                 settle_compare;
++  logic                 erased_settle;  // cycle after an erased decision
    logic [10:0]          slot_index;
-+  logic                 acc_clear;     // metric sums restart
  
    always_ff @(posedge clk) begin
-     if (rst) begin
-@@ -119,13 +121,15 @@ module scmb_hyp_table
+@@ -115,17 +117,19 @@ module scmb_hyp_table
+       started <= pass_start;
+       announce <= started;
+       settle <= pass_done;
+-      settle_compare <= settle;
++      settle_compare <= settle & ~pass_erased;
      end
    end
  
@@ -406,7 +412,7 @@ index b953f07..0fa2c2e 100644
    end
  
    assign pass_done = end_pipe[END_DELAY-1];
-+  assign acc_clear = started & ~pass_erased;
++  assign erased_settle = settle & pass_erased;
    assign cnt_occasion = pass_done;
  
    // SLOT ROUTING
@@ -436,21 +442,24 @@ index b953f07..0fa2c2e 100644
          first[h] <= 1'b0;
        end
      end
-@@ -332,11 +338,13 @@ module scmb_hyp_table
-     // The upper eight bits take their part of the value and the carry a cycle
-     // after the lower ten, so the sum is complete one cycle after the
-     // decision, ahead of the compare.
-+    // The sum is cleared as the next combined pass starts, so an erased pass
-+    // keeps the last metric and the compare after it repeats the last result.
-     logic       acc_carry;
-     logic [3:0] acc_upper;
+@@ -313,6 +319,8 @@ module scmb_hyp_table
+     // after that. The flag then holds for the whole next pass, whose announce
+     // comes four cycles after the decision at the earliest. A fresh entry has
+     // no repetition and never prunes.
++    // An erased pass has no metric to compare, and its live entries all had
++    // the flag clear, so every flag is cleared after it instead.
+     always_ff @(posedge clk) begin
+       if (settle) begin
+         limit[h] <= threshold[SLOT][cand_code[CAND]];
+@@ -320,7 +328,7 @@ module scmb_hyp_table
+     end
  
      always_ff @(posedge clk) begin
--      if (opened || settle_compare) begin
-+      if (opened || acc_clear) begin
-         metric_acc[h] <= '0;
-         acc_carry <= 1'b0;
-         acc_upper <= '0;
+-      if (rst || opened) begin
++      if (rst || opened || erased_settle) begin
+         prune[h] <= 1'b0;
+       end else if (settle_compare) begin
+         prune[h] <= live[h] & less_than(20'(metric_acc[h]), limit[h]);
 @@ -377,6 +385,25 @@ module scmb_hyp_table
      end
    end
