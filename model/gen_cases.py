@@ -18,6 +18,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RELEASE_GAP = 1500      # idle cycles after an occasion, enough for one release
 HOLD_START_GAP = 300    # last beat to DEC_HOLD, so that the release has begun
 SLOW_DECODER = 0.2      # slowest decoder rate (beats a cycle) at which every case must stay valid
+EXACT_MARK = 0x01       # argument of an occasion's last beat when its combine count must equal the model's
 STATUS_ALL = [REG_OCCASIONS, REG_OCCASIONS + 1, REG_RELEASED, REG_RELEASED + 1, REG_PRUNED, REG_PRUNED + 1,
               REG_TRUNCATED, REG_COMMITS]
 
@@ -44,15 +45,16 @@ def faded_llrs(cfg, rng, occasions, levels=(0, 2, 5, 9, 14)):
     return value
 
 
-def occasion_ops(cfg, occasion, slot_index, source, last_gap):
+def occasion_ops(cfg, occasion, slot_index, source, last_gap, mark=False):
     ops = []
     for symbol in range(cfg.dur):
         for w in range(cfg.symbol_words):
             beat = symbol * cfg.symbol_words + w
-            if beat == cfg.beats - 1 and last_gap:
+            last = beat == cfg.beats - 1
+            if last and last_gap:
                 ops.append(encode_op(OP_GAP, 0, last_gap))
             llrs = [source(occasion, 8 * beat + i) for i in range(8)]
-            ops.append(encode_op(OP_BEAT, 0, make_beat(llrs, symbol, slot_index)))
+            ops.append(encode_op(OP_BEAT, EXACT_MARK if last and mark else 0, make_beat(llrs, symbol, slot_index)))
     return ops
 
 
@@ -73,12 +75,16 @@ def slot_number(occasion, base=0):
     return (base + 20 * occasion + 7) % 2048
 
 
-def traffic(cfg, lanes, source, occasions, first=0, gaps=None, exact=True, slot_base=0):
+def traffic(cfg, lanes, source, occasions, first=0, gaps=None, exact=True, slot_base=0, back_to_back=()):
+    """Occasions followed by `gaps` (default RELEASE_GAP). With `exact`, each occasion pauses before its last
+    beat and carries the exact mark, except those in `back_to_back`, which take the pause after the occasion
+    instead so that the occasions keep their spacing."""
     ops = []
-    last_gap = phase_a_gap(cfg, lanes) if exact else 0
+    pause = phase_a_gap(cfg, lanes) if exact else 0
     for n in range(first, first + occasions):
-        ops += occasion_ops(cfg, n, slot_number(n, slot_base), source, last_gap)
-        ops.append(encode_op(OP_GAP, 0, (gaps or {}).get(n, RELEASE_GAP)))
+        marked = exact and n not in back_to_back
+        ops += occasion_ops(cfg, n, slot_number(n, slot_base), source, pause if marked else 0, marked)
+        ops.append(encode_op(OP_GAP, 0, (gaps or {}).get(n, RELEASE_GAP) + (0 if marked else pause)))
     return ops
 
 
@@ -88,7 +94,9 @@ def case_workload(lanes):
     cfg = reference_config()
     rng = random.Random(101)
     ops = config_ops(cfg)
-    ops += traffic(cfg, lanes, uniform_llrs(rng), 7)
+    # Even occasions are offered back to back, the worst input timing for the combine count. The odd ones pause
+    # before their last beat, as at the equalizer's symbol rate, and their count is compared exactly.
+    ops += traffic(cfg, lanes, uniform_llrs(rng), 7, back_to_back=(0, 2, 4, 6))
     ops += status_ops(STATUS_ALL + [REG_ID])
     return ops, True
 
@@ -366,6 +374,10 @@ def status_value(register, counters, timing, ring):
 
 def build(name, lanes):
     ops, exact = CASES[name](lanes)
+
+    # no exact marks without a combine count
+    if not exact:
+        ops = [(code, 0, data) if code == OP_BEAT else (code, arg, data) for code, arg, data in ops]
     ops = mark_loads(ops + [encode_op(OP_END)], lanes)
 
     model = Combiner(lanes)
@@ -405,12 +417,21 @@ def build(name, lanes):
     layouts = {id(record["layout"]): record["layout"] for record in model.pass_log}
     beats_per_occasion = {layout.cfg.beats for layout in layouts.values()}
     require(len(beats_per_occasion) == 1, name + ": occasions of different sizes")
+
+    # At one beat a cycle, a marked occasion must end phase A before its last beat, so that its count is exact.
+    # An unmarked one of a measured case must not, or it would not test a late phase A.
+    marks = [op[1] & EXACT_MARK for op, event in zip(ops, events) if event and event[0] == "end"]
     combine = 0
     if exact:
         require(len(layouts) == 1, name + ": exact count needs one configuration")
         combine = next(iter(layouts.values())).combine_cycles()
-        require(not any(fast["phase_a_late"]), name + ": phase A still running at the last beat")
-        require(set(fast["combine"]) == {combine}, name + ": combine count varies")
+        require(len(marks) == len(fast["combine"]) == len(fast["phase_a_late"]), name + ": timeline passes differ")
+        for mark, late, cycles in zip(marks, fast["phase_a_late"], fast["combine"]):
+            if mark:
+                require(not late, name + ": phase A still running at a marked last beat")
+                require(cycles == combine, name + ": combine count of a marked occasion varies")
+            else:
+                require(late, name + ": phase A ends before the last beat of an unmarked occasion")
     meta = [len(result), len(model.output), combine, beats_per_occasion.pop(), model.pass_count, L_REL]
     return result, model, meta, fast
 
@@ -439,8 +460,10 @@ def main():
     for name in args.cases:
         ops, model, meta, timing = build(name, args.lanes)
         write_case(os.path.join(args.out, name), ops, model, meta)
-        print("%-9s ops %5d  beats %5d  combine %3d  occasions %2d  releases %2d  saturated %4d %4d  cut %s" % (
-            name, meta[0], meta[1], meta[2], meta[4], model.release_count, model.saturations["sum"],
+        late = [cycles for cycles, late in zip(timing["combine"], timing["phase_a_late"]) if late]
+        estimate = ("  back to back about %d" % max(late)) if meta[2] and late else ""
+        print("%-9s ops %5d  beats %5d  combine %3d%s  occasions %2d  releases %2d  saturated %4d %4d  cut %s" % (
+            name, meta[0], meta[1], meta[2], estimate, meta[4], model.release_count, model.saturations["sum"],
             model.saturations["output"], timing["cut"] or "none"))
         for kind in saturated:
             saturated[kind] += model.saturations[kind]

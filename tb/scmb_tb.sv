@@ -18,6 +18,7 @@ module scmb_tb;
   localparam logic [7:0] OP_DEC_HOLD = 8'h07;
   localparam logic [7:0] OP_COMMIT_REQUEST = 8'h08;
   localparam logic [7:0] OP_COMMIT_LOAD = 8'h09;
+  localparam logic [7:0] BEAT_EXACT = 8'h01;   // on an occasion's last beat, its combine count is exact
 
   localparam logic [7:0] CMD_WRITE = 8'h01;
   localparam logic [7:0] CMD_READ = 8'h02;
@@ -124,10 +125,12 @@ module scmb_tb;
 
   logic      eq_valid_next = 1'b0;
   logic [63:0] eq_data_next = '0;
+  logic      eq_exact_next = 1'b0;
+  logic      eq_exact = 1'b0;
   logic      dec_ready_next = 1'b0;
   logic      tb_in_valid_next = 1'b0;
   logic [255:0] tb_in_data_next = '0;
-  logic [63:0] beat_queue [$];
+  logic [64:0] beat_queue [$];       // exact mark and beat
   int        beats_accepted = 0;
   int        beats_dropped = 0;
   int        edges_after_reset = 1000;
@@ -137,6 +140,7 @@ module scmb_tb;
   int        beat_in_occasion;
   int        beats_per_occasion;
   longint    last_beat_cycles [$];
+  logic      last_beat_exact [$];
   int        passes_seen = 0;
   logic      dec_hold = 1'b0;
 
@@ -155,6 +159,7 @@ module scmb_tb;
   int        combine_expected;
   int        combine_max = 0;
   int        combine_count = 0;
+  int        combine_exact_count = 0;
   int        latency_expected;
   logic      latency_armed;
   longint    latency_start;
@@ -264,6 +269,11 @@ module scmb_tb;
     if (started_before_request.num() > 0)
       $display("NOTE %0d commit(s) requested during traffic, %0d candidate starts checked against them",
                started_before_request.num(), starts_checked);
+    if (combine_count > 0)
+      $display("NOTE %0d combine counts, %0d of them compared exactly", combine_count, combine_exact_count);
+    if (exact_marks(0) > 0 && combine_exact_count == 0)
+      fail($sformatf("case %s marks %0d occasions as exact, and no combine count was compared", case_name[0],
+                     exact_marks(0)));
     finish_run();
   endtask
 
@@ -301,6 +311,7 @@ module scmb_tb;
   always @(negedge clk) begin
     eq_valid <= eq_valid_next;
     eq_data <= eq_data_next;
+    eq_exact <= eq_exact_next;
     dec_ready <= dec_ready_next;
     tb_in_valid <= tb_in_valid_next;
     tb_in_data <= tb_in_data_next;
@@ -376,7 +387,7 @@ module scmb_tb;
       if (first_beat_hold && eq_valid && !eq_ready)
         first_beat_held++;
       if (accepted)
-        input_accepted(eq_data);
+        input_accepted(eq_data, eq_exact);
 
       // Output skid rule
       if (skid_held && rst_n && (dec_valid !== 1'b1 || {dec_desc, dec_last, dec_llr} !== skid_value))
@@ -398,16 +409,17 @@ module scmb_tb;
     if (!eq_valid || accepted || !core_checks_on) begin
       if (beat_queue.size() > 0 && chance(rng_eq, eq_rate)) begin
         eq_valid_next = 1'b1;
-        eq_data_next = beat_queue.pop_front();
+        {eq_exact_next, eq_data_next} = beat_queue.pop_front();
       end else begin
         eq_valid_next = 1'b0;
+        eq_exact_next = 1'b0;
         eq_data_next = {next_random(rng_eq), next_random(rng_eq)};
       end
     end
     dec_ready_next = !dec_hold && chance(rng_dec, dec_rate);
   end
 
-  task automatic input_accepted(logic [63:0] data);
+  task automatic input_accepted(logic [63:0] data, logic exact);
     beats_accepted++;
     if (beats_per_occasion == 0) begin
       beats_dropped++;
@@ -426,19 +438,29 @@ module scmb_tb;
     if (beat_in_occasion == beats_per_occasion) begin
       beat_in_occasion = 0;
       last_beat_cycles.push_back(cycle);
+      last_beat_exact.push_back(exact);
     end
   endtask
 
+  // Every pass of a case with a combine count is held to the limit. The model gives the count exactly only for
+  // occasions that pause before their last beat, and those carry the exact mark.
   task automatic pass_done_seen();
     longint combine;
+    logic exact;
+    string timing;
     passes_seen++;
     if (last_beat_cycles.size() == 0) begin
       fail("dec_pass_done with no complete occasion outstanding");
     end else begin
       combine = cycle - last_beat_cycles.pop_front();
+      exact = last_beat_exact.pop_front();
       if (measure_combine) begin
-        if (combine != combine_expected)
+        timing = exact ? "exact" : "back to back";
+        $display("NOTE cycle %0d: combine cycles %0d, %s", cycle, combine, timing);
+        if (exact && combine != combine_expected)
           fail($sformatf("combine cycles %0d, expected %0d", combine, combine_expected));
+        if (exact)
+          combine_exact_count++;
         if (combine > COMBINE_LIMIT)
           fail($sformatf("combine cycles %0d over %0d", combine, COMBINE_LIMIT));
         if (combine > combine_max)
@@ -902,7 +924,7 @@ module scmb_tb;
       op = op_at(slot, i);
       case (op[79:72])
         OP_END: return;
-        OP_BEAT: beat_queue.push_back(op[63:0]);
+        OP_BEAT: beat_queue.push_back({op[71:64] == BEAT_EXACT, op[63:0]});
         OP_RING_WRITE: begin
           wait_beats_done();
           if (load_marked)
@@ -965,6 +987,14 @@ module scmb_tb;
         seen++;
       end
     return op_count(slot);
+  endfunction
+
+  function automatic int exact_marks(int slot);
+    int total = 0;
+    for (int i = 0; i < op_count(slot); i++)
+      if (op_at(slot, i)[79:72] == OP_BEAT && op_at(slot, i)[71:64] == BEAT_EXACT)
+        total++;
+    return total;
   endfunction
 
   function automatic int beat_total(int slot);
@@ -1033,6 +1063,7 @@ module scmb_tb;
   task automatic clear_core_state();
     beat_queue.delete();
     last_beat_cycles.delete();
+    last_beat_exact.delete();
     beat_in_occasion = 0;
     beats_per_occasion = 0;
     stream_on = 1'b0;
@@ -1050,8 +1081,10 @@ module scmb_tb;
     clear_core_state();
     eq_valid_next = offer;
     eq_data_next = offered;
+    eq_exact_next = 1'b0;
     eq_valid = offer;
     eq_data = offered;
+    eq_exact = 1'b0;
     start = cycle;
     while (cycle < start + length)
       @(posedge clk);
