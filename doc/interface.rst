@@ -352,8 +352,9 @@ Throughput at the ports
 
 Combine cycles are the cycles from the acceptance of an occasion's last beat to
 ``dec_pass_done`` high at the pins. For the reference search space they must
-be at most 230. The count is defined only when phase A has ended before the
-last beat (the specification, section Throughput).
+be at most 230 at every input timing, with the beats back to back or with gaps.
+Where phase A has ended before the last beat, the specification's pipeline
+constants give the exact count (the specification, section Throughput).
 
 Release latency (``L_REL``) is the cycles from ``dec_pass_done`` high at the
 pins to the first ``dec_valid`` of that release, with no other release in

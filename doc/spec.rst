@@ -365,10 +365,14 @@ Gather and scheduler
 The rules below fix the pass timing exactly. The reference model simulates them
 cycle by cycle.
 
-* CORESET buffer word ``w`` of occasion ``o`` is at macro ``w mod 4``, address
-  ``128 (o mod 2) + w div 4``. The ingress writes beats in arrival order. A
-  gather read has priority, and the ingress holds its beat for a cycle in which
-  its macro is read.
+* Beat ``b`` of occasion ``o`` lies in symbol ``s = b div W`` at offset
+  ``i = b mod W``, where ``W = 27 rb12`` is the words a symbol. Its buffer
+  position is ``p = s S + i`` with the padded stride ``S = W + ((1 - W) mod 4)``,
+  and it is stored at macro ``p mod 4``, address ``128 (o mod 2) + p div 4``.
+  Because ``S mod 4 = 1``, symbol ``s`` starts on macro ``s mod 4`` relative to
+  symbol 0. The ingress writes beats in arrival order. A gather read has
+  priority, and the ingress holds its beat for a cycle in which its macro is
+  read.
 * A phase walks the CCEs with ``k(e) > 0`` in ascending order. The words of a
   CCE are the words of each needed segment in ascending symbol order (phase A
   symbols 0 to ``dur``-2, phase B every symbol), each segment in ascending
@@ -478,8 +482,12 @@ of its own, since its 64 entries are the four slots of 16 candidates.
 CORESET buffer
 ~~~~~~~~~~~~~~
 
-The largest CORESET (36 CCEs) has 486 beats an occasion. Striped over four
-macros that is 122 addresses a macro, within the 128 of each occasion's half.
+The largest CORESET (36 CCEs, three symbols of 162 words) has 486 beats an
+occasion. With the stride padded to 165 its positions run from 0 to 491, so it
+takes 123 addresses a macro, within the 128 of each occasion's half. Each
+occasion keeps to its own half, so the two occasions never share an address.
+The padding is at most three words a symbol, and a CCE's segment lies inside one
+symbol, so no segment spans a padded gap.
 
 Throughput
 ~~~~~~~~~~
@@ -488,27 +496,29 @@ Combine cycles (defined in the interface specification, section Throughput at
 the ports) equal ``L_B0`` plus the span of phase B's row issue plus ``D_END``.
 
 * Phase B of the reference has 99 rows.
-* The gather reads 15 words a CCE in phase B (five for each symbol's segment).
-  In the reference each symbol's segment starts 108 words after the previous
-  one, a multiple of four, so a segment's fifth word and the next segment's
-  first word fall in one macro. Each CCE therefore takes six gather cycles (4,
-  1, 4, 1, 4 and 1 reads), and phase B is limited by the gather, not by the
-  rows.
-* All 24 CCEs are covered in the reference, so phase B spans at least 24 x 6 =
-  144 cycles. A CCE with more than four candidates has more rows (``1.5 k(e)``)
-  than gather cycles and holds its window slot for the difference. The CCE
-  after the next one waits for that slot, so its six gather cycles and
-  ``G_LAT`` follow the long CCE's last row instead of overlapping its rows.
-* That leaves 86 cycles under the combine goal of the interface specification
-  for ``L_B0``, ``G_LAT``, ``D_END`` and the rows of CCEs with five or more
-  candidates.
+* The gather reads 15 words a CCE in phase B, five from each symbol's segment.
+  Symbol ``s`` starts on macro ``s mod 4``, so the three segments of a CCE start
+  on consecutive macros and its words fall 4, 4, 4 and 3 on the four macros.
+  Each CCE takes four gather cycles (4, 4, 4 and 3 reads), 96 for the 24 CCEs.
+* The window of two CCEs then sets the pace. A CCE holds its slot for its four
+  read cycles, ``G_LAT`` and its rows (about ``1.5 k(e)``), and the CCE after
+  the next one waits for that slot. In the reference at 16 lanes the model
+  issues the 99 rows from cycle 6 to cycle 148 of phase B, so the combine count
+  is 3 + 148 + 18 = 169 at the equalizer's symbol rate, where phase A has ended
+  before the last beat. At 20 lanes 80 rows take 151 cycles (171).
+* With the last symbol's beats back to back, phase A (132 rows) may still be
+  running when the last beat arrives, and phase B then starts after it. During
+  phase A the gather's reads take the buffer macros from the ingress, which
+  holds beats and slows the last symbol. In the reference at 16 lanes the
+  holds keep ``eq_ready`` low for 56 cycles, the 108 beats take 164 cycles and
+  phase A ends 18 cycles before the last beat, so the count stays 169. The
+  model leaves the holds out and gives an upper bound, 205 at 16 lanes and 202
+  at 20.
 
-Phase A has 132 rows against the 108 beats of the last symbol, so with those
-beats back to back phase A is still running at the last beat and phase B
-starts after it. The goal applies when phase A has ended before the last beat,
-which holds at the equalizer's symbol rate. The reference model gives the exact
-count for any configuration. The figure is measured by the workload run in
-runs/.
+The goal holds at every input timing that the interface allows. The model's
+self-test fails when either timing exceeds 230 at 16 or 20 lanes. The workload
+run sends the last symbol back to back and measures the figure that the goal
+bounds.
 
 Pipeline constants
 ~~~~~~~~~~~~~~~~~~
@@ -540,8 +550,8 @@ Pipeline constants
 The values are those of the RTL that the testbench ran at the commit named in
 the README. The reference model and the test cases take them from one place in
 the model, so a change in the RTL is followed by regenerating the cases. With
-them the model gives 212 combine cycles for the reference search space at 16
-lanes, and the workload run measures 212.
+them the model gives 169 combine cycles for the reference search space at 16
+lanes at the equalizer's symbol rate.
 
 
 Timing budgets at SS
@@ -688,6 +698,55 @@ settings):
 The starting utilization is 55.9%. Later RTL changes need a reason from a
 report, a review or a failing test, and they keep this outline.
 
+The freeze moved to commit ``c4f368f``. Its one change pads the CORESET
+buffer's stride between symbols (section Gather and scheduler). With the first
+freeze a CCE's phase B words put six reads on one buffer macro, phase B was
+bound by the gather, and the model estimated 254 combine cycles with the last
+symbol back to back, over the goal of 230. That estimate leaves out the
+ingress holds. Measured afterwards with the holds, the first freeze's RTL gave
+212 with the last symbol back to back, so it met the goal at that timing, and
+the change gives margin: 169 against 212. The outline stays as fixed above. The new netlist has 107,262
+synthesized cells against 107,695, and its placement reads 57.6% utilization
+with the repair of placement, as the first freeze's did.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan's estimate of 82,000 cells at 16 lanes is replaced by about 107,000
+synthesized cells and about 129,000 placed logic cells. The causes, from the
+runs in runs/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - Cells
+     - Change
+   * - first synthesis at 16 lanes (*Lane count from the first synthesis*)
+     - 90,872
+     -
+   * - back end pipelined for the 678 ps clock (*Back-end pipelining*)
+     - 107,695
+     - +16,823
+   * - freeze at ``c4f368f`` (padded buffer stride)
+     - 107,262
+     - -433
+   * - scan swap (each flop becomes its scan twin, one for one)
+     - 107,262
+     - 0
+   * - placement and routing repair buffers, clock tree, hold buffers (final
+       database of ``c4f368f``, taps and fill left out)
+     - 128,545
+     - +21,283
+
+The pipelining adds registers and their enables (22,517 registers against
+15,942). Scan adds no cells but takes each flop to the larger scan flop, which is
+counted in the outline's area. In the final database the repair has added
+11,896 buffers (44 of them for slew), the hold repair 9,053 buffers and the
+clock tree 984 buffers, and the synthesized logic stands at 106,612 cells after
+repair removed or remapped some of it.
+
 
 Lane count
 ----------
@@ -696,12 +755,13 @@ Lane count
 
 * 16 lanes use two macros a lane, 32 in the store and 36 in all.
 * 8 lanes use four macros a lane (each bank two macros deep, 512 rows). The
-  reference then has 198 phase B rows, so the combine goal holds only if the
-  constants and the tail stay within 32 cycles, which the reference model must
-  confirm before 8 lanes are chosen.
-* 20 lanes use two macros a lane, 40 in the store and 44 in all. Phase B of the
-  reference stays gather-limited, so the gain is in storage (``K`` up to 91),
-  not in combine cycles.
+  reference then has 198 phase B rows and 264 phase A rows. The model gives
+  228 combine cycles at the equalizer's rate, and up to 390 with the last
+  symbol back to back, because phase A then runs far past the last beat. The
+  model's self-test lists this as a miss, so 8 lanes do not meet the goal.
+* 20 lanes use two macros a lane, 40 in the store and 44 in all. The gain is
+  in storage (``K`` up to 91), since the reference gives 171 combine cycles at
+  the equalizer's rate against 169 at 16 lanes.
 * 17 to 19 are not supported. The sequence is dealt in groups of four start
   slots, so a row must hold whole groups and ``LANES`` must be a multiple of
   four. Other multiples of four below 16 are ruled out because 32 macros do not
@@ -710,9 +770,8 @@ Lane count
 The first synthesis kept 16 lanes, the count nearest the planned cell count
 (runs/, *Lane count from the first synthesis*). After the back end was
 pipelined for the clock, 16 lanes synthesize to about 108,000 cells, and 8 lanes
-would come nearer the plan's 82,000. We keep 16 because at 8 lanes the
-reference model gives 240 combine cycles with the RTL's constants, over the
-goal of 230.
+would come nearer the plan's 82,000. We keep 16 because 8 lanes miss the
+combine goal with the last symbol back to back (see the list above).
 
 
 Verification

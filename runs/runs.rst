@@ -39,8 +39,10 @@ and hold at FF. From ``grt_fix`` on, the flow has a timing ECO stage after
 routing, and the GDS rows give the slack after it, except the ``grt_fix`` row,
 whose own run had no such stage (its second row is the stage run on its routed
 database). The ``tbfix`` run and the last row are the same committed flow and
-came out identical. The last row's sign-off run gives +3.3 ps setup and +3.3 ps hold
-at the worst mode and corner. Its synthesis gave 107,731 cells; the cell column
+came out identical. The last row's sign-off run (``signoff-second-full-run.rst``)
+gives +5.4 ps setup and +3.2 ps hold at the worst mode and corner; +3.3 ps setup
+and +3.3 ps hold are the figures of the first whole sign-off run, on the layout of
+``cc0ba9d`` (``signoff-first-full-run.rst``). Its synthesis gave 107,731 cells; the cell column
 there counts placed logic cells without taps and fill (repair and clock tree buffers included).
 
 The ``scmb`` run synthesized 90,872 cells (``lane-count.rst``), and its
