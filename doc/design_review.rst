@@ -32,8 +32,10 @@ The plan's design review
      - serious
      - One static sequence dealt a row a cycle over all lanes, with phase A
        run during the last symbol. Plan change: the unit is a whole lane word,
-       231 rows (132 + 99). Phase B is now limited by the gather (six cycles a
-       CCE), at least 144 cycles before the pipeline constants.
+       231 rows (132 + 99). With every symbol's segment starting on one buffer
+       macro, phase B was then limited by the gather (six cycles a CCE, at
+       least 144 cycles). The padded buffer stride (review below) cut that to
+       four cycles a CCE, and the reference now gives 169 combine cycles.
      - testbench run workload (combine cycles), model self-test (cycle count
        for random configurations)
    * - 2
@@ -194,3 +196,73 @@ A second review of the plan
        covers.
      - testbench runs ring_reset, reset_min and reset_sweep (every cycle of a commit),
        sign-off crossing check
+
+
+Review of the padded buffer stride
+----------------------------------
+
+The change that starts each symbol's segment on macro ``s mod 4`` was reviewed
+by a reviewer who had not worked on it, with the requirements, the changed
+specification, the RTL and the model. The cases below are those it reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The specification said phase B was bound by its 99 rows. In the
+       reference at 16 lanes the rows issue from cycle 6 to cycle 148 of phase
+       B, because the window of two CCEs holds each CCE for its reads,
+       ``G_LAT`` and its rows.
+     - minor
+     - The throughput section explains the window and gives the model's
+       figures.
+     - model self-test (reference figures), testbench run workload (exact
+       count at the equalizer's rate)
+   * - 2
+     - With the last symbol back to back, the ingress holds keep phase A ahead
+       of the last beat in the reference, so the RTL measures 169 while the
+       model's estimate is 205, and no committed run has phase A still running
+       at the last beat.
+     - minor
+     - The specification calls the model's figure an upper bound. A run with
+       phase A past the last beat is listed as open in the README.
+     - testbench run workload (back-to-back occasions, limit 230)
+   * - 3
+     - The first freeze's RTL, measured with the ingress holds, gave 212 with
+       the last symbol back to back, not the model's 254, so the move of the
+       freeze was for margin, not for a miss.
+     - minor
+     - The outline section of the specification gives both figures and the
+       reason.
+     - not a test
+   * - 4
+     - The interface limited the combine count to phase A ending before the
+       last beat, while the specification holds the goal at every input timing.
+     - minor
+     - The interface now states the goal at every input timing.
+     - not a test
+   * - 5
+     - No committed case has ``rb12`` 5 or 6 with two or three symbols, so the
+       largest CORESET (positions up to 491, row 122) is not in the testbench.
+     - minor
+     - Listed as open in the README.
+     - the reviewer's own runs of these shapes passed
+
+The reviewer found these to hold: the pad arithmetic for every ``rb12`` (strides
+29, 57, 81, 109, 137 and 165, all 1 mod 4) and the widths of the stride, word
+and row; the capacity of 123 rows a macro in both halves, with no write outside
+its half and no word written twice in an occasion; every ingress write against
+the formula over the twelve testbench runs and 36 further shapes, through symbol
+ends, occasion ends, resets and configuration loads; the gather's read decision
+against the model for every ``dur``, ``rb12``, bundle and phase, with at least two
+read cycles a CCE; no CCE segment across a padded gap; the model's combine
+count against the RTL in about 73 configurations at the equalizer's rate, and
+its back-to-back estimate above the RTL in about 70 runs; and phase B never
+starting before the last beat is written. It did not look at synthesis, timing,
+equivalence, layout, 20 lanes, four-state simulation, scan, coverage or mutants.
