@@ -63,8 +63,9 @@ the mode registers to ``ce_in``, which is the one-cycle prune path.
 Testbench runs
 --------------
 
-Rev B replaces six of the base runs with erasure cases built on them, so
-every base check stays on. Each erasure case is a base case whose chosen
+Rev B replaces seven of the base runs with erasure cases built on them, so
+every base check stays on. The testbench's start check takes the erasure flags
+into account, because a descriptor then names the last combined occasion. Each erasure case is a base case whose chosen
 occasions carry the flag. Bit 63 is also set at random on later beats of every
 occasion, where it must be ignored.
 
@@ -93,3 +94,7 @@ occasion, where it must be ignored.
    * - ``erasure_reset``
      - ``core_reset``
      - one, with the core reset asserted in its pass, then while idle
+   * - ``erasure_commit``
+     - ``commit_live``
+     - two while a commit is pending, and the only repetition of a start
+       with R = 1

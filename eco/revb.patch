@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 127c8dc..9d78698 100644
+index 127c8dc..d6a6f49 100644
 --- a/design.json
 +++ b/design.json
-@@ -56,13 +56,13 @@
+@@ -56,17 +56,17 @@
      "seconds": 40,
      "plusargs": [
        "+case=workload +test=play",
@@ -21,11 +21,16 @@ index 127c8dc..9d78698 100644
        "+case=reset +test=ring_reset",
        "+case=reset +test=min_reset +seed=5",
        "+case=reset +alt=reconfig +test=sweep",
+-      "+case=commit_live +test=play"
++      "+case=erasure_commit +test=play"
+     ]
+   },
+   "spec": "doc/spec.rst",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 2f4f850..3aecfd0 100644
+index ae9c6f9..b5ed162 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -448,5 +448,95 @@ def main():
+@@ -471,5 +471,107 @@ def main():
      return 0
  
  
@@ -104,6 +109,17 @@ index 2f4f850..3aecfd0 100644
 +    return ops, exact
 +
 +
++def case_erasure_commit(lanes):
++    """The commit case with an erased occasion while a commit is pending in the first and in the third
++    configuration, and the only repetition of the start in the fourth, with R = 1, erased."""
++    ops, exact = case_commit_live(lanes)
++    ops = erase_occasions(ops, {4, 14, 17}, 816)
++    records, _ = erased_passes(lanes, ops)
++    require(any(reps == 0 for record in records for (_, _, reps) in record["pruned"]),
++            "erasure_commit: the start with R = 1 is not closed as erased")
++    return ops, exact
++
++
 +def case_erasure_reset(lanes):
 +    """The reset case with its second occasion erased, in whose pass the core reset is asserted."""
 +    ops, exact = case_reset(lanes)
@@ -115,6 +131,7 @@ index 2f4f850..3aecfd0 100644
 +    "erasure_pruning": case_erasure_pruning,
 +    "erasure_void": case_erasure_void,
 +    "erasure_last": case_erasure_last,
++    "erasure_commit": case_erasure_commit,
 +    "erasure_reset": case_erasure_reset,
 +})
 +
@@ -699,10 +716,10 @@ index 0e25f5b..9dd048d 100644
                occasion_in_period <= '0;
                period_slot        <= period_slot + 2'd1;
 diff --git a/tb/scmb_tb.sv b/tb/scmb_tb.sv
-index aa3ce43..539efde 100644
+index 5c1171c..15c9088 100644
 --- a/tb/scmb_tb.sv
 +++ b/tb/scmb_tb.sv
-@@ -49,6 +49,7 @@ module scmb_tb;
+@@ -50,6 +50,7 @@ module scmb_tb;
    logic [31:0]  meta0 [META_WORDS];
    logic [31:0]  meta1 [META_WORDS];
    string        case_name [2];
@@ -710,7 +727,89 @@ index aa3ce43..539efde 100644
  
    // DUT
    logic         clk;
-@@ -1144,6 +1145,51 @@ module scmb_tb;
+@@ -198,6 +199,7 @@ module scmb_tb;
+   int        started_before_request [int];
+   int        slot_epoch [int];
+   int        slot_occasion [int];
++  logic      occasion_erased [int];    // erasure flag by epoch and occasion
+   int        old_passes_needed;
+   int        old_stream_beats;
+   int        starts_checked = 0;
+@@ -428,6 +430,7 @@ module scmb_tb;
+     if (beat_in_occasion == 0) begin
+       slot_epoch[int'(data[62:52])] = epoch;
+       slot_occasion[int'(data[62:52])] = occasions_in_epoch;
++      occasion_erased[occasion_key(epoch, occasions_in_epoch)] = data[63];
+       occasions_in_epoch++;
+     end
+     if (first_beat_hold) begin
+@@ -757,29 +760,53 @@ module scmb_tb;
+     return occasions_in_epoch - 1;
+   endfunction
+ 
+-  // The descriptor's slot index names the occasion of the decision, and a release comes R occasions after its
+-  // start, so the start occasion follows from the descriptor alone. A start opened while a commit was pending
+-  // shows either as a start after the request or as a release too early in the next configuration.
++  function automatic int occasion_key(int epoch_number, int occasion);
++    return epoch_number * 65536 + occasion;
++  endfunction
++
++  function automatic logic erased_in(int epoch_number, int occasion);
++    return occasion_erased.exists(occasion_key(epoch_number, occasion)) && occasion_erased[occasion_key(epoch_number, occasion)];
++  endfunction
++
++  // The descriptor's slot index names the last combined occasion and its repetitions count the combined ones. The
++  // start is the one of the descriptor's start slot whose R occasions hold that occasion, every later one of them
++  // erased. A start opened while a commit was pending shows either as a start after the request or as a release
++  // that no start of the configuration explains.
+   task automatic check_start(logic [31:0] desc);
+     int slot_index;
+     int owner;
++    int last;
+     int start;
++    int combined;
++    logic trailing;
+     slot_index = int'(desc[29:19]);
+     if (!slot_epoch.exists(slot_index) || !epoch_checked.exists(slot_epoch[slot_index]))
+       return;
+     owner = slot_epoch[slot_index];
+-    start = slot_occasion[slot_index] - epoch_reps[owner] + 1;
++    last = slot_occasion[slot_index];
++    start = -1;
++    for (int s = last - epoch_reps[owner] + 1; s <= last; s++)
++      if (s >= 0 && s % epoch_period[owner] == 0 && int'(desc[14:13]) == (s / epoch_period[owner]) % 4)
++        start = s;
+     starts_checked++;
+-    if (start < 0)
+-      fail($sformatf("candidate %08h released in occasion %0d after a load, before any start of that configuration has %0d repetitions",
+-                     desc, slot_occasion[slot_index], epoch_reps[owner]));
+-    else if (started_before_request.exists(owner) && start >= started_before_request[owner])
++    if (start < 0) begin
++      fail($sformatf("candidate %08h released after occasion %0d matches no start of period %0d and %0d repetitions",
++                     desc, last, epoch_period[owner], epoch_reps[owner]));
++      return;
++    end
++    combined = 0;
++    trailing = !erased_in(owner, last);
++    for (int n = start; n < start + epoch_reps[owner]; n++) begin
++      combined += erased_in(owner, n) ? 0 : 1;
++      if (n > last && !erased_in(owner, n))
++        trailing = 1'b0;
++    end
++    if (started_before_request.exists(owner) && start >= started_before_request[owner])
+       fail($sformatf("candidate %08h started in occasion %0d, after the commit request (%0d occasions started)",
+                      desc, start, started_before_request[owner]));
+-    else if (start % epoch_period[owner] != 0 || int'(desc[14:13]) != (start / epoch_period[owner]) % 4 ||
+-             int'(desc[18:15]) != epoch_reps[owner])
+-      fail($sformatf("candidate %08h released in occasion %0d does not match a start of period %0d and %0d repetitions",
+-                     desc, slot_occasion[slot_index], epoch_period[owner], epoch_reps[owner]));
++    else if (int'(desc[18:15]) != combined || !trailing)
++      fail($sformatf("candidate %08h of the start in occasion %0d: %0d repetitions up to occasion %0d, expected %0d",
++                     desc, start, desc[18:15], last, combined));
+   endtask
+ 
+   // The request is written while hypotheses are live, and COMMIT is polled in the background while the case
+@@ -1177,6 +1204,51 @@ module scmb_tb;
      core_reset_and_rerun(0, CORE_RESET_MIN);
    endtask
  
@@ -762,7 +861,7 @@ index aa3ce43..539efde 100644
    task automatic ring_reset_in_traffic(longint beats, int length);
      wait (beats_accepted >= beats);
      $display("NOTE cycle %0d: ring reset during traffic", cycle);
-@@ -1333,6 +1379,8 @@ module scmb_tb;
+@@ -1366,6 +1438,8 @@ module scmb_tb;
        case_name[0] = "workload";
      if (!$value$plusargs("alt=%s", case_name[1]))
        case_name[1] = "";
@@ -771,7 +870,7 @@ index aa3ce43..539efde 100644
      if (!$value$plusargs("test=%s", test_name))
        test_name = "play";
      if (!$value$plusargs("seed=%d", seed))
-@@ -1375,7 +1423,7 @@ module scmb_tb;
+@@ -1408,7 +1482,7 @@ module scmb_tb;
          meta0[i] = (slot == 0) ? NO_META : meta0[i];
          meta1[i] = (slot == 1) ? NO_META : meta1[i];
        end
@@ -780,7 +879,7 @@ index aa3ce43..539efde 100644
        if (slot == 0) begin
          $readmemh({text, "meta.hex"}, meta0);
          $readmemh({text, "ops.hex"}, ops0);
-@@ -1404,6 +1452,7 @@ module scmb_tb;
+@@ -1437,6 +1511,7 @@ module scmb_tb;
        case (test_name)
          "play": test_play();
          "core_reset": test_core_reset();
