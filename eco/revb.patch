@@ -392,7 +392,7 @@ index 6cc243f..4abb0b9 100644
      .row_base_b     (row_base_b),
      .rel_valid      (rel_valid),
 diff --git a/rtl/scmb_hyp_table.sv b/rtl/scmb_hyp_table.sv
-index b953f07..2d1a4ec 100644
+index b953f07..29df3d4 100644
 --- a/rtl/scmb_hyp_table.sv
 +++ b/rtl/scmb_hyp_table.sv
 @@ -11,6 +11,7 @@ module scmb_hyp_table
@@ -483,17 +483,17 @@ index b953f07..2d1a4ec 100644
  
 +  // Entries that reach their deadline with every repetition erased close
 +  // without a release and count here too. They are the announced mask, taken
-+  // a quarter at a time in four cycles of the decision pipeline that carry no
-+  // prune count, because a four-bit count is far smaller than a full one.
++  // a quarter at a time in the four cycles ahead of the prune count, because
++  // a four-bit count is far smaller than a full one.
 +  logic       due_void;            // every repetition of the due slot erased
 +  logic [3:0] void_part;
 +  logic [2:0] void_count;
 +
 +  always_comb begin
-+    void_part = (rel_mask[3:0] & {4{end_pipe[END_DELAY-5]}})
-+              | (rel_mask[7:4] & {4{end_pipe[END_DELAY-4]}})
-+              | (rel_mask[11:8] & {4{end_pipe[END_DELAY-3]}})
-+              | (rel_mask[15:12] & {4{end_pipe[END_DELAY-1]}});
++    void_part = (rel_mask[3:0] & {4{end_pipe[END_DELAY-6]}})
++              | (rel_mask[7:4] & {4{end_pipe[END_DELAY-5]}})
++              | (rel_mask[11:8] & {4{end_pipe[END_DELAY-4]}})
++              | (rel_mask[15:12] & {4{end_pipe[END_DELAY-3]}});
 +    void_count = '0;
 +    for (int c = 0; c < 4; c++) begin
 +      void_count = void_count + 3'(void_part[c]);
