@@ -49,7 +49,7 @@ next to ``pass_slot_index``. These are the three new flops. In an erased pass:
 * the release unit's copy of the select holds as well, and a release decided
   in that pass reads the held bank,
 * each slot's ``dl`` advances while its ``reps_next`` and thresholds hold,
-  and ``first`` stays set,
+  and the entries' ``first`` flags stay set,
 * the metric compare after the pass is skipped and every prune flag is
   cleared instead, because each entry that stays live had it clear,
 * the descriptor keeps the repetitions and slot index of the last combined
@@ -63,11 +63,12 @@ the mode registers to ``ce_in``, which is the one-cycle prune path.
 Testbench runs
 --------------
 
-Rev B replaces seven of the base runs with erasure cases built on them, so
-every base check stays on. The testbench's start check takes the erasure flags
-into account, because a descriptor then names the last combined occasion. Each erasure case is a base case whose chosen
-occasions carry the flag. Bit 63 is also set at random on later beats of every
-occasion, where it must be ignored.
+Rev B replaces six of the base runs with erasure cases built on them, so every
+base check stays on. Each erasure case is a base case whose chosen occasions
+carry the flag. Bit 63 is also set at random on later beats of every occasion,
+where it must be ignored. The testbench's start check counts the combined
+repetitions from the flags, because a descriptor names the last combined
+occasion.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +99,35 @@ occasion, where it must be ignored.
      - ``commit_live``
      - two while a commit is pending, and the only repetition of a start
        with R = 1
+
+Checks seen to fail
+-------------------
+
+The patched testbench was run on the unpatched RTL (the base at ``a864631``)
+with the cases of the copy. The six erasure runs failed and the six base runs
+passed. Each row below removes one part of the change from the patched RTL
+and runs the six erasure runs alone. The runs named failed, and the other
+erasure runs passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Part removed
+     - Failing runs
+   * - release bank copy held
+     - all six
+   * - slot index held, repetitions decremented in the descriptor, lane select
+       held, repetition count held
+     - all six, each alone
+   * - erased-only entries counted in PRUNED, or their release suppressed
+     - ``erasure_void``, ``erasure_commit``
+   * - prune flags cleared after the pass, or the compare skipped
+     - ``erasure_pruning``
+   * - ``first`` held
+     - ``erasure_pruning``, ``erasure_void``
+   * - lane writes skipped
+     - ``erasure_pruning``
+
+A hunk that no longer fits the base stops ``make revb``. This was seen with
+one context line of ``scmb_lane.sv`` changed in a copy of the base.
