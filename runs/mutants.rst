@@ -1,0 +1,149 @@
+Mutant survivors of the recorded sign-off run
+=============================================
+
+The recorded whole sign-off run (RTL frozen at ``ef8adee``) drew 30 mutants over
+all modules and 20 in control logic. The testbench caught all 30 and 18 of the
+20, one was proved equivalent by the sign-off command and replaced, and two
+survived, because the command's own proof of them ended undecided:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Line
+     - Change
+   * - 92
+     - ``rtl/scmb_scheduler.sv:325``
+     - ``u_scheduler.after_valid`` inverted as the condition of
+       ``if (any_used) begin``, in the logic of ``u_scheduler.next_valid``
+   * - 102
+     - ``rtl/scmb_ingress.sv:211`` (line 235 since ``c4f368f``)
+     - ``pop && wr_last`` inverted, in the logic of ``u_ingress.complete``
+
+We worked out what each one changes from the RTL, applied each by hand to a
+copy of the RTL at commit ``d50d467`` and ran the twelve testbench runs on the
+copy, built as the sign-off command builds them. Both are equivalent to the
+design, so no test can catch them and none was added.
+
+Mutant 92
+---------
+
+After every layout build the block stream of the scheduler starts in three
+steps: ``after_valid`` is set in the first cycle, ``next_valid`` with the first
+CCE's candidate mask in the second, and ``cce_rest`` takes that mask in the
+third. In the mutant ``next_valid`` rises in the first cycle, while
+``after_valid`` is still low, and afterwards only holds.
+
+In the second cycle the mutant then takes the reload branch with an empty
+``next_mask``. ``cce_rest`` stays empty and ``cce_window`` toggles, while
+``next_mask``, ``next_first`` and ``after_e`` load exactly as in the design. In
+the third cycle both reload with ``next_first`` set, which clears
+``cce_window``, and from there the two hold the same state. The toggled
+``cce_window`` only reaches a block that is emitted, and no block is emitted
+while ``cce_rest`` is empty.
+
+We proved this on the scheduler alone. A miter of the scheduler and its mutated
+copy, every input free and every register starting at zero, with every output
+compared in every cycle, was proved by SymbiYosys with ``abc pdr`` in 106 s. The
+same job with a copy that differs for real (``after_first`` loaded with 0 at the
+start) failed with a trace of 59 cycles.
+
+Mutant 102
+----------
+
+The mutant sets ``complete`` of the half being written in every cycle that does
+not pop the occasion's last beat, so it is set from the occasion's first write
+instead of its last. ``complete`` is read only in ``occasion_b_ready``, together
+with ``b_time``, which is set three cycles after the last beat is accepted.
+
+The last beat is written one cycle after it is accepted, unless gather reads of
+buffer macros hold the ingress back. Gather reads belong to phase A or phase B
+of a pass. Phase B starts only on ``occasion_b_ready``. Phase A's last read is
+at least ``G_LAT`` cycles before its last row, and the scheduler waits for phase
+B from the cycle after that row. The pin register and the two-entry skid buffer
+are empty within three cycles of the last read, so the last beat has been
+written before the scheduler reads ``occasion_b_ready``. Whenever that signal is
+read with ``b_time`` set, ``complete`` of the design is set as well, and setting
+it earlier changes no port.
+
+The case closest to a difference is a last symbol sent back to back during
+phase A, where the ingress holds beats (``eq_ready`` is low for 56 cycles of the
+last symbol in the reference). The workload run has four such occasions since
+commit ``d50d467``, and the mutant passes them.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Mutant 92
+     - Mutant 102
+   * - twelve runs on the mutated copy
+     - 12 passed
+     - 12 passed
+   * - twelve runs on the same copy without the mutation
+     - 12 passed
+     - 12 passed
+   * - proof at the module's ports
+     - proved (scheduler)
+     - not run
+
+Mutants run at ``d50d467``
+--------------------------
+
+We then ran the mutant check once on the RTL of ``c4f368f`` and the testbench of
+``d50d467`` (``--only mutants -j 2``, 849 s)::
+
+   PASS  mutants      2 of 2 items passed, 849 s
+         note: survivor 92 (control): rtl/scmb_scheduler.sv:325: ...
+         note: survivor 99 (control): rtl/scmb_release.sv:614: '32'(word_count) <= i' stuck at 0, in the logic of u_release.take
+         note: survivor 102 (control): rtl/scmb_ingress.sv:235: ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Recorded sign-off run
+     - Run at ``d50d467``
+   * - all modules, caught
+     - 30 of 30
+     - 30 of 30
+   * - control logic, caught
+     - 18 of 20
+     - 17 of 20
+   * - control logic, proved equivalent and replaced
+     - 1 (101)
+     - 1 (101)
+   * - survivors
+     - 92, 102
+     - 92, 99, 102
+
+Mutant 99 is new. It removes only the fourth of the read issue's four checks
+against the located word count, so the release may take a fourth head word when
+exactly three are located, and that word is a stale entry of the word queue.
+The recorded run caught it in the first release of the reconfiguration run. The
+padded buffer stride of ``c4f368f`` shortened the passes, which moves the points
+at which that release reads. A debug copy that printed every cycle with three
+located words found none in the twelve runs with room in the packing buffer for
+a fourth word and four different lanes at the head. We applied the mutant by
+hand as well and it passes all twelve runs, while the stronger change that
+removes all four checks fails the reconfiguration run. Forty seeds of the random-flow and AL1 runs, and the
+reconfiguration case at ``eq_rate`` 70 to 95 or ``dec_rate`` 90 with fifteen
+seeds each, did not catch it either.
+
+Not checked
+-----------
+
+- Mutant 99 has no test yet. It needs a release whose read issue catches up
+  with the word locator to exactly three words while the packing buffer still
+  has room for a fourth.
+- Mutant 102 rests on the argument above and on the twelve runs. A proof would
+  need the ingress, buffer, gather and scheduler together with the decision
+  timing, and was not attempted.
+- The scheduler proof lets the configuration change in any cycle, which covers
+  the design's behavior but is not limited to it.
