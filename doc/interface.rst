@@ -354,7 +354,9 @@ Combine cycles are the cycles from the acceptance of an occasion's last beat to
 ``dec_pass_done`` high at the pins. For the reference search space they must
 be at most 230 at every input timing, with the beats back to back or with gaps.
 Where phase A has ended before the last beat, the specification's pipeline
-constants give the exact count (the specification, section Throughput).
+constants give the exact count (the specification, section Throughput). The
+count runs from the clock edge that accepts the last beat to the edge at which
+``dec_pass_done`` is high.
 
 Release latency (``L_REL``) is the cycles from ``dec_pass_done`` high at the
 pins to the first ``dec_valid`` of that release, with no other release in

@@ -783,7 +783,10 @@ storage rules of the design review on each pass: one word for every lane in
 every row, at most one read and one write of a lane word in a pass, and the
 buffer reads per cycle. ``model/gen_cases.py`` writes the cases under
 ``tests/cases/``. The self-checking testbench plays them and scoreboards every
-beat. Its runs, by the names used in the review table:
+beat. In a case with a combine count every pass is held to the limit of 230, and
+the count is compared exactly with the model's for the occasions whose last beat
+carries the exact mark. These pause before that beat, so that phase A has
+ended. Its runs, by the names used in the review table:
 
 .. list-table::
    :header-rows: 1
@@ -794,12 +797,14 @@ beat. Its runs, by the names used in the review table:
      - What it covers
    * - workload
      - ``+case=workload +test=play``
-     - reference search space, four staggered starts, prints
-       ``FIGURE combine_cycles`` and ``FIGURE release_latency``, activity for
-       power
+     - reference search space, four staggered starts. The even occasions
+       are offered back to back and held to the limit, the odd ones carry the
+       exact mark. Prints ``FIGURE combine_cycles`` (the largest count
+       measured) and ``FIGURE release_latency``, activity for power
    * - random_flow
      - ``+case=workload +test=play +eq_rate=50 +dec_rate=50 +seed=2``
-     - random ``eq_valid`` and ``dec_ready``
+     - random ``eq_valid`` and ``dec_ready`` on the workload case, marked
+       occasions compared exactly and the others held to the limit
    * - pruning
      - ``+case=pruning +test=play``
      - hypotheses pruned at their second to fourth repetition, thresholds on
