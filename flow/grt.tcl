@@ -25,6 +25,31 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
+
+# SCAN HOPS AND MACRO INPUTS
+# Hold repair leaves direct scan hops between flops on different clock leaves near or under the margin, since a
+# hop has no cell to resize and a buffer at the shared driver would slow its functional loads. Detailed routing
+# then takes up to 4 ps more from these, and up to 7 ps from the macro inputs, whose hold is 50 ps. Each scan
+# input within 14 ps and each macro input within 20 ps gets a buffer of its own.
+set hold_inputs {}
+foreach path [find_timing_paths -path_delay min -slack_max 20 -group_path_count 2000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set slack [get_property $path slack]
+  if {([get_property $pin lib_pin_name] eq "SI" && $slack < 14) || [string match fakeram* $master]} {
+    lappend hold_inputs [get_full_name $pin]
+  }
+}
+set count 0
+foreach pin $hold_inputs {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name hold_input_$count \
+    -net_name hold_input_net_$count
+  incr count
+}
+puts "Hold inputs buffered: $count"
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
