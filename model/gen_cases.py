@@ -19,6 +19,8 @@ RELEASE_GAP = 1500      # idle cycles after an occasion, enough for one release
 HOLD_START_GAP = 300    # last beat to DEC_HOLD, so that the release has begun
 SLOW_DECODER = 0.2      # slowest decoder rate (beats a cycle) at which every case must stay valid
 EXACT_MARK = 0x01       # argument of an occasion's last beat when its combine count must equal the model's
+COMMIT_MEASURED = 0x01  # argument of a commit whose configuration's combine counts are measured
+COMMIT_LATE = 0x02      # and some pass of it must still be in phase A at its last beat
 STATUS_ALL = [REG_OCCASIONS, REG_OCCASIONS + 1, REG_RELEASED, REG_RELEASED + 1, REG_PRUNED, REG_PRUNED + 1,
               REG_TRUNCATED, REG_COMMITS]
 
@@ -86,6 +88,12 @@ def traffic(cfg, lanes, source, occasions, first=0, gaps=None, exact=True, slot_
         ops += occasion_ops(cfg, n, slot_number(n, slot_base), source, pause if marked else 0, marked)
         ops.append(encode_op(OP_GAP, 0, (gaps or {}).get(n, RELEASE_GAP) + (0 if marked else pause)))
     return ops
+
+
+def measured(ops, late=False):
+    """Marks the commit in `ops` so that the bench measures its configuration's combine counts."""
+    flags = COMMIT_MEASURED | (COMMIT_LATE if late else 0)
+    return [(code, flags, data) if code == OP_COMMIT else (code, arg, data) for code, arg, data in ops]
 
 
 # CASES
@@ -180,6 +188,39 @@ def case_reconfig(lanes):
     # release is interrupted by the next pass.
     ops = config_ops(first) + traffic(first, lanes, uniform_llrs(rng), 6, gaps={0: 0, 1: 0, 4: 0})
     ops += status_ops([REG_OCCASIONS, REG_RELEASED, REG_COMMITS])
+
+    # The added configurations draw their own data and keep an even number of occasions, so the last one
+    # finds the buffer halves and data it had before.
+    extra = random.Random(405)
+
+    # Sixteen candidates on two symbols, each occasion 300 cycles after the last. Every release is resumed after
+    # a pass with three words located and room for a fourth, where the read issue must stop at the third.
+    third = Config(enable=1, dur=2, rb12=4, interleaved=0, n_shift=8, reps=4, period=4, rq_shift=3)
+    placement = [(0, 9), (0, 11), (0, 14), (0, 1), (0, 3), (0, 6), (1, 10), (1, 12), (1, 14), (1, 2), (1, 4),
+                 (1, 6), (2, 12), (2, 4), (3, 0), (4, 0)]
+    for c, (code, cce) in enumerate(placement):
+        third.cand_en[c], third.cand_al[c], third.cand_first[c] = 1, code, cce
+    ops += config_ops(third) + traffic(third, lanes, uniform_llrs(extra), 4, exact=False,
+                                       gaps={n: 300 for n in range(4)}, slot_base=300)
+    ops += status_ops([REG_OCCASIONS, REG_RELEASED, REG_COMMITS])
+
+    # One PRB group on three symbols, filled with AL4 candidates. With the last symbol back to back, phase A
+    # runs past the last beat even with the ingress holds; the odd occasions pause and are compared exactly.
+    fourth = Config(enable=1, dur=3, rb12=1, interleaved=0, reps=2, period=2, rq_shift=1)
+    for c, cce in enumerate([0, 2, 1, 0, 2, 2, 1, 1, 0, 2, 0, 1, 2]):
+        fourth.cand_en[c], fourth.cand_al[c], fourth.cand_first[c] = 1, 2, cce
+    ops += measured(config_ops(fourth), late=True)
+    ops += traffic(fourth, lanes, uniform_llrs(extra), 4, slot_base=1500, back_to_back=(0, 2))
+    ops += status_ops([REG_OCCASIONS, REG_RELEASED, REG_COMMITS])
+
+    # The largest CORESET, 36 CCEs, every one covered, so the buffer is read up to position 491 in both halves.
+    fifth = Config(enable=1, dur=3, rb12=6, interleaved=1, size_code=1, n_shift=7, reps=2, period=2, rq_shift=2)
+    for c, (code, cce) in enumerate(hashed_candidates(fifth.n_cce, [0, 4, 4, 2, 2], key=0x5D3)):
+        fifth.cand_en[c], fifth.cand_al[c], fifth.cand_first[c] = 1, code, cce
+    require(all(fifth.check(lanes).cover), "a CCE of the largest CORESET is not covered")
+    ops += measured(config_ops(fifth)) + traffic(fifth, lanes, uniform_llrs(extra), 4, slot_base=700)
+    ops += status_ops([REG_OCCASIONS, REG_RELEASED, REG_COMMITS])
+
     ops += config_ops(second) + traffic(second, lanes, uniform_llrs(rng), 5, gaps={0: 0, 2: 0}, slot_base=1000)
     ops += status_ops(STATUS_ALL + [REG_CORESET, REG_REPETITION])
     return ops, False
@@ -375,16 +416,34 @@ def status_value(register, counters, timing, ring):
 def build(name, lanes):
     ops, exact = CASES[name](lanes)
 
-    # no exact marks without a combine count
-    if not exact:
-        ops = [(code, 0, data) if code == OP_BEAT else (code, arg, data) for code, arg, data in ops]
-    ops = mark_loads(ops + [encode_op(OP_END)], lanes)
+    # An exact case measures every configuration, the others only those of marked commits. Exact marks are
+    # dropped where nothing is measured.
+    kept = []
+    measuring = False
+    for code, arg, data in ops:
+        if code == OP_COMMIT:
+            arg |= COMMIT_MEASURED if exact else 0
+            measuring = bool(arg & COMMIT_MEASURED)
+        elif code == OP_COMMIT_REQUEST:
+            measuring = False
+        elif code == OP_BEAT and not measuring:
+            arg = 0
+        kept.append((code, arg, data))
+    ops = mark_loads(kept + [encode_op(OP_END)], lanes)
 
+    # A commit carries its configuration's beats an occasion and, where measured, its exact combine count.
     model = Combiner(lanes)
     events = []
+    loaded = []
     for op in ops:
         events += run_ops(model, [op])
         require(not (op[0] == OP_COMMIT and model.commit_pending), name + ": commit waits for traffic")
+        if op[0] == OP_COMMIT:
+            count = model.layout.combine_cycles() if op[1] & COMMIT_MEASURED else 0
+            require(count < 1 << 16 and model.config.beats < 1 << 16, name + ": commit data too wide")
+            op = (op[0], op[1], model.config.beats | (count << 16))
+        loaded.append(op)
+    ops = loaded
     simple = SimpleCombiner()
     run_ops(simple, ops)
     require(model.output == simple.output, name + ": the two computations disagree on the stream")
@@ -416,23 +475,44 @@ def build(name, lanes):
 
     layouts = {id(record["layout"]): record["layout"] for record in model.pass_log}
     beats_per_occasion = {layout.cfg.beats for layout in layouts.values()}
-    require(len(beats_per_occasion) == 1, name + ": occasions of different sizes")
+
+    # passes with their exact mark and the commit in force
+    passes = []
+    commit = (0, 0)
+    for op, event in zip(ops, events):
+        if op[0] == OP_COMMIT:
+            commit = (op[1], op[2] >> 16)
+        elif op[0] == OP_COMMIT_REQUEST:
+            commit = (0, 0)
+        if event and event[0] == "end":
+            passes.append((op[1] & EXACT_MARK, commit, event[1]["layout"]))
+    require(len(passes) == len(fast["combine"]), name + ": timeline passes differ")
 
     # At one beat a cycle, a marked occasion must end phase A before its last beat, so that its count is exact.
-    # An unmarked one of a measured case must not, or it would not test a late phase A.
-    marks = [op[1] & EXACT_MARK for op, event in zip(ops, events) if event and event[0] == "end"]
-    combine = 0
-    if exact:
-        require(len(layouts) == 1, name + ": exact count needs one configuration")
-        combine = next(iter(layouts.values())).combine_cycles()
-        require(len(marks) == len(fast["combine"]) == len(fast["phase_a_late"]), name + ": timeline passes differ")
-        for mark, late, cycles in zip(marks, fast["phase_a_late"], fast["combine"]):
-            if mark:
-                require(not late, name + ": phase A still running at a marked last beat")
-                require(cycles == combine, name + ": combine count of a marked occasion varies")
-            else:
-                require(late, name + ": phase A ends before the last beat of an unmarked occasion")
-    meta = [len(result), len(model.output), combine, beats_per_occasion.pop(), model.pass_count, L_REL]
+    # An unmarked one of a measured configuration must not, or it would not test a late phase A.
+    late_flags = iter(fast["phase_a_late"])
+    fast["late_estimates"] = []
+    late_wanted = {}
+    for (mark, (flags, count), layout), cycles in zip(passes, fast["combine"]):
+        late = next(late_flags) if layout.rows_a else False
+        if not flags & COMMIT_MEASURED:
+            continue
+        require(count == layout.combine_cycles(), name + ": pass of another configuration than its commit")
+        if mark:
+            require(not late, name + ": phase A still running at a marked last beat")
+            require(cycles == count, name + ": combine count of a marked occasion varies")
+        else:
+            require(late, name + ": phase A ends before the last beat of an unmarked occasion")
+            fast["late_estimates"].append(cycles)
+        if flags & COMMIT_LATE:
+            late_wanted[id(layout)] = late_wanted.get(id(layout), False) or not mark
+    require(next(late_flags, None) is None, name + ": timeline passes differ")
+    require(all(late_wanted.values()), name + ": a configuration that must run phase A late has no unmarked pass")
+
+    first_commit = next((op for op in ops if op[0] == OP_COMMIT), (OP_COMMIT, 0, 0))
+    combine = first_commit[2] >> 16
+    beats = beats_per_occasion.pop() if len(beats_per_occasion) == 1 else 0
+    meta = [len(result), len(model.output), combine, beats, model.pass_count, L_REL]
     return result, model, meta, fast
 
 
@@ -460,8 +540,8 @@ def main():
     for name in args.cases:
         ops, model, meta, timing = build(name, args.lanes)
         write_case(os.path.join(args.out, name), ops, model, meta)
-        late = [cycles for cycles, late in zip(timing["combine"], timing["phase_a_late"]) if late]
-        estimate = ("  back to back about %d" % max(late)) if meta[2] and late else ""
+        late = timing["late_estimates"]
+        estimate = ("  back to back about %d" % max(late)) if late else ""
         print("%-9s ops %5d  beats %5d  combine %3d%s  occasions %2d  releases %2d  saturated %4d %4d  cut %s" % (
             name, meta[0], meta[1], meta[2], estimate, meta[4], model.release_count, model.saturations["sum"],
             model.saturations["output"], timing["cut"] or "none"))

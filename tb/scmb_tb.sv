@@ -19,6 +19,7 @@ module scmb_tb;
   localparam logic [7:0] OP_COMMIT_REQUEST = 8'h08;
   localparam logic [7:0] OP_COMMIT_LOAD = 8'h09;
   localparam logic [7:0] BEAT_EXACT = 8'h01;   // on an occasion's last beat, its combine count is exact
+  localparam logic [7:0] COMMIT_LATE = 8'h02;  // some pass of this configuration must end phase A after its last beat
 
   localparam logic [7:0] CMD_WRITE = 8'h01;
   localparam logic [7:0] CMD_READ = 8'h02;
@@ -141,6 +142,7 @@ module scmb_tb;
   int        beats_per_occasion;
   longint    last_beat_cycles [$];
   logic      last_beat_exact [$];
+  int        last_beat_combine [$];   // exact count of the occasion's configuration, 0 if not measured
   int        passes_seen = 0;
   logic      dec_hold = 1'b0;
 
@@ -155,11 +157,12 @@ module scmb_tb;
   int        cuts_seen = 0;
   int        beats_received = 0;
 
-  logic      measure_combine = 1'b0;
-  int        combine_expected;
+  int        config_combine = 0;
   int        combine_max = 0;
   int        combine_count = 0;
   int        combine_exact_count = 0;
+  logic      late_expected = 1'b0;
+  int        late_count = 0;
   int        latency_expected;
   logic      latency_armed;
   longint    latency_start;
@@ -274,6 +277,10 @@ module scmb_tb;
     if (exact_marks(0) > 0 && combine_exact_count == 0)
       fail($sformatf("case %s marks %0d occasions as exact, and no combine count was compared", case_name[0],
                      exact_marks(0)));
+    if (late_count > 0)
+      $display("NOTE %0d passes with phase A still running at the last beat", late_count);
+    if (late_expected && late_count == 0)
+      fail($sformatf("case %s: no pass ran phase A past its last beat", case_name[0]));
     finish_run();
   endtask
 
@@ -439,14 +446,17 @@ module scmb_tb;
       beat_in_occasion = 0;
       last_beat_cycles.push_back(cycle);
       last_beat_exact.push_back(exact);
+      last_beat_combine.push_back(config_combine);
     end
   endtask
 
-  // Every pass of a case with a combine count is held to the limit. The model gives the count exactly only for
-  // occasions that pause before their last beat, and those carry the exact mark.
+  // Every pass of a configuration with a combine count is held to the limit. The model gives the count exactly
+  // only for occasions that pause before their last beat, and those carry the exact mark. Phase B starts L_B0
+  // after the last beat unless phase A is still running, so a count above the exact one shows a late phase A.
   task automatic pass_done_seen();
     longint combine;
     logic exact;
+    int combine_expected;
     string timing;
     passes_seen++;
     if (last_beat_cycles.size() == 0) begin
@@ -454,9 +464,15 @@ module scmb_tb;
     end else begin
       combine = cycle - last_beat_cycles.pop_front();
       exact = last_beat_exact.pop_front();
-      if (measure_combine) begin
+      combine_expected = last_beat_combine.pop_front();
+      if (combine_expected != 0) begin
         timing = exact ? "exact" : "back to back";
         $display("NOTE cycle %0d: combine cycles %0d, %s", cycle, combine, timing);
+        if (!exact && combine > combine_expected) begin
+          $display("NOTE cycle %0d: phase A still running at the last beat, %0d cycles over the exact count %0d",
+                   cycle, combine - combine_expected, combine_expected);
+          late_count++;
+        end
         if (exact && combine != combine_expected)
           fail($sformatf("combine cycles %0d, expected %0d", combine, combine_expected));
         if (exact)
@@ -564,8 +580,7 @@ module scmb_tb;
       if (op_at(slot, i)[79:72] == OP_DEC_HOLD)
         stream_lenient = 1'b1;
     cand_beats = 0;
-    combine_expected = int'(meta_at(slot, 2));
-    measure_combine = combine_expected != 0;
+    config_combine = int'(meta_at(slot, 2));
     latency_expected = int'(meta_at(slot, 5));
     stream_passes = passes_seen;
     stream_on = 1'b1;
@@ -935,9 +950,15 @@ module scmb_tb;
           wait_beats_done();
           await_commit_done();
           do_commit();
+          if (op[15:0] != 0 && beats_per_occasion != int'(op[15:0]))
+            fail($sformatf("case %s: %0d beats an occasion from its registers, %0d in its commit",
+                           case_name[slot], beats_per_occasion, op[15:0]));
           if (meta_at(slot, 3) != 0 && beats_per_occasion != int'(meta_at(slot, 3)))
             fail($sformatf("case %s: %0d beats an occasion from its registers, %0d in its metadata",
                            case_name[slot], beats_per_occasion, meta_at(slot, 3)));
+          config_combine = int'(op[31:16]);
+          if ((op[71:64] & COMMIT_LATE) != 0)
+            late_expected = 1'b1;
         end
         OP_GAP: begin
           wait_beats_done();
@@ -1064,6 +1085,7 @@ module scmb_tb;
     beat_queue.delete();
     last_beat_cycles.delete();
     last_beat_exact.delete();
+    last_beat_combine.delete();
     beat_in_occasion = 0;
     beats_per_occasion = 0;
     stream_on = 1'b0;
