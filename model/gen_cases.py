@@ -193,8 +193,9 @@ def case_reconfig(lanes):
     # finds the buffer halves and data it had before.
     extra = random.Random(405)
 
-    # Sixteen candidates on two symbols, each occasion 300 cycles after the last. Every release is resumed after
-    # a pass with three words located and room for a fourth, where the read issue must stop at the third.
+    # Sixteen candidates on two symbols, each occasion 300 cycles after the last. In the release the read issue
+    # catches up with the word locator once with three words located, four lanes free and room for a fourth
+    # word in the packing buffer. It must stop at the third, because the fourth entry is stale.
     third = Config(enable=1, dur=2, rb12=4, interleaved=0, n_shift=8, reps=4, period=4, rq_shift=3)
     placement = [(0, 9), (0, 11), (0, 14), (0, 1), (0, 3), (0, 6), (1, 10), (1, 12), (1, 14), (1, 2), (1, 4),
                  (1, 6), (2, 12), (2, 4), (3, 0), (4, 0)]
