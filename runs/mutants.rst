@@ -136,12 +136,86 @@ removes all four checks fails the reconfiguration run. Forty seeds of the random
 reconfiguration case at ``eq_rate`` 70 to 95 or ``dec_rate`` 90 with fifteen
 seeds each, did not catch it either.
 
+A test for mutant 99
+--------------------
+
+The mutant shows only in a cycle in which exactly three words are located, the
+first three head words may all be read, the stale fourth entry names a fourth
+lane and the packing buffer has room for it. In a steady stream the packing
+buffer is the limit (3 to 5 quads of room), so the issue must catch up with the
+locator just after the buffer has drained. A scratch copy of the release unit
+that printed such cycles found none in the twelve runs, and one in the release
+of a two-symbol CORESET of 32 CCEs (``rb12`` 4) with sixteen candidates at
+every aggregation level (``K`` = 50), one start of four repetitions and
+occasions 300 cycles apart. Room was 7 quads there. We found it by running such
+a copy over generated configurations.
+
+That configuration is now part of the reconfiguration case, together with two
+others (phase A past the last beat and the largest CORESET). We applied the
+mutation by hand to a copy of the RTL at ``dabcf5e`` and ran the bench as the
+sign-off command does (``--only bench``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Mutated copy
+     - RTL at ``dabcf5e``
+   * - reconfig
+     - fails at cycle 24,524, beat 631 of release 3
+     - passes
+   * - the other eleven
+     - pass
+     - pass
+
+The failing beat carries the right descriptor with wrong LLRs::
+
+   ERROR at cycle 24524: output beat 631 (release 3): desc 0b7a062c last 0
+   llr fff0c3f04fc40bb138f40f76, expected desc 0b7a062c last 0
+   llr f05000e7927a0bb138f40f76
+
+We then ran the mutant check once at ``dabcf5e`` (``--only mutants -j 2``,
+815 s)::
+
+   PASS  mutants      2 of 2 items passed, 815 s
+         note: survivor 92 (control): rtl/scmb_scheduler.sv:325: ...
+         note: survivor 102 (control): rtl/scmb_ingress.sv:235: ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Run at ``d50d467``
+     - Run at ``dabcf5e``
+   * - all modules, caught
+     - 30 of 30
+     - 30 of 30
+   * - control logic, caught
+     - 17 of 20
+     - 18 of 20 (99 by the reconfiguration run)
+   * - control logic, proved equivalent and replaced
+     - 1 (101)
+     - 1 (101)
+   * - survivors
+     - 92, 99, 102
+     - 92, 102
+
+Note that the earlier seed sweeps of the random-flow and AL1 runs changed
+nothing in Verilator. The bench steps ``eq_valid`` and ``dec_ready`` through a
+function with an ``inout`` state, which Verilator 5.046 does not write back.
+Each call then repeats the first draw, and with the seeds in use that draw
+lets every beat through, as at rate 100. The workload run gives the same
+combine counts at the same cycles with ``+eq_rate=50 +dec_rate=50`` and seeds 2
+and 7 as without them.
+
 Not checked
 -----------
 
-- Mutant 99 has no test yet. It needs a release whose read issue catches up
-  with the word locator to exactly three words while the packing buffer still
-  has room for a fourth.
+- The random input and decoder timing of the random-flow and AL1 runs is not
+  applied in Verilator (see above). The bench needs the same change that its
+  through-bus stimulus already has.
 - Mutant 102 rests on the argument above and on the twelve runs. A proof would
   need the ingress, buffer, gather and scheduler together with the decision
   timing, and was not attempted.
