@@ -230,9 +230,13 @@ specification, the RTL and the model. The cases below are those it reported.
        model's estimate is 205, and no committed run has phase A still running
        at the last beat.
      - minor
-     - The specification calls the model's figure an upper bound. A run with
-       phase A past the last beat is listed as open in the README.
-     - testbench run workload (back-to-back occasions, limit 230)
+     - The specification calls the model's figure an upper bound. A
+       configuration whose phase A outlasts the last symbol even with the
+       holds (one CCE group, three symbols, thirteen AL4 candidates) is played
+       back to back.
+     - testbench run workload (back-to-back occasions, limit 230), testbench
+       run reconfig (phase A past the last beat, 175 against the exact 104,
+       reported and required)
    * - 3
      - The first freeze's RTL, measured with the ingress holds, gave 212 with
        the last symbol back to back, not the model's 254, so the move of the
@@ -251,8 +255,9 @@ specification, the RTL and the model. The cases below are those it reported.
      - No committed case has ``rb12`` 5 or 6 with two or three symbols, so the
        largest CORESET (positions up to 491, row 122) is not in the testbench.
      - minor
-     - Listed as open in the README.
-     - the reviewer's own runs of these shapes passed
+     - The reconfiguration case now loads the largest CORESET.
+     - testbench run reconfig (``dur`` 3, ``rb12`` 6, every CCE covered, both
+       halves, exact count 199)
 
 The reviewer found these to hold: the pad arithmetic for every ``rb12`` (strides
 29, 57, 81, 109, 137 and 165, all 1 mod 4) and the widths of the stride, word

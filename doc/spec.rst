@@ -783,9 +783,9 @@ storage rules of the design review on each pass: one word for every lane in
 every row, at most one read and one write of a lane word in a pass, and the
 buffer reads per cycle. ``model/gen_cases.py`` writes the cases under
 ``tests/cases/``. The self-checking testbench plays them and scoreboards every
-beat. In a case with a combine count every pass is held to the limit of 230, and
-the count is compared exactly with the model's for the occasions whose last beat
-carries the exact mark. These pause before that beat, so that phase A has
+beat. Every pass of a measured configuration is held to the limit of 230, and
+each commit carries its configuration's exact count, which is compared with
+the RTL's for the occasions whose last beat carries the exact mark. These pause before that beat, so that phase A has
 ended. Its runs, by the names used in the review table:
 
 .. list-table::
@@ -815,7 +815,14 @@ ended. Its runs, by the names used in the review table:
    * - reconfig
      - ``+case=reconfig +test=play``
      - reconfiguration over the ring, back-to-back occasions, a release
-       interrupted by the next pass
+       interrupted by the next pass. Three more configurations are loaded.
+       Sixteen candidates on 32 CCEs let the release's read issue catch up
+       with the word locator at three words. Thirteen AL4 candidates on a
+       one-group three-symbol CORESET are offered back to back, so phase A
+       runs past the last beat; the run prints a NOTE for each such pass and
+       fails without one. The largest CORESET (36 CCEs, ``K`` = 72) is played
+       in both buffer halves with exact counts. Prints ``FIGURE
+       combine_cycles`` (199)
    * - hold1
      - ``+case=hold1 +test=play +cuts=0``
      - ``dec_ready`` low across one occasion, last-symbol beats back to back
