@@ -207,20 +207,13 @@ module scmb_tb;
   logic      candidate_first = 1'b1;
 
   // FUNCTIONS
+  // Random states are stepped by plain assignment, because Verilator 5.046 does not write back an inout
+  // argument of a function and every draw would repeat the first.
   function automatic logic [31:0] xorshift(logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
     return state;
-  endfunction
-
-  function automatic logic [31:0] next_random(inout logic [31:0] state);
-    state = xorshift(state);
-    return state;
-  endfunction
-
-  function automatic logic chance(inout logic [31:0] state, input int percent);
-    return (next_random(state) % 100) < percent;
   endfunction
 
   function automatic logic [79:0] op_at(int slot, int index);
@@ -327,6 +320,8 @@ module scmb_tb;
   // CORE-SIDE MONITOR
   always @(posedge clk) begin
     logic accepted;
+    logic offered;
+    logic ready;
 
     accepted = 1'b0;
     cycle <= cycle + 1;
@@ -344,8 +339,6 @@ module scmb_tb;
     end
     bus_history[2] = bus_history[1];
     bus_history[1] = bus_history[0];
-    // The bus state is stepped without an inout argument. Verilator 5.046 lost it through next_random here, and
-    // the bus stayed at zero.
     rng_bus = xorshift(rng_bus);
     tb_in_valid_next = rng_bus[16];
     for (int i = 0; i < 8; i++) begin
@@ -414,16 +407,31 @@ module scmb_tb;
 
     // Next input beat
     if (!eq_valid || accepted || !core_checks_on) begin
-      if (beat_queue.size() > 0 && chance(rng_eq, eq_rate)) begin
+      offered = 1'b0;
+      if (beat_queue.size() > 0) begin
+        rng_eq = xorshift(rng_eq);
+        offered = (rng_eq % 100) < eq_rate;
+      end
+      if (offered) begin
         eq_valid_next = 1'b1;
         {eq_exact_next, eq_data_next} = beat_queue.pop_front();
       end else begin
         eq_valid_next = 1'b0;
         eq_exact_next = 1'b0;
-        eq_data_next = {next_random(rng_eq), next_random(rng_eq)};
+        rng_eq = xorshift(rng_eq);
+        eq_data_next[63:32] = rng_eq;
+        rng_eq = xorshift(rng_eq);
+        eq_data_next[31:0] = rng_eq;
       end
     end
-    dec_ready_next = !dec_hold && chance(rng_dec, dec_rate);
+
+    // Next decoder ready
+    ready = 1'b0;
+    if (!dec_hold) begin
+      rng_dec = xorshift(rng_dec);
+      ready = (rng_dec % 100) < dec_rate;
+    end
+    dec_ready_next = ready;
   end
 
   task automatic input_accepted(logic [63:0] data, logic exact);
@@ -656,7 +664,8 @@ module scmb_tb;
     -> frame_sent;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
-    ring_in_data = 8'(next_random(rng_test));
+    rng_test = xorshift(rng_test);
+    ring_in_data = rng_test[7:0];
   endtask
 
   task automatic await_frame(longint frames_before, output logic [31:0] frame, output logic ok);
@@ -722,7 +731,8 @@ module scmb_tb;
     ring_in_valid = 1'b0;
     ring_in_data = data;
     repeat (2) @(negedge ring_clk);
-    ring_in_data = 8'(next_random(rng_test));
+    rng_test = xorshift(rng_test);
+    ring_in_data = rng_test[7:0];
     await_and_release();
     ring_tolerant = 1'b0;
     ring_read(address, value);
@@ -1159,9 +1169,14 @@ module scmb_tb;
   // dropped. The case then runs again from its commit.
   task automatic core_reset_and_rerun(int slot, int length);
     int dropped;
+    logic [63:0] offered;
     @(negedge clk);
     dropped = beats_dropped;
-    core_reset(length, 1'b1, {next_random(rng_test), next_random(rng_test)});
+    rng_test = xorshift(rng_test);
+    offered[63:32] = rng_test;
+    rng_test = xorshift(rng_test);
+    offered[31:0] = rng_test;
+    core_reset(length, 1'b1, offered);
     wait_beats_done();
     if (beats_dropped != dropped + 1)
       fail("the beat offered after the core reset was not taken");
@@ -1191,7 +1206,8 @@ module scmb_tb;
   task automatic test_core_reset();
     start_stream(0);
     play(0, 0, beat_op_index(0, beat_total(0) / 2), 1'b0);
-    repeat (int'(next_random(rng_test) % 64)) @(posedge clk);
+    rng_test = xorshift(rng_test);
+    repeat (int'(rng_test % 64)) @(posedge clk);
     $display("NOTE cycle %0d: core reset during traffic", cycle);
     core_reset_and_rerun(0, CORE_RESET_MIN + 24);
     repeat (300) @(posedge clk);
@@ -1223,7 +1239,8 @@ module scmb_tb;
   task automatic test_min_reset();
     core_checks_on = 1'b0;
     ring_checks_on = 1'b0;
-    repeat (3 + int'(next_random(rng_test) % 40)) @(posedge clk);
+    rng_test = xorshift(rng_test);
+    repeat (3 + int'(rng_test % 40)) @(posedge clk);
     core_checks_on = 1'b1;
     ring_checks_on = 1'b1;
     $display("NOTE cycle %0d: both resets together at their minimum length", cycle);
@@ -1237,7 +1254,8 @@ module scmb_tb;
 
     start_stream(0);
     play(0, 0, beat_op_index(0, beat_total(0) / 3), 1'b0);
-    repeat (int'(next_random(rng_test) % 64)) @(posedge clk);
+    rng_test = xorshift(rng_test);
+    repeat (int'(rng_test % 64)) @(posedge clk);
     $display("NOTE cycle %0d: core reset alone at its minimum length", cycle);
     fork
       core_reset_and_rerun(0, CORE_RESET_MIN);
