@@ -27,10 +27,10 @@ index 127c8dc..d6a6f49 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index ae9c6f9..b5ed162 100644
+index 45b09e5..c8e1f16 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -471,5 +471,107 @@ def main():
+@@ -552,5 +552,121 @@ def main():
      return 0
  
  
@@ -91,12 +91,20 @@ index ae9c6f9..b5ed162 100644
 +
 +def case_erasure_void(lanes):
 +    """The reconfiguration case with every repetition of the second start of its first configuration erased, and
-+    in its second, one-symbol configuration the last repetition of the first start."""
++    the last repetition of the first start of its one-symbol configuration."""
 +    ops, exact = case_reconfig(lanes)
-+    ops = erase_occasions(ops, {2, 3, 8}, 813)
++    _, model = erased_passes(lanes, ops)
++    first = model.pass_log[0]["layout"]
++    starts = [record["pass"] for record in model.pass_log if record["layout"] is first and record["opened"] is not None]
++    erased = set(range(starts[1], starts[1] + first.cfg.reps))
++    single = [record for record in model.pass_log if record["layout"].cfg.dur == 1 and record["opened"] is not None]
++    last = single[0]["pass"] + single[0]["layout"].cfg.reps - 1
++    ops = erase_occasions(ops, erased | {last}, 813)
 +    records, _ = erased_passes(lanes, ops)
 +    require(any(reps == 0 for record in records for (_, _, reps) in record["pruned"]),
 +            "erasure_void: no start closes with every repetition erased")
++    require(records[-1]["pass"] == last and records[-1]["release"], "erasure_void: no release after an erased last "
++            "repetition of a one-symbol CORESET")
 +    return ops, exact
 +
 +
@@ -105,7 +113,8 @@ index ae9c6f9..b5ed162 100644
 +    ops, exact = case_hold(lanes, 1)
 +    ops = erase_occasions(ops, {2, 5}, 814)
 +    records, _ = erased_passes(lanes, ops)
-+    require(records[-1]["release"], "erasure_last: no release after the erased last repetition")
++    require(records[0]["opened"] is not None and records[-1]["release"],
++            "erasure_last: the erased occasions are not the first and the last repetition of a start")
 +    return ops, exact
 +
 +
@@ -121,9 +130,14 @@ index ae9c6f9..b5ed162 100644
 +
 +
 +def case_erasure_reset(lanes):
-+    """The reset case with its second occasion erased, in whose pass the core reset is asserted."""
-+    ops, exact = case_reset(lanes)
-+    return erase_occasions(ops, {1}, 815), exact
++    """The workload with two erased occasions. The core reset is asserted in the pass of the first of them, and
++    later while idle after an odd number of combined passes, when every lane's select is set and the two banks
++    hold different sums."""
++    ops, exact = case_workload(lanes)
++    ops = erase_occasions(ops, {3, 4}, 815)
++    records, model = erased_passes(lanes, ops)
++    require((model.pass_count - len(records)) % 2 == 1, "erasure_reset: an even number of combined passes")
++    return ops, exact
 +
 +
 +CASES.update({
@@ -716,10 +730,10 @@ index 0e25f5b..9dd048d 100644
                occasion_in_period <= '0;
                period_slot        <= period_slot + 2'd1;
 diff --git a/tb/scmb_tb.sv b/tb/scmb_tb.sv
-index 5c1171c..15c9088 100644
+index b7cdf38..c837bdf 100644
 --- a/tb/scmb_tb.sv
 +++ b/tb/scmb_tb.sv
-@@ -50,6 +50,7 @@ module scmb_tb;
+@@ -51,6 +51,7 @@ module scmb_tb;
    logic [31:0]  meta0 [META_WORDS];
    logic [31:0]  meta1 [META_WORDS];
    string        case_name [2];
@@ -727,7 +741,7 @@ index 5c1171c..15c9088 100644
  
    // DUT
    logic         clk;
-@@ -198,6 +199,7 @@ module scmb_tb;
+@@ -201,6 +202,7 @@ module scmb_tb;
    int        started_before_request [int];
    int        slot_epoch [int];
    int        slot_occasion [int];
@@ -735,7 +749,7 @@ index 5c1171c..15c9088 100644
    int        old_passes_needed;
    int        old_stream_beats;
    int        starts_checked = 0;
-@@ -428,6 +430,7 @@ module scmb_tb;
+@@ -435,6 +437,7 @@ module scmb_tb;
      if (beat_in_occasion == 0) begin
        slot_epoch[int'(data[62:52])] = epoch;
        slot_occasion[int'(data[62:52])] = occasions_in_epoch;
@@ -743,7 +757,7 @@ index 5c1171c..15c9088 100644
        occasions_in_epoch++;
      end
      if (first_beat_hold) begin
-@@ -757,29 +760,53 @@ module scmb_tb;
+@@ -772,29 +775,53 @@ module scmb_tb;
      return occasions_in_epoch - 1;
    endfunction
  
@@ -809,7 +823,7 @@ index 5c1171c..15c9088 100644
    endtask
  
    // The request is written while hypotheses are live, and COMMIT is polled in the background while the case
-@@ -1177,6 +1204,51 @@ module scmb_tb;
+@@ -1199,6 +1226,52 @@ module scmb_tb;
      core_reset_and_rerun(0, CORE_RESET_MIN);
    endtask
  
@@ -846,7 +860,8 @@ index 5c1171c..15c9088 100644
 +    end
 +    play(0, 0, last + 1, 1'b0);
 +    wait_beats_done();
-+    offset = 4 + int'(next_random(rng_test) % 32'(combine - 12));
++    rng_test = xorshift(rng_test);
++    offset = 4 + int'(rng_test % 32'(combine - 12));
 +    repeat (offset) @(posedge clk);
 +    if (last_beat_cycles.size() != 1)
 +      fail($sformatf("%0d passes outstanding at the core reset, expected the erased one alone",
@@ -861,7 +876,7 @@ index 5c1171c..15c9088 100644
    task automatic ring_reset_in_traffic(longint beats, int length);
      wait (beats_accepted >= beats);
      $display("NOTE cycle %0d: ring reset during traffic", cycle);
-@@ -1366,6 +1438,8 @@ module scmb_tb;
+@@ -1388,6 +1461,8 @@ module scmb_tb;
        case_name[0] = "workload";
      if (!$value$plusargs("alt=%s", case_name[1]))
        case_name[1] = "";
@@ -870,7 +885,7 @@ index 5c1171c..15c9088 100644
      if (!$value$plusargs("test=%s", test_name))
        test_name = "play";
      if (!$value$plusargs("seed=%d", seed))
-@@ -1408,7 +1482,7 @@ module scmb_tb;
+@@ -1430,7 +1505,7 @@ module scmb_tb;
          meta0[i] = (slot == 0) ? NO_META : meta0[i];
          meta1[i] = (slot == 1) ? NO_META : meta1[i];
        end
@@ -879,7 +894,7 @@ index 5c1171c..15c9088 100644
        if (slot == 0) begin
          $readmemh({text, "meta.hex"}, meta0);
          $readmemh({text, "ops.hex"}, ops0);
-@@ -1437,6 +1511,7 @@ module scmb_tb;
+@@ -1459,6 +1534,7 @@ module scmb_tb;
        case (test_name)
          "play": test_play();
          "core_reset": test_core_reset();
