@@ -207,8 +207,8 @@ module scmb_tb;
   logic      candidate_first = 1'b1;
 
   // FUNCTIONS
-  // Random states are stepped by plain assignment, because Verilator 5.046 does not write back an inout
-  // argument of a function and every draw would repeat the first.
+  // Random states are stepped by plain assignment. Verilator 5.046 dropped the write-back of an inout argument
+  // in the core-side monitor, where every draw then repeated the first.
   function automatic logic [31:0] xorshift(logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
