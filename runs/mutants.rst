@@ -202,20 +202,103 @@ We then ran the mutant check once at ``dabcf5e`` (``--only mutants -j 2``,
      - 92, 99, 102
      - 92, 102
 
-Note that the earlier seed sweeps of the random-flow and AL1 runs changed
-nothing in Verilator. The bench steps ``eq_valid`` and ``dec_ready`` through a
-function with an ``inout`` state, which Verilator 5.046 does not write back.
-Each call then repeats the first draw, and with the seeds in use that draw
-lets every beat through, as at rate 100. The workload run gives the same
-combine counts at the same cycles with ``+eq_rate=50 +dec_rate=50`` and seeds 2
-and 7 as without them.
+Random input and decoder timing
+-------------------------------
+
+The seed sweeps of the random-flow and AL1 runs above changed nothing in
+Verilator. The bench stepped the random states of ``eq_valid`` and
+``dec_ready`` through a function with an ``inout`` argument, and in the
+core-side monitor Verilator 5.046 dropped the write-back. Each call then
+repeated the first draw, which with the seeds in use let every beat through, as
+at rate 100. The workload run gave the same combine counts at the same cycles
+with ``+eq_rate=50 +dec_rate=50`` and seeds 2 and 7 as without them. The fault
+depends on how Verilator compiles that block, because a copy of the old bench
+with one ``$display`` of the two states there drew correctly. The draws of the
+reset tests, made in tasks, advanced in the old bench as well.
+
+Since ``1708824`` every random state is stepped by assignment
+(``rng_eq = xorshift(rng_eq);``), as the through-bus stimulus already was, and
+the draws keep their order. We built copies of the old and new bench that count
+cycles after reset and print the counts at the end of the run, and ran them
+with the bench's plusargs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Cycles, old and new bench
+     - ``eq_valid`` low with a beat waiting
+     - ``dec_ready`` low
+   * - workload, rate 100
+     - 25,185 and 25,185
+     - 10 and 10
+     - 0 and 0
+   * - random-flow, seed 2
+     - 25,185 and 27,105
+     - 10 and 2,164
+     - 0 and 13,672
+   * - random-flow, seed 7
+     - 25,185 and 27,249
+     - 10 and 2,332
+     - 0 and 13,592
+   * - AL1, seed 3
+     - 26,577 and 26,937
+     - 18 and 426
+     - 0 and 10,761
+   * - AL1, seed 4
+     - 26,577 and 26,889
+     - 18 and 356
+     - 0 and 10,711
+
+With 2,268 beats taken in the random-flow run, about half the offers are
+withheld and ``dec_ready`` is low in half the cycles, as the rates ask. The old
+copy with the ``$display`` gave exactly the new counts for seed 2. The four
+reset runs give the same output as before, since their draws already advanced.
+
+The sign-off bench at ``1708824`` (``--only design,bench -j 2``) passes all
+twelve runs, in 13.4 s of simulation against 12.7 s with the old bench. The
+random-flow and AL1 runs now print no ``FIGURE release_latency``, because a low
+``dec_ready`` ends the measurement, and the workload run still gives 6.
+Coverage at ``1708824`` is unchanged at 99.88% of lines and 99.39% of
+branches.
+
+We ran the mutant check once at ``1708824`` (``--only mutants -j 2``, 777 s)::
+
+   PASS  mutants      2 of 2 items passed, 777 s
+         pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+         pass control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+         note: survivor 92 (control): rtl/scmb_scheduler.sv:325: ...
+         note: survivor 102 (control): rtl/scmb_ingress.sv:235: ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Run at ``dabcf5e``
+     - Run at ``1708824``
+   * - all modules, caught
+     - 30 of 30
+     - 30 of 30
+   * - control logic, caught
+     - 18 of 20
+     - 18 of 20
+   * - control logic, proved equivalent and replaced
+     - 1 (101)
+     - 1 (101)
+   * - survivors
+     - 92, 102
+     - 92, 102
+
+The same 51 mutants were drawn, with the same verdicts. Mutant 102 also
+survives the random input timing, which spreads the last symbol's beats.
 
 Not checked
 -----------
 
-- The random input and decoder timing of the random-flow and AL1 runs is not
-  applied in Verilator (see above). The bench needs the same change that its
-  through-bus stimulus already has.
+- The forty-seed sweeps for mutant 99 ran with the old stimulus and were not
+  repeated.
 - Mutant 102 rests on the argument above and on the twelve runs. A proof would
   need the ingress, buffer, gather and scheduler together with the decision
   timing, and was not attempted.
