@@ -94,7 +94,9 @@ occasion.
        from the held bank at full decoder rate
    * - ``erasure_reset``
      - ``core_reset``
-     - one, with the core reset asserted in its pass, then while idle
+     - two of the workload, with the core reset asserted in the pass of the
+       first, then while idle after an odd number of combined passes, when
+       every lane select is set
    * - ``erasure_commit``
      - ``commit_live``
      - two while a commit is pending, and the only repetition of a start
@@ -103,7 +105,7 @@ occasion.
 Checks seen to fail
 -------------------
 
-The patched testbench was run on the unpatched RTL (the base at ``a864631``)
+The patched testbench was run on the unpatched RTL (the base at ``f2b30a1``)
 with the cases of the copy. The six erasure runs failed and the six base runs
 passed. Each row below removes one part of the change from the patched RTL
 and runs the six erasure runs alone. The runs named failed, and the other
@@ -115,17 +117,17 @@ erasure runs passed.
 
    * - Part removed
      - Failing runs
-   * - release bank copy held
-     - all six
-   * - slot index held, repetitions decremented in the descriptor, lane select
-       held, repetition count held
-     - all six, each alone
+   * - release bank copy held, slot index held, repetitions decremented in
+       the descriptor, repetition count held
+     - all six, for each part alone
+   * - lane select held
+     - all but ``erasure_reset``
    * - erased-only entries counted in PRUNED, or their release suppressed
      - ``erasure_void``, ``erasure_commit``
    * - prune flags cleared after the pass, or the compare skipped
      - ``erasure_pruning``
    * - ``first`` held
-     - ``erasure_pruning``, ``erasure_void``
+     - ``erasure_pruning``, ``erasure_void``, ``erasure_reset``
    * - lane writes skipped
      - ``erasure_pruning``
 
