@@ -5,7 +5,7 @@ top=$1
 swapped=$2
 final=$3
 work=$(realpath -m "$4")
-step=$5   # layout: final against the swapped netlist; rtl: final against the RTL
+step=$5   # layout: final against the swapped netlist; rtl: final against the RTL; synth: final against $2, a netlist
 tools=$(cd "$(dirname "$0")" && pwd)
 export THREADS=4
 
@@ -33,12 +33,15 @@ for lib in "${liberty[@]}"; do
 done
 
 # REFERENCE
+# The synth step takes its reference from a synthesized netlist instead of the RTL.
 lib_options=()
 for lib in "${liberty[@]}"; do
   lib_options+=(--lib "$lib")
 done
+sources=$RTL_FILES
+[ "$step" = synth ] && sources=$swapped
 gatesyn ref --top "$top" --remove-port scan_out "${lib_options[@]}" \
-  -o "$work/in/ref.v" --findings "$work/in/ref.findings" $RTL_FILES > "$work/ref.log" 2>&1 \
+  -o "$work/in/ref.v" --findings "$work/in/ref.findings" $sources > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 
 # NETLISTS
