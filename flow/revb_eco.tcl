@@ -1,0 +1,656 @@
+source $::env(FLOW_DIR)/common.tcl
+read_db $::env(ECO_BASE_DIR)/10_final.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $layout_dont_use
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-M3 $pin_layer_adjustment
+set_global_routing_layer_adjustment M4-$max_routing_layer $upper_layer_adjustment
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# BASE STATE
+# Every cell's master and place before the change, for the counts of the run record.
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER}} {
+    continue
+  }
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+
+# The patch: gates, registers, rewired endpoints and removed registers, written by the difference script.
+source $::env(ECO_PATCH)
+
+set touched_nets [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc iterm_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  center $inst
+}
+
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [iterm_point $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+proc mean {points} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  list $x $y
+}
+
+proc distance {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# Of the nets that carry the same function, the one with a pin nearest to the point.
+proc nearest_net {names point} {
+  set best ""
+  set best_distance {}
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "patch names net $name, which the database lacks"
+    }
+    foreach pin [net_points $net] {
+      set length [distance $pin $point]
+      if {$best eq "" || $length < $best_distance} {
+        set best $net
+        set best_distance $length
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc endpoint_point {endpoint} {
+  lassign $endpoint kind name pin
+  switch -- $kind {
+    inst {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        error "patch names instance $name, which the database lacks"
+      }
+      return [iterm_point [$inst findITerm $pin]]
+    }
+    port {
+      set bterm [$::block findBTerm $name]
+      set box [$bterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+# NEW CELLS
+# Gates take the master that synthesis chose, registers the scan flop of that drive. Names are kept
+# for registers, so that they still pair with the RTL.
+set new_cells {}
+set new_registers {}
+foreach gate $eco_gates {
+  lassign $gate name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend new_cells $inst
+}
+foreach register $eco_registers {
+  lassign $register name master data output clock
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend new_cells $inst
+  lappend new_registers $inst
+}
+
+proc new_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+# PLACES
+# A gate that serves existing pins stands at their mean, so that shared signals travel to the lane and the
+# lane's own signals stay short. Any other new cell starts at the mean of the pins that it will reach:
+# the nearest pin of each net that it reads and the other new cells on its nets. A few rounds let chains of
+# such cells settle.
+set links [dict create]
+set places [dict create]
+foreach gate $eco_gates {
+  lassign $gate name master pins serves
+  set points {}
+  foreach endpoint $serves {
+    if {[lindex $endpoint 0] ne "register"} {
+      lappend points [endpoint_point $endpoint]
+    }
+  }
+  if {[llength $points]} {
+    dict set places $name [mean $points]
+    continue
+  }
+  foreach {pin reference} $pins {
+    dict lappend links $name $reference
+  }
+}
+# A new register that drives existing pins stands at their mean as well, because its output is the long side:
+# the pins are spread over the lanes while its data comes from logic next to it.
+foreach register $eco_registers {
+  lassign $register name master data output clock serves
+  set points {}
+  foreach endpoint $serves {
+    if {[lindex $endpoint 0] ne "register"} {
+      lappend points [endpoint_point $endpoint]
+    }
+  }
+  if {[llength $points]} {
+    dict set places $name [mean $points]
+    continue
+  }
+  dict lappend links $name $data [list new $output]
+}
+set net_endpoints [dict create]
+foreach rewire $eco_rewires {
+  lassign $rewire kind name pin reference
+  if {[lindex $reference 0] eq "new"} {
+    dict lappend net_endpoints [lindex $reference 1] [endpoint_point [list $kind $name $pin]]
+  }
+}
+
+set net_cells [dict create]
+dict for {name references} $links {
+  foreach reference $references {
+    if {[lindex $reference 0] eq "new"} {
+      dict lappend net_cells [lindex $reference 1] $name
+    }
+  }
+}
+
+set core [$block getCoreArea]
+set core_center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+for {set round 0} {$round < 20} {incr round} {
+  dict for {name references} $links {
+    set points {}
+    set here [expr {[dict exists $places $name] ? [dict get $places $name] : $core_center}]
+    foreach reference $references {
+      lassign $reference kind value
+      switch -- $kind {
+        point {
+          lappend points $value
+        }
+        base {
+          set best {}
+          foreach pin [net_points [lindex [nearest_net $value $here] 0]] {
+            if {$best eq "" || [distance $pin $here] < [distance $best $here]} {
+              set best $pin
+            }
+          }
+          lappend points $best
+        }
+        new {
+          foreach other [dict get $net_cells $value] {
+            if {$other ne $name && [dict exists $places $other]} {
+              lappend points [dict get $places $other]
+            }
+          }
+          if {[dict exists $net_endpoints $value]} {
+            lappend points {*}[dict get $net_endpoints $value]
+          }
+        }
+      }
+    }
+    if {[llength $points]} {
+      dict set places $name [mean $points]
+    }
+  }
+}
+
+# CONNECTIONS
+set chosen_distance {}
+proc reference_net {reference point} {
+  lassign $reference kind value
+  if {$kind eq "new"} {
+    return [new_net $value]
+  }
+  lassign [nearest_net $value $point] net length
+  lappend ::chosen_distance [expr {$length / double($::dbu)}]
+  return $net
+}
+
+foreach gate $eco_gates {
+  lassign $gate name master pins
+  set inst [$block findInst $name]
+  set point [dict get $places $name]
+  foreach {pin reference} $pins {
+    set net [reference_net $reference $point]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+
+# REWIRED PINS
+# Each pin that takes a new function leaves its old net for the new one. The old nets are swept below.
+set old_nets {}
+foreach rewire $eco_rewires {
+  lassign $rewire kind name pin reference
+  if {$kind eq "inst"} {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    set point [iterm_point $iterm]
+    set old [$iterm getNet]
+    $iterm disconnect
+    set net [reference_net $reference $point]
+    $iterm connect $net
+  } else {
+    # An output port keeps its port buffer, whose input moves to the new net.
+    set port_net [[$block findBTerm $name] getNet]
+    set buffer [[$port_net getFirstOutput] getInst]
+    set iterm [$buffer findITerm A]
+    set point [iterm_point $iterm]
+    set old [$iterm getNet]
+    $iterm disconnect
+    set net [reference_net $reference $point]
+    $iterm connect $net
+  }
+  lappend old_nets [$old getName]
+  touch $old
+  touch $net
+}
+
+# CLOCK ROOTS
+# A register's clock is traced back through buffers and inverters to its clock gate or port.
+proc clock_root {net} {
+  global clock_root_of
+  if {[info exists clock_root_of($net)]} {
+    return $clock_root_of($net)
+  }
+  set root [list none ""]
+  foreach bterm [$net getBTerms] {
+    set root [list port [$bterm getName]]
+  }
+  if {[lindex $root 0] eq "none"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set root [list icg [$inst getName]]
+      } elseif {[$inst findITerm A] ne "NULL" && [llength [$inst getITerms]] <= 4} {
+        set root [clock_root [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  set clock_root_of($net) $root
+  return $root
+}
+
+# Register flops of the database by clock root, with their clock leaf nets.
+set flops_by_root [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $new_registers} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend flops_by_root [clock_root $clock_net] $inst
+}
+
+proc nearest_flop {flops point {accept {}}} {
+  set best ""
+  set best_distance {}
+  foreach inst $flops {
+    if {$accept ne "" && ![{*}$accept $inst]} {
+      continue
+    }
+    set length [distance [center $inst] $point]
+    if {$best eq "" || $length < $best_distance} {
+      set best $inst
+      set best_distance $length
+    }
+  }
+  return $best
+}
+
+# A link of a chain that a new flop may split: the flop's output goes straight to the scan input of the next
+# one, and neither belongs to a synchronizer or to the neighbour's through-bus stages.
+proc splittable {inst} {
+  if {[regexp {_sync|u_through_bus} [$inst getName]]} {
+    return 0
+  }
+  set next ""
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set next [$iterm getInst]
+    }
+  }
+  expr {$next ne "" && ![regexp {_sync|u_through_bus} [$next getName]] && $next ni $::new_registers}
+}
+
+# REGISTERS
+# A new flop takes the leaf clock net of the nearest flop with the same clock gate, and joins that flop's
+# chain right behind it.
+set scan_links {}
+foreach register $eco_registers {
+  lassign $register name master data output clock
+  set clock [list {*}$clock]
+  set inst [$block findInst $name]
+  set point [dict get $places $name]
+
+  set net [reference_net $data $point]
+  [$inst findITerm D] connect $net
+  touch $net
+  set net [new_net $output]
+  [$inst findITerm QN] connect $net
+  touch $net
+
+  if {![dict exists $flops_by_root $clock]} {
+    error "no flop of the database is clocked from $clock, for new register $name"
+  }
+  set neighbour [nearest_flop [dict get $flops_by_root $clock] $point]
+  set clock_net [[$neighbour findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  touch $clock_net
+
+  set previous [nearest_flop [dict get $flops_by_root $clock] $point splittable]
+  if {$previous eq ""} {
+    error "no chain link near new register $name"
+  }
+  set link [[$previous findITerm QN] getNet]
+  foreach iterm [$link getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set next $iterm
+    }
+  }
+  $next disconnect
+  $next connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $link
+  set scan_enable [[$previous findITerm SE] getNet]
+  [$inst findITerm SE] connect $scan_enable
+  foreach net [list $link $scan_enable] {
+    touch $net
+  }
+  lappend scan_links [list [$inst getName] [$previous getName] [[$next getInst] getName] [$neighbour getName] \
+    [$clock_net getName]]
+  puts "Rev B: $name on clock net [$clock_net getName] (from $clock), chained after [$previous getName]"
+}
+
+# REMOVED REGISTERS
+# A register that the change drops leaves its chain, which closes over it.
+set removed_cells {}
+foreach name $eco_removed_registers {
+  set inst [$block findInst $name]
+  set output [[$inst findITerm QN] getNet]
+  set chain_in [[$inst findITerm SI] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $chain_in
+      touch $chain_in
+    } elseif {[$iterm getInst] ne $inst} {
+      error "register $name is removed, yet [[$iterm getInst] getName] still reads it"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend old_nets [[$iterm getNet] getName]
+    }
+  }
+  lappend removed_cells $name
+  odb::dbInst_destroy $inst
+}
+
+# DEAD LOGIC
+# A gate whose output nets no longer reach any pin is removed, and its inputs are looked at in turn.
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|TAP|FILLER)} [$master getName]]}
+}
+
+set queue $old_nets
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set readers 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr readers
+    }
+  }
+  if {$readers || [llength [$net getBTerms]]} {
+    continue
+  }
+  foreach inst $drivers {
+    if {![is_gate $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && [$iterm isInputSignal]} {
+        lappend queue [$input getName]
+        touch $input
+      }
+    }
+    lappend removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  if {[llength [$net getITerms]] == 0} {
+    dict unset touched_nets [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+puts "Rev B: [llength $removed_cells] cells removed"
+
+# LEGALIZATION
+# Only cells that the base lacks may move: every other cell is locked while the legalizer runs and gets
+# its status back afterwards.
+proc legalize_new_cells {} {
+  set statuses {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::base_cells [$inst getName]]} {
+      continue
+    }
+    lappend statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+}
+
+foreach inst $new_cells {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+legalize_new_cells
+
+# LIMITS
+# Nets that the patch made long or wide get buffers and sizes for their slew and load limits. The rest of the
+# design met them after routing, so the repair is expected to touch only the new nets.
+estimate_parasitics -placement
+repair_design
+legalize_new_cells
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+
+# PIN ACCESS
+# Counted as the base flow counts it, with one row a macro and a total that must be 0.
+tee -file $out/9_route.pin_access.rpt {pin_access}
+set report [open $out/9_route.pin_access.rpt a]
+puts $report "\nmacro\tsignal_pins\twithout_access"
+set macro_pins_without_access 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set pins 0
+  set without 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    incr pins
+    if {[$iterm getPrefAccessPoints] in {"" NULL}} {
+      incr without
+    }
+  }
+  puts $report "[$inst getName]\t$pins\t$without"
+  incr macro_pins_without_access $without
+}
+puts $report "macro_pins_without_access $macro_pins_without_access"
+close $report
+
+# ROUTING
+# Each net whose pins changed loses its wire and is routed again from the updated guides.
+set rerouted 0
+dict for {name _} $touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $out/9_route.drc.rpt
+set violations [detailed_route_num_drvs]
+puts "Rev B: $rerouted nets routed again, $violations violations left"
+if {$violations > 0 || $macro_pins_without_access > 0} {
+  write_db $out/9_route.failed.odb
+  write_def $out/9_route.failed.def
+  error "$violations routing violations ($out/9_route.drc.rpt), $macro_pins_without_access macro pins without access"
+}
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_stage 9_route
+
+# CHAINS
+# Each chain is walked back from its scan output through buffers to its scan input, so that the shift
+# bench gets the new lengths.
+proc chain_flops {chain} {
+  set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops {}
+  while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "chain $chain is cut at net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "chain $chain passes [$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  return $flops
+}
+
+set report [open $out/6_stitch.chains.rpt w]
+puts $report "chain\tflops\tfirst\tlast\tlength_um"
+set chained 0
+for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
+  set flops [chain_flops $chain]
+  set length 0
+  foreach first [lrange $flops 0 end-1] second [lrange $flops 1 end] {
+    incr length [distance [center $first] [center $second]]
+  }
+  puts $report [format "%d\t%d\t%s\t%s\t%.0f" $chain [llength $flops] [[lindex $flops 0] getName] \
+    [[lindex $flops end] getName] [expr {double($length) / $dbu}]]
+  incr chained [llength $flops]
+}
+close $report
+puts "Rev B: $chained flops on $chain chains"
+
+# CHANGES
+set added {}
+set resized {}
+set moved {}
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    lappend added $name
+    continue
+  }
+  incr kept
+  lassign [dict get $base_cells $name] master x y orient
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend moved $name
+  }
+}
+set removed [expr {[dict size $base_cells] - $kept}]
+set report [open $out/9_route.changes.rpt w]
+puts $report "cells_added [llength $added]"
+puts $report "cells_removed $removed"
+puts $report "cells_resized [llength $resized]"
+puts $report "cells_moved [llength $moved]"
+puts $report "nets_rerouted $rerouted"
+puts $report "router_violations $violations"
+puts $report [format "cut_distance_um max %.1f mean %.1f" [tcl::mathfunc::max {*}$chosen_distance] \
+  [expr {[tcl::mathop::+ {*}$chosen_distance] / [llength $chosen_distance]}]]
+foreach link $scan_links {
+  puts $report "register [join $link { }]"
+}
+puts $report "added [join $added { }]"
+puts $report "removed [join $removed_cells { }]"
+puts $report "resized [join $resized { }]"
+puts $report "moved [join $moved { }]"
+close $report
+puts "Rev B: [llength $added] cells added, $removed removed, [llength $resized] resized, [llength $moved] moved,\
+  $rerouted nets routed again"
+
+# REPORTS
+read_extraction 9_route
+report_scenes 9_route
+report_clock_tree 9_route
+report_wire_length -summary > $out/9_route.wire.rpt
