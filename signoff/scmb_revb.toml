@@ -72,3 +72,21 @@ reason = "chains are stitched after placement, and the RTL ties scan_out low"
 [power]
 mode = "func"
 workload = "case=workload,test=play"
+
+# FROZEN
+# Rev B is an ECO on the base's final layout. The ports, pins, outline and clock tree stay as they are.
+# The macros' places are held by our own check (scripts/macro_places.py), because placement would hold every cell.
+[frozen]
+start = "build/scmb/final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_ingress.erased[0]$_DFFE_PP_", "u_ingress.erased[1]$_DFFE_PP_", "u_scheduler.pass_erased$_SDFFE_PP0P_"]
+reason = "the three flops of Rev B are new sinks on existing leaf nets of the tree; no cell of the tree is added or moved"
+
+# ECO SIZE
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
