@@ -406,7 +406,7 @@ index 6cc243f..4abb0b9 100644
      .row_base_b     (row_base_b),
      .rel_valid      (rel_valid),
 diff --git a/rtl/scmb_hyp_table.sv b/rtl/scmb_hyp_table.sv
-index b953f07..29df3d4 100644
+index b953f07..c563af7 100644
 --- a/rtl/scmb_hyp_table.sv
 +++ b/rtl/scmb_hyp_table.sv
 @@ -11,6 +11,7 @@ module scmb_hyp_table
@@ -447,7 +447,23 @@ index b953f07..29df3d4 100644
    assign cnt_occasion = pass_done;
  
    // SLOT ROUTING
-@@ -257,11 +261,13 @@ module scmb_hyp_table
+@@ -241,6 +245,7 @@ module scmb_hyp_table
+   // threshold of AL code a grows by its step at each decision and equals
+   // thr_step[a] * reps without a multiplier.
+   logic [SLOTS-1:0][3:0]            reps_next;   // repetitions after the next decision
++  logic [SLOTS-1:0]                 slot_void;   // deadline next with no repetition combined
+   logic [SLOTS-1:0][3:0]            dl;
+   logic [SLOTS-1:0]                 slot_last;   // next decision reaches R
+   logic [SLOTS-1:0][4:0][19:0]      threshold;
+@@ -249,6 +254,7 @@ module scmb_hyp_table
+     logic counted;
+ 
+     assign counted = pass_done & (|live[s*CANDS +: CANDS]);
++    assign slot_void[s] = slot_last[s] & (reps_next[s] == 4'd1) & (|live[s*CANDS +: CANDS]);
+ 
+     always_ff @(posedge clk) begin
+       if (open_slot[s]) begin
+@@ -257,11 +263,13 @@ module scmb_hyp_table
          slot_last[s] <= reps_limit == 4'd1;
          threshold[s] <= '0;
        end else if (counted) begin
@@ -464,7 +480,7 @@ index b953f07..29df3d4 100644
          end
        end
      end
-@@ -302,7 +308,7 @@ module scmb_hyp_table
+@@ -302,7 +310,7 @@ module scmb_hyp_table
          first[h] <= 1'b0;
        end else if (opened) begin
          first[h] <= cand_en[CAND];
@@ -473,7 +489,7 @@ index b953f07..29df3d4 100644
          first[h] <= 1'b0;
        end
      end
-@@ -313,6 +319,8 @@ module scmb_hyp_table
+@@ -313,6 +321,8 @@ module scmb_hyp_table
      // after that. The flag then holds for the whole next pass, whose announce
      // comes four cycles after the decision at the earliest. A fresh entry has
      // no repetition and never prunes.
@@ -482,7 +498,7 @@ index b953f07..29df3d4 100644
      always_ff @(posedge clk) begin
        if (settle) begin
          limit[h] <= threshold[SLOT][cand_code[CAND]];
-@@ -320,7 +328,7 @@ module scmb_hyp_table
+@@ -320,7 +330,7 @@ module scmb_hyp_table
      end
  
      always_ff @(posedge clk) begin
@@ -491,7 +507,7 @@ index b953f07..29df3d4 100644
          prune[h] <= 1'b0;
        end else if (settle_compare) begin
          prune[h] <= live[h] & less_than(20'(metric_acc[h]), limit[h]);
-@@ -377,6 +385,25 @@ module scmb_hyp_table
+@@ -377,6 +387,27 @@ module scmb_hyp_table
      end
    end
  
@@ -503,11 +519,13 @@ index b953f07..29df3d4 100644
 +  logic [3:0] void_part;
 +  logic [2:0] void_count;
 +
++  assign due_void = pass_erased & (rel_reps == 4'd0);
++
 +  always_comb begin
-+    void_part = (rel_mask[3:0] & {4{end_pipe[END_DELAY-6]}})
-+              | (rel_mask[7:4] & {4{end_pipe[END_DELAY-5]}})
-+              | (rel_mask[11:8] & {4{end_pipe[END_DELAY-4]}})
-+              | (rel_mask[15:12] & {4{end_pipe[END_DELAY-3]}});
++    void_part = (rel_mask[3:0] & {4{end_pipe[END_DELAY-8]}})
++              | (rel_mask[7:4] & {4{end_pipe[END_DELAY-7]}})
++              | (rel_mask[11:8] & {4{end_pipe[END_DELAY-6]}})
++              | (rel_mask[15:12] & {4{end_pipe[END_DELAY-5]}});
 +    void_count = '0;
 +    for (int c = 0; c < 4; c++) begin
 +      void_count = void_count + 3'(void_part[c]);
@@ -517,7 +535,7 @@ index b953f07..29df3d4 100644
    always_ff @(posedge clk) begin
      if (rst) begin
        cnt_pruned_n <= '0;
-@@ -388,7 +415,7 @@ module scmb_hyp_table
+@@ -388,7 +419,7 @@ module scmb_hyp_table
        end
        cnt_pruned_n <= count;
      end else begin
@@ -526,30 +544,37 @@ index b953f07..29df3d4 100644
      end
    end
  
-@@ -413,11 +440,13 @@ module scmb_hyp_table
-     due_reps = reps_next[due_slot];
+@@ -399,6 +430,7 @@ module scmb_hyp_table
+   logic [SLOTS-1:0] slot_due;
+   logic [1:0]       due_slot;
+   logic [3:0]       due_reps;
++  logic [SLOTS-1:0][3:0] kept_reps;  // repetitions combined by the decision
+ 
+   always_comb begin
+     for (int s = 0; s < SLOTS; s++) begin
+@@ -410,14 +442,20 @@ module scmb_hyp_table
+         due_slot = 2'(s);
+       end
+     end
+-    due_reps = reps_next[due_slot];
++    for (int s = 0; s < SLOTS; s++) begin
++      kept_reps[s] = reps_next[s] - 4'(pass_erased);
++    end
++    due_reps = kept_reps[due_slot];
    end
  
-+  assign due_void = pass_erased & (due_reps == 4'd1);
-+
++  // A slot whose repetitions were all erased is due with nothing to release.
++  // It is found from the slot registers and live bits, not from the due
++  // slot's count, because that path is long.
    always_ff @(posedge clk) begin
      if (rst) begin
        rel_valid <= 1'b0;
      end else begin
 -      rel_valid <= announce & (|slot_due);
-+      rel_valid <= announce & (|slot_due) & ~due_void;
++      rel_valid <= announce & (|slot_due) & ~(pass_erased & (|slot_void));
      end
    end
  
-@@ -425,7 +454,7 @@ module scmb_hyp_table
-     if (announce) begin
-       rel_slot <= due_slot;
-       rel_mask <= deadline[32'(due_slot)*CANDS +: CANDS];
--      rel_reps <= due_reps;
-+      rel_reps <= due_reps - 4'(pass_erased);
-       rel_slot_index <= slot_index;
-     end
-   end
 diff --git a/rtl/scmb_ingress.sv b/rtl/scmb_ingress.sv
 index 0fb135a..1ae0d05 100644
 --- a/rtl/scmb_ingress.sv
