@@ -27,6 +27,10 @@ grt_fix                 16     GDS             -10.3     -11.1       +4.5    0 (
 grt_fix, timing ECO     16     timing ECO      +12.05    0           +4.45   n/a       n/a  44,683       n/a      ``global-route-overflow.rst``
 tbfix                   16     GDS             +12.03    0           +2.91   0 (2)     0    44,805       128,268  ``review-layout.rst``
 scmb at ``ee7488b``     16     GDS             +12.03    0           +2.91   0 (2)     0    44,805       128,268  ``signoff-second-full-run.rst``
+scmb at ``c4f368f``     16     GDS             +12.03    0           +7.61   0 (2)     0    44,844       128,545  ``reclose.rst``
+hold margin 16 ps       16     GDS             +12.14    0           +7.55   n/a       0    44,975       n/a      ``reclose.rst``
+scan hop buffers        16     GDS             +12.82    0           +7.81   n/a       0    44,876       n/a      ``reclose.rst``
+scmb at ``bc41900``     16     GDS             +12.80    0           +11.48  0 (2)     0    44,897       129,274  ``reclose.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
@@ -71,7 +75,12 @@ Records
   timing ECO stage.
 - ``review-layout.rst``: the prune path and the through-bus against the lane
   channels, with the congestion maps.
-- ``signoff-second-full-run.rst``: the recorded whole sign-off run.
-- ``signoff.csv``: the main figures of that run, written by the sign-off
+- ``signoff-second-full-run.rst``: the recorded whole sign-off run of the first
+  freeze.
+- ``reclose.rst``: the base re-closed at the padded buffer stride, the hold
+  analysis and fix, and the recorded whole sign-off run of ``bc41900``.
+- ``mutants.rst``: the control mutants that survived, and the tests added for
+  them.
+- ``signoff.csv``: the main figures of the last recorded run, written by the sign-off
   command (``make signoff SIGNOFF_FLAGS=--record``), which later runs compare
   against. It is not edited by hand.

@@ -1,16 +1,16 @@
 name,figure,value
-scmb,bench_combine_cycles,212
+scmb,bench_combine_cycles,169
 scmb,bench_release_latency,6
-scmb,cell_area_um2,19206
+scmb,cell_area_um2,19298.2
 scmb,core_area_um2,75919
 scmb,die_area_um2,78462.2
 scmb,excepted_endpoints,1342
 scmb,exceptions,12
-scmb,hold_slack_ns,0.003171
+scmb,hold_slack_ns,0.011194
 scmb,max_delays_ns,0.678
 scmb,period_ns,0.678168
-scmb,power_mw,178.836
-scmb,setup_slack_ns,0.005397
-scmb,synth_cells,107695
-scmb,timed_endpoints,96091
-scmb,wire_length_um,1.12867e+06
+scmb,power_mw,173.936
+scmb,setup_slack_ns,0.011748
+scmb,synth_cells,107226
+scmb,timed_endpoints,96196
+scmb,wire_length_um,1.1458e+06
