@@ -29,6 +29,27 @@ global_route -start_incremental
 # The patch: gates, registers, rewired endpoints and removed registers, written by the difference script.
 source $::env(ECO_PATCH)
 
+# BASE SLACK
+# The setup slack at the driver of every net that the patch reads, with the base's own wires, so that the new
+# readers of a tight net can be kept off it below.
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  read_spef -corner $scene $::env(ECO_BASE_DIR)/10_final.spef
+}
+set base_slack [dict create]
+foreach reference [concat {*}[lmap gate $eco_gates {dict values [lindex $gate 2]}] \
+                     [lmap register $eco_registers {lindex $register 2}] [lmap rewire $eco_rewires {lindex $rewire 3}]] {
+  if {[lindex $reference 0] ne "base"} {
+    continue
+  }
+  foreach name [lindex $reference 1] {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver ne "NULL" && ![dict exists $base_slack $name]} {
+      set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      dict set base_slack $name [get_property $pin slack_max]
+    }
+  }
+}
+
 set touched_nets [dict create]
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -233,6 +254,7 @@ for {set round 0} {$round < 20} {incr round} {
 
 # CONNECTIONS
 set chosen_distance {}
+set tapped_nets [dict create]
 proc reference_net {reference point} {
   lassign $reference kind value
   if {$kind eq "new"} {
@@ -240,6 +262,7 @@ proc reference_net {reference point} {
   }
   lassign [nearest_net $value $point] net length
   lappend ::chosen_distance [expr {$length / double($::dbu)}]
+  dict set ::tapped_nets [$net getName] 1
   return $net
 }
 
@@ -495,6 +518,53 @@ foreach inst $new_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+legalize_new_cells
+
+# LOAD ISOLATION
+# A base net with little setup slack whose new readers stand away from its driver would carry their wire on a
+# path that met timing without it. The new readers get a buffer of their own beside the driver instead.
+set isolation_slack 60                          ;# ps; at 100 twice the buffers gave less slack
+set isolation_distance [expr {5 * $dbu}]
+set isolation_master [$db findMaster BUFx4_ASAP7_75t_R]
+set isolated 0
+dict for {name _} $tapped_nets {
+  if {![dict exists $base_slack $name] || [dict get $base_slack $name] eq "" \
+      || [dict get $base_slack $name] > $isolation_slack} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set source [iterm_point $driver]
+  set readers {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $base_cells [[$iterm getInst] getName]]} {
+      lappend readers $iterm
+      set farthest [expr {max($farthest, [distance [iterm_point $iterm] $source])}]
+    }
+  }
+  if {![llength $readers] || $farthest < $isolation_distance} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $isolation_master "revb_isolation_$isolated"]
+  set branch [odb::dbNet_create $block "revb_isolation_net_$isolated"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $readers {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation {*}$source
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  touch $net
+  touch $branch
+  incr isolated
+}
+puts "Rev B: $isolated nets of little slack give their new readers a buffer"
 legalize_new_cells
 
 # LIMITS
