@@ -55,7 +55,9 @@ next to ``pass_slot_index``. These are the three new flops. In an erased pass:
 * the descriptor keeps the repetitions and slot index of the last combined
   occasion,
 * a slot that reaches its deadline with no repetition combined is not
-  released, and its entries are counted in PRUNED.
+  released, and its entries are counted in PRUNED. The slot is found from
+  its own registers and live bits, because a configuration with no candidate
+  leaves every slot it opened at its deadline with no repetition.
 
 The lanes still read in an erased pass. The erasure is kept off the path from
 the mode registers to ``ce_in``, which is the one-cycle prune path.
@@ -86,8 +88,9 @@ occasion.
      - two, while entries are pruned
    * - ``erasure_void``
      - ``reconfig``
-     - every repetition of one start, and in the one-symbol configuration
-       the last repetition of a start
+     - after four occasions of a configuration with no candidate, the last
+       repetition of one start and every repetition of the next, and in the
+       one-symbol configuration the last repetition of a start
    * - ``erasure_last``
      - ``hold1``
      - the first and the last repetition of one start, whose release comes
@@ -105,7 +108,7 @@ occasion.
 Checks seen to fail
 -------------------
 
-The patched testbench was run on the unpatched RTL (the base at ``f2b30a1``)
+The patched testbench was run on the unpatched RTL (the base at ``1f92968``)
 with the cases of the copy. The six erasure runs failed and the six base runs
 passed. Each row below removes one part of the change from the patched RTL
 and runs the six erasure runs alone. The runs named failed, and the other
@@ -124,6 +127,8 @@ erasure runs passed.
      - all but ``erasure_reset``
    * - erased-only entries counted in PRUNED, or their release suppressed
      - ``erasure_void``, ``erasure_commit``
+   * - live entries required for a slot with every repetition erased
+     - ``erasure_void``
    * - prune flags cleared after the pass, or the compare skipped
      - ``erasure_pruning``
    * - ``first`` held

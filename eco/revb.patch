@@ -27,10 +27,10 @@ index 127c8dc..d6a6f49 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 45b09e5..c8e1f16 100644
+index 45b09e5..fd6070a 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -552,5 +552,121 @@ def main():
+@@ -552,5 +552,127 @@ def main():
      return 0
  
  
@@ -90,19 +90,25 @@ index 45b09e5..c8e1f16 100644
 +
 +
 +def case_erasure_void(lanes):
-+    """The reconfiguration case with every repetition of the second start of its first configuration erased, and
-+    the last repetition of the first start of its one-symbol configuration."""
++    """The reconfiguration case after four occasions of a configuration with no candidate, whose starts leave every
++    slot at its deadline with no repetition and nothing live. In the first configuration the last repetition of the
++    first start and every repetition of the second are erased, and in the one-symbol configuration the last
++    repetition of the first start."""
 +    ops, exact = case_reconfig(lanes)
++    empty = Config(enable=1, dur=1, rb12=6, reps=1, period=1)
++    prefix = config_ops(empty) + traffic(empty, lanes, uniform_llrs(random.Random(817)), 4, exact=False)
++    ops = prefix + ops
 +    _, model = erased_passes(lanes, ops)
-+    first = model.pass_log[0]["layout"]
++    first = model.pass_log[4]["layout"]
 +    starts = [record["pass"] for record in model.pass_log if record["layout"] is first and record["opened"] is not None]
-+    erased = set(range(starts[1], starts[1] + first.cfg.reps))
-+    single = [record for record in model.pass_log if record["layout"].cfg.dur == 1 and record["opened"] is not None]
++    erased = {starts[0] + first.cfg.reps - 1} | set(range(starts[1], starts[1] + first.cfg.reps))
++    single = [record for record in model.pass_log[4:] if record["layout"].cfg.dur == 1 and record["opened"] is not None]
 +    last = single[0]["pass"] + single[0]["layout"].cfg.reps - 1
 +    ops = erase_occasions(ops, erased | {last}, 813)
 +    records, _ = erased_passes(lanes, ops)
 +    require(any(reps == 0 for record in records for (_, _, reps) in record["pruned"]),
 +            "erasure_void: no start closes with every repetition erased")
++    require(records[0]["release"], "erasure_void: no release after the first erased occasion")
 +    require(records[-1]["pass"] == last and records[-1]["release"], "erasure_void: no release after an erased last "
 +            "repetition of a one-symbol CORESET")
 +    return ops, exact
