@@ -233,6 +233,7 @@ ci:
 	$(SIGNOFF) --early $(OUT)/5_place.def --out build/signoff/ci_early
 	$(MAKE) equiv-layout
 	$(MAKE) equiv-rtl
+	$(MAKE) revb-bench
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then our own checks of what it does not measure. Each of
@@ -241,10 +242,20 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = layout_targets floorplan routed_slack review_layout scan_shift reset_state equivalence_layout equivalence_rtl
 
-.PHONY: signoff own-checks $(addprefix own-,$(OWN_CHECKS))
-signoff: layout views
+.PHONY: signoff signoff-base signoff-revb own-checks $(addprefix own-,$(OWN_CHECKS))
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
+	  $(MAKE) --no-print-directory signoff-revb || status=1; exit $$status
+
+signoff-base: layout views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
+# Rev B: the ECO on the base's final database, its views, its whole sign-off run and its own checks.
+signoff-revb: revb-layout
+	$(MAKE) --no-print-directory views RUN=$(DESIGN)_revb
+	signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  status=$$?; $(MAKE) revb-own-checks || status=1; exit $$status
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
