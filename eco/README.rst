@@ -105,6 +105,34 @@ occasion.
      - two while a commit is pending, and the only repetition of a start
        with R = 1
 
+Results
+-------
+
+These come from the copy made from the patch of commit ``e0c4e4f`` on the
+base at ``1f92968``, each with its own sign-off output folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - lock, design, bench
+     - pass, twelve runs in 10.1 s of simulation, combine cycles 169, release
+       latency 6
+   * - coverage
+     - lines 99.88% (1672 of 1674), branches 99.55% (659 of 662)
+   * - mutants
+     - 30 of 30 caught, and 18 of 20 in control logic with one more proved
+       equivalent; the two survivors (92 and 102) are those of the base, which
+       the base's mutant record shows to be equivalent
+
+The added logic, written as a module of its own between the existing nets and
+synthesized alone, is 62 gates. The three flops come on top. Whole-design
+synthesis of base and copy differs by 3 registers, and its cell count moves by
+some hundreds with the optimizer's choices elsewhere, so it does not measure
+the change.
+
 Checks seen to fail
 -------------------
 
