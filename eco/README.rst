@@ -129,9 +129,9 @@ base at ``1f92968``, each with its own sign-off output folder.
 
 The added logic, written as a module of its own between the existing nets and
 synthesized alone, is 62 gates. The three flops come on top. Whole-design
-synthesis of base and copy differs by 3 registers, and its cell count moves by
-some hundreds with the optimizer's choices elsewhere, so it does not measure
-the change.
+synthesis of base and copy differs by 3 registers, while its cell count moves
+by up to about 300 with the optimizer's choices in unchanged logic, so it does
+not measure the change.
 
 Checks seen to fail
 -------------------
