@@ -746,3 +746,13 @@ the deadline. Pruning is decided as in the base revision. The descriptor's
 repetitions and slot index then describe the last occasion that was combined.
 An entry that reaches its deadline with ``reps`` = 0 closes without a release
 and counts in PRUNED. The bit is ignored on every other beat.
+
+An erased occasion has its pass, and ``dec_pass_done`` pulses at the base
+time. It counts in OCCASIONS and opens a repetition start under the base rule.
+The opened entries are loaded by the first occasion that is combined. Entries
+flagged for pruning at the previous decision are closed and counted in PRUNED
+in the erased pass. The cut rule for open releases counts every pass, erased or
+not. Entries closed with every repetition erased are counted in PRUNED by the
+cycle in which ``dec_pass_done`` is high at the pins; up to four cycles earlier
+a snapshot may show part of that count. The descriptor's repetitions field can
+be less than R.

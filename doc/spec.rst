@@ -867,8 +867,20 @@ in the buffer. In the pass of an erased occasion:
 
 A hypothesis whose repetitions were all erased reaches its deadline with no
 sums of its own. It is closed without a release and counted with the pruned
-hypotheses. The release needs no change, because it reads the bank that
-``sel`` names after the decision, and an erased pass does not toggle it.
+hypotheses. The release reads the bank that ``sel`` names after the decision.
+Its own copy of the lanes' select holds in an erased pass as the lanes' does,
+so a release decided in that pass reads the held bank.
+
+The ingress keeps the flag of each buffer half beside its slot index, and the
+scheduler copies the flag of the pass at its start (``pass_erased``). These are
+the three new flops. An erased pass runs its whole sequence (gather, rows, lane
+reads, ``dec_pass_done``) at the base times, so combine cycles and ``L_REL`` do
+not change. Only the lanes' writes and magnitudes are suppressed, which keeps
+the erasure off the one-cycle prune path. After an erased pass no metric
+compare is made and every prune flag is cleared, because each entry that stays
+live had its flag clear. A core reset clears ``pass_erased``. The flags of the
+buffer halves are not reset, like the slot index, and the first beat of every
+occasion writes its half's flag before that half's pass can start.
 
 The change sits in each lane's write-enable and select cone next to the macro
 pins, about 60 gates and 3 flops. In the base revision this cone is small and
@@ -877,3 +889,37 @@ gates. Macros and the clock tree are frozen. The ECO may add up to 150 cells and
 move up to 400, and its new flops join existing clock-gate leaves and scan
 chains. It is applied as a script on the routed base database, proved
 equivalent to the changed RTL and signed off to the same targets.
+
+The Rev B testbench (``eco/revb.patch``) replaces six of the twelve runs by
+erasure runs that play the base case with erased occasions added, so every
+base check still runs. Bit 63 is set at random on the other beats of these
+runs, to show that it is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Run
+     - Replaces
+     - What it covers
+   * - erasure
+     - random_flow
+     - one erased occasion in mid-traffic
+   * - erasure_pruning
+     - pruning
+     - erasures while entries are being pruned
+   * - erasure_void
+     - reconfig
+     - every repetition of a start erased, a one-symbol CORESET, a preceding
+       configuration with no candidates
+   * - erasure_last
+     - hold1
+     - the first and the last repetition of a start erased, the release from
+       the held bank at full rate
+   * - erasure_reset
+     - core_reset
+     - a core reset during an erased pass, then while idle
+   * - erasure_commit
+     - commit_live
+     - erasures while a commit is pending, the only repetition of an R = 1
+       start erased
