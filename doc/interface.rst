@@ -370,7 +370,7 @@ Hypotheses and decisions
 Occasions are numbered from 0 after each configuration load, and each has
 exactly one pass, in order. Occasion ``n`` opens a repetition start when ``n mod
 P = 0`` and no commit is pending at its pass start, which comes once
-every symbol but the last has arrived (the last beat for a one-symbol CORESET).
+every symbol but the last has arrived (the first beat for a one-symbol CORESET).
 The start uses slot ``(n div P) mod 4``. For
 every enabled candidate ``c`` it opens entry (slot, ``c``) with ``live`` = 1 and
 ``reps`` (repetitions combined), ``dl`` (occasions toward the deadline),

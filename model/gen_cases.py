@@ -282,8 +282,9 @@ def split_occasion(ops, beats):
 
 def case_commit_live(lanes):
     """Commits requested while hypotheses are live: early in an occasion, in its last symbol, while a release
-    streams, and with no hypothesis live but an occasion partly in the buffer. Every configuration has 162 beats
-    an occasion, so the occasion size stays fixed while its layout changes."""
+    streams, with no hypothesis live but an occasion partly in the buffer, and in mid-occasion of a one-symbol
+    CORESET. Every configuration has 162 beats an occasion, so the occasion size stays fixed while its layout
+    changes."""
     configs = []
     shapes = [
         dict(dur=2, rb12=3, interleaved=1, size_code=1, n_shift=2, reps=3, period=1, rq_shift=1),
@@ -291,8 +292,10 @@ def case_commit_live(lanes):
         dict(dur=1, rb12=6, interleaved=1, size_code=2, n_shift=5, reps=4, period=1, rq_shift=0),
         dict(dur=2, rb12=3, interleaved=0, reps=1, period=2, rq_shift=2),
         dict(dur=3, rb12=2, interleaved=1, size_code=0, n_shift=1, reps=2, period=1, rq_shift=1),
+        dict(dur=1, rb12=6, interleaved=0, reps=2, period=1, rq_shift=1),
     ]
-    levels = [[2, 2, 2, 1, 0], [3, 2, 1, 1, 0], [0, 2, 2, 1, 0], [4, 2, 0, 1, 0], [2, 1, 2, 1, 0]]
+    levels = [[2, 2, 2, 1, 0], [3, 2, 1, 1, 0], [0, 2, 2, 1, 0], [4, 2, 0, 1, 0], [2, 1, 2, 1, 0],
+              [1, 1, 1, 0, 0]]
     for index, (shape, counts) in enumerate(zip(shapes, levels)):
         cfg = Config(enable=1, **shape)
         offset = 3 * index
@@ -326,7 +329,7 @@ def case_commit_live(lanes):
         head, tail = split_occasion(occasion_at(cfg), beats)
         return head + [encode_op(OP_COMMIT_REQUEST)] + tail
 
-    first, second, third, fourth, fifth = configs
+    first, second, third, fourth, fifth, sixth = configs
     phase_a = (first.dur - 1) * first.symbol_words
     ops = changed_writes(first, ring) + [encode_op(OP_COMMIT)]
 
@@ -350,8 +353,13 @@ def case_commit_live(lanes):
     ops += run(third, 2) + occasion_at(third) + [encode_op(OP_GAP, 0, hold_gap(third))]
 
     # nothing live, an occasion partly in the buffer
-    ops += run(fourth, 1) + changed_writes(fifth, ring)
+    ops += run(fourth, 1) + changed_writes(sixth, ring)
     ops += request_in(fourth, 40) + [encode_op(OP_GAP, 0, RELEASE_GAP)]
+
+    # one symbol, mid-occasion with two starts live
+    ops += run(sixth, 3) + changed_writes(fifth, ring)
+    ops += request_in(sixth, 40) + [encode_op(OP_GAP, 0, RELEASE_GAP)]
+    ops += occasion_at(sixth) + [encode_op(OP_GAP, 0, hold_gap(sixth))]
 
     ops += run(fifth, 3)
     ops += status_ops(STATUS_ALL + [REG_REQUANT, REG_REPETITION])

@@ -566,12 +566,13 @@ class Combiner:
         self.beat_index += 1
         event = None
         # A start is opened when its pass starts, so a commit requested later in the occasion does not block it.
+        # A one-symbol pass starts at the first beat.
         if cfg.dur > 1 and self.beat_index == (cfg.dur - 1) * cfg.symbol_words:
             event = ("phase_a", self.layout)
             self.start_blocked = self.commit_pending
+        if cfg.dur == 1 and self.beat_index == 1:
+            self.start_blocked = self.commit_pending
         if self.beat_index == cfg.beats:
-            if cfg.dur == 1:
-                self.start_blocked = self.commit_pending
             event = ("end", self.combine_pass())
             self.beat_index = 0
             self.occasion_words = set()
@@ -804,6 +805,9 @@ class SimpleCombiner:
         self.stream.extend(llrs_of_word(data))
         cfg = self.config
         if len(self.stream) == 8 * max(cfg.dur - 1, 1) * cfg.symbol_words:
+            if cfg.dur > 1:
+                self.start_blocked = self.pending
+        if cfg.dur == 1 and len(self.stream) == 8:
             self.start_blocked = self.pending
         if len(self.stream) == 8 * cfg.beats:
             self.combine()

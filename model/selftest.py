@@ -10,7 +10,8 @@ import gen_cases
 from constants import L_REL
 from scmb_model import (
     Combiner, Config, Layout, ModelError, SimpleCombiner, config_ops, encode_op, reference_config,
-    release_timeline, require, run_ops, word_phases, MAX_K, OP_DRAIN, OP_END, OP_RING_WRITE, REG_REQUANT,
+    release_timeline, require, run_ops, word_phases, MAX_K, OP_COMMIT_REQUEST, OP_DRAIN, OP_END, OP_RING_WRITE,
+    REG_REQUANT,
     SUPPORTED_LANES,
 )
 
@@ -139,6 +140,26 @@ def check_commit_pending():
     require(opened[9] == 0, "first start after the load")
 
 
+def check_commit_one_symbol():
+    first = Config(enable=1, dur=1, rb12=6, reps=2, period=1)
+    for c, code in enumerate((0, 1, 2)):
+        first.cand_en[c], first.cand_al[c] = 1, code
+    second = Config(enable=1, dur=1, rb12=6, reps=1, period=1)
+    second.cand_en[0] = 1
+    source = gen_cases.uniform_llrs(random.Random(11))
+    ops = config_ops(first) + gen_cases.traffic(first, 16, source, 3, exact=False)
+    head, tail = gen_cases.split_occasion(gen_cases.occasion_ops(first, 3, 3, source, 0), 40)
+    ops += config_ops(second)[:-1] + head + [encode_op(OP_COMMIT_REQUEST)] + tail
+    ops += gen_cases.traffic(first, 16, source, 2, first=4, exact=False)
+    ops += [encode_op(OP_DRAIN), encode_op(OP_END)]
+    model, _ = compare(ops, 16)
+    opened = [record["opened"] for record in model.pass_log]
+
+    # the pass of a one-symbol occasion starts at its first beat, before the request
+    require(opened[:5] == [0, 1, 2, 3, None], "start of a one-symbol occasion blocked by a later request")
+    require(model.counters["commits"] == 2 and model.config.reps == 1, "pending commit never loaded")
+
+
 # STORE SIZE
 
 def blocks_config(dur, k_total):
@@ -253,7 +274,7 @@ def check_cases_current():
 def main():
     checks = [("phases", check_phases), ("reference", check_reference), ("combine", check_combine_goal),
               ("store limit", check_store_limit),
-              ("commit", check_commit_pending)]
+              ("commit", check_commit_pending), ("commit dur 1", check_commit_one_symbol)]
     checks += [("random %d" % i, lambda i=i: check_random(i)) for i in range(RANDOM_CONFIGS)]
     checks.append(("case files", check_cases_current))
     passed = failed = 0

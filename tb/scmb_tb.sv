@@ -771,13 +771,13 @@ module scmb_tb;
 
   // COMMIT DURING TRAFFIC
   // Occasions whose pass has started. A pass starts once every symbol but the last is in the buffer, and for a
-  // one-symbol CORESET after the last beat. The case leaves the previous pass time to end before a request.
+  // one-symbol CORESET after the first beat. The case leaves the previous pass time to end before a request.
   function automatic int occasions_started();
     int dur;
     int phase_a_beats;
     dur = int'(epoch_coreset[1:0]);
     phase_a_beats = (dur - 1) * 27 * int'(epoch_coreset[6:4]);
-    if (beat_in_occasion == 0 || (dur > 1 && beat_in_occasion >= phase_a_beats))
+    if (beat_in_occasion == 0 || beat_in_occasion >= phase_a_beats)
       return occasions_in_epoch;
     return occasions_in_epoch - 1;
   endfunction

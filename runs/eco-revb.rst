@@ -1,0 +1,166 @@
+Rev B ECO on the routed base
+============================
+
+Rev B (the specification, section *Rev B change*) is built as a functional ECO
+on the base's final database. We synthesize the patched copy with the base's
+own synthesis step, compare the result with the base's synthesized and final
+netlists, and apply the difference to ``build/scmb/10_final.odb``. The base's
+timing ECO, final and GDS stages then run on the result as ``RUN=scmb_revb``.
+Every figure below comes from one ``make revb-layout`` at commit ``c807c57``
+with 4 threads, on the base rebuilt at the RTL freeze ``c4f368f`` and the
+patch of commit ``9bdc154``. After synthesis (20 s) the run took 5.3 minutes:
+the difference about 1 minute, the ECO stage 41 s (detailed routing 6 s), the
+timing ECO 25 s, the final stage and the GDS merge 2.8 minutes, and the
+picture 19 s.
+
+How the patch is found
+----------------------
+
+No tool computes the patch. ``scripts/eco_difference.py`` reads the three
+netlists and the Liberty functions, and gives every net a word of 16,384
+random patterns from the same values at the shared leaves: register outputs by
+register name, input ports and macro outputs. The final database implements
+the base netlist at all 25,631 endpoints. Besides the three new flops, 600
+endpoints of the patched netlist (107,510 cells) differ from the base:
+
+- 400 threshold bits, 64 prune flags, 64 ``first`` flags, 16 ``reps_next``
+  bits and 11 slot index bits in the hypothesis table,
+- 16 ``s1_valid`` and 16 ``sel`` flops in the lanes,
+- the prune count, the release repetitions and valid, ``settle_compare`` and
+  four flops of the release unit.
+
+Copying each changed register's fan-in cone took 4,118 gates on the first
+patch, because synthesis maps every changed register's data cone anew. The
+script therefore looks for nets and pins of the final netlist that only
+changed endpoints read, evaluates the endpoints below them with the pins held
+at 0 and at 1, and wires in a net of the patched netlist that has the values
+they need, or the old signal gated with such a net by one AND or OR gate. The
+groups that reach the most wrong endpoints go first, so one new clear or
+enable serves a whole register group. A copy of the final netlist with the
+patch applied must then match the patched netlist at every endpoint under a
+third seed. Here 210 nets or pins took a new function, with 382 gates.
+
+The stage ``flow/revb_eco.tcl`` removes the fillers, opens an incremental
+global route, creates the cells and rewires the pins, and places each new
+cell at the mean of the pins it serves. The legalizer then runs with every
+other cell locked. Each new flop takes the leaf clock net of the nearest flop
+under the same clock gate, and is spliced into that flop's chain after it.
+Logic that no longer reaches a pin is swept. A base net with under 60 ps of
+setup slack in the base gives its distant new readers a buffer beside its
+driver (44 nets). Repair of slew and load limits adds buffers on the long new
+nets, the touched nets lose their wires, and the router finishes them.
+
+Results
+-------
+
+=====================================  ==================  ==================
+Figure                                 Base (``scmb``)     Rev B
+=====================================  ==================  ==================
+Gates and flops of the patch           n/a                 382 and 3
+Cells added (sign-off frozen check)    n/a                 453
+Cells removed                          n/a                 28
+Cells resized                          n/a                 1,180
+Cells moved                            n/a                 0
+Nets routed again                      n/a                 900
+Router violations                      0                   0
+Setup, ``func_slow`` (ps)              +12.80              -16.42
+Setup, ``func_fast`` (ps)              +141.99             +141.86
+Hold, ``func_fast`` (ps)               +11.48              +5.77
+Hold, ``func_slow`` (ps)               +26.15              +23.41
+SLVT cells                             282 (0.22%)         1,577 (1.22%)
+=====================================  ==================  ==================
+
+Slack is the flow's own, on the final database with extracted wires, in every
+scene of both modes. The counts of the frozen check come from ``signoff run
+signoff/scmb_revb.toml --only frozen,goals --out build/signoff/h3_frozen``.
+The frozen check passed: ports, pins, pin order, outline, and the clock tree
+with the three new flops as allowed sinks. Of the two goals, cells moved passed
+(0 of 400) and cells added missed (453 of 150). Most resized cells took their SLVT
+twins in the base's timing ECO, which needs no new routing (1,295 swaps, some
+of them on new cells).
+
+Ahead of the timing ECO the routed ECO missed setup by 196 ps (214 ps without
+the buffers on tight nets). The worst paths left end at threshold bits and at
+the coarse clock gate's enable, and start at ``end_pipe`` flops, which the
+patch reads for the erased-only count and the held thresholds. Timed on ideal
+clocks and without wires, the two synthesized netlists meet the paths that the
+patch changed with similar or larger margins, so the miss is the ECO's wiring
+and placement, not the RTL:
+
+==========================  ==============  ==============
+Endpoint (slack, ps)        Base netlist    Rev B netlist
+==========================  ==============  ==============
+``threshold``               +34.0           +51.5
+coarse clock gate enable    +275.7          +283.3
+``cnt_pruned_n``            +98.8           +95.5
+``rel_valid``               +187.2          +209.0
+``rel_reps``                +105.8          +108.8
+==========================  ==============  ==============
+
+Checks on Rev B
+---------------
+
+=========================  ========  ==============================================
+Check                      Result    Seen to fail on
+=========================  ========  ==============================================
+final netlist against      proved    a copy of the database with one new AND2 made
+patched RTL                          an OR2 (exit 2, no answer)
+final netlist against      proved    the same copy (exit 1); an earlier layout, whose
+synthesized netlist                  ``s1_valid`` of lane 12 read a wrong net
+scan shift, 8 chains       pass      the base's chain report with the Rev B netlist
+four-state reset           pass      a copy of the netlist whose ``pass_done_q``
+                                     reads the unreset erasure flag
+layout targets             pass      a pin-access report with one macro pin
+                                     without access
+routed slack               fail      (Rev B itself, -16.42 ps)
+new flops on clock leaves  pass      a copy of the netlist with one new flop on the
+                                     root clock net
+macro places               pass      a copy of the DEF with one macro moved 48 nm
+sign-off placement, grid,  pass      (sign-off's own checks, ``--only`` with
+macros, routing                      ``--out build/signoff/h3_layout``)
+=========================  ========  ==============================================
+
+The synthesized-netlist proof pairs the registers by name, so it shows that
+the ECO and every earlier layout step left each register's next state as
+synthesis made it. The RTL proof takes the registers free and holds
+``scan_en`` and ``test_mode`` at 0. The two erasure flags joined chain 4
+(3,170 flops, polarity kept) and ``pass_erased`` joined chain 5 (3,169 flops,
+now inverted), as the shift bench read them from the netlist.
+
+What failed on the way
+----------------------
+
+- Cuts that matched on one seed only. Nets that are rarely 1 met an equal by
+  chance, and the check under a third seed found 29 wrong endpoints. Cuts now
+  match on two seeds.
+- The first evaluation of a group lost the rewires of earlier groups in its
+  cone, so the model and the netlist parted. The check found it.
+- A hold buffer on a scan path was rewired, and the scan bench's setup found
+  chain 5 running through a new OR gate. Readers that feed a scan input are
+  now passed, and their other readers take the new net.
+- The layout stage offered the nearest of all nets with equal patterns. Two of
+  them differed, and the free-register proof against the synthesized netlist
+  ended undecided; the paired proof then named ``s1_valid`` of lane 12. Only
+  buffered copies of one net are offered now.
+- On the patch of ``cd7ae22`` the routed ECO missed by 162 ps after the timing
+  ECO, on the prune count, ``rel_valid`` and ``rel_reps``, whose new compare
+  and decrement sat behind the due-slot selection. The patch of ``9bdc154``
+  keeps the erasure off those paths, and the miss after the timing ECO fell
+  to 58 ps.
+- Buffers for the new readers of every distant or flop-driven base net (138)
+  gained 12 ps ahead of the timing ECO for three times the cells. With a base
+  slack limit of 100 ps (88 buffers) the miss after the timing ECO was 21 ps,
+  and with 60 ps (44 buffers) 16 ps, which the stage keeps.
+- A general timing repair on estimated wires, after the patch was placed,
+  touched 31,925 cells and was dropped.
+
+Open
+----
+
+- Cells added: 453 against the goal of 150. The patch changes far more than
+  the lanes' write enables: the prune flags need a gate an entry, because each
+  entry's flag has its own clear in the base's mapping, and the held
+  thresholds take 160 gates.
+- Setup at ``func_slow``: -16.42 ps (total -199 ps) on paths from the
+  ``end_pipe`` flops.
+- The whole sign-off run on Rev B has not been run.
