@@ -694,7 +694,8 @@ Conflicts and ordering
      - A release is open from its decision until its last word has been read,
        and may stay open through the next pass. When the second pass after its
        decision starts, the release stops reading. Beats already
-       read are delivered. If, after those, the candidate in progress has
+       read are delivered, and a candidate whose natural last beat is among
+       them counts in RELEASED. If, after those, the candidate in progress has
        delivered at least one beat but not its last, one more beat follows
        with all LLRs zero, ``dec_last`` = 1 and ``dec_desc[30]`` = 1. The rest
        of the release is dropped and TRUNCATED counts one.

@@ -17,6 +17,7 @@ from scmb_model import (
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RELEASE_GAP = 1500      # idle cycles after an occasion, enough for one release
 HOLD_START_GAP = 300    # last beat to DEC_HOLD, so that the release has begun
+HOLD_EARLY_GAP = 100    # last beat to DEC_HOLD, before the release begins
 SLOW_DECODER = 0.2      # slowest decoder rate (beats a cycle) at which every case must stay valid
 EXACT_MARK = 0x01       # argument of an occasion's last beat when its combine count must equal the model's
 COMMIT_MEASURED = 0x01  # argument of a commit whose configuration's combine counts are measured
@@ -227,15 +228,16 @@ def case_reconfig(lanes):
     return ops, False
 
 
-def case_hold(lanes, held_occasions):
-    """The decoder is held from early in the first release until after `held_occasions` more occasions."""
+def case_hold(lanes, held_occasions, hold_gap):
+    """The decoder is held from `hold_gap` cycles after the first release's last occasion until after
+    `held_occasions` more occasions."""
     cfg = reference_config()
     rng = random.Random(500 + held_occasions)
     source = uniform_llrs(rng)
     ops = config_ops(cfg)
     ops += traffic(cfg, lanes, source, 3, exact=False)
     ops += occasion_ops(cfg, 3, slot_number(3), source, 0)
-    ops += [encode_op(OP_GAP, 0, HOLD_START_GAP), encode_op(OP_DEC_HOLD, 0, 1), encode_op(OP_GAP, 0, RELEASE_GAP)]
+    ops += [encode_op(OP_GAP, 0, hold_gap), encode_op(OP_DEC_HOLD, 0, 1), encode_op(OP_GAP, 0, RELEASE_GAP)]
     for n in range(4, 4 + held_occasions):
         ops += occasion_ops(cfg, n, slot_number(n), source, 0)
         if n < 3 + held_occasions:
@@ -245,9 +247,7 @@ def case_hold(lanes, held_occasions):
     ops += [encode_op(OP_GAP, 0, HOLD_START_GAP), encode_op(OP_DEC_HOLD, 0, 0),
             encode_op(OP_GAP, 0, 3 * RELEASE_GAP)]
     ops += traffic(cfg, lanes, source, 1, first=4 + held_occasions, exact=False)
-    registers = STATUS_ALL if held_occasions == 1 else [REG_OCCASIONS, REG_OCCASIONS + 1, REG_PRUNED,
-                                                       REG_TRUNCATED, REG_COMMITS]
-    return ops + status_ops(registers), False
+    return ops + status_ops(STATUS_ALL), False
 
 
 def case_reset(lanes):
@@ -394,8 +394,8 @@ CASES = {
     "pruning": case_pruning,
     "al1": case_al1,
     "reconfig": case_reconfig,
-    "hold1": lambda lanes: case_hold(lanes, 1),
-    "hold2": lambda lanes: case_hold(lanes, 2),
+    "hold1": lambda lanes: case_hold(lanes, 1, HOLD_START_GAP),
+    "hold2": lambda lanes: case_hold(lanes, 2, HOLD_EARLY_GAP),
     "reset": case_reset,
     "commit_live": case_commit_live,
 }

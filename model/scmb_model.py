@@ -1,3 +1,4 @@
+import itertools
 import math
 from collections import deque
 from dataclasses import dataclass, field
@@ -16,6 +17,7 @@ BUFFER_DEPTH = 256
 INTERLEAVER_SIZES = (2, 3, 6)
 SUPPORTED_LANES = (8, 16, 20)
 MAX_K = {8: 73, 16: 72, 20: 91}
+READ_AHEAD = 10          # beats a release reads past a held stream, two in the output skid buffer and 32 quads packed
 
 # OPERATION CODES
 OP_END = 0x00
@@ -894,7 +896,7 @@ def run_ops(model, ops):
 def release_timeline(ops, events, rate):
     """Coarse cycle timeline of the op list: beats at one a cycle, decoder taking `rate` beats a cycle.
 
-    Gives the releases cut by the rule of the second pass, the candidates fully delivered, and the
+    Gives the releases cut by the rule of the second pass, the candidates whose last beat is delivered, and the
     combine cycles seen with this input timing.
     """
     time = 0
@@ -911,25 +913,39 @@ def release_timeline(ops, events, rate):
     def active(cycle):
         return any(p["start"] <= cycle <= p["decision"] for p in passes)
 
+    # Beats read before a cut are still delivered, so a candidate whose last beat was read by then counts.
+    def cut(release):
+        counts["truncated"] += 1
+        cut_ids.append(release["id"])
+        ends = release["ends"]
+        require(not any(release["read"] - 2 < end <= release["read"] + 1 for end in ends[release["counted"]:]),
+                "a candidate of a cut release ends too near the read position")
+        while release["counted"] < len(ends) and ends[release["counted"]] <= release["read"]:
+            release["counted"] += 1
+            counts["released"] += 1
+
     def advance(until):
         for cycle in range(state["cycle"], until):
             for p in passes:
                 if p["start"] == cycle:
                     for release in list(queue):
                         if release["pass"] <= p["pass"] - 2:
-                            counts["truncated"] += 1
-                            cut_ids.append(release["id"])
+                            cut(release)
                             queue.remove(release)
-            if not queue or hold or active(cycle):
+            if not queue or active(cycle):
                 continue
             release = queue[0]
             if cycle < release["ready"]:
                 continue
+            release["read"] = min(release["ends"][-1], release["delivered"] + READ_AHEAD)
+            if hold:
+                continue
             release["delivered"] += rate
-            while release["sizes"] and release["delivered"] >= release["sizes"][0] - 1e-9:
-                release["delivered"] -= release["sizes"].pop(0)
+            ends = release["ends"]
+            while release["counted"] < len(ends) and release["delivered"] >= ends[release["counted"]] - 1e-9:
+                release["counted"] += 1
                 counts["released"] += 1
-            if not release["sizes"]:
+            if release["counted"] == len(ends):
                 queue.popleft()
                 if queue:
                     queue[0]["ready"] = max(queue[0]["ready"], cycle + 1)
@@ -982,7 +998,8 @@ def release_timeline(ops, events, rate):
                 release = record["release"]
                 if release:
                     queue.append({"id": release["id"], "pass": record["pass"], "ready": last_decision + L_REL,
-                                  "sizes": candidate_sizes(release["beats"]), "delivered": 0.0})
+                                  "ends": list(itertools.accumulate(candidate_sizes(release["beats"]))),
+                                  "counted": 0, "delivered": 0.0, "read": 0})
                 pending = None
                 first_beat = True
         elif op == OP_GAP:
