@@ -228,7 +228,7 @@ def case_reconfig(lanes):
     return ops, False
 
 
-def case_hold(lanes, held_occasions, hold_gap):
+def case_hold(lanes, held_occasions, hold_gap=HOLD_START_GAP):
     """The decoder is held from `hold_gap` cycles after the first release's last occasion until after
     `held_occasions` more occasions."""
     cfg = reference_config()
@@ -394,7 +394,7 @@ CASES = {
     "pruning": case_pruning,
     "al1": case_al1,
     "reconfig": case_reconfig,
-    "hold1": lambda lanes: case_hold(lanes, 1, HOLD_START_GAP),
+    "hold1": lambda lanes: case_hold(lanes, 1),
     "hold2": lambda lanes: case_hold(lanes, 2, HOLD_EARLY_GAP),
     "reset": case_reset,
     "commit_live": case_commit_live,
