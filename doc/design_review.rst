@@ -271,3 +271,65 @@ count against the RTL in about 73 configurations at the equalizer's rate, and
 its back-to-back estimate above the RTL in about 70 runs; and phase B never
 starting before the last beat is written. It did not look at synthesis, timing,
 equivalence, layout, 20 lanes, four-state simulation, scan, coverage or mutants.
+
+
+Review of the Rev B erasure change
+----------------------------------
+
+The Rev B change was reviewed by a reviewer who had not worked on it, with the
+requirements, the specification's Rev B section, the interface and the patch.
+It ran the patched testbench with its own monitors and cases. The cases below
+are those it reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - One-symbol CORESET, a commit requested in mid-occasion while starts
+       are live: the RTL decides the start at the pass start (the first beat
+       written, as the specification says), while the interface and the model
+       took the last beat, so the model blocked a start that the RTL opened.
+       This holds in the base too.
+     - medium
+     - The model and the interface follow the RTL and the specification.
+     - testbench run commit_live (mid-occasion request on a one-symbol
+       configuration)
+   * - 2
+     - The interface said that the count of entries closed with every
+       repetition erased is complete when ``dec_pass_done`` is high and may be
+       partial up to four cycles earlier. A snapshot six cycles earlier can
+       already show the whole count.
+     - minor
+     - The interface gives six cycles and says the count can be complete
+       before OCCASIONS counts the pass.
+     - not a test
+   * - 3
+     - No Rev B run cuts a release next to an erased pass, so the rule that
+       every pass counts toward the cut, erased or not, is not exercised. The
+       reviewer's own case with five such cuts passed.
+     - minor
+     - Listed as open in the README.
+     - the reviewer's own case
+
+The reviewer found these to hold, with monitors over the twelve Rev B runs and
+four cases of its own: the flag of each half is written at the first beat, on
+or before the write that lets its pass start, also for one symbol, and
+``pass_erased`` is stable from the pass start until the next, over every read
+of it; every lane's select equalled the release's copy in every cycle; no
+macro was written in an erased pass; no prune flag stayed set on a closed
+entry; the prune path from the flags through the mode registers to ``ce_in``
+gained no logic; a release decided in an erased pass reads the held bank, and
+no bank can be written before the second pass after its decision; entries with
+every repetition erased close once, without a release, with the descriptor's
+repetitions and slot index right for erased first, middle and last
+repetitions; a core reset in an erased pass and erasures around a pending
+commit. It did not look at gate-level netlists, equivalence, scan, the layout
+timing of the ``pass_erased`` fan-out, 8 or 20 lanes, ring resets with
+erasures, or four-state simulation.
+

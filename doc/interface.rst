@@ -754,6 +754,7 @@ The opened entries are loaded by the first occasion that is combined. Entries
 flagged for pruning at the previous decision are closed and counted in PRUNED
 in the erased pass. The cut rule for open releases counts every pass, erased or
 not. Entries closed with every repetition erased are counted in PRUNED by the
-cycle in which ``dec_pass_done`` is high at the pins; up to four cycles earlier
-a snapshot may show part of that count. The descriptor's repetitions field can
+cycle in which ``dec_pass_done`` is high at the pins. A snapshot up to six
+cycles earlier may show part or all of that count, before OCCASIONS counts the
+pass. The descriptor's repetitions field can
 be less than R.

@@ -828,7 +828,9 @@ ended. Its runs, by the names used in the review table:
      - ``dec_ready`` low across one occasion, last-symbol beats back to back
    * - hold2
      - ``+case=hold2 +test=play +cuts=1``
-     - ``dec_ready`` low across two occasions, the cut release
+     - ``dec_ready`` low across two occasions, the cut release, every status
+       counter read after it (RELEASED counts a cut candidate whose last beat
+       was read before the cut)
    * - core_reset
      - ``+case=reset +test=core_reset``
      - core reset alone in mid-traffic and while the clock gates are closed,
@@ -847,8 +849,9 @@ ended. Its runs, by the names used in the review table:
    * - commit_live
      - ``+case=commit_live +test=play``
      - commits requested early in an occasion, in the last symbol, while a
-       release streams and with an occasion half buffered, each with live
-       hypotheses; no start while pending, acknowledge only after the load
+       release streams, with an occasion half buffered, and in mid-occasion on
+       a one-symbol configuration, each with live hypotheses; no start while
+       pending, acknowledge only after the load
 
 
 Rev B change
