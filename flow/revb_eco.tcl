@@ -137,8 +137,10 @@ proc endpoint_point {endpoint} {
 # for registers, so that they still pair with the RTL.
 set new_cells {}
 set new_registers {}
+# New gates take the SLVT twin of synthesis's choice, because they sit on paths that the base closed without them.
 foreach gate $eco_gates {
   lassign $gate name master pins
+  regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL master
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   lappend new_cells $inst
 }
@@ -524,7 +526,7 @@ legalize_new_cells
 # A base net with little setup slack whose new readers stand away from its driver would carry their wire on a
 # path that met timing without it. The new readers get a buffer of their own beside the driver instead.
 set isolation_slack 60                          ;# ps; at 100 twice the buffers gave less slack
-set isolation_distance [expr {5 * $dbu}]
+set isolation_distance [expr {2 * $dbu}]
 set isolation_master [$db findMaster BUFx4_ASAP7_75t_R]
 set isolated 0
 dict for {name _} $tapped_nets {
@@ -565,6 +567,42 @@ dict for {name _} $tapped_nets {
   incr isolated
 }
 puts "Rev B: $isolated nets of little slack give their new readers a buffer"
+
+# DRIVE
+# A new gate or flop that drives many pins or a long net takes the x4 size of its function, or the largest below
+# it, because synthesis sized it for the loads of the revised netlist and not for the wires of this layout.
+proc stronger_master {master} {
+  if {![regexp {^(.+)x(\d+)_ASAP7_75t_(\w+)$} $master -> base drive flavour]} {
+    return NULL
+  }
+  for {set size 4} {$size > $drive} {incr size -1} {
+    set candidate [$::db findMaster ${base}x${size}_ASAP7_75t_$flavour]
+    if {$candidate ne "NULL"} {
+      return $candidate
+    }
+  }
+  return NULL
+}
+
+set strengthened 0
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set points [net_points [$iterm getNet]]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {([llength $points] > 4 || $span > 20 * $dbu) && $master ne "NULL"} {
+      $inst swapMaster $master
+      incr strengthened
+    }
+  }
+}
+puts "Rev B: $strengthened new cells take a stronger size"
 legalize_new_cells
 
 # LIMITS
