@@ -71,7 +71,7 @@ reason = "chains are stitched after placement, and the RTL ties scan_out low"
 # POWER
 [power]
 mode = "func"
-workload = "case=workload,test=play"
+workload = "case=workload,test=play,cases=cases"
 
 # FROZEN
 # Rev B is an ECO on the base's final layout. The ports, pins, outline and clock tree stay as they are.
