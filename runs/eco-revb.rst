@@ -6,12 +6,12 @@ on the base's final database. We synthesize the patched copy with the base's
 own synthesis step, compare the result with the base's synthesized and final
 netlists, and apply the difference to ``build/scmb/10_final.odb``. The base's
 timing ECO, final and GDS stages then run on the result as ``RUN=scmb_revb``.
-Every figure below comes from one ``make revb-layout`` at commit ``c807c57``
+Every figure below comes from one ``make revb-layout`` at commit ``2c4ab26``
 with 4 threads, on the base rebuilt at the RTL freeze ``c4f368f`` and the
-patch of commit ``9bdc154``. After synthesis (20 s) the run took 5.3 minutes:
-the difference about 1 minute, the ECO stage 41 s (detailed routing 6 s), the
-timing ECO 25 s, the final stage and the GDS merge 2.8 minutes, and the
-picture 19 s.
+patch of commit ``e0c4e4f`` (whose RTL is that of ``9bdc154``). After
+synthesis (20 s) the run took 5.7 minutes: the difference about 1 minute, the
+ECO stage 43 s (detailed routing 7 s), the timing ECO 24 s, the final stage
+and the GDS merge 3 minutes, and the picture 19 s.
 
 How the patch is found
 ----------------------
@@ -45,10 +45,13 @@ global route, creates the cells and rewires the pins, and places each new
 cell at the mean of the pins it serves. The legalizer then runs with every
 other cell locked. Each new flop takes the leaf clock net of the nearest flop
 under the same clock gate, and is spliced into that flop's chain after it.
-Logic that no longer reaches a pin is swept. A base net with under 60 ps of
-setup slack in the base gives its distant new readers a buffer beside its
-driver (44 nets). Repair of slew and load limits adds buffers on the long new
-nets, the touched nets lose their wires, and the router finishes them.
+Logic that no longer reaches a pin is swept. New gates take the SLVT twin of
+synthesis's choice. A base net with under 60 ps of setup slack in the base
+gives its new readers a buffer beside its driver once they stand over 2 um
+away (46 nets), and a new cell that drives over four pins or a net over 20 um
+takes its x4 size (89 cells). Repair of slew and load limits adds buffers on
+the long new nets, the touched nets lose their wires, and the router finishes
+them.
 
 Results
 -------
@@ -57,17 +60,18 @@ Results
 Figure                                 Base (``scmb``)     Rev B
 =====================================  ==================  ==================
 Gates and flops of the patch           n/a                 382 and 3
-Cells added (sign-off frozen check)    n/a                 453
+Buffers for tight nets and limits      n/a                 46 and 18
+Cells added (sign-off frozen check)    n/a                 449
 Cells removed                          n/a                 28
-Cells resized                          n/a                 1,180
+Cells resized                          n/a                 828
 Cells moved                            n/a                 0
-Nets routed again                      n/a                 900
+Nets routed again                      n/a                 884
 Router violations                      0                   0
-Setup, ``func_slow`` (ps)              +12.80              -16.42
-Setup, ``func_fast`` (ps)              +141.99             +141.86
-Hold, ``func_fast`` (ps)               +11.48              +5.77
-Hold, ``func_slow`` (ps)               +26.15              +23.41
-SLVT cells                             282 (0.22%)         1,577 (1.22%)
+Setup, ``func_slow`` (ps)              +12.80              -0.86
+Setup, ``func_fast`` (ps)              +141.99             +141.76
+Hold, ``func_fast`` (ps)               +11.48              +5.72
+Hold, ``func_slow`` (ps)               +26.15              +25.06
+SLVT cells                             282 (0.22%)         1,494 (1.15%)
 =====================================  ==================  ==================
 
 Slack is the flow's own, on the final database with extracted wires, in every
@@ -75,17 +79,16 @@ scene of both modes. The counts of the frozen check come from ``signoff run
 signoff/scmb_revb.toml --only frozen,goals --out build/signoff/h3_frozen``.
 The frozen check passed: ports, pins, pin order, outline, and the clock tree
 with the three new flops as allowed sinks. Of the two goals, cells moved passed
-(0 of 400) and cells added missed (453 of 150). Most resized cells took their SLVT
-twins in the base's timing ECO, which needs no new routing (1,295 swaps, some
-of them on new cells).
+(0 of 400) and cells added missed (449 of 150). Most resized cells took their SLVT
+twins in the base's timing ECO, which needs no new routing (832 swaps, some of
+them on new cells).
 
-Ahead of the timing ECO the routed ECO missed setup by 196 ps (214 ps without
-the buffers on tight nets). The worst paths left end at threshold bits and at
-the coarse clock gate's enable, and start at ``end_pipe`` flops, which the
-patch reads for the erased-only count and the held thresholds. Timed on ideal
-clocks and without wires, the two synthesized netlists meet the paths that the
-patch changed with similar or larger margins, so the miss is the ECO's wiring
-and placement, not the RTL:
+Ahead of the timing ECO the routed ECO missed setup by 97 ps. One endpoint is
+left after it: the coarse clock gate's enable, from the ``end_pipe[4]`` flop,
+whose output drives four new gates besides its two readers in the base. Timed on ideal clocks
+and without wires, the two synthesized netlists meet the paths that the patch
+changed with similar or larger margins, so the miss is the ECO's wiring and
+placement, not the RTL:
 
 ==========================  ==============  ==============
 Endpoint (slack, ps)        Base netlist    Rev B netlist
@@ -112,7 +115,7 @@ four-state reset           pass      a copy of the netlist whose ``pass_done_q``
                                      reads the unreset erasure flag
 layout targets             pass      a pin-access report with one macro pin
                                      without access
-routed slack               fail      (Rev B itself, -16.42 ps)
+routed slack               fail      (Rev B itself, -0.86 ps)
 new flops on clock leaves  pass      a copy of the netlist with one new flop on the
                                      root clock net
 macro places               pass      a copy of the DEF with one macro moved 48 nm
@@ -150,17 +153,19 @@ What failed on the way
 - Buffers for the new readers of every distant or flop-driven base net (138)
   gained 12 ps ahead of the timing ECO for three times the cells. With a base
   slack limit of 100 ps (88 buffers) the miss after the timing ECO was 21 ps,
-  and with 60 ps (44 buffers) 16 ps, which the stage keeps.
+  and with 60 ps (44 buffers) 16 ps. New gates in SLVT and the stronger sizes
+  then took it to 0.9 ps. Buffering every tight flop output as well, or the
+  next size for the flops, left 2.4 to 2.8 ps.
 - A general timing repair on estimated wires, after the patch was placed,
   touched 31,925 cells and was dropped.
 
 Open
 ----
 
-- Cells added: 453 against the goal of 150. The patch changes far more than
+- Cells added: 449 against the goal of 150. The patch changes far more than
   the lanes' write enables: the prune flags need a gate an entry, because each
   entry's flag has its own clear in the base's mapping, and the held
   thresholds take 160 gates.
-- Setup at ``func_slow``: -16.42 ps (total -199 ps) on paths from the
-  ``end_pipe`` flops.
+- Setup at ``func_slow``: -0.86 ps at one endpoint, the coarse clock gate's
+  enable.
 - The whole sign-off run on Rev B has not been run.
