@@ -1241,14 +1241,18 @@ module scmb_tb;
     ring_checks_on = 1'b0;
     rng_test = xorshift(rng_test);
     repeat (3 + int'(rng_test % 40)) @(posedge clk);
-    core_checks_on = 1'b1;
-    ring_checks_on = 1'b1;
     $display("NOTE cycle %0d: both resets together at their minimum length", cycle);
     ring_acquire();
     @(negedge clk);
+    // The checks start once both resets are asserted, since the block runs from its power-up values until then.
     fork
       core_reset(CORE_RESET_MIN, 1'b0, '0);
       ring_reset(RING_RESET_MIN, 1'b0);
+      begin
+        wait (!rst_n && !ring_rst_n);
+        core_checks_on = 1'b1;
+        ring_checks_on = 1'b1;
+      end
     join
     ring_release();
 
