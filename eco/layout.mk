@@ -41,7 +41,7 @@ $(OUT)/9_route.odb: $(OUT)/9_revb.hash
 	  > /dev/null || { tail -20 $(OUT)/9_route.log; exit 1; }
 	@cat $(OUT)/9_route.changes.rpt | grep -v '^added\|^removed\|^resized\|^moved'
 
-# The final netlist against the synthesized netlist of the patched RTL, from every power-up.
+# The final netlist against the synthesized netlist of the patched RTL, register by register.
 .PHONY: equiv-synth
 equiv-synth: $(EQUIV_DIR)/synth.pass
 
