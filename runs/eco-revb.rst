@@ -168,4 +168,48 @@ Open
   thresholds take 160 gates.
 - Setup at ``func_slow``: -0.86 ps at one endpoint, the coarse clock gate's
   enable.
-- The whole sign-off run on Rev B has not been run.
+- The whole sign-off run of Rev B (below) ran on the ECO stage of ``6c18efe``,
+  before the SLVT gates and stronger sizes of ``2c4ab26``. Those have been run
+  through the flow and the ``--only`` groups above, not through a whole run.
+
+Whole sign-off run
+------------------
+
+``make signoff-revb SIGNOFF_FLAGS=--record`` ran on a clean clone of
+``6c18efe``, with the base's build of ``bc41900`` copied into it (the base
+flow's inputs had not changed, so no base stage ran again), in 95 minutes at
+4 jobs. The ECO of that commit added 453 cells and routed with setup at
+-16.42 ps in the flow. Excerpts::
+
+    PASS  frozen       6 of 6 items passed, 493 s
+    PASS  equiv        6 of 6 items passed, 506 s
+    FAIL  slack        38 of 39 items passed, 2044 s
+            fail setup/func/SS: -0.005433 ns (at least 0), u_hyp_table.end_pipe[11]$_SDFF_PP0_/QN to
+            u_hyp_table.threshold[15]$_DFFE_PP_/D; 11 of 47698 endpoints miss, by 0.02602 ns in all
+    FAIL  gatesim      23 of 24 items passed, 2691 s
+    PASS  mutants      2 of 2 items passed, 4329 s
+    PASS  drc          3 of 3 items passed, 4458 s
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail cells_added: 453 (at most 150)
+    SIGNOFF FAIL scmb_revb (not signed off): 23 passed; failed: gatesim, power, ir, slack, goals
+
+* Setup -5.4 ps at SS on 11 endpoints; hold +5.5 ps. Port skew 10.3 ps of
+  33.9. Router violations 0, DRC and LVS passed, the frozen check passed.
+* Mutants 30 of 30, and 18 of 20 in control logic (the base's survivors 92
+  and 102). Coverage 99.88% of lines and 99.55% of branches.
+* Gate-level: the minimum-reset run failed on the synthesized netlist from one
+  random start. The testbench turned its checks on half a cycle before it
+  asserted the resets, so it judged a beat that the block streamed from its
+  power-up values; base starts 23, 35 and 49 of a sweep fail the same way. The
+  testbench was fixed at ``a349dfd``, and the failing start and starts 1 and 3
+  pass with it. The whole gate-level check was not run again.
+* Power and IR drop could not run: the configuration named the workload run
+  without the Rev B cases folder that the bench adds to its name. Fixed at
+  ``460227e``, where ``--only power,ir`` passed: 174.8 mW, IR drop 1.30% on
+  VDD and 1.26% on VSS.
+* Our own checks on Rev B: scan shift, four-state reset, layout targets, new
+  flops on clock leaves and macro places passed; routed slack failed
+  (-16.42 ps).
+
+The slack and cells-added misses, the gate-level item and Rev B's routed slack
+stand in ``signoff/pending``.

@@ -31,6 +31,8 @@ scmb at ``c4f368f``     16     GDS             +12.03    0           +7.61   0 (
 hold margin 16 ps       16     GDS             +12.14    0           +7.55   n/a       0    44,975       n/a      ``reclose.rst``
 scan hop buffers        16     GDS             +12.82    0           +7.81   n/a       0    44,876       n/a      ``reclose.rst``
 scmb at ``bc41900``     16     GDS             +12.80    0           +11.48  0 (2)     0    44,897       129,274  ``reclose.rst``
+Rev B at ``6c18efe``    16     GDS (ECO)       -16.42    n/a         +5.77   n/a       0    n/a          129,699  ``eco-revb.rst``
+Rev B at ``2c4ab26``    16     GDS (ECO)       -0.86     n/a         +5.72   n/a       0    n/a          n/a      ``eco-revb.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
@@ -81,6 +83,8 @@ Records
   analysis and fix, and the recorded whole sign-off run of ``bc41900``.
 - ``mutants.rst``: the control mutants that survived, and the tests added for
   them.
+- ``eco-revb.rst``: Rev B as an ECO on the routed base, its checks and its
+  whole sign-off run.
 - ``signoff.csv``: the main figures of the last recorded run, written by the sign-off
   command (``make signoff SIGNOFF_FLAGS=--record``), which later runs compare
   against. It is not edited by hand.
