@@ -15,14 +15,14 @@ notes. The tables that follow a "From ..." line are written by
 ``scripts/integration_tables.py`` from the final database, the clock report and
 the timing views of a run, and each names the file and commit it was read from.
 ``make integration-tables`` rewrites them, and nothing in them is edited by
-hand.
+hand. The base is signed off; Rev B is not yet, because it misses setup at SS
+and its goal on added cells (see the README's open items), so its figures here
+describe the database as built.
 
 .. generated: revb
 
-**Rev B figures pending.** Rev B's database is not built yet, so every table below gives the base
-only, from ``build/scmb`` at commit ``c4f368f``. Rev B's pins, supply stripes and clock tree are the
-base's, because the ECO keeps them frozen, and its chain lengths and timing figures are pending
-until its database is built.
+Rev B's figures come from ``build/scmb_revb`` at commit ``2c4ab26``, and the base's from
+``build/scmb`` at commit ``bc41900``.
 
 .. end of generated: revb
 
@@ -38,7 +38,7 @@ pin's exact shape.
 
 .. generated: pins
 
-From ``build/scmb/10_final.def`` of commit ``c4f368f``. Positions are pin centers in um from the
+From ``build/scmb/10_final.def`` of commit ``bc41900``. Positions are pin centers in um from the
 die's lower left corner, along the edge (y on the west and east edges, x on the north and south
 edges). The die is 393.768 by 199.260 um. Order is that of rising bit index along the edge, and
 pitch the least distance between two of its pins.
@@ -258,6 +258,8 @@ pitch the least distance between two of its pins.
 
 Each of the 257 ``tb_out`` pins stands at the x of its ``tb_in`` pin.
 
+The pins of ``build/scmb_revb/10_final.def`` of commit ``2c4ab26`` are the same, shape for shape.
+
 .. end of generated: pins
 
 
@@ -283,7 +285,8 @@ tree builder can balance against.
 
 .. generated: clock
 
-From ``build/scmb/10_final.clock.rpt`` of commit ``c4f368f``. Arrivals are in ps from the clock pin
+From ``build/scmb/10_final.clock.rpt`` of commit ``bc41900`` and
+``build/scmb_revb/10_final.clock.rpt`` of commit ``2c4ab26``. Arrivals are in ps from the clock pin
 to the clock pins of the registers or the macros, with the extracted wires.
 
 .. list-table::
@@ -304,55 +307,109 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - ``clk``
      - registers
      - 22,213
-     - 427.6
-     - 439.2
-     - 516.2
-     - 88.6
+     - 426.9
+     - 438.5
+     - 516.8
+     - 89.9
    * - base
      - SS
      - ``clk``
      - macros
      - 36
-     - 437.8
-     - 454.0
-     - 516.2
-     - 78.4
+     - 437.1
+     - 453.8
+     - 516.8
+     - 79.7
    * - base
      - SS
      - ``ring_clk``
      - registers
      - 367
-     - 308.9
-     - 319.0
-     - 320.2
-     - 11.3
+     - 309.2
+     - 318.4
+     - 319.8
+     - 10.6
    * - base
      - FF
      - ``clk``
      - registers
      - 22,213
-     - 238.6
-     - 251.0
-     - 277.3
-     - 38.7
+     - 238.7
+     - 250.6
+     - 277.8
+     - 39.1
    * - base
      - FF
      - ``clk``
      - macros
      - 36
-     - 250.8
-     - 258.0
-     - 277.3
-     - 26.5
+     - 250.3
+     - 257.8
+     - 277.8
+     - 27.5
    * - base
      - FF
      - ``ring_clk``
      - registers
      - 367
      - 169.4
-     - 176.8
-     - 179.1
-     - 9.7
+     - 176.5
+     - 178.8
+     - 9.5
+   * - Rev B
+     - SS
+     - ``clk``
+     - registers
+     - 22,216
+     - 426.9
+     - 438.8
+     - 516.8
+     - 89.8
+   * - Rev B
+     - SS
+     - ``clk``
+     - macros
+     - 36
+     - 437.1
+     - 453.8
+     - 516.8
+     - 79.7
+   * - Rev B
+     - SS
+     - ``ring_clk``
+     - registers
+     - 367
+     - 309.2
+     - 318.5
+     - 319.8
+     - 10.6
+   * - Rev B
+     - FF
+     - ``clk``
+     - registers
+     - 22,216
+     - 238.7
+     - 250.8
+     - 277.8
+     - 39.1
+   * - Rev B
+     - FF
+     - ``clk``
+     - macros
+     - 36
+     - 250.4
+     - 257.8
+     - 277.8
+     - 27.4
+   * - Rev B
+     - FF
+     - ``ring_clk``
+     - registers
+     - 367
+     - 169.4
+     - 176.6
+     - 178.9
+     - 9.5
 
 .. end of generated: clock
 
@@ -431,7 +488,8 @@ of their slew and load tables, for a first check of the chip's paths.
 
 .. generated: timing
 
-From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``c4f368f``, mode ``func``. Each
+From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``bc41900`` and
+``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``2c4ab26``, mode ``func``. Each
 figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read at
 20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and the
 earliest output at FF.
@@ -448,38 +506,73 @@ earliest output at FF.
    * - base
      - ``eq_valid``
      - ``clk``
-     - -164.0
-     - 207.2
+     - -162.5
+     - 205.4
    * - base
      - ``eq_data``
      - ``clk``
-     - -193.1
-     - 201.9
+     - -192.2
+     - 200.9
    * - base
      - ``dec_ready``
      - ``clk``
-     - -133.9
-     - 198.8
+     - -133.8
+     - 198.0
    * - base
      - ``tb_in_valid``
      - ``clk``
-     - -245.4
-     - 204.8
+     - -246.3
+     - 205.3
    * - base
      - ``tb_in_data``
      - ``clk``
-     - -231.3
-     - 220.1
+     - -230.9
+     - 217.9
    * - base
      - ``ring_in_valid``
      - ``ring_clk``
-     - 482.0
-     - 133.2
+     - 479.3
+     - 133.4
    * - base
      - ``ring_in_data``
      - ``ring_clk``
-     - 393.4
-     - 108.6
+     - 390.2
+     - 114.6
+   * - Rev B
+     - ``eq_valid``
+     - ``clk``
+     - -162.4
+     - 205.4
+   * - Rev B
+     - ``eq_data``
+     - ``clk``
+     - -192.3
+     - 200.9
+   * - Rev B
+     - ``dec_ready``
+     - ``clk``
+     - -133.9
+     - 198.4
+   * - Rev B
+     - ``tb_in_valid``
+     - ``clk``
+     - -246.6
+     - 205.4
+   * - Rev B
+     - ``tb_in_data``
+     - ``clk``
+     - -230.9
+     - 217.9
+   * - Rev B
+     - ``ring_in_valid``
+     - ``ring_clk``
+     - 479.3
+     - 133.5
+   * - Rev B
+     - ``ring_in_data``
+     - ``ring_clk``
+     - 390.4
+     - 114.6
 
 .. list-table::
    :header-rows: 1
@@ -493,57 +586,111 @@ earliest output at FF.
    * - base
      - ``eq_ready``
      - ``clk``
-     - 711.4
-     - 347.6
+     - 712.9
+     - 346.1
    * - base
      - ``dec_valid``
      - ``clk``
-     - 728.2
-     - 363.5
+     - 730.0
+     - 363.3
    * - base
      - ``dec_llr``
      - ``clk``
-     - 681.9
-     - 335.4
+     - 667.4
+     - 334.3
    * - base
      - ``dec_desc``
      - ``clk``
-     - 723.8
-     - 343.0
+     - 716.9
+     - 342.8
    * - base
      - ``dec_last``
      - ``clk``
-     - 679.4
-     - 365.6
+     - 681.4
+     - 367.4
    * - base
      - ``dec_pass_done``
      - ``clk``
-     - 715.5
-     - 355.8
+     - 718.8
+     - 356.9
    * - base
      - ``tb_out_valid``
      - ``clk``
-     - 589.4
-     - 314.2
+     - 590.2
+     - 314.6
    * - base
      - ``tb_out_data``
      - ``clk``
-     - 621.3
+     - 622.4
      - 293.7
    * - base
      - ``ring_out_valid``
      - ``ring_clk``
-     - 787.9
-     - 301.8
+     - 807.4
+     - 309.2
    * - base
      - ``ring_out_data``
      - ``ring_clk``
-     - 643.6
-     - 285.6
+     - 645.9
+     - 286.5
+   * - Rev B
+     - ``eq_ready``
+     - ``clk``
+     - 713.4
+     - 346.1
+   * - Rev B
+     - ``dec_valid``
+     - ``clk``
+     - 730.5
+     - 363.4
+   * - Rev B
+     - ``dec_llr``
+     - ``clk``
+     - 668.1
+     - 334.7
+   * - Rev B
+     - ``dec_desc``
+     - ``clk``
+     - 717.3
+     - 343.2
+   * - Rev B
+     - ``dec_last``
+     - ``clk``
+     - 681.4
+     - 367.4
+   * - Rev B
+     - ``dec_pass_done``
+     - ``clk``
+     - 719.4
+     - 357.0
+   * - Rev B
+     - ``tb_out_valid``
+     - ``clk``
+     - 590.4
+     - 314.7
+   * - Rev B
+     - ``tb_out_data``
+     - ``clk``
+     - 622.5
+     - 293.7
+   * - Rev B
+     - ``ring_out_valid``
+     - ``ring_clk``
+     - 807.4
+     - 309.2
+   * - Rev B
+     - ``ring_out_data``
+     - ``ring_clk``
+     - 645.9
+     - 286.5
 
-In ``build/scmb/10_final.setup.rpt`` of commit ``c4f368f``, the base's worst path from a through-bus
-input runs from ``tb_in_data[82]`` to ``u_through_bus.stage1[82]`` with +12.0 ps of setup slack at
-SS, the worst setup path of the block.
+In ``build/scmb/10_final.setup.rpt`` of commit ``bc41900``, the base's worst path from a through-bus
+input runs from ``tb_in_data[82]`` to ``u_through_bus.stage1[82]`` with +13.9 ps of setup slack at
+SS, against +12.8 ps for the worst path of the block.
+
+In ``build/scmb_revb/10_final.setup.rpt`` of commit ``2c4ab26``, the Rev B's worst path from a
+through-bus input runs from ``tb_in_data[82]`` to ``u_through_bus.stage1[82]`` with +13.5 ps of
+setup slack at SS, against -0.9 ps for the worst path of the block.
 
 .. end of generated: timing
 
@@ -601,7 +748,8 @@ netlist.
 .. generated: scan
 
 Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in
-``build/scmb/10_final.v`` of commit ``c4f368f``.
+``build/scmb/10_final.v`` of commit ``bc41900`` and ``build/scmb_revb/10_final.v`` of commit
+``2c4ab26``.
 
 .. list-table::
    :header-rows: 1
@@ -670,6 +818,62 @@ Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flop
      - ``ring_clk``
      - 365
      - yes
+   * - Rev B
+     - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 3,168
+     - no
+   * - Rev B
+     - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 3,168
+     - no
+   * - Rev B
+     - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 3,168
+     - no
+   * - Rev B
+     - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 3,167
+     - yes
+   * - Rev B
+     - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 3,170
+     - no
+   * - Rev B
+     - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 3,169
+     - yes
+   * - Rev B
+     - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 3,168
+     - no
+   * - Rev B
+     - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``ring_clk``
+     - 365
+     - yes
 
 .. end of generated: scan
 
@@ -684,7 +888,7 @@ over the whole core. The static IR-drop run of sign-off fed each supply at its
 
 .. generated: supply
 
-From the supply pins of ``build/scmb/10_final.def`` of commit ``c4f368f``. The first stripe's lower
+From the supply pins of ``build/scmb/10_final.def`` of commit ``bc41900``. The first stripe's lower
 or left edge is given in um from the die's lower left corner.
 
 .. list-table::
@@ -825,7 +1029,8 @@ gave ``clk`` and ``ring_clk`` a driving cell, it failed on both ports. Without
 
 .. generated: checks
 
-From the timing models in ``build/scmb/views/`` of commit ``c4f368f``, read as the check reads them.
+From the timing models in ``build/scmb/views/`` of commit ``bc41900`` and ``build/scmb_revb/views/``
+of commit ``2c4ab26``, read as the check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -837,9 +1042,14 @@ From the timing models in ``build/scmb/views/`` of commit ``c4f368f``, read as t
      - Hold, median SS minus FF
      - Hold arcs lower at FF
    * - base
-     - 0.55 to 0.56
+     - 0.54 to 0.56
      - 0.50 to 0.57 (406 arcs)
-     - 139.1 ps
+     - 138.9 ps
+     - 342 of 342
+   * - Rev B
+     - 0.54 to 0.56
+     - 0.50 to 0.57 (406 arcs)
+     - 138.9 ps
      - 342 of 342
 
 .. end of generated: checks
