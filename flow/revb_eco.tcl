@@ -166,14 +166,19 @@ proc new_net {name} {
 # such cells settle.
 set links [dict create]
 set places [dict create]
-foreach gate $eco_gates {
-  lassign $gate name master pins serves
+proc served_points {serves} {
   set points {}
   foreach endpoint $serves {
     if {[lindex $endpoint 0] ne "register"} {
       lappend points [endpoint_point $endpoint]
     }
   }
+  return $points
+}
+
+foreach gate $eco_gates {
+  lassign $gate name master pins serves
+  set points [served_points $serves]
   if {[llength $points]} {
     dict set places $name [mean $points]
     continue
@@ -186,12 +191,7 @@ foreach gate $eco_gates {
 # the pins are spread over the lanes while its data comes from logic next to it.
 foreach register $eco_registers {
   lassign $register name master data output clock serves
-  set points {}
-  foreach endpoint $serves {
-    if {[lindex $endpoint 0] ne "register"} {
-      lappend points [endpoint_point $endpoint]
-    }
-  }
+  set points [served_points $serves]
   if {[llength $points]} {
     dict set places $name [mean $points]
     continue
