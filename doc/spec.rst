@@ -875,20 +875,34 @@ Its own copy of the lanes' select holds in an erased pass as the lanes' does,
 so a release decided in that pass reads the held bank.
 
 The ingress keeps the flag of each buffer half beside its slot index, and the
-scheduler copies the flag of the pass at its start (``pass_erased``). These are
-the three new flops. An erased pass runs its whole sequence (gather, rows, lane
-reads, ``dec_pass_done``) at the base times, so combine cycles and ``L_REL`` do
-not change. Only the lanes' writes and magnitudes are suppressed, which keeps
-the erasure off the one-cycle prune path. After an erased pass no metric
-compare is made and every prune flag is cleared, because each entry that stays
-live had its flag clear. A core reset clears ``pass_erased``. The flags of the
-buffer halves are not reset, like the slot index, and the first beat of every
-occasion writes its half's flag before that half's pass can start.
+scheduler copies the flag of the pass at its start (``pass_erased``). An erased
+pass runs its whole sequence (gather, rows, lane reads, ``dec_pass_done``) at
+the base times, so combine cycles and ``L_REL`` do not change. Only the lanes'
+writes and magnitudes are suppressed, which keeps the erasure off the one-cycle
+prune path.
 
-The change sits in each lane's write-enable and select cone next to the macro
-pins, about 60 gates and 3 flops. In the base revision this cone is small and
-flat, and placement leaves room beside it, with spare fan-out on the lane clock
-gates. Macros and the clock tree are frozen. The ECO may add up to 150 cells and
+After an erased pass no metric compare is made, so the prune flags hold. Each
+entry that stays live had its flag clear, and a flag that is set belongs to an
+entry that the erased pass has already closed and counted. The table therefore
+skips the prune count of the next pass, and a flop (``prune_held``) notes that
+the flags were not renewed. Clearing every flag instead would take a gate in
+each of the 64 entries, because the base maps each entry's clear on its own.
+
+The table announces a release before the decision, with the repetition count
+that the decision reaches if it combines. When the deciding pass is erased, the
+release unit takes one repetition less, and drops a release that is then left
+with none. The table counts the entries of such a void release with the pruned
+hypotheses, a quarter of the announced mask a cycle.
+
+A core reset clears ``pass_erased`` and ``prune_held``. The flags of the buffer
+halves are not reset, like the slot index, and the first beat of every occasion
+writes its half's flag before that half's pass can start.
+
+The plan put the change at about 60 gates and three flops, in each lane's
+write-enable and select cone next to the macro pins. It takes four flops: the
+two buffer-half flags, ``pass_erased`` and ``prune_held``. In the base revision
+the lanes' cone is small and flat, and placement leaves room beside it, with
+spare fan-out on the lane clock gates. Macros and the clock tree are frozen. The ECO may add up to 150 cells and
 move up to 400, and its new flops join existing clock-gate leaves and scan
 chains. It is applied as a script on the routed base database, proved
 equivalent to the changed RTL and signed off to the same targets.

@@ -42,7 +42,8 @@ The RTL change
 
 The ingress keeps the flag of each buffer half beside its slot index, and the
 scheduler copies the flag of the next pass at its start (``pass_erased``),
-next to ``pass_slot_index``. These are the three new flops. In an erased pass:
+next to ``pass_slot_index``. With the table's ``prune_held`` these are the four
+new flops. In an erased pass:
 
 * each lane clears ``s1_valid``, so no word is written and no magnitude
   reaches the table, and the lane's ``sel`` does not toggle,
@@ -50,14 +51,15 @@ next to ``pass_slot_index``. These are the three new flops. In an erased pass:
   in that pass reads the held bank,
 * each slot's ``dl`` advances while its ``reps_next`` and thresholds hold,
   and the entries' ``first`` flags stay set,
-* the metric compare after the pass is skipped and every prune flag is
-  cleared instead, because each entry that stays live had it clear,
+* the metric compare after the pass is skipped and the prune flags hold.
+  The flags that are set belong to entries that the pass closed and counted,
+  so ``prune_held`` skips the prune count of the next pass,
 * the descriptor keeps the repetitions and slot index of the last combined
-  occasion,
-* a slot that reaches its deadline with no repetition combined is not
-  released, and its entries are counted in PRUNED. The slot is found from
-  its own registers and live bits, because a configuration with no candidate
-  leaves every slot it opened at its deadline with no repetition.
+  occasion. The table announces the count that the decision would reach, and
+  the release unit takes one less,
+* a release left with no repetition is dropped by the release unit, and the
+  table counts its entries in PRUNED, a quarter of the announced mask a cycle
+  in the four cycles ahead of the prune count.
 
 The lanes still read in an erased pass. The erasure is kept off the path from
 the mode registers to ``ce_in``, which is the one-cycle prune path.
@@ -148,17 +150,16 @@ erasure runs passed.
 
    * - Part removed
      - Failing runs
-   * - release bank copy held, slot index held, repetitions decremented in
-       the descriptor, repetition count held
+   * - release bank copy held, slot index held, one repetition less in the
+       descriptor, repetition count held
      - all six, for each part alone
    * - lane select held
      - all but ``erasure_reset``
-   * - erased-only entries counted in PRUNED, or their release suppressed
+   * - void release dropped, or its entries counted in PRUNED
      - ``erasure_void``, ``erasure_commit``
-   * - live entries required for a slot with every repetition erased
-     - ``erasure_void``
-   * - prune flags cleared after the pass, or the compare skipped
-     - ``erasure_pruning``
+   * - compare skipped after the pass, next prune count skipped, or
+       ``prune_held`` set
+     - ``erasure_pruning``, for each part alone
    * - ``first`` held
      - ``erasure_pruning``, ``erasure_void``, ``erasure_reset``
    * - lane writes skipped

@@ -27,10 +27,10 @@ index 127c8dc..d6a6f49 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 45b09e5..fd6070a 100644
+index 35303a0..4889f7e 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -552,5 +552,127 @@ def main():
+@@ -560,5 +560,127 @@ def main():
      return 0
  
  
@@ -159,10 +159,10 @@ index 45b09e5..fd6070a 100644
  if __name__ == "__main__":
      sys.exit(main())
 diff --git a/model/scmb_model.py b/model/scmb_model.py
-index a44856f..fbd67e1 100644
+index 443a436..8e92808 100644
 --- a/model/scmb_model.py
 +++ b/model/scmb_model.py
-@@ -506,6 +506,9 @@ class Combiner:
+@@ -508,6 +508,9 @@ class Combiner:
          self.ingress_occasion = 0
          self.beat_index = 0
          self.slot_index = 0
@@ -172,7 +172,7 @@ index a44856f..fbd67e1 100644
          self.buffer = [[None] * BUFFER_DEPTH for _ in range(BUFFER_MACROS)]
          self.occasion_words = set()
          self.banks = [[[None] * 512 for _ in range(2)] for _ in range(lanes)]
-@@ -557,6 +560,7 @@ class Combiner:
+@@ -559,6 +562,7 @@ class Combiner:
          w = self.beat_index
          if w == 0:
              self.slot_index = (data >> 52) & 0x7FF
@@ -180,7 +180,7 @@ index a44856f..fbd67e1 100644
          half = 128 * (self.ingress_occasion % 2)
          position = buffer_position(cfg, w)
          require(position // BUFFER_MACROS < 128, "occasion beyond its buffer half")
-@@ -622,7 +626,7 @@ class Combiner:
+@@ -625,7 +629,7 @@ class Combiner:
                      slot, c, e, q = item
                      require(layout.location(slot, c, e, q) == (lane, address), "location formula disagrees")
                      entry = self.table[(slot, c)]
@@ -189,7 +189,7 @@ index a44856f..fbd67e1 100644
                          continue
                      llrs = self.window_llrs(timing.read_log[e], e, q)
                      tag = (slot, c, e, q)
-@@ -630,7 +634,7 @@ class Combiner:
+@@ -633,7 +637,7 @@ class Combiner:
                          new = llrs
                      else:
                          stored = self.banks[lane][self.sel[lane]][address]
@@ -198,7 +198,7 @@ index a44856f..fbd67e1 100644
                                  "accumulator read finds another word")
                          reads[(lane, address)] = reads.get((lane, address), 0) + 1
                          exact = [a + b for a, b in zip(stored[0], llrs)]
-@@ -660,17 +664,25 @@ class Combiner:
+@@ -663,17 +667,25 @@ class Combiner:
                  entry.live = 0
                  pruned.append((s, c, entry.reps))
                  continue
@@ -230,7 +230,7 @@ index a44856f..fbd67e1 100644
          self.counters["occasions"] += 1
          self.counters["pruned"] += len(pruned)
  
-@@ -678,7 +690,7 @@ class Combiner:
+@@ -681,7 +693,7 @@ class Combiner:
          self.release_words = set()
          if released:
              reps = self.table[(release_slot, released[0])].reps
@@ -239,7 +239,7 @@ index a44856f..fbd67e1 100644
                                    lambda c, e: self.stored_sums(release_slot, c, e), self.saturations)
              self.release_pass = self.pass_count
              release = {"id": self.release_count, "pass": self.pass_count, "candidates": released,
-@@ -687,7 +699,7 @@ class Combiner:
+@@ -690,7 +702,7 @@ class Combiner:
              self.output.extend(beats)
              self.counters["released"] += len(released)
          record = {"pass": self.pass_count, "occasion": self.occasion, "opened": opened, "pruned": pruned,
@@ -248,7 +248,7 @@ index a44856f..fbd67e1 100644
          self.pass_log.append(record)
          self.pass_count += 1
          return record
-@@ -711,7 +723,7 @@ class Combiner:
+@@ -714,7 +726,7 @@ class Combiner:
              lane, address = self.layout.location(slot, c, e, q)
              self.release_words.add((lane, self.sel[lane], address))
              stored = self.banks[lane][self.sel[lane]][address]
@@ -257,7 +257,7 @@ index a44856f..fbd67e1 100644
                      "release reads another word")
              if q == WORDS_PER_CCE - 1:
                  require(stored[0][4:] == [0, 0, 0, 0], "pad sums are not zero")
-@@ -748,6 +760,8 @@ class SimpleCombiner:
+@@ -751,6 +763,8 @@ class SimpleCombiner:
          self.occasion = 0
          self.stream = []
          self.slot_index = 0
@@ -266,7 +266,7 @@ index a44856f..fbd67e1 100644
          self.hypotheses = {}
          self.counters = {"occasions": 0, "released": 0, "pruned": 0, "commits": 0}
          self.release_count = 0
-@@ -801,6 +815,7 @@ class SimpleCombiner:
+@@ -804,6 +818,7 @@ class SimpleCombiner:
      def beat(self, data):
          if not self.stream:
              self.slot_index = (data >> 52) & 0x7FF
@@ -274,7 +274,7 @@ index a44856f..fbd67e1 100644
          self.stream.extend(llrs_of_word(data))
          cfg = self.config
          if len(self.stream) == 8 * max(cfg.dur - 1, 1) * cfg.symbol_words:
-@@ -817,7 +832,7 @@ class SimpleCombiner:
+@@ -823,7 +838,7 @@ class SimpleCombiner:
          if self.occasion % cfg.period == 0 and not self.start_blocked:
              slot = (self.occasion // cfg.period) % START_SLOTS
              for c in cfg.enabled_candidates():
@@ -283,7 +283,7 @@ index a44856f..fbd67e1 100644
          released = []
          release_slot = None
          for (slot, c) in sorted(self.hypotheses):
-@@ -826,25 +841,34 @@ class SimpleCombiner:
+@@ -832,25 +847,34 @@ class SimpleCombiner:
                  del self.hypotheses[(slot, c)]
                  self.counters["pruned"] += 1
                  continue
@@ -332,7 +332,7 @@ index a44856f..fbd67e1 100644
              for c in released:
                  del self.hypotheses[(release_slot, c)]
              self.release_count += 1
-@@ -862,8 +886,8 @@ def config_ops(cfg):
+@@ -868,8 +892,8 @@ def config_ops(cfg):
      return writes + [encode_op(OP_COMMIT)]
  
  
@@ -412,7 +412,7 @@ index 6cc243f..4abb0b9 100644
      .row_base_b     (row_base_b),
      .rel_valid      (rel_valid),
 diff --git a/rtl/scmb_hyp_table.sv b/rtl/scmb_hyp_table.sv
-index b953f07..c563af7 100644
+index b953f07..9dead89 100644
 --- a/rtl/scmb_hyp_table.sv
 +++ b/rtl/scmb_hyp_table.sv
 @@ -11,6 +11,7 @@ module scmb_hyp_table
@@ -427,16 +427,27 @@ index b953f07..c563af7 100644
    logic                 announce;
    logic                 settle;        // cycle after the decision
    logic                 settle_compare;
-+  logic                 erased_settle;  // cycle after an erased decision
++  logic                 prune_held;     // flags not renewed since an erased pass
    logic [10:0]          slot_index;
  
    always_ff @(posedge clk) begin
-@@ -115,17 +117,19 @@ module scmb_hyp_table
+@@ -107,6 +109,7 @@ module scmb_hyp_table
+       announce <= 1'b0;
+       settle <= 1'b0;
+       settle_compare <= 1'b0;
++      prune_held <= 1'b0;
+     end else begin
+       end_pipe <= {end_pipe[END_DELAY-2:0], lane_pass_end};
+       for (int s = 0; s < SLOTS; s++) begin
+@@ -115,12 +118,16 @@ module scmb_hyp_table
        started <= pass_start;
        announce <= started;
        settle <= pass_done;
 -      settle_compare <= settle;
 +      settle_compare <= settle & ~pass_erased;
++      if (settle) begin
++        prune_held <= pass_erased;
++      end
      end
    end
  
@@ -447,29 +458,7 @@ index b953f07..c563af7 100644
        slot_index <= pass_slot_index;
      end
    end
- 
-   assign pass_done = end_pipe[END_DELAY-1];
-+  assign erased_settle = settle & pass_erased;
-   assign cnt_occasion = pass_done;
- 
-   // SLOT ROUTING
-@@ -241,6 +245,7 @@ module scmb_hyp_table
-   // threshold of AL code a grows by its step at each decision and equals
-   // thr_step[a] * reps without a multiplier.
-   logic [SLOTS-1:0][3:0]            reps_next;   // repetitions after the next decision
-+  logic [SLOTS-1:0]                 slot_void;   // deadline next with no repetition combined
-   logic [SLOTS-1:0][3:0]            dl;
-   logic [SLOTS-1:0]                 slot_last;   // next decision reaches R
-   logic [SLOTS-1:0][4:0][19:0]      threshold;
-@@ -249,6 +254,7 @@ module scmb_hyp_table
-     logic counted;
- 
-     assign counted = pass_done & (|live[s*CANDS +: CANDS]);
-+    assign slot_void[s] = slot_last[s] & (reps_next[s] == 4'd1) & (|live[s*CANDS +: CANDS]);
- 
-     always_ff @(posedge clk) begin
-       if (open_slot[s]) begin
-@@ -257,11 +263,13 @@ module scmb_hyp_table
+@@ -257,11 +264,13 @@ module scmb_hyp_table
          slot_last[s] <= reps_limit == 4'd1;
          threshold[s] <= '0;
        end else if (counted) begin
@@ -486,7 +475,7 @@ index b953f07..c563af7 100644
          end
        end
      end
-@@ -302,7 +310,7 @@ module scmb_hyp_table
+@@ -302,7 +311,7 @@ module scmb_hyp_table
          first[h] <= 1'b0;
        end else if (opened) begin
          first[h] <= cand_en[CAND];
@@ -495,25 +484,17 @@ index b953f07..c563af7 100644
          first[h] <= 1'b0;
        end
      end
-@@ -313,6 +321,8 @@ module scmb_hyp_table
+@@ -313,6 +322,9 @@ module scmb_hyp_table
      // after that. The flag then holds for the whole next pass, whose announce
      // comes four cycles after the decision at the earliest. A fresh entry has
      // no repetition and never prunes.
-+    // An erased pass has no metric to compare, and its live entries all had
-+    // the flag clear, so every flag is cleared after it instead.
++    // An erased pass makes no compare, so the flags hold. Each entry that
++    // stays live had its flag clear, and the flags that are set belong to
++    // entries already closed and counted, so the next count is skipped.
      always_ff @(posedge clk) begin
        if (settle) begin
          limit[h] <= threshold[SLOT][cand_code[CAND]];
-@@ -320,7 +330,7 @@ module scmb_hyp_table
-     end
- 
-     always_ff @(posedge clk) begin
--      if (rst || opened) begin
-+      if (rst || opened || erased_settle) begin
-         prune[h] <= 1'b0;
-       end else if (settle_compare) begin
-         prune[h] <= live[h] & less_than(20'(metric_acc[h]), limit[h]);
-@@ -377,6 +387,27 @@ module scmb_hyp_table
+@@ -377,10 +389,31 @@ module scmb_hyp_table
      end
    end
  
@@ -525,7 +506,7 @@ index b953f07..c563af7 100644
 +  logic [3:0] void_part;
 +  logic [2:0] void_count;
 +
-+  assign due_void = pass_erased & (rel_reps == 4'd0);
++  assign due_void = pass_erased & (rel_reps == 4'd1);
 +
 +  always_comb begin
 +    void_part = (rel_mask[3:0] & {4{end_pipe[END_DELAY-8]}})
@@ -541,43 +522,17 @@ index b953f07..c563af7 100644
    always_ff @(posedge clk) begin
      if (rst) begin
        cnt_pruned_n <= '0;
-@@ -388,7 +419,7 @@ module scmb_hyp_table
+-    end else if (end_pipe[END_DELAY-2]) begin
++    end else if (end_pipe[END_DELAY-2] && !prune_held) begin
+       logic [6:0] count;
+       count = '0;
+       for (int s = 0; s < SLOTS; s++) begin
+@@ -388,7 +421,7 @@ module scmb_hyp_table
        end
        cnt_pruned_n <= count;
      end else begin
 -      cnt_pruned_n <= '0;
 +      cnt_pruned_n <= due_void ? 7'(void_count) : '0;
-     end
-   end
- 
-@@ -399,6 +430,7 @@ module scmb_hyp_table
-   logic [SLOTS-1:0] slot_due;
-   logic [1:0]       due_slot;
-   logic [3:0]       due_reps;
-+  logic [SLOTS-1:0][3:0] kept_reps;  // repetitions combined by the decision
- 
-   always_comb begin
-     for (int s = 0; s < SLOTS; s++) begin
-@@ -410,14 +442,20 @@ module scmb_hyp_table
-         due_slot = 2'(s);
-       end
-     end
--    due_reps = reps_next[due_slot];
-+    for (int s = 0; s < SLOTS; s++) begin
-+      kept_reps[s] = reps_next[s] - 4'(pass_erased);
-+    end
-+    due_reps = kept_reps[due_slot];
-   end
- 
-+  // A slot whose repetitions were all erased is due with nothing to release.
-+  // It is found from the slot registers and live bits, not from the due
-+  // slot's count, because that path is long.
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       rel_valid <= 1'b0;
-     end else begin
--      rel_valid <= announce & (|slot_due);
-+      rel_valid <= announce & (|slot_due) & ~(pass_erased & (|slot_void));
      end
    end
  
@@ -666,7 +621,7 @@ index 9452c2c..1e38fc5 100644
    logic [MACROS-1:0]       we;
    logic [MACROS-1:0]       rd_hit;
 diff --git a/rtl/scmb_release.sv b/rtl/scmb_release.sv
-index bb1032b..8aafede 100644
+index bb1032b..5577e82 100644
 --- a/rtl/scmb_release.sv
 +++ b/rtl/scmb_release.sv
 @@ -10,6 +10,7 @@ module scmb_release
@@ -677,20 +632,26 @@ index bb1032b..8aafede 100644
    input  logic [MAX_CCE-1:0][6:0]           k_prefix,
    input  logic [ROW_BITS-1:0]               row_base_b,
  
-@@ -208,6 +209,7 @@ module scmb_release
+@@ -208,6 +209,8 @@ module scmb_release
    release_t pend_rel;
    logic     open_started;
    logic     bank_sel;
 +  logic     bank_after;    // bank_sel after the decision
++  logic     rel_void;      // every repetition of the announced release erased
    logic     read_done;
    logic     cut_now;
    logic     cut_busy;
-@@ -215,11 +217,14 @@ module scmb_release
+@@ -215,11 +218,19 @@ module scmb_release
  
    assign cut_now = pass_start & open_rel.valid & open_rel.decided & (open_rel.age == 2'd1);
  
 +  // The lanes hold their select through an erased pass, so this copy holds too.
 +  assign bank_after = bank_sel ^ ~pass_erased;
++
++  // The table announces before the decision, so an erased deciding pass has
++  // combined one repetition less than announced, and none at all for a void
++  // release, which is dropped here and counted by the table.
++  assign rel_void = pass_erased & (rel_reps == 4'd1);
 +
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -701,7 +662,7 @@ index bb1032b..8aafede 100644
      end
    end
  
-@@ -241,11 +246,11 @@ module scmb_release
+@@ -241,11 +252,11 @@ module scmb_release
        if (pass_done) begin
          if (open_next.valid && !open_next.decided) begin
            open_next.decided = 1'b1;
@@ -715,7 +676,19 @@ index bb1032b..8aafede 100644
          end
        end
  
-@@ -667,7 +672,7 @@ module scmb_release
+@@ -270,9 +281,9 @@ module scmb_release
+       incoming.valid = 1'b1;
+       incoming.slot = rel_slot;
+       incoming.mask = rel_mask;
+-      incoming.reps = rel_reps;
++      incoming.reps = rel_reps - 4'(pass_erased);
+       incoming.slot_index = rel_slot_index;
+-      if (rel_valid) begin
++      if (rel_valid && !rel_void) begin
+         if (!open_next.valid) begin
+           open_next = incoming;
+         end else begin
+@@ -667,7 +678,7 @@ module scmb_release
        issued_row[i] <= head[i].row;
        issued_word13[i] <= head[i].word13;
      end
@@ -761,7 +734,7 @@ index 0e25f5b..9dd048d 100644
                occasion_in_period <= '0;
                period_slot        <= period_slot + 2'd1;
 diff --git a/tb/scmb_tb.sv b/tb/scmb_tb.sv
-index b7cdf38..c837bdf 100644
+index 092730d..cfcdc3e 100644
 --- a/tb/scmb_tb.sv
 +++ b/tb/scmb_tb.sv
 @@ -51,6 +51,7 @@ module scmb_tb;
@@ -780,7 +753,7 @@ index b7cdf38..c837bdf 100644
    int        old_passes_needed;
    int        old_stream_beats;
    int        starts_checked = 0;
-@@ -435,6 +437,7 @@ module scmb_tb;
+@@ -443,6 +445,7 @@ module scmb_tb;
      if (beat_in_occasion == 0) begin
        slot_epoch[int'(data[62:52])] = epoch;
        slot_occasion[int'(data[62:52])] = occasions_in_epoch;
@@ -788,7 +761,7 @@ index b7cdf38..c837bdf 100644
        occasions_in_epoch++;
      end
      if (first_beat_hold) begin
-@@ -772,29 +775,53 @@ module scmb_tb;
+@@ -782,29 +785,53 @@ module scmb_tb;
      return occasions_in_epoch - 1;
    endfunction
  
@@ -854,7 +827,7 @@ index b7cdf38..c837bdf 100644
    endtask
  
    // The request is written while hypotheses are live, and COMMIT is polled in the background while the case
-@@ -1199,6 +1226,52 @@ module scmb_tb;
+@@ -1215,6 +1242,52 @@ module scmb_tb;
      core_reset_and_rerun(0, CORE_RESET_MIN);
    endtask
  
@@ -907,7 +880,7 @@ index b7cdf38..c837bdf 100644
    task automatic ring_reset_in_traffic(longint beats, int length);
      wait (beats_accepted >= beats);
      $display("NOTE cycle %0d: ring reset during traffic", cycle);
-@@ -1388,6 +1461,8 @@ module scmb_tb;
+@@ -1410,6 +1483,8 @@ module scmb_tb;
        case_name[0] = "workload";
      if (!$value$plusargs("alt=%s", case_name[1]))
        case_name[1] = "";
@@ -916,7 +889,7 @@ index b7cdf38..c837bdf 100644
      if (!$value$plusargs("test=%s", test_name))
        test_name = "play";
      if (!$value$plusargs("seed=%d", seed))
-@@ -1430,7 +1505,7 @@ module scmb_tb;
+@@ -1452,7 +1527,7 @@ module scmb_tb;
          meta0[i] = (slot == 0) ? NO_META : meta0[i];
          meta1[i] = (slot == 1) ? NO_META : meta1[i];
        end
@@ -925,7 +898,7 @@ index b7cdf38..c837bdf 100644
        if (slot == 0) begin
          $readmemh({text, "meta.hex"}, meta0);
          $readmemh({text, "ops.hex"}, ops0);
-@@ -1459,6 +1534,7 @@ module scmb_tb;
+@@ -1481,6 +1556,7 @@ module scmb_tb;
        case (test_name)
          "play": test_play();
          "core_reset": test_core_reset();

@@ -79,8 +79,9 @@ workload = "case=workload,test=play,cases=cases"
 [frozen]
 start = "build/scmb/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_ingress.erased[0]$_DFFE_PP_", "u_ingress.erased[1]$_DFFE_PP_", "u_scheduler.pass_erased$_SDFFE_PP0P_"]
-reason = "the three flops of Rev B are new sinks on existing leaf nets of the tree; no cell of the tree is added or moved"
+except = ["u_ingress.erased[0]$_DFFE_PP_", "u_ingress.erased[1]$_DFFE_PP_", "u_scheduler.pass_erased$_SDFFE_PP0P_",
+          "u_hyp_table.prune_held$_SDFFE_PP0P_"]
+reason = "the four flops of Rev B are new sinks on existing leaf nets of the tree; no cell of the tree is added or moved"
 
 # ECO SIZE
 [[goal]]
