@@ -335,6 +335,7 @@ class Patch:
         self.groups_pins = {}
         self.pin_words = {}
         self.harmed = set()
+        self.leaves = set()
 
     # COPIES
     # A net of the revised netlist whose function a net of the final netlist already has is cut there.
@@ -388,7 +389,9 @@ class Patch:
         if word is None:
             return limit
         if inverted:
-            if self.words(net, True) in self.by_word or ("not", net) in self.made:
+            # A new register's complement costs its inverter each time, because its copies would spread over
+            # the die beside the register's own output.
+            if net not in self.leaves and (self.words(net, True) in self.by_word or ("not", net) in self.made):
                 return 0
             return 1 + self.cost(net, False, limit - 1)
         if net in self.made or word in self.by_word:
@@ -464,8 +467,10 @@ class Patch:
         if key in self.made:
             self.mark(self.made[key][1], serve)
             return self.made[key]
-        cell = {"name": f"revb_gate_{len(self.cells)}", "master": "AND2x2_ASAP7_75t_R" if kind == "and"
-                else "OR2x2_ASAP7_75t_R", "pins": {"A": ("base", [net])}, "output": "Y", "copy": None}
+        masters = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R", "xor": "XOR2x2_ASAP7_75t_R",
+                   "nand": "NAND2x2_ASAP7_75t_R", "nor": "NOR2x2_ASAP7_75t_R"}
+        cell = {"name": f"revb_gate_{len(self.cells)}", "master": masters[kind], "pins": {"A": ("base", [net])},
+                "output": "Y", "copy": None}
         self.cells.append(cell)
         reference = ("new", f"revb_net_{len(self.cells) - 1}")
         cell["pins"]["Y"] = reference
@@ -815,8 +820,9 @@ def rectify(final, revised, final_values, revised_values, mask, changed, final_e
 
     # Lazy greedy: a group's count only falls as endpoints are mended, so a stale count is refreshed when it
     # comes to the top and the group is put back if it no longer leads.
-    # The first round takes only options of a few cells, so that a cheap gate on one group is not hidden by a
-    # dear copy on another group that reaches the same endpoints. The second round takes any.
+    # The first round takes only options of a few cells, or of a cell for every eight endpoints that the group
+    # mends, so that a cheap gate on one group is not hidden by a dear copy on another group that reaches the same
+    # endpoints, and a shared enable still comes ahead of the per-bit gates that it saves. The second round takes any.
     def rectify_round(cheap):
         nonlocal wrong
         heap = [(-bin(group_reach(pins) & wrong).count("1"), candidate, group_reach(pins))
@@ -860,7 +866,7 @@ def rectify(final, revised, final_values, revised_values, mask, changed, final_e
                 deferred.append((candidate, bits))
                 continue
             # Options: a net of the revised netlist as it is, or the signal that the pins read now gated by one, with
-            # an AND or an OR gate. The second kind is what a hand-made ECO does with a new condition. Where no
+            # an AND, an OR, an exclusive OR, a NAND or a NOR gate. The second kind is what a hand-made ECO does with a new condition. Where no
             # single net serves as the condition, it may be a gate of a new register's output and another net.
             source = current_source(pins)
             pool = revised_pool([key for index, key, target in reached])
@@ -882,35 +888,46 @@ def rectify(final, revised, final_values, revised_values, mask, changed, final_e
                         options.append((1 + cost(option, inverted), "and", option, inverted))
                     if not need_low & now and not need_low & gate_word and not need_high & ~now & ~gate_word:
                         options.append((1 + cost(option, inverted), "or", option, inverted))
+                    if not ((now ^ gate_word) ^ need_high) & care:
+                        options.append((1 + cost(option, inverted), "xor", option, inverted))
+                    if not ((mask & ~(now & gate_word)) ^ need_high) & care:
+                        options.append((1 + cost(option, inverted), "nand", option, inverted))
+                    if not ((mask & ~(now | gate_word)) ^ need_high) & care:
+                        options.append((1 + cost(option, inverted), "nor", option, inverted))
             if source is not None and not any(price <= 4 for price, kind, option, inverted in options):
                 now = source[1]
-                for kind in ("and", "or"):
-                    if kind == "and" and not need_high & ~now:
-                        ones, zeros = need_high, need_low & now
-                    elif kind == "or" and not need_low & now:
-                        ones, zeros = need_high & ~now, need_low
-                    else:
-                        continue
-                    for first in leaves:
-                        for first_inverted in (False, True):
-                            first_word = revised_values[0][first] ^ (mask if first_inverted else 0)
-                            if kind == "and" and ones & ~first_word:
-                                continue
-                            if kind == "or" and zeros & first_word:
-                                continue
-                            for second in pool:
-                                word = revised_values[0].get(second)
-                                if word is None or second == first:
+                # The condition must be 1 on the ones and 0 on the zeros. An exclusive OR flips the bits that the
+                # pins need changed, which suits a count that steps by one.
+                demands = [("xor", (need_high & ~now) | (need_low & now), (need_high & now) | (need_low & ~now))]
+                if not need_high & ~now:
+                    demands.append(("and", need_high, need_low & now))
+                if not need_low & now:
+                    demands.append(("or", need_high & ~now, need_low))
+                if not need_low & ~now:
+                    demands.append(("nand", need_low, need_high & now))
+                if not need_high & now:
+                    demands.append(("nor", need_low & ~now, need_high))
+                for kind, ones, zeros in demands:
+                    for term_kind in ("and", "or"):
+                        for first in leaves:
+                            for first_inverted in (False, True):
+                                first_word = revised_values[0][first] ^ (mask if first_inverted else 0)
+                                if term_kind == "and" and ones & ~first_word or term_kind == "or" and zeros & first_word:
                                     continue
-                                for second_inverted in (False, True):
-                                    second_word = word ^ (mask if second_inverted else 0)
-                                    if kind == "and" and (ones & ~second_word or zeros & first_word & second_word):
+                                for second in pool:
+                                    word = revised_values[0].get(second)
+                                    if word is None or second == first:
                                         continue
-                                    if kind == "or" and (zeros & second_word or ones & ~first_word & ~second_word):
-                                        continue
-                                    term = (kind, first, first_inverted, second, second_inverted)
-                                    options.append((2 + cost(first, first_inverted) + cost(second, second_inverted),
-                                                    kind, term, False))
+                                    for second_inverted in (False, True):
+                                        second_word = word ^ (mask if second_inverted else 0)
+                                        if term_kind == "and":
+                                            if ones & ~second_word or zeros & first_word & second_word:
+                                                continue
+                                        elif zeros & (first_word | second_word) or ones & ~first_word & ~second_word:
+                                            continue
+                                        term = (term_kind, first, first_inverted, second, second_inverted)
+                                        options.append((2 + cost(first, first_inverted)
+                                                        + cost(second, second_inverted), kind, term, False))
 
             def option_words(kind, option, inverted):
                 found = []
@@ -920,12 +937,20 @@ def rectify(final, revised, final_values, revised_values, mask, changed, final_e
                         word &= values[seed][source[0]]
                     elif kind == "or":
                         word |= values[seed][source[0]]
+                    elif kind == "xor":
+                        word ^= values[seed][source[0]]
+                    elif kind == "nand":
+                        word = mask & ~(word & values[seed][source[0]])
+                    elif kind == "nor":
+                        word = mask & ~(word | values[seed][source[0]])
                     found.append(word)
                 return found
 
             choice = None
-            for price, kind, option, inverted in sorted(options, key=lambda item: (item[0], str(item[2])))[:options_tried]:
-                if cheap is not None and price > cheap:
+            # On equal price a net as it is comes first, because a later group can read it at no cost.
+            for price, kind, option, inverted in sorted(options, key=lambda item: (item[0], item[1] != "net",
+                                                                                    str(item[2])))[:options_tried]:
+                if cheap is not None and price > max(cheap, count // 8):
                     break
                 # The new net must mend the endpoints that it reaches under the second patterns, and may bring no
                 # other endpoint further from its target under either set.
@@ -1124,6 +1149,7 @@ def main():
                           arguments.candidates)
             patch.index(set())
             register_outputs = {}
+            patch.leaves = {revised.instances[revised_registers[key]][1]["QN"] for key in new_registers}
             for key in new_registers:
                 output = revised.instances[revised_registers[key]][1]["QN"]
                 patch.made[output] = ("new", f"revb_q_{len(register_outputs)}")
@@ -1157,11 +1183,13 @@ def main():
                     fail(f"the clock of new register {key} comes from no clock gate and no port")
                 registers.append({"key": key, "name": database, "data": data, "output": register_outputs[key],
                                   "master": f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}", "clock": source})
-            return patch, references, registers, substitutions, left
+            kept = keep_base_buffers(final, patch, references, registers, final_values, final_second)
+            return patch, references, registers, substitutions, left, kept
 
-        patch, references, registers, substitutions, left = build()
+        patch, references, registers, substitutions, left, kept = build()
         note(f"try {attempt}: {substitutions} nets or pins take new functions, {len(left)} endpoints left to their "
              f"own pins, {len(own_pin)} by an earlier check, {len(patch.harmed)} endpoints moved away on the way")
+        note(f"  {kept} buffers or inverters of the base take a new net at their input and keep their loads")
         shared = sorted((entry for entry in patch.log if entry[1] > 1), key=lambda entry: -entry[1])
         dear = sorted((entry for entry in patch.log if entry[4] >= 8), key=lambda entry: -entry[4])
         note(f"  {len(dear)} of them take a copy of 8 or more cells, such as:")
@@ -1256,6 +1284,72 @@ def main():
         handle.write("\n".join(lines) + "\n")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
+
+
+# BASE BUFFERS
+# Where the pins that take one new net are most of the loads of a base buffer or inverter, the buffer takes the new
+# net at its input instead and keeps its place, size and loads. Its other readers keep the old function: a buffer's
+# move to its input net, an inverter's to another net of the old function. The new net then drives one pin where it
+# would have driven the whole load, and a new inverter whose only reader was such an inverter is dropped.
+def keep_base_buffers(final, patch, references, registers, final_values, final_second, least=8, share=0.6):
+    moved = {}
+    for pin, reference in references.items():
+        if pin[0] == "port" or reference[0] != "new":
+            continue
+        old = final.instances[pin[0]][1].get(pin[1])
+        moved.setdefault((old, reference[1]), []).append(pin)
+    outputs = {cell["pins"][cell["output"]][1]: cell for cell in patch.cells}
+    kept = 0
+    for (old, new), pins in sorted(moved.items(), key=lambda item: -len(item[1])):
+        driver = final.gate_driver(old)
+        if driver is None:
+            continue
+        master, connections, _ = final.instances[driver]
+        function = final.library.functions.get(master)
+        if function not in ((("Y", "A"),), (("Y", "!A"),)) or (driver, "A") in references:
+            continue
+        loads = final.loads.get(old, [])
+        rest = [load for load in loads if load not in set(pins)]
+        if len(pins) < least or len(pins) < share * len(loads) or any(pin in ("SI", "SE") for _, pin in rest) \
+                or any(load in references or load[0] == "port" for load in rest):
+            continue
+        if function == (("Y", "A"),):
+            source = ("new", new)
+            keeper = connections["A"]
+        else:
+            cell = outputs.get(new)
+            if cell is None or final.library.functions.get(cell["master"]) != (("Y", "!A"),) \
+                    or cell["pins"]["A"][0] != "new":
+                continue
+            source = cell["pins"]["A"]
+            keeper = None
+        changed = forward_cone(final, list(references) + [(driver, "A")])
+        if keeper is None and rest:
+            word = (final_values.get(old), final_second.get(old))
+            equals = [net for net in patch.by_word.get(word, []) if net not in changed and net != old]
+            if not equals:
+                continue
+            keeper = patch.offer(word)[0] if patch.offer(word)[0] in equals else equals[0]
+        if rest and keeper in changed:
+            continue
+        for pin in pins:
+            del references[pin]
+        references[(driver, "A")] = source
+        for load in rest:
+            references[load] = ("base", [keeper])
+        kept += 1
+    # New cells that no pin reads any more are dropped.
+    while True:
+        read = {reference[1] for reference in references.values() if reference[0] == "new"}
+        read |= {register["data"][1] for register in registers if register["data"][0] == "new"}
+        for cell in patch.cells:
+            read |= {reference[1] for pin, reference in cell["pins"].items()
+                     if pin != cell["output"] and reference[0] == "new"}
+        unused = [cell for cell in patch.cells if cell["pins"][cell["output"]][1] not in read]
+        if not unused:
+            break
+        patch.cells = [cell for cell in patch.cells if cell not in unused]
+    return kept
 
 
 def check(final, revised, patch, references, registers, aliases, width, seed):
