@@ -524,14 +524,17 @@ legalize_new_cells
 
 # LOAD ISOLATION
 # A base net with little setup slack whose new readers stand away from its driver would carry their wire on a
-# path that met timing without it. The new readers get a buffer of their own beside the driver instead.
+# path that met timing without it. The new readers get a buffer of their own beside the driver instead. A net
+# whose new readers are as many as its old ones gets the buffer at a wider margin and at any distance, because
+# their pins alone slow a small driver (a pipeline flop that gained four readers lost 69 ps).
 set isolation_slack 60                          ;# ps; at 100 twice the buffers gave less slack
+set isolation_load_slack 100                    ;# ps
 set isolation_distance [expr {2 * $dbu}]
 set isolation_master [$db findMaster BUFx4_ASAP7_75t_R]
 set isolated 0
 dict for {name _} $tapped_nets {
   if {![dict exists $base_slack $name] || [dict get $base_slack $name] eq "" \
-      || [dict get $base_slack $name] > $isolation_slack} {
+      || [dict get $base_slack $name] > $isolation_load_slack} {
     continue
   }
   set net [$block findNet $name]
@@ -541,14 +544,23 @@ dict for {name _} $tapped_nets {
   }
   set source [iterm_point $driver]
   set readers {}
+  set old_readers 0
   set farthest 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![dict exists $base_cells [[$iterm getInst] getName]]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $base_cells [[$iterm getInst] getName]]} {
+      incr old_readers
+    } else {
       lappend readers $iterm
       set farthest [expr {max($farthest, [distance [iterm_point $iterm] $source])}]
     }
   }
-  if {![llength $readers] || $farthest < $isolation_distance} {
+  set slack [dict get $base_slack $name]
+  set by_distance [expr {$slack <= $isolation_slack && $farthest >= $isolation_distance}]
+  set by_load [expr {[llength $readers] >= max($old_readers, 2)}]
+  if {![llength $readers] || !($by_distance || $by_load)} {
     continue
   }
   set buffer [odb::dbInst_create $block $isolation_master "revb_isolation_$isolated"]
@@ -584,7 +596,12 @@ proc stronger_master {master} {
   return NULL
 }
 
+# A gate with no larger size drives such a load through a buffer beside it, where it is a small size or the
+# load is over six pins.
 set strengthened 0
+set drive_buffers 0
+set drive_cells {}
+set drive_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
@@ -595,21 +612,63 @@ foreach inst $new_cells {
     set ys [lmap point $points {lindex $point 1}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= 4 && $span <= 20 * $dbu} {
+      continue
+    }
     set master [stronger_master [[$inst getMaster] getName]]
-    if {([llength $points] > 4 || $span > 20 * $dbu) && $master ne "NULL"} {
+    if {$master ne "NULL"} {
       $inst swapMaster $master
       incr strengthened
+    } elseif {![[$inst getMaster] isSequential] && ([regexp {x(1|p\d+)_ASAP7} [[$inst getMaster] getName]] \
+              || [llength $points] > 6)} {
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $drive_master "revb_drive_$drive_buffers"]
+      set branch [odb::dbNet_create $block "revb_drive_net_$drive_buffers"]
+      foreach reader [$net getITerms] {
+        if {[$reader isInputSignal]} {
+          $reader disconnect
+          $reader connect $branch
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation {*}[center $inst]
+      $buffer setPlacementStatus PLACED
+      lappend drive_cells $buffer
+      touch $net
+      touch $branch
+      incr drive_buffers
     }
   }
 }
-puts "Rev B: $strengthened new cells take a stronger size"
+set new_cells [concat $new_cells $drive_cells]
+puts "Rev B: $strengthened new cells take a stronger size, and $drive_buffers drive through a buffer"
 legalize_new_cells
 
 # LIMITS
 # Nets that the patch made long or wide get buffers and sizes for their slew and load limits. The rest of the
-# design met them after routing, so the repair is expected to touch only the new nets.
+# design met them after routing, and the estimate ahead of routing would otherwise buffer some base nets again,
+# so every net that no new cell and no rewire touches is held while the repair runs.
+set held_nets {}
+set eco_nets $touched_nets
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set eco_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 estimate_parasitics -placement
 repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 legalize_new_cells
 check_placement -verbose
 
