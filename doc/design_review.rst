@@ -333,3 +333,71 @@ commit. It did not look at gate-level netlists, equivalence, scan, the layout
 timing of the ``pass_erased`` fan-out, 8 or 20 lanes, ring resets with
 erasures, or four-state simulation.
 
+These results were found on the first patch, which cleared every prune flag
+after an erased pass. The patch was then revised to make the ECO smaller:
+the flags now hold after an erased pass and ``prune_held`` skips the next
+prune count, the release unit takes one repetition less for an erased deciding
+pass and drops a release left with none, and the table counts that release's
+entries a quarter of the mask a cycle. The statement above that no prune flag
+stayed set on a closed entry does not hold for the revised patch, by design.
+
+Review of the revised Rev B patch
+---------------------------------
+
+A second reviewer who had not worked on the change reviewed the three revised
+parts, by working cases through the RTL cycle by cycle and by running the Rev B
+bench (16 of 16 items passed) and the patched model on the six erasure runs.
+It found no fault in the RTL. The cases it reported are gaps in the record
+and in coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The results in the Rev B notes still gave the coverage, mutants and
+       size of the first patch.
+     - low
+     - The notes give the figures of the revised patch from its whole
+       sign-off run.
+     - not a test
+   * - 2
+     - No run holds ``prune_held`` over two erased passes in a row while
+       stale flags are set (a pruning pass, then two erased passes, then a
+       combined one). A ``prune_held`` that fell after one pass would count
+       the stale flags twice unseen.
+     - low
+     - Listed as open in the README.
+     - none yet
+   * - 3
+     - No erased pass has both a void close and real prunes, so the void
+       count and the prune count never run in one pass, and no status
+       snapshot falls between the void count and ``dec_pass_done``.
+     - low
+     - Listed as open in the README.
+     - none yet
+
+The reviewer found these to hold, by reasoning from the RTL: after an erased
+pass every set flag is on a closed entry, and every reader of the flags
+(the lanes' read and write, ``deadline``, ``live``) also requires ``live``;
+opening a slot clears its flags on the edge that sets ``live``, and a core
+reset clears the flags, ``prune_held`` and ``pass_erased``; the next pass
+starts two cycles after the decision at the earliest, so its prune count
+always follows the previous ``settle``; a pass's count is skipped exactly when
+the pass before it was erased and made no compare, so no prune is lost or
+counted twice over combined and erased sequences or with two slots live; with
+no due slot the announced mask is zero, and at most one slot is due in a pass;
+a dropped release never enters the open or pending release, so ages, the cut
+rule and the clock requests are unchanged; the release's repetitions and slot
+index are right for an erased deciding pass; the announced mask and count are
+stable over the void count, which never shares a cycle with the prune count,
+and PRUNED can show it from seven cycles after the lanes' pass end, within the
+interface's six cycles ahead of ``dec_pass_done``. It did not write new cases,
+and did not look at coverage, mutants, gate level, equivalence, scan or
+layout.
+

@@ -6,12 +6,15 @@ on the base's final database. We synthesize the patched copy with the base's
 own synthesis step, compare the result with the base's synthesized and final
 netlists, and apply the difference to ``build/scmb/10_final.odb``. The base's
 timing ECO, final and GDS stages then run on the result as ``RUN=scmb_revb``.
-Every figure below comes from one ``make revb-layout`` at commit ``2c4ab26``
-with 4 threads, on the base rebuilt at the RTL freeze ``c4f368f`` and the
-patch of commit ``e0c4e4f`` (whose RTL is that of ``9bdc154``). After
-synthesis (20 s) the run took 5.7 minutes: the difference about 1 minute, the
-ECO stage 43 s (detailed routing 7 s), the timing ECO 24 s, the final stage
-and the GDS merge 3 minutes, and the picture 19 s.
+
+Two attempts have been run to the end. The first (commit ``2c4ab26``) added
+449 cells and missed setup by 0.86 ps. The second (commit ``ecf8ab5``) changed
+the patch and both ECO scripts, and adds 147 cells with setup met. Unless a
+row names the first attempt, every figure below comes from one
+``make revb-layout`` at ``ecf8ab5`` with 4 threads, on the base rebuilt at the
+RTL freeze ``c4f368f`` with the flow of ``bc41900``. The run took 4.8 minutes
+from the difference script to the picture, with the patched synthesis
+already built.
 
 How the patch is found
 ----------------------
@@ -20,25 +23,41 @@ No tool computes the patch. ``scripts/eco_difference.py`` reads the three
 netlists and the Liberty functions, and gives every net a word of 16,384
 random patterns from the same values at the shared leaves: register outputs by
 register name, input ports and macro outputs. The final database implements
-the base netlist at all 25,631 endpoints. Besides the three new flops, 600
-endpoints of the patched netlist (107,510 cells) differ from the base:
+the base netlist at all 25,631 endpoints. Besides the four new flops, 609
+endpoints of the patched netlist (107,419 cells) differ from the base:
 
-- 400 threshold bits, 64 prune flags, 64 ``first`` flags, 16 ``reps_next``
-  bits and 11 slot index bits in the hypothesis table,
+- 400 threshold bits, 64 ``first`` flags, 16 ``reps_next`` bits, 11 slot
+  index bits, 7 prune count bits and ``settle_compare`` in the hypothesis
+  table,
 - 16 ``s1_valid`` and 16 ``sel`` flops in the lanes,
-- the prune count, the release repetitions and valid, ``settle_compare`` and
-  four flops of the release unit.
+- 76 bits of the release unit's open and pending releases, its select copy
+  and the issued bank.
 
 Copying each changed register's fan-in cone took 4,118 gates on the first
 patch, because synthesis maps every changed register's data cone anew. The
 script therefore looks for nets and pins of the final netlist that only
 changed endpoints read, evaluates the endpoints below them with the pins held
 at 0 and at 1, and wires in a net of the patched netlist that has the values
-they need, or the old signal gated with such a net by one AND or OR gate. The
-groups that reach the most wrong endpoints go first, so one new clear or
-enable serves a whole register group. A copy of the final netlist with the
-patch applied must then match the patched netlist at every endpoint under a
-third seed. Here 210 nets or pins took a new function, with 382 gates.
+they need, or the old signal combined with such a net by one AND, OR,
+exclusive OR, NAND or NOR gate. The groups that reach the most wrong endpoints
+go first, and in the first round a group may take one cell for every eight
+endpoints it mends, so one new enable serves a whole register group. Where
+most loads of a base buffer would move to one new net, the buffer takes that
+net at its input instead and keeps its place and loads. A copy of the final
+netlist with the patch applied must then match the patched netlist at every
+endpoint under a third seed. Here 69 nets or pins took a new function, with
+114 gates:
+
+=============================================  =======
+Endpoints served                               Gates
+=============================================  =======
+prune count (void releases counted)            30
+lane selects, lane write valid                 16, 15
+``reps_next``, thresholds, ``first``           10, 7, 5
+release unit (open, pending, issued bank)      12
+slot index, ``settle_compare``                 2, 1
+shared by several groups, new registers' data  16
+=============================================  =======
 
 The stage ``flow/revb_eco.tcl`` removes the fillers, opens an incremental
 global route, creates the cells and rewires the pins, and places each new
@@ -46,59 +65,53 @@ cell at the mean of the pins it serves. The legalizer then runs with every
 other cell locked. Each new flop takes the leaf clock net of the nearest flop
 under the same clock gate, and is spliced into that flop's chain after it.
 Logic that no longer reaches a pin is swept. New gates take the SLVT twin of
-synthesis's choice. A base net with under 60 ps of setup slack in the base
-gives its new readers a buffer beside its driver once they stand over 2 um
-away (46 nets), and a new cell that drives over four pins or a net over 20 um
-takes its x4 size (89 cells). Repair of slew and load limits adds buffers on
-the long new nets, the touched nets lose their wires, and the router finishes
-them.
+synthesis's choice. A base net gives its new readers a buffer beside its
+driver where its base setup slack is under 60 ps and they stand over 2 um
+away, or where its slack is under 100 ps and they are as many as its old
+readers (11 nets). A new cell that drives over four pins or a net over 20 um
+takes its x4 size (24 cells), or, with no larger size, drives through a
+buffer (5 cells). Repair of slew and load limits then runs with every base
+net held that no new cell reads. It put 13 buffers on five nets: the output
+of ``pass_erased`` and its complement, which reach all 16 lanes, and three
+base nets with distant new readers. The touched nets lose their wires, and
+the router finishes them.
 
 Results
 -------
 
-=====================================  ==================  ==================
-Figure                                 Base (``scmb``)     Rev B
-=====================================  ==================  ==================
-Gates and flops of the patch           n/a                 382 and 3
-Buffers for tight nets and limits      n/a                 46 and 18
-Cells added (sign-off frozen check)    n/a                 449
-Cells removed                          n/a                 28
-Cells resized                          n/a                 828
-Cells moved                            n/a                 0
-Nets routed again                      n/a                 884
-Router violations                      0                   0
-Setup, ``func_slow`` (ps)              +12.80              -0.86
-Setup, ``func_fast`` (ps)              +141.99             +141.76
-Hold, ``func_fast`` (ps)               +11.48              +5.72
-Hold, ``func_slow`` (ps)               +26.15              +25.06
-SLVT cells                             282 (0.22%)         1,494 (1.15%)
-=====================================  ==================  ==================
+=====================================  ===============  ===============  ===============
+Figure                                 Base (``scmb``)  Rev B, first     Rev B, second
+                                                        (``2c4ab26``)    (``ecf8ab5``)
+=====================================  ===============  ===============  ===============
+Gates and flops of the patch           n/a              382 and 3        114 and 4
+Buffers for tight nets and limits      n/a              46 and 18        16 and 13
+Cells added (sign-off frozen check)    n/a              449              147
+Cells removed                          n/a              28               7
+Cells resized                          n/a              828              362
+Cells moved                            n/a              0                1
+Nets routed again                      n/a              884              326
+Router violations                      0                0                0
+Setup, ``func_slow`` (ps)              +12.80           -0.86            +13.07
+Setup, ``func_fast`` (ps)              +141.99          +141.76          +141.63
+Hold, ``func_fast`` (ps)               +11.48           +5.72            +11.48
+Hold, ``func_slow`` (ps)               +26.15           +25.06           +26.18
+SLVT cells                             282 (0.22%)      1,494 (1.15%)    761 (0.59%)
+=====================================  ===============  ===============  ===============
 
 Slack is the flow's own, on the final database with extracted wires, in every
 scene of both modes. The counts of the frozen check come from ``signoff run
-signoff/scmb_revb.toml --only frozen,goals --out build/signoff/h3_frozen``.
-The frozen check passed: ports, pins, pin order, outline, and the clock tree
-with the three new flops as allowed sinks. Of the two goals, cells moved passed
-(0 of 400) and cells added missed (449 of 150). Most resized cells took their SLVT
-twins in the base's timing ECO, which needs no new routing (832 swaps, some of
-them on new cells).
+signoff/scmb_revb.toml --only frozen,goals``, with ``--out
+build/signoff/h3_frozen`` for the first attempt and
+``build/signoff/lead_frozen2`` for the second. Both passed the frozen check:
+ports, pins, pin order, outline, and the clock tree with the new flops as
+allowed sinks. In the second, both goals passed (147 of 150 added, 1 of 400
+moved). The one cell moved is a base buffer of a net that repair resized.
+Most resized cells took their SLVT twins in the base's timing ECO, which needs
+no new routing (361 swaps, some of them on new cells).
 
-Ahead of the timing ECO the routed ECO missed setup by 97 ps. One endpoint is
-left after it: the coarse clock gate's enable, from the ``end_pipe[4]`` flop,
-whose output drives four new gates besides its two readers in the base. Timed on ideal clocks
-and without wires, the two synthesized netlists meet the paths that the patch
-changed with similar or larger margins, so the miss is the ECO's wiring and
-placement, not the RTL:
-
-==========================  ==============  ==============
-Endpoint (slack, ps)        Base netlist    Rev B netlist
-==========================  ==============  ==============
-``threshold``               +34.0           +51.5
-coarse clock gate enable    +275.7          +283.3
-``cnt_pruned_n``            +98.8           +95.5
-``rel_valid``               +187.2          +209.0
-``rel_reps``                +105.8          +108.8
-==========================  ==============  ==============
+Ahead of the timing ECO the second attempt missed setup by 73 ps on the
+threshold enables, which pass through the new slot enable and the base's
+buffer tree below it. Two rounds of SLVT swaps left +13.07 ps.
 
 Checks on Rev B
 ---------------
@@ -115,20 +128,21 @@ four-state reset           pass      a copy of the netlist whose ``pass_done_q``
                                      reads the unreset erasure flag
 layout targets             pass      a pin-access report with one macro pin
                                      without access
-routed slack               fail      (Rev B itself, -0.86 ps)
+routed slack               pass      Rev B's own first attempt (-0.86 ps)
 new flops on clock leaves  pass      a copy of the netlist with one new flop on the
                                      root clock net
 macro places               pass      a copy of the DEF with one macro moved 48 nm
-sign-off placement, grid,  pass      (sign-off's own checks, ``--only`` with
-macros, routing                      ``--out build/signoff/h3_layout``)
+sign-off placement, grid,  pass      (sign-off's own checks, ``--only`` on the first
+macros, routing                      attempt, ``--out build/signoff/h3_layout``)
 =========================  ========  ==============================================
 
 The synthesized-netlist proof pairs the registers by name, so it shows that
 the ECO and every earlier layout step left each register's next state as
 synthesis made it. The RTL proof takes the registers free and holds
-``scan_en`` and ``test_mode`` at 0. The two erasure flags joined chain 4
-(3,170 flops, polarity kept) and ``pass_erased`` joined chain 5 (3,169 flops,
-now inverted), as the shift bench read them from the netlist.
+``scan_en`` and ``test_mode`` at 0. The two erasure flags joined chain 4 and
+``pass_erased`` and ``prune_held`` joined chain 5 (3,170 flops each), as the
+shift bench read them from the netlist. Our own checks in the table ran again on
+the second attempt with ``make revb-own-checks`` (1.8 minutes) and passed.
 
 What failed on the way
 ----------------------
@@ -159,21 +173,36 @@ What failed on the way
 - A general timing repair on estimated wires, after the patch was placed,
   touched 31,925 cells and was dropped.
 
-Open
-----
+The second attempt started from the gate counts of the first. Each change was
+judged on the difference script's gate count (40 s) before a layout run:
 
-- Cells added: 449 against the goal of 150. The patch changes far more than
-  the lanes' write enables: the prune flags need a gate an entry, because each
-  entry's flag has its own clear in the base's mapping, and the held
-  thresholds take 160 gates.
-- Setup at ``func_slow``: -0.86 ps at one endpoint, the coarse clock gate's
-  enable.
-- The whole sign-off run of Rev B (below) ran on the ECO stage of ``6c18efe``,
-  before the SLVT gates and stronger sizes of ``2c4ab26``. Those have been run
-  through the flow and the ``--only`` groups above, not through a whole run.
+- Clearing all 64 prune flags after an erased pass took 66 gates, one an
+  entry. Holding the flags and skipping the next prune count with a fourth
+  flop took none beyond that flop and the count's enable.
+- The held thresholds took 158 gates on the step bits, because a cheap gate on
+  each of 80 step bits won the first round against a four-cell enable for 100
+  endpoints. With one cell allowed per eight endpoints mended, they take 7.
+- The release count decremented ahead of the due-slot mux took 39 gates.
+  Taken in the release unit from the announced count, with the void release
+  dropped there as well, it takes 12 for every release-unit change together.
+- A one-cycle count of the void release's mask took 58 gates, and its layout
+  added 187 cells and missed setup by 135 ps. The quarter counts stayed.
+- Gating the four quarter selects with one gate each, so that each pipeline
+  flop drives one new gate, synthesized to 134 gates, because the patched
+  netlist then offered worse cuts for the slot index. The layout added 162
+  cells and missed by 8.2 ps. The first form (114 gates) stayed, and the
+  loaded pipeline flop got an isolation buffer instead: on the first layout
+  of this form, ``end_pipe[4]`` with four new readers lost 69 ps and left the
+  coarse clock gate's enable 0.72 ps short.
+- A new OAI21 of x1 size drove five pins of the threshold enables with a
+  215 ps slew, 9.8 ps short after the timing ECO. New gates with no larger size
+  now drive such loads through a buffer, which left the last endpoint 0.07 ps
+  short, and buffering OA21x2 gates over six pins as well met setup.
+- Repair of slew and load limits buffered the reset tree and other base nets
+  again (4 of 16 buffers). Base nets are now held while it runs.
 
-Whole sign-off run
-------------------
+Whole sign-off run of the first attempt
+---------------------------------------
 
 ``make signoff-revb SIGNOFF_FLAGS=--record`` ran on a clean clone of
 ``6c18efe``, with the base's build of ``bc41900`` copied into it (the base
@@ -211,5 +240,4 @@ flow's inputs had not changed, so no base stage ran again), in 95 minutes at
   flops on clock leaves and macro places passed; routed slack failed
   (-16.42 ps).
 
-The slack and cells-added misses, the gate-level item and Rev B's routed slack
-stand in ``signoff/pending``.
+The second attempt replaced the layout that these misses came from.

@@ -33,6 +33,7 @@ scan hop buffers        16     GDS             +12.82    0           +7.81   n/a
 scmb at ``bc41900``     16     GDS             +12.80    0           +11.48  0 (2)     0    44,897       129,274  ``reclose.rst``
 Rev B at ``6c18efe``    16     GDS (ECO)       -16.42    n/a         +5.77   n/a       0    n/a          129,699  ``eco-revb.rst``
 Rev B at ``2c4ab26``    16     GDS (ECO)       -0.86     n/a         +5.72   n/a       0    n/a          n/a      ``eco-revb.rst``
+Rev B at ``ecf8ab5``    16     GDS (ECO)       +13.07    0           +11.48  n/a       0    44,914       129,414  ``eco-revb.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
