@@ -21,7 +21,7 @@ describe the database as built.
 
 .. generated: revb
 
-Rev B's figures come from ``build/scmb_revb`` at commit ``2c4ab26``, and the base's from
+Rev B's figures come from ``build/scmb_revb`` at commit ``ecf8ab5``, and the base's from
 ``build/scmb`` at commit ``bc41900``.
 
 .. end of generated: revb
@@ -258,7 +258,7 @@ pitch the least distance between two of its pins.
 
 Each of the 257 ``tb_out`` pins stands at the x of its ``tb_in`` pin.
 
-The pins of ``build/scmb_revb/10_final.def`` of commit ``2c4ab26`` are the same, shape for shape.
+The pins of ``build/scmb_revb/10_final.def`` of commit ``ecf8ab5`` are the same, shape for shape.
 
 .. end of generated: pins
 
@@ -286,7 +286,7 @@ tree builder can balance against.
 .. generated: clock
 
 From ``build/scmb/10_final.clock.rpt`` of commit ``bc41900`` and
-``build/scmb_revb/10_final.clock.rpt`` of commit ``2c4ab26``. Arrivals are in ps from the clock pin
+``build/scmb_revb/10_final.clock.rpt`` of commit ``ecf8ab5``. Arrivals are in ps from the clock pin
 to the clock pins of the registers or the macros, with the extracted wires.
 
 .. list-table::
@@ -360,7 +360,7 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - SS
      - ``clk``
      - registers
-     - 22,216
+     - 22,217
      - 426.9
      - 438.8
      - 516.8
@@ -371,27 +371,27 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - macros
      - 36
      - 437.1
-     - 453.8
+     - 453.9
      - 516.8
-     - 79.7
+     - 79.6
    * - Rev B
      - SS
      - ``ring_clk``
      - registers
      - 367
      - 309.2
-     - 318.5
-     - 319.8
-     - 10.6
+     - 319.1
+     - 320.4
+     - 11.2
    * - Rev B
      - FF
      - ``clk``
      - registers
-     - 22,216
-     - 238.7
+     - 22,217
+     - 238.8
      - 250.8
      - 277.8
-     - 39.1
+     - 39.0
    * - Rev B
      - FF
      - ``clk``
@@ -407,9 +407,9 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - registers
      - 367
      - 169.4
-     - 176.6
-     - 178.9
-     - 9.5
+     - 176.8
+     - 179.1
+     - 9.7
 
 .. end of generated: clock
 
@@ -489,7 +489,7 @@ of their slew and load tables, for a first check of the chip's paths.
 .. generated: timing
 
 From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``bc41900`` and
-``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``2c4ab26``, mode ``func``. Each
+``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``ecf8ab5``, mode ``func``. Each
 figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read at
 20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and the
 earliest output at FF.
@@ -541,8 +541,8 @@ earliest output at FF.
    * - Rev B
      - ``eq_valid``
      - ``clk``
-     - -162.4
-     - 205.4
+     - -161.5
+     - 205.3
    * - Rev B
      - ``eq_data``
      - ``clk``
@@ -551,13 +551,13 @@ earliest output at FF.
    * - Rev B
      - ``dec_ready``
      - ``clk``
-     - -133.9
-     - 198.4
+     - -133.5
+     - 198.2
    * - Rev B
      - ``tb_in_valid``
      - ``clk``
-     - -246.6
-     - 205.4
+     - -246.3
+     - 205.3
    * - Rev B
      - ``tb_in_data``
      - ``clk``
@@ -566,12 +566,12 @@ earliest output at FF.
    * - Rev B
      - ``ring_in_valid``
      - ``ring_clk``
-     - 479.3
-     - 133.5
+     - 477.9
+     - 133.8
    * - Rev B
      - ``ring_in_data``
      - ``ring_clk``
-     - 390.4
+     - 390.9
      - 114.6
 
 .. list-table::
@@ -636,8 +636,8 @@ earliest output at FF.
    * - Rev B
      - ``eq_ready``
      - ``clk``
-     - 713.4
-     - 346.1
+     - 713.6
+     - 347.2
    * - Rev B
      - ``dec_valid``
      - ``clk``
@@ -646,28 +646,28 @@ earliest output at FF.
    * - Rev B
      - ``dec_llr``
      - ``clk``
-     - 668.1
-     - 334.7
+     - 668.0
+     - 334.5
    * - Rev B
      - ``dec_desc``
      - ``clk``
-     - 717.3
-     - 343.2
+     - 717.8
+     - 343.1
    * - Rev B
      - ``dec_last``
      - ``clk``
-     - 681.4
-     - 367.4
+     - 681.5
+     - 367.5
    * - Rev B
      - ``dec_pass_done``
      - ``clk``
-     - 719.4
-     - 357.0
+     - 719.3
+     - 356.9
    * - Rev B
      - ``tb_out_valid``
      - ``clk``
-     - 590.4
-     - 314.7
+     - 590.2
+     - 314.6
    * - Rev B
      - ``tb_out_data``
      - ``clk``
@@ -676,21 +676,21 @@ earliest output at FF.
    * - Rev B
      - ``ring_out_valid``
      - ``ring_clk``
-     - 807.4
-     - 309.2
+     - 807.3
+     - 309.5
    * - Rev B
      - ``ring_out_data``
      - ``ring_clk``
-     - 645.9
+     - 647.1
      - 286.5
 
 In ``build/scmb/10_final.setup.rpt`` of commit ``bc41900``, the base's worst path from a through-bus
 input runs from ``tb_in_data[82]`` to ``u_through_bus.stage1[82]`` with +13.9 ps of setup slack at
 SS, against +12.8 ps for the worst path of the block.
 
-In ``build/scmb_revb/10_final.setup.rpt`` of commit ``2c4ab26``, the Rev B's worst path from a
-through-bus input runs from ``tb_in_data[82]`` to ``u_through_bus.stage1[82]`` with +13.5 ps of
-setup slack at SS, against -0.9 ps for the worst path of the block.
+In ``build/scmb_revb/10_final.setup.rpt`` of commit ``ecf8ab5``, the Rev B's worst path from a
+through-bus input runs from ``tb_in_data[82]`` to ``u_through_bus.stage1[82]`` with +13.4 ps of
+setup slack at SS, against +13.1 ps for the worst path of the block.
 
 .. end of generated: timing
 
@@ -749,7 +749,7 @@ netlist.
 
 Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in
 ``build/scmb/10_final.v`` of commit ``bc41900`` and ``build/scmb_revb/10_final.v`` of commit
-``2c4ab26``.
+``ecf8ab5``.
 
 .. list-table::
    :header-rows: 1
@@ -858,8 +858,8 @@ Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flop
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 3,169
-     - yes
+     - 3,170
+     - no
    * - Rev B
      - 6
      - ``scan_in[6]``
@@ -956,9 +956,10 @@ For integration the two revisions differ as follows.
 
 * The ports, pin positions, outline, macros, power grid and clock tree are
   the same, because the ECO keeps them frozen.
-* The ECO adds at most 150 cells and moves at most 400, next to the lane
-  control logic. Its new flops join existing clock-gate leaves and scan
-  chains, so the chain lengths change.
+* The ECO adds 147 cells and moves one, against limits of 150 and 400, in
+  the lanes' and the hypothesis table's control logic (run record *Rev B ECO on
+  the routed base*). Its four new flops join existing clock-gate leaves and scan chains 4
+  and 5, so those chains are two flops longer.
 * Each revision has its own netlist, GDS, SPEF and timing models, and Rev B is
   signed off on its own configuration to the same limits. A chip built with
   one revision must use that revision's views throughout.
@@ -1030,7 +1031,7 @@ gave ``clk`` and ``ring_clk`` a driving cell, it failed on both ports. Without
 .. generated: checks
 
 From the timing models in ``build/scmb/views/`` of commit ``bc41900`` and ``build/scmb_revb/views/``
-of commit ``2c4ab26``, read as the check reads them.
+of commit ``ecf8ab5``, read as the check reads them.
 
 .. list-table::
    :header-rows: 1
