@@ -110,8 +110,8 @@ occasion.
 Results
 -------
 
-These come from the copy made from the patch of commit ``e0c4e4f`` on the
-base at ``1f92968``, each with its own sign-off output folder.
+These come from the whole sign-off run of the patch of commit ``ecf8ab5``
+(run record *Rev B ECO on the routed base*).
 
 .. list-table::
    :header-rows: 1
@@ -120,19 +120,21 @@ base at ``1f92968``, each with its own sign-off output folder.
    * - Check
      - Result
    * - lock, design, bench
-     - pass, twelve runs in 10.1 s of simulation, combine cycles 169, release
+     - pass, twelve runs in 12.7 s of simulation, combine cycles 169, release
        latency 6
    * - coverage
-     - lines 99.88% (1672 of 1674), branches 99.55% (659 of 662)
+     - lines 99.88% (1,673 of 1,675), branches 99.55% (661 of 664)
    * - mutants
      - 30 of 30 caught, and 18 of 20 in control logic with one more proved
        equivalent; the two survivors (92 and 102) are those of the base, which
        the base's mutant record shows to be equivalent
+   * - gate level
+     - 24 of 24 runs, twelve on the synthesized and twelve on the final
+       netlist
 
-The added logic, written as a module of its own between the existing nets and
-synthesized alone, is 62 gates. The three flops come on top. Whole-design
-synthesis of base and copy differs by 3 registers, while its cell count moves
-by up to about 300 with the optimizer's choices in unchanged logic, so it does
+The ECO realizes the change with 114 gates and the four flops. Whole-design
+synthesis of base and copy differs by 4 registers, while its cell count moves
+by a few hundred with the optimizer's choices in unchanged logic, so it does
 not measure the change.
 
 Checks seen to fail
@@ -140,9 +142,9 @@ Checks seen to fail
 
 The patched testbench was run on the unpatched RTL (the base at ``1f92968``)
 with the cases of the copy. The six erasure runs failed and the six base runs
-passed. Each row below removes one part of the change from the patched RTL
-and runs the six erasure runs alone. The runs named failed, and the other
-erasure runs passed.
+passed. Each row below removes one part of the change from the patched RTL of
+the present patch and runs the six erasure runs alone. The runs named failed,
+and the other erasure runs passed.
 
 .. list-table::
    :header-rows: 1

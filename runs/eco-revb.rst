@@ -201,6 +201,48 @@ judged on the difference script's gate count (40 s) before a layout run:
 - Repair of slew and load limits buffered the reset tree and other base nets
   again (4 of 16 buffers). Base nets are now held while it runs.
 
+Whole sign-off run of the second attempt
+----------------------------------------
+
+``make signoff-revb SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2`` ran on a clean clone
+of ``ecf8ab5``, with the base's build copied into it (no base stage ran again),
+in 160 minutes while the base's release run shared the machine. It rebuilt
+the Rev B ECO from the patched synthesis to GDS, the views, and wrote the
+figures to ``runs/signoff.csv``. Excerpts::
+
+    PASS  frozen       6 of 6 items passed, 460 s
+    PASS  equiv        6 of 6 items passed, 695 s
+    PASS  rtl          7 of 7 items passed, 1145 s
+    PASS  bench        16 of 16 items passed, 2158 s
+    FAIL  slack        39 of 40 items passed, 3196 s
+            fail pending/setup/func/SS: nothing fails under the pending row scmb_revb:slack:setup/func/SS: remove the row
+    FAIL  gatesim      24 of 25 items passed, 6017 s
+            fail pending/*: nothing fails under the pending row scmb_revb:gatesim:*: remove the row
+    PASS  mutants      2 of 2 items passed, 9540 s
+    PASS  drc          3 of 3 items passed, 9573 s
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail pending/cells_added: nothing fails under the pending row scmb_revb:goals:cells_added: remove the row
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL scmb_revb (not signed off): 26 passed; failed: gatesim, slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every item of every check passed. The three checks failed only on the open
+items of the first attempt, which ``signoff/pending`` still listed and under
+which nothing failed any more. The rows were removed at ``5759f4d``, and the
+release run of that commit (run record *Release runs*) judged Rev B again.
+
+* Setup +12.78 ps at SS, hold +11.19 ps at FF. Port skew 10.3 ps of 33.9.
+* Cells added 147 of 150, moved 1 of 400; frozen ports, pins, pin order,
+  outline and clock tree passed.
+* Power 174.8 mW, static IR drop 1.30% on VDD and 1.26% on VSS.
+* Coverage 99.88% of lines and 99.55% of branches. Mutants 30 of 30, and 18
+  of 20 in control logic (the base's survivors). Gate level 24 of 24 runs.
+* Router violations 0, DRC deck clean, LVS passed. The RTL check proved 22,555
+  of 22,564 registers' next states and left 9 to random cycles, as in the
+  base.
+* Our own checks on Rev B passed: scan shift, four-state reset, layout
+  targets, routed slack, new flops on clock leaves, macro places and both
+  equivalence proofs.
+
 Whole sign-off run of the first attempt
 ---------------------------------------
 

@@ -84,8 +84,9 @@ Records
   analysis and fix, and the recorded whole sign-off run of ``bc41900``.
 - ``mutants.rst``: the control mutants that survived, and the tests added for
   them.
-- ``eco-revb.rst``: Rev B as an ECO on the routed base, its checks and its
-  whole sign-off run.
+- ``eco-revb.rst``: Rev B as an ECO on the routed base, its two attempts, its
+  checks and its whole sign-off runs.
+- ``release.rst``: the release runs of both revisions.
 - ``signoff.csv``: the main figures of the last recorded run, written by the sign-off
   command (``make signoff SIGNOFF_FLAGS=--record``), which later runs compare
   against. It is not edited by hand.
