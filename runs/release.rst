@@ -1,0 +1,72 @@
+Release runs
+============
+
+Release 1.0 was judged by the sign-off command's release bars (``--release``),
+under which every check runs, nothing may be open and the main figures must lie
+within 2% of ``runs/signoff.csv``. Each revision had its own run on a clean
+clone, with ``build/`` a link to a cache folder that held the base's layout
+stages of an earlier clean run. The stages check the content of their inputs,
+so no base stage ran again.
+
+Base
+----
+
+``make signoff-base SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2`` on a clean clone of
+``1013595`` took 155 minutes. The base's RTL, constraints and flow at that
+commit are those of the release commit. Excerpts::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 294 s
+    PASS  lvs          7 of 7 items passed, 1773 s
+    PASS  bench        16 of 16 items passed, 1999 s
+    PASS  coverage     3 of 3 items passed, 2262 s
+    PASS  slack        39 of 39 items passed, 3690 s
+    PASS  ir           2 of 2 items passed, 3897 s
+    PASS  gatesim      24 of 24 items passed, 6762 s
+    PASS  routing      6 of 6 items passed, 7427 s
+    PASS  mutants      2 of 2 items passed, 9139 s
+    PASS  drc          3 of 3 items passed, 9164 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* Setup +11.75 ps at SS, hold +11.19 ps at FF. Port skew 10.2 ps of 33.9.
+* Power 174.7 mW, static IR drop 1.30% on VDD and 1.26% on VSS.
+* Coverage 99.88% of lines (1,660 of 1,662) and 99.39% of branches (654 of
+  658). Mutants 30 of 30, and 18 of 20 in control logic with one more proved
+  equivalent.
+* Router violations 0, DRC deck clean (89,067 markers of the stock cells, as
+  on every ASAP7 block), LVS passed.
+* Our own checks: floorplan, layout targets, routed slack, layout review,
+  scan shift, four-state reset and both equivalence proofs passed.
+
+The figures lie within 2% of those recorded by the whole run of ``bc41900``.
+
+Rev B
+-----
+
+``make signoff-revb SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` on a clean clone of
+``5759f4d``, whose ``runs/signoff.csv`` holds the figures recorded by the whole
+run of ``ecf8ab5`` (run record *Rev B ECO on the routed base*), took 84
+minutes. The inputs of the Rev B stages are the same at both commits, so the
+build folder of the recorded run served and no stage ran again. Excerpts::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 371 s
+    PASS  bench        16 of 16 items passed, 498 s
+    PASS  frozen       6 of 6 items passed, 503 s
+    PASS  slack        39 of 39 items passed, 2608 s
+    PASS  gatesim      24 of 24 items passed, 2696 s
+    PASS  drc          3 of 3 items passed, 4918 s
+    PASS  mutants      2 of 2 items passed, 5004 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scmb_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+* Setup +12.78 ps at SS, hold +11.19 ps at FF, the figures of the recorded
+  run. Cells added 147 of 150, moved 1 of 400.
+* Our own checks on Rev B passed: scan shift, four-state reset, layout
+  targets, routed slack, new flops on clock leaves, macro places and both
+  equivalence proofs.
+
+Release 1.0 is commit ``5759f4d``. The commits after it change documents
+only.
