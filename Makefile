@@ -31,13 +31,14 @@ export PLATFORM_DIR THREADS LANES SDC_FILE CELL_FLAVOURS STAGE_HOOKS
 export FLOW_DIR = $(CURDIR)/flow
 export OUT_DIR = $(OUT)
 
-.PHONY: flow synth floorplan scan pdn place picture check-floorplan clean-run FORCE
+.PHONY: flow synth floorplan scan pdn spares place picture check-floorplan clean-run FORCE
 flow: place picture
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 scan: $(OUT)/3_scan.odb
 pdn: $(OUT)/4_pdn.odb
+spares: $(OUT)/4_spares.odb
 place: $(OUT)/5_place.odb
 picture: $(OUT)/5_place.png
 
@@ -57,7 +58,8 @@ $(eval $(call stamp,1_synth,$(SYNTH_RTL) $(SDC_FILES) flow/synth.tcl tools/synth
 $(eval $(call stamp,2_floorplan,$(OUT)/1_synth.v $(SDC_FILES) $(FLOW_BASE) flow/floorplan.tcl,$(CELL_FLAVOURS)))
 $(eval $(call stamp,3_scan,$(OUT)/2_floorplan.odb $(FLOW_BASE) flow/scan.tcl))
 $(eval $(call stamp,4_pdn,$(OUT)/3_scan.odb $(FLOW_BASE) flow/pdn.tcl))
-$(eval $(call stamp,5_place,$(OUT)/4_pdn.odb $(SDC_FILES) $(FLOW_BASE) flow/place.tcl $(wildcard tools/hooks/place*.tcl),$(CELL_FLAVOURS)))
+$(eval $(call stamp,4_spares,$(OUT)/4_pdn.odb $(FLOW_BASE) flow/spares.tcl))
+$(eval $(call stamp,5_place,$(OUT)/4_spares.odb $(SDC_FILES) $(FLOW_BASE) flow/place.tcl $(wildcard tools/hooks/place*.tcl),$(CELL_FLAVOURS)))
 $(eval $(call stamp,5_place_picture,$(OUT)/5_place.def flow/picture.tcl))
 
 $(OUT)/rtl/scmb_pkg.sv: rtl/scmb_pkg.sv
@@ -75,6 +77,12 @@ $(OUT)/%.odb: $(OUT)/%.hash
 $(OUT)/5_place.png: $(OUT)/5_place_picture.hash
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -log $(OUT)/5_place_picture.log flow/picture.tcl > /dev/null
 	$(MAGICK) $@ -filter Box -resize 900x -colors 32 $(OUT)/5_place_small.png
+
+# The spare pool over the floorplan, before placement.
+.PHONY: spares-picture
+spares-picture: $(OUT)/4_spares.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -log $(OUT)/4_spares_picture.log flow/spares_picture.tcl > /dev/null
+	$(MAGICK) $(OUT)/4_spares.png -filter Box -resize 900x -colors 32 $(OUT)/4_spares_small.png
 
 check-floorplan: $(OUT)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(OUT)/5_place.def --settings flow/settings.tcl --platform $(PLATFORM_DIR)
@@ -291,3 +299,4 @@ own-reset_state: reset-sim
 # REV B
 -include eco/revb.mk
 -include eco/layout.mk
+-include eco/revc.mk

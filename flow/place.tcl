@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
-read_stage 4_pdn
+read_stage 4_spares
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25

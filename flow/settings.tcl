@@ -41,3 +41,15 @@ set place_crowded_density 45        ;# percent of that area open to cells during
 set eco_setup_margin 12          ;# ps of setup slack that the routed paths must reach at the slow corner
 set eco_path_count 200           ;# worst paths examined in each round
 set eco_rounds 4
+
+# SPARE CELLS
+set spare_mix {AND2x2 2 OR2x2 1 NAND2x1 1 NOR2x1 1 XOR2x2 1 XNOR2x2 1 AOI21x1 1 OAI21x1 1 AO21x1 1 OA21x2 1 AO22x1 1 INVx1 2 BUFx4f 1}
+set spare_flavour L              ;# the fastest flavour, since a metal-only change can't swap threshold later
+set spare_pitch {36.0 24.0}      ;# grid of cluster points over the middle region, um
+set spare_lane_inset 11.0        ;# lane cluster point inside the channel from its control end, past the ECO room, um
+set spare_radius 5.0             ;# every cell of a cluster within this distance of its point, um
+set spare_ring_area {0.0 0.55 0.52 1.0}  ;# share of the core (x1 y1 x2 y2) where clusters also hold a ring-clock flop
+set spare_reach 45.0             ;# distance for the reach figure of the report, um
+set spare_sample_step 8.0
+set spare_take_distance 20.0     ;# um from its place within which a new gate of a base-layer ECO takes a spare
+set spare_take_readers 4         ;# pins that such a gate may serve
