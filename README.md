@@ -24,7 +24,7 @@ control logic of the hypothesis table, the lanes and the release unit.
 
 ## Status
 
-Release 1.0 is commit `5759f4d` (tag `release-1.0`). Both revisions are
+Release 1.0 is commit `5759f4d`. Both revisions are
 **signed off** at it:
 
 - Base: a release run (`make signoff-base SIGNOFF_FLAGS=--release`) of a clean
