@@ -24,13 +24,15 @@ revb-scan-sim: revb-layout
 revb-reset-sim: revb-layout
 	$(REVB_MAKE) reset-sim
 
+# Liberty functions for the difference script, at the slow corner.
+ECO_LIBERTY = '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*' '$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
+
 ifeq ($(RUN),$(REVB_RUN))
 # ECO STAGE
 # The difference script compares the revised netlist with the base's synthesis and final netlists and writes the
 # patch that the stage applies. The stage writes 9_route, so the base's timing ECO follows it unchanged.
-ECO_LIBERTY = '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*' '$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib'
 $(eval $(call stamp,9_revb,$(OUT)/1_synth.v $(BASE_OUT)/1_synth.v $(BASE_OUT)/10_final.v $(BASE_OUT)/10_final.odb \
-  $(TIMING_SCRIPTS) flow/revb_eco.tcl scripts/eco_difference.py,$(CELL_FLAVOURS)))
+  $(TIMING_SCRIPTS) flow/revb_eco.tcl flow/eco_procs.tcl scripts/eco_difference.py,$(CELL_FLAVOURS)))
 
 $(OUT)/9_route.odb: $(OUT)/9_revb.hash
 	$(PYTHON) scripts/eco_difference.py --base-synth $(BASE_OUT)/1_synth.v --base-final $(BASE_OUT)/10_final.v \
