@@ -110,13 +110,21 @@ def database_name(name):
     return re.sub(r"\s+", "", name)
 
 
+def function_name(master):
+    """A cell's function: its master's name without drive and flavour."""
+    match = re.match(r"^([A-Z]+[0-9]*[A-Z]*?)x[0-9p]+f?_", master)
+    return match.group(1) if match else master
+
+
 class Netlist:
-    def __init__(self, path, top, library):
+    def __init__(self, path, top, library, spares=None):
         self.path = path
         self.library = library
         self.instances = {}
         self.inputs = []
         self.outputs = []
+        self.spares = []
+        self.spare_masters = {}
         text = open(path).read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         text = re.sub(r"//[^\n]*", "", text)
@@ -160,6 +168,8 @@ class Netlist:
                     connections[pin] = plain(net)
             self.instances[plain(name)] = [master, connections, database_name(name)]
         self.connect()
+        if spares:
+            self.drop_unused_spares(spares)
 
     def is_output(self, master, pin):
         kind, functions, _ = self.library.kind(master)
@@ -181,6 +191,26 @@ class Netlist:
 
     def kind(self, name):
         return self.library.kind(self.instances[name][0])[0]
+
+    # A spare serves no function while its gate output has no reader or its flop's data input is on a tie cell.
+    # A spare that an ECO took is logic like any other.
+    def drop_unused_spares(self, prefix):
+        for name, (master, connections, _) in list(self.instances.items()):
+            if not name.startswith(prefix):
+                continue
+            kind, functions, _ = self.library.kind(master)
+            if kind == "register":
+                driver = self.driver.get(connections.get("D"))
+                unused = driver is not None and self.instances[driver[0]][0].startswith("TIE")
+            elif kind == "gate" and not master.startswith("TIE"):
+                unused = not any(self.loads.get(connections.get(pin)) for pin in functions)
+            else:
+                unused = False
+            if unused:
+                self.spares.append(name)
+                self.spare_masters[name] = master
+                del self.instances[name]
+        self.connect()
 
     def registers(self):
         found = {}
@@ -324,6 +354,7 @@ class Patch:
         self.final_values, self.final_second = final_values
         self.mask = mask
         self.candidates = candidates
+        self.prefix = "revb"
         self.rewires = {}
         self.cells = []
         self.made = {}
@@ -336,6 +367,9 @@ class Patch:
         self.pin_words = {}
         self.harmed = set()
         self.leaves = set()
+        self.twins = {}
+        self.copy_roots = set()
+        self.final_registers = final.registers()
 
     # COPIES
     # A net of the revised netlist whose function a net of the final netlist already has is cut there.
@@ -360,6 +394,45 @@ class Patch:
         if inverted:
             return (self.mask & ~first, self.mask & ~second)
         return (first, second)
+
+    # A word that never changed under the patterns is no proof of a constant: an enable that needs many flops
+    # at once is 0 in every pattern. Such a net is cut only at its structural twin, the net at the same pin of
+    # the gate that drives a register of the same name in the final netlist, or else its driver is copied.
+    def constant(self, net, word):
+        if word not in ((0, 0), (self.mask, self.mask)):
+            return False
+        name = self.revised.gate_driver(net)
+        return name is None or not self.revised.instances[name][0].startswith("TIE")
+
+    def twin(self, net):
+        if net in self.twins:
+            return self.twins[net]
+        found = None
+        for gate, pin in self.revised.loads.get(net, []):
+            if self.revised.kind(gate) != "gate":
+                continue
+            master, connections, _ = self.revised.instances[gate]
+            for output in self.revised.library.kind(master)[1]:
+                for register, register_pin in self.revised.loads.get(connections.get(output), []):
+                    key = REGISTER_SUFFIX.sub("", register)
+                    if register_pin != "D" or key not in self.final_registers:
+                        continue
+                    final_name = self.final_registers[key]
+                    driver = self.final.driver.get(self.final.instances[final_name][1].get("D"))
+                    if driver is None or self.final.kind(driver[0]) != "gate":
+                        continue
+                    final_master, final_connections, _ = self.final.instances[driver[0]]
+                    candidate = final_connections.get(pin)
+                    if function_name(final_master) == function_name(master) and candidate is not None and \
+                            (self.final_values.get(candidate), self.final_second.get(candidate)) == self.words(net):
+                        found = candidate
+                        break
+                if found:
+                    break
+            if found:
+                break
+        self.twins[net] = found
+        return found
 
     def rank(self, net):
         # Tie outputs first for constants, then nets with fewer loads.
@@ -394,9 +467,12 @@ class Patch:
             if net not in self.leaves and (self.words(net, True) in self.by_word or ("not", net) in self.made):
                 return 0
             return 1 + self.cost(net, False, limit - 1)
-        if net in self.made or word in self.by_word:
+        if self.constant(net, word):
+            if net in self.made or self.twin(net):
+                return 0
+        elif net in self.made or word in self.by_word:
             return 0
-        if self.words(net, True) in self.by_word:
+        elif self.words(net, True) in self.by_word:
             return 1
         name = self.revised.gate_driver(net)
         if name is None or limit <= 1:
@@ -420,17 +496,27 @@ class Patch:
         word = self.words(net, inverted)
         if word is None:
             fail(f"net {net} of the revised netlist has no value")
-        if word in self.by_word:
+        constant = not inverted and self.constant(net, word)
+        # The data net of an endpoint that a new register reaches is copied, never cut where it stands.
+        forced = not inverted and net in self.copy_roots
+        if constant and self.twin(net) and not forced:
+            twin = self.twin(net)
+            reference = ("base", [other for other in self.by_word.get(word, [twin])
+                                  if self.root(other) == self.root(twin)][:self.candidates] or [twin])
+            self.cut_count += 1
+            self.made[key] = reference
+            return reference
+        if word in self.by_word and not constant and not forced:
             reference = ("base", self.offer(word))
             self.cut_count += 1
             self.made[key] = reference
             return reference
         name = None if inverted else self.revised.gate_driver(net)
         complement = (self.mask & ~word[0], self.mask & ~word[1])
-        if inverted or complement in self.by_word:
+        if inverted or (complement in self.by_word and not constant and not forced):
             source = ("base", self.offer(complement)) \
                 if complement in self.by_word else None
-            cell = {"name": f"revb_inv_{len(self.cells)}", "master": "INVx1_ASAP7_75t_R", "pins": {},
+            cell = {"name": f"{self.prefix}_inv_{len(self.cells)}", "master": "INVx1_ASAP7_75t_R", "pins": {},
                     "output": "Y", "copy": None}
             if source is None:
                 cell["inverts"] = net
@@ -441,10 +527,10 @@ class Patch:
             fail(f"net {net} of the revised netlist is driven by no gate and has no equal in the final netlist")
         else:
             master, connections, _ = self.revised.instances[name]
-            cell = {"name": f"revb_gate_{len(self.cells)}", "master": master, "pins": {},
+            cell = {"name": f"{self.prefix}_gate_{len(self.cells)}", "master": master, "pins": {},
                     "output": self.revised.driver[net][1], "copy": name}
         self.cells.append(cell)
-        reference = ("new", f"revb_net_{len(self.cells) - 1}")
+        reference = ("new", f"{self.prefix}_net_{len(self.cells) - 1}")
         cell["pins"][cell["output"]] = reference
         self.made[key] = reference
         self.mark(reference[1], serve)
@@ -469,10 +555,10 @@ class Patch:
             return self.made[key]
         masters = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R", "xor": "XOR2x2_ASAP7_75t_R",
                    "nand": "NAND2x2_ASAP7_75t_R", "nor": "NOR2x2_ASAP7_75t_R"}
-        cell = {"name": f"revb_gate_{len(self.cells)}", "master": masters[kind], "pins": {"A": ("base", [net])},
+        cell = {"name": f"{self.prefix}_gate_{len(self.cells)}", "master": masters[kind], "pins": {"A": ("base", [net])},
                 "output": "Y", "copy": None}
         self.cells.append(cell)
-        reference = ("new", f"revb_net_{len(self.cells) - 1}")
+        reference = ("new", f"{self.prefix}_net_{len(self.cells) - 1}")
         cell["pins"]["Y"] = reference
         self.made[key] = reference
         self.mark(reference[1], serve)
@@ -490,10 +576,10 @@ class Patch:
             self.mark(self.made[term][1], serve)
             return self.made[term]
         kind, first, first_inverted, second, second_inverted = term
-        cell = {"name": f"revb_gate_{len(self.cells)}", "master": "AND2x2_ASAP7_75t_R" if kind == "and"
+        cell = {"name": f"{self.prefix}_gate_{len(self.cells)}", "master": "AND2x2_ASAP7_75t_R" if kind == "and"
                 else "OR2x2_ASAP7_75t_R", "pins": {}, "output": "Y", "copy": None}
         self.cells.append(cell)
-        reference = ("new", f"revb_net_{len(self.cells) - 1}")
+        reference = ("new", f"{self.prefix}_net_{len(self.cells) - 1}")
         cell["pins"]["Y"] = reference
         self.made[term] = reference
         self.mark(reference[1], serve)
@@ -1034,6 +1120,9 @@ def main():
     parser.add_argument("--width", type=int, default=16384, help="random patterns per net")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--candidates", type=int, default=12, help="equal nets offered for each cut")
+    parser.add_argument("--prefix", default="revb", help="start of the names of new cells and nets")
+    parser.add_argument("--spares-only", action="store_true", help="build every new gate from the spares' functions")
+    parser.add_argument("--spares", default="spare_", help="name prefix of the spare cells, which serve no function")
     arguments = parser.parse_args()
 
     libraries = sorted({path for pattern in arguments.liberty for path in glob.glob(pattern)})
@@ -1041,7 +1130,7 @@ def main():
         fail("no Liberty files")
     library = Library(read_liberty(libraries))
     base = Netlist(arguments.base_synth, arguments.top, library)
-    final = Netlist(arguments.base_final, arguments.top, library)
+    final = Netlist(arguments.base_final, arguments.top, library, arguments.spares)
     revised = Netlist(arguments.revised, arguments.top, library)
     report = []
 
@@ -1050,6 +1139,8 @@ def main():
         report.append(line)
 
     note(f"netlists: base {len(base.instances)} cells, final {len(final.instances)}, revised {len(revised.instances)}")
+    if final.spares:
+        note(f"spare cells of the final netlist, left out: {len(final.spares)}")
 
     # REGISTERS
     base_registers = base.registers()
@@ -1132,9 +1223,29 @@ def main():
     # its own pin with a copy of its whole revised cone. When the check finds an endpoint wrong, the choices that
     # reached it are barred and the next try runs on twice the patterns; after two such tries the endpoint is
     # patched at its own pin.
+    # An endpoint that a new register reaches can differ only where the patterns never go, as a register read
+    # needs its command and address at once. Such endpoints are patched at their own pins.
+    reached = set()
+    queue = [revised.instances[revised_registers[key]][1]["QN"] for key in new_registers]
+    while queue:
+        net = queue.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for load, pin in revised.loads.get(net, []):
+            if revised.kind(load) == "gate":
+                master, connections, _ = revised.instances[load]
+                queue.extend(connections[output] for output in revised.library.kind(master)[1]
+                             if output in connections)
+    structural = [key for key, (net, _) in sorted(revised_ends.items()) if net in reached and key not in changed
+                  and not (key[0] == "register" and key[1] in new_registers)]
+    for key in structural:
+        note(f"  reached by a new register, patched at its pin: {key}")
+    changed.extend(structural)
+
     unchanged_nets = [final_ends[key][0] for key in final_ends if key not in changed and key in revised_ends]
     frozen = backward_cone(final, unchanged_nets)
-    own_pin = set()
+    own_pin = set(structural)
     barred = set()
     for attempt in range(1, 6):
         if attempt > 1:
@@ -1147,12 +1258,14 @@ def main():
         def build():
             patch = Patch(revised, final, (revised_values, revised_second), (final_values, final_second), mask,
                           arguments.candidates)
+            patch.prefix = arguments.prefix
+            patch.copy_roots = {revised_ends[key][0] for key in structural}
             patch.index(set())
             register_outputs = {}
             patch.leaves = {revised.instances[revised_registers[key]][1]["QN"] for key in new_registers}
             for key in new_registers:
                 output = revised.instances[revised_registers[key]][1]["QN"]
-                patch.made[output] = ("new", f"revb_q_{len(register_outputs)}")
+                patch.made[output] = ("new", f"{arguments.prefix}_q_{len(register_outputs)}")
                 register_outputs[key] = patch.made[output][1]
             searched = [key for key in changed if key not in own_pin]
             substitutions, left = rectify(final, revised, [final_values, final_second],
@@ -1187,6 +1300,9 @@ def main():
             return patch, references, registers, substitutions, left, kept
 
         patch, references, registers, substitutions, left, kept = build()
+        if arguments.spares_only:
+            pool = {final.spare_masters[name] for name in final.spares}
+            note(f"  {map_to_pool(patch, library, pool)} gates of other functions rebuilt from the spares' functions")
         note(f"try {attempt}: {substitutions} nets or pins take new functions, {len(left)} endpoints left to their "
              f"own pins, {len(own_pin)} by an earlier check, {len(patch.harmed)} endpoints moved away on the way")
         note(f"  {kept} buffers or inverters of the base take a new net at their input and keep their loads")
@@ -1350,6 +1466,130 @@ def keep_base_buffers(final, patch, references, registers, final_values, final_s
             break
         patch.cells = [cell for cell in patch.cells if cell not in unused]
     return kept
+
+
+# POOL MAPPING
+# For a metal-only change every new gate must be one of the spares' functions. A gate of another function is
+# rebuilt from AND2, OR2, AO21, AO22 and inverters: its inputs are merged where they share a net, its truth
+# table is covered by prime implicants, of the function or of its complement, and the products are ORed
+# pairwise.
+def prime_cover(table, count):
+    ones = [row for row in range(1 << count) if table >> row & 1]
+    if not ones:
+        return None
+    terms = {(row, 0) for row in ones}
+    primes = set()
+    while terms:
+        merged = set()
+        used = set()
+        for value, dashes in terms:
+            for bit in range(count):
+                if dashes >> bit & 1 or value >> bit & 1:
+                    continue
+                other = (value | 1 << bit, dashes)
+                if other in terms:
+                    merged.add((value, dashes | 1 << bit))
+                    used.add((value, dashes))
+                    used.add(other)
+        primes |= terms - used
+        terms = merged
+
+    def covers(term, row):
+        value, dashes = term
+        return (row & ~dashes) == value
+
+    chosen = []
+    left = set(ones)
+    while left:
+        best = max(sorted(primes), key=lambda term: (sum(1 for row in left if covers(term, row)),
+                                                     bin(term[1]).count("1")))
+        chosen.append(best)
+        left = {row for row in left if not covers(best, row)}
+    return [[(bit, not value >> bit & 1) for bit in range(count) if not dashes >> bit & 1]
+            for value, dashes in chosen]
+
+
+def map_to_pool(patch, library, pool):
+    functions = {function_name(master): master for master in pool}
+    needed = {"AND2", "OR2", "AO21", "AO22", "INV", "BUF"}
+    mapped = 0
+    cells = []
+    for cell in patch.cells:
+        if function_name(cell["master"]) in functions:
+            cells.append(cell)
+            continue
+        if needed - set(functions):
+            fail(f"the spares lack {sorted(needed - set(functions))} to rebuild {cell['master']}")
+        kind, compiled, inputs = library.kind(cell["master"])
+        references = []
+        for pin in inputs:
+            if cell["pins"][pin] not in references:
+                references.append(cell["pins"][pin])
+        count = len(references)
+        rows = 1 << count
+        words = {pin: sum(1 << row for row in range(rows) if row >> references.index(cell["pins"][pin]) & 1)
+                 for pin in inputs}
+        table = compiled[cell["output"]](words, (1 << rows) - 1)
+        plain = prime_cover(table, count)
+        complement = prime_cover(((1 << rows) - 1) & ~table, count)
+        def size(cover, inverted):
+            if cover is None:
+                return 10 ** 6
+            negated = {bit for term in cover for bit, negated in term if negated}
+            reductions = sum(max(0, len(term) - 2) for term in cover)
+            single = 1 if len(cover) == 1 and len(cover[0]) == 2 else 0
+            return len(negated) + reductions + len(cover) - 1 + single + inverted
+        invert = size(complement, 1) < size(plain, 0)
+        cover = complement if invert else plain
+        if cover is None or any(not term for term in cover):
+            fail(f"{cell['name']} ({cell['master']}) is a constant once its inputs are merged")
+        output = cell["pins"][cell["output"]]
+        served = patch.served.get(output[1], set())
+        built = []
+
+        def gate(function, pins):
+            net = ("new", f"{cell['name']}_net_{len(built)}")
+            built.append({"name": f"{cell['name']}_{len(built)}", "master": functions[function],
+                          "pins": dict(pins, Y=net), "output": "Y", "copy": None})
+            patch.served[net[1]] = set(served)
+            return net
+
+        complements = {}
+
+        def literal(bit, negated):
+            if not negated:
+                return references[bit]
+            if bit not in complements:
+                complements[bit] = gate("INV", {"A": references[bit]})
+            return complements[bit]
+
+        terms = [[literal(bit, negated) for bit, negated in term] for term in cover]
+        for index, term in enumerate(terms):
+            while len(term) > 2:
+                term = [gate("AND2", {"A": term[0], "B": term[1]})] + term[2:]
+            terms[index] = term
+        terms.sort(key=len, reverse=True)
+        while len(terms) > 1:
+            first, second = terms.pop(0), terms.pop(0)
+            if len(first) == 2 and len(second) == 2:
+                net = gate("AO22", {"A1": first[0], "A2": first[1], "B1": second[0], "B2": second[1]})
+            elif len(first) == 2:
+                net = gate("AO21", {"A1": first[0], "A2": first[1], "B": second[0]})
+            else:
+                net = gate("OR2", {"A": first[0], "B": second[0]})
+            terms.append([net])
+            terms.sort(key=len, reverse=True)
+        result = terms[0]
+        if len(result) == 2:
+            result = [gate("AND2", {"A": result[0], "B": result[1]})]
+        if invert or not built or result[0] != ("new", f"{cell['name']}_net_{len(built) - 1}"):
+            gate("INV" if invert else "BUF", {"A": result[0]})
+        del patch.served[built[-1]["pins"]["Y"][1]]
+        built[-1]["pins"]["Y"] = output
+        cells.extend(built)
+        mapped += 1
+    patch.cells = cells
+    return mapped
 
 
 def check(final, revised, patch, references, registers, aliases, width, seed):
