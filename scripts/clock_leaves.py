@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--base", required=True, help="final netlist of the base")
     parser.add_argument("--revised", required=True, help="final netlist after the change")
     parser.add_argument("--synth", required=True, help="synthesized netlist of the change, for each flop's clock gate")
+    parser.add_argument("--spares", help="spare report of a metal-only change: the spare flop of each new register")
     arguments = parser.parse_args()
 
     base, base_drivers = read(arguments.base)
@@ -73,6 +74,22 @@ def main():
             base_leaves.setdefault(connections["CLK"], []).append(name)
 
     new_flops = [name for name, (master, _) in revised.items() if REGISTER.match(master) and name not in base]
+    register_of = {}
+    if arguments.spares:
+        # A spare flop that took a register was already a sink of the base's tree, and must stay on its leaf.
+        try:
+            lines = open(arguments.spares).read().splitlines()
+        except OSError as error:
+            fail(f"cannot read {arguments.spares}: {error}")
+        for line in lines:
+            fields = line.split("\t")
+            if fields[0] == "register":
+                if len(fields) != 4 or fields[3] not in revised:
+                    fail(f"unreadable spare line: {line}")
+                register_of[fields[3]] = fields[1].replace("\\", "")
+        if new_flops:
+            fail(f"a metal-only change added flops, such as {new_flops[0]}")
+        new_flops = sorted(register_of)
     if not new_flops:
         fail("the revised netlist has no new flop")
     failures = 0
@@ -81,7 +98,7 @@ def main():
         net = revised[name][1].get("CLK")
         driver = revised_drivers.get(net)
         root = clock_root(net, revised, revised_drivers)
-        synth_net = synth.get(name, (None, {}))[1].get("CLK")
+        synth_net = synth.get(register_of.get(name, name), (None, {}))[1].get("CLK")
         wanted = clock_root(synth_net, synth, synth_drivers) if synth_net else None
         problems = []
         if net not in base_leaves:
@@ -96,6 +113,12 @@ def main():
         for problem in problems:
             print(f"FAIL  {name}: {problem}")
         failures += bool(problems)
+
+    # Every flop of the base keeps its leaf.
+    for name, (master, connections) in sorted(base.items()):
+        if REGISTER.match(master) and name in revised and revised[name][1].get("CLK") != connections.get("CLK"):
+            print(f"FAIL  {name} moved from leaf {connections.get('CLK')} to {revised[name][1].get('CLK')}")
+            failures += 1
 
     # The tree itself is frozen: every cell that drives a base leaf still drives it.
     moved = [net for net in base_leaves if revised_drivers.get(net) != base_drivers.get(net)]
