@@ -9,6 +9,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# SPARE REGISTERS
+# A spare flop that a metal-only change took is named here as the register that it implements, so that the
+# registers pair by name. The list comes from the ECO stage's spare report.
+if {[info exists ::env(EQUIV_RENAME)] && $::env(EQUIV_RENAME) ne ""} {
+  set renames [open $::env(EQUIV_RENAME)]
+  while {[gets $renames line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "register"} {
+      continue
+    }
+    lassign $fields kind register clock spare
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL" || ![$inst rename $register]} {
+      error "spare flop $spare cannot take the name $register"
+    }
+  }
+  close $renames
+}
+
 # PHYSICAL CELLS
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
