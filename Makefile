@@ -152,6 +152,7 @@ views: $(OUT)/views/scmb.lef
 views-all:
 	$(MAKE) views RUN=$(DESIGN)
 	$(MAKE) views RUN=$(DESIGN)_revb
+	$(MAKE) views RUN=$(DESIGN)_revc
 
 $(VIEW_WORK)/inputs.hash: $(VIEW_LAYOUT) FORCE
 	@for file in $(VIEW_DATABASE); do \
@@ -242,6 +243,7 @@ ci:
 	$(MAKE) equiv-layout
 	$(MAKE) equiv-rtl
 	$(MAKE) revb-bench
+	$(MAKE) revc-bench
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then our own checks of what it does not measure. Each of
@@ -250,10 +252,11 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = layout_targets floorplan routed_slack review_layout scan_shift reset_state equivalence_layout equivalence_rtl
 
-.PHONY: signoff signoff-base signoff-revb own-checks $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-base signoff-revb signoff-revc own-checks $(addprefix own-,$(OWN_CHECKS))
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	  $(MAKE) --no-print-directory signoff-revb || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-revb || status=1; \
+	  $(MAKE) --no-print-directory signoff-revc || status=1; exit $$status
 
 signoff-base: layout views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
@@ -264,6 +267,12 @@ signoff-revb: revb-layout
 	$(MAKE) --no-print-directory views RUN=$(DESIGN)_revb
 	signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  status=$$?; $(MAKE) revb-own-checks || status=1; exit $$status
+
+# Rev C: the metal-only ECO on Rev B's final database, its views, its whole sign-off run and its own checks.
+signoff-revc: revc-layout
+	$(MAKE) --no-print-directory views RUN=$(DESIGN)_revc
+	signoff run signoff/$(DESIGN)_revc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  status=$$?; $(MAKE) revc-own-checks || status=1; exit $$status
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \

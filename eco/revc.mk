@@ -1,0 +1,135 @@
+# REV C COPY
+# Rev C is the erasure enable on top of Rev B. The base sources are copied to build/revc/src, patched with
+# Rev B's patch and then Rev C's, and the cases are regenerated there by the patched model.
+REVC_DIR = build/revc
+REVC_SRC = $(REVC_DIR)/src
+REVC_CASES = $(REVC_SRC)/tests/cases
+REVC_JOBS ?= 2
+
+.PHONY: revc revc-model revc-bench revc-coverage revc-mutants
+revc: $(REVC_DIR)/design.json
+
+$(REVC_DIR)/src.hash: eco/revb.patch eco/revc.patch eco/revc.mk $(REVB_BASE) FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/revb.patch eco/revc.patch eco/revc.mk $(REVB_BASE) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A hunk that no longer fits fails here, with no fuzz allowed.
+$(REVC_DIR)/design.json: $(REVC_DIR)/src.hash
+	rm -rf $(REVC_SRC)
+	mkdir -p $(REVC_SRC)
+	cp --parents $(REVB_BASE) $(REVC_SRC)
+	patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - -d $(REVC_SRC) < eco/revb.patch
+	patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - -d $(REVC_SRC) < eco/revc.patch
+	cd $(REVC_SRC) && $(PYTHON) model/gen_cases.py > ../gen_cases.log
+	$(PYTHON) -c 'import json, sys; \
+	  src, cases = sys.argv[1], sys.argv[2]; \
+	  d = json.load(open(src + "/design.json")); \
+	  d["files"] = [src + "/" + f for f in d["files"]]; \
+	  d["model"] = src + "/" + d["model"]; \
+	  b = d["bench"]; \
+	  b["files"] = [src + "/" + f for f in b["files"]]; \
+	  b["data"] = [cases]; \
+	  b["plusargs"] = [a + " +cases=" + cases for a in b["plusargs"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(REVC_SRC) $(REVC_CASES) $@
+
+# The patched model's own checks.
+revc-model: $(REVC_DIR)/design.json
+	cd $(REVC_SRC) && $(PYTHON) model/selftest.py
+
+# SIGN-OFF OF THE PATCHED SOURCES
+revc-bench: $(REVC_DIR)/design.json
+	signoff run signoff/scmb_revc.toml -j $(REVC_JOBS) --only lock,design,bench --out build/signoff/revc_function
+
+revc-coverage: $(REVC_DIR)/design.json
+	signoff run signoff/scmb_revc.toml -j $(REVC_JOBS) --only coverage --out build/signoff/revc_coverage
+
+revc-mutants: $(REVC_DIR)/design.json
+	signoff run signoff/scmb_revc.toml -j $(REVC_JOBS) --only mutants --out build/signoff/revc_mutants
+
+# REV C LAYOUT
+# Rev C is Rev B's final database with the logic of the patched RTL built from the base's spare cells and new
+# wires only. The patched copy is synthesized by the base's own synthesis step, the difference script compares
+# it with Rev B's synthesized and final netlists, and the ECO stage takes a spare for every new gate and
+# register and routes the touched nets. It writes 9_eco, so the base flow's final, GDS and picture stages
+# follow it and the timing ECO, which swaps thresholds, does not run.
+REVC_RUN = $(DESIGN)_revc
+REVC_OUT = build/$(REVC_RUN)
+REVC_START ?= $(REVB_OUT)
+REVC_RTL_FILES = $(addprefix $(REVC_SRC)/,$(shell cat rtl/files.f))
+REVC_MAKE = $(MAKE) --no-print-directory RUN=$(REVC_RUN) THREADS=$(REVB_THREADS) REVC_START=$(REVC_START) \
+  RTL_FILES="$(REVC_RTL_FILES)"
+
+.PHONY: revc-layout revc-equiv
+revc-layout: revc
+	$(REVC_MAKE) layout
+
+revc-equiv: revc-layout
+	$(REVC_MAKE) equiv-rtl equiv-synth
+
+ifeq ($(RUN),$(REVC_RUN))
+$(eval $(call stamp,9_revc,$(OUT)/1_synth.v $(REVC_START)/1_synth.v $(REVC_START)/10_final.v \
+  $(REVC_START)/10_final.odb $(TIMING_SCRIPTS) flow/revc_eco.tcl flow/eco_procs.tcl scripts/eco_difference.py,$(CELL_FLAVOURS)))
+
+$(OUT)/9_eco.odb: $(OUT)/9_revc.hash
+	$(PYTHON) scripts/eco_difference.py --prefix revc --spares-only \
+	  --base-synth $(REVC_START)/1_synth.v --base-final $(REVC_START)/10_final.v \
+	  --revised $(OUT)/1_synth.v --liberty $(ECO_LIBERTY) --out $(OUT)/9_eco.patch.tcl \
+	  --report $(OUT)/9_eco.patch.rpt > $(OUT)/9_eco.patch.log 2>&1 || { tail -20 $(OUT)/9_eco.patch.log; exit 1; }
+	@grep -E '^(changed|try|gates by)' $(OUT)/9_eco.patch.rpt
+	ECO_BASE_DIR=$(REVC_START) ECO_PATCH=$(OUT)/9_eco.patch.tcl $(LAYOUT) -log $(OUT)/9_eco.log flow/revc_eco.tcl \
+	  > /dev/null || { tail -20 $(OUT)/9_eco.log; exit 1; }
+	@grep -E '^(spares_used|spare_|nets_rerouted|router_violations)' $(OUT)/9_eco.spares.rpt
+
+# In both proofs each spare flop that the ECO took is named as the register it implements, from the stage's
+# spare report, so that the registers pair with the RTL's and the synthesized netlist's.
+export EQUIV_RENAME = $(OUT)/9_eco.spares.rpt
+
+# The final netlist against the synthesized netlist of the patched RTL, register by register.
+.PHONY: equiv-synth
+equiv-synth: $(EQUIV_DIR)/synth.pass
+
+$(EQUIV_DIR)/synth.pass: $(OUT)/1_synth.v $(EQUIV_DATABASE) $(EQUIV_SCRIPTS) $(EQUIV_RENAME)
+	$(EQUIV_CHECK) $(DESIGN) $(OUT)/1_synth.v $(EQUIV_DATABASE) $(EQUIV_DIR)/synth synth
+	touch $@
+endif
+
+# REV C OWN CHECKS
+# Each check of Rev B's set runs on the Rev C files. The clock check takes the spare flops that the ECO used as
+# the new registers, and the macros are held to Rev B's places. A failure is reported and the rest go on.
+REVC_CHECKS = scan_shift reset_state layout_targets routed_slack clock_leaves macro_places equivalence
+
+.PHONY: revc-scan-sim revc-reset-sim revc-own-checks $(addprefix revc-own-,$(REVC_CHECKS))
+revc-scan-sim: revc-layout
+	$(REVC_MAKE) scan-sim
+
+revc-reset-sim: revc-layout
+	$(REVC_MAKE) reset-sim
+
+revc-own-checks: revc-layout
+	@failed=0; for check in $(REVC_CHECKS); do \
+	  $(MAKE) --no-print-directory revc-own-$$check > build/own_revc_$$check.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "pass  $$check"; \
+	  else failed=$$((failed + 1)); echo "FAIL  $$check (build/own_revc_$$check.log)"; tail -5 build/own_revc_$$check.log; fi; \
+	done; echo "Rev C own checks: $$failed failed"; [ $$failed -eq 0 ]
+
+revc-own-scan_shift: revc-scan-sim
+
+revc-own-reset_state: revc-reset-sim
+
+revc-own-layout_targets:
+	$(PYTHON) scripts/layout_targets.py --netlist $(REVC_OUT)/10_final.v --def $(REVC_OUT)/10_final.def \
+	  --pin-access $(REVC_OUT)/9_eco.pin_access.rpt --clock-report $(REVC_OUT)/10_final.clock.rpt \
+	  --settings flow/settings.tcl --sdc 'constraints/*/*.sdc'
+
+revc-own-routed_slack:
+	scripts/routed_slack.sh $(REVC_OUT)/10_final.slack.rpt
+
+revc-own-clock_leaves:
+	$(PYTHON) scripts/clock_leaves.py --base $(REVC_START)/10_final.v --revised $(REVC_OUT)/10_final.v \
+	  --synth $(REVC_OUT)/1_synth.v --spares $(REVC_OUT)/9_eco.spares.rpt
+
+revc-own-macro_places:
+	$(PYTHON) scripts/macro_places.py --base $(REVC_START)/10_final.def --revised $(REVC_OUT)/10_final.def
+
+revc-own-equivalence: revc-equiv
