@@ -35,7 +35,7 @@ $(eval $(call stamp,9_revb,$(OUT)/1_synth.v $(BASE_OUT)/1_synth.v $(BASE_OUT)/10
   $(TIMING_SCRIPTS) flow/revb_eco.tcl flow/eco_procs.tcl scripts/eco_difference.py,$(CELL_FLAVOURS)))
 
 $(OUT)/9_route.odb: $(OUT)/9_revb.hash
-	$(PYTHON) scripts/eco_difference.py --base-synth $(BASE_OUT)/1_synth.v --base-final $(BASE_OUT)/10_final.v \
+	$(PYTHON) scripts/eco_difference.py --prove-cuts "$(SAT_SOLVER)" --base-synth $(BASE_OUT)/1_synth.v --base-final $(BASE_OUT)/10_final.v \
 	  --revised $(OUT)/1_synth.v --liberty $(ECO_LIBERTY) --out $(OUT)/9_route.patch.tcl \
 	  --report $(OUT)/9_route.patch.rpt > $(OUT)/9_route.patch.log 2>&1 || { tail -20 $(OUT)/9_route.patch.log; exit 1; }
 	@grep -E '^(changed|try|gates by)' $(OUT)/9_route.patch.rpt

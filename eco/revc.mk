@@ -61,7 +61,7 @@ REVC_MAKE = $(MAKE) --no-print-directory RUN=$(REVC_RUN) THREADS=$(REVB_THREADS)
   RTL_FILES="$(REVC_RTL_FILES)"
 
 .PHONY: revc-layout revc-equiv
-revc-layout: revc
+revc-layout: revc revb-layout
 	$(REVC_MAKE) layout
 
 revc-equiv: revc-layout
@@ -72,7 +72,7 @@ $(eval $(call stamp,9_revc,$(OUT)/1_synth.v $(REVC_START)/1_synth.v $(REVC_START
   $(REVC_START)/10_final.odb $(TIMING_SCRIPTS) flow/revc_eco.tcl flow/eco_procs.tcl scripts/eco_difference.py,$(CELL_FLAVOURS)))
 
 $(OUT)/9_eco.odb: $(OUT)/9_revc.hash
-	$(PYTHON) scripts/eco_difference.py --prefix revc --spares-only \
+	$(PYTHON) scripts/eco_difference.py --prefix revc --spares-only --prove-cuts "$(SAT_SOLVER)" \
 	  --base-synth $(REVC_START)/1_synth.v --base-final $(REVC_START)/10_final.v \
 	  --revised $(OUT)/1_synth.v --liberty $(ECO_LIBERTY) --out $(OUT)/9_eco.patch.tcl \
 	  --report $(OUT)/9_eco.patch.rpt > $(OUT)/9_eco.patch.log 2>&1 || { tail -20 $(OUT)/9_eco.patch.log; exit 1; }

@@ -4,7 +4,10 @@ import glob
 import gzip
 import heapq
 import random
+import os
 import re
+import shlex
+import subprocess
 import sys
 
 MACROS = {"fakeram_256x64": {"rd_out"}}
@@ -368,6 +371,7 @@ class Patch:
         self.harmed = set()
         self.leaves = set()
         self.twins = {}
+        self.prover = None
         self.copy_roots = set()
         self.final_registers = final.registers()
 
@@ -424,7 +428,7 @@ class Patch:
                     final_master, final_connections, _ = self.final.instances[driver[0]]
                     candidate = final_connections.get(pin)
                     if function_name(final_master) == function_name(master) and candidate is not None and \
-                            (self.final_values.get(candidate), self.final_second.get(candidate)) == self.words(net):
+                            self.same_pins(connections, final_connections):
                         found = candidate
                         break
                 if found:
@@ -433,6 +437,21 @@ class Patch:
                 break
         self.twins[net] = found
         return found
+
+    # Two gates correspond only if every pin reads the same patterns in both netlists. Rare strobes all read
+    # as 0, so a pin that reads a constant word must also read a net at the same pin of an equal gate, which
+    # the ring node's register strobes showed: the write strobes of CTRL and REQUANT are both 0 in every
+    # pattern, and a single pin's word chose the wrong one.
+    def same_pins(self, revised_connections, final_connections):
+        for pin, revised_net in revised_connections.items():
+            if pin not in final_connections:
+                return False
+            final_net = final_connections[pin]
+            word = self.words(revised_net)
+            final_word = (self.final_values.get(final_net), self.final_second.get(final_net))
+            if word is None or final_word != word:
+                return False
+        return True
 
     def rank(self, net):
         # Tie outputs first for constants, then nets with fewer loads.
@@ -455,6 +474,23 @@ class Patch:
         nets = sorted(self.by_word[word], key=self.rank)
         source = self.root(nets[0])
         return [net for net in nets if self.root(net) == source][:self.candidates]
+
+    # With a prover, the best-ranked buffer tree whose function is proved equal (or complementary) is offered.
+    def offer_checked(self, word, net, inverted):
+        if self.prover is None:
+            return self.offer(word)
+        nets = sorted(self.by_word[word], key=self.rank)
+        tried = []
+        for candidate in nets:
+            source = self.root(candidate)
+            if source in tried:
+                continue
+            tried.append(source)
+            if self.prover.equal(net, source, inverted):
+                return [other for other in nets if self.root(other) == source][:self.candidates]
+            if len(tried) >= 6:
+                break
+        return None
 
     def cost(self, net, inverted, limit=64):
         """Cells that a copy of the net would take, counted as a tree and cut off at the limit."""
@@ -499,23 +535,27 @@ class Patch:
         constant = not inverted and self.constant(net, word)
         # The data net of an endpoint that a new register reaches is copied, never cut where it stands.
         forced = not inverted and net in self.copy_roots
-        if constant and self.twin(net) and not forced:
-            twin = self.twin(net)
+        twin = self.twin(net) if constant and not forced else None
+        if twin and (self.prover is None or self.prover.equal(net, twin, False)):
             reference = ("base", [other for other in self.by_word.get(word, [twin])
                                   if self.root(other) == self.root(twin)][:self.candidates] or [twin])
             self.cut_count += 1
             self.made[key] = reference
             return reference
-        if word in self.by_word and not constant and not forced:
-            reference = ("base", self.offer(word))
+        nets = self.offer_checked(word, net, inverted) if word in self.by_word and not constant and not forced \
+            else None
+        if nets:
+            reference = ("base", nets)
             self.cut_count += 1
             self.made[key] = reference
             return reference
         name = None if inverted else self.revised.gate_driver(net)
         complement = (self.mask & ~word[0], self.mask & ~word[1])
-        if inverted or (complement in self.by_word and not constant and not forced):
-            source = ("base", self.offer(complement)) \
-                if complement in self.by_word else None
+        source = None
+        if complement in self.by_word and (inverted or (not constant and not forced)):
+            nets = self.offer_checked(complement, net, not inverted)
+            source = ("base", nets) if nets else None
+        if inverted or source is not None:
             cell = {"name": f"{self.prefix}_inv_{len(self.cells)}", "master": "INVx1_ASAP7_75t_R", "pins": {},
                     "output": "Y", "copy": None}
             if source is None:
@@ -1121,6 +1161,8 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--candidates", type=int, default=12, help="equal nets offered for each cut")
     parser.add_argument("--prefix", default="revb", help="start of the names of new cells and nets")
+    parser.add_argument("--prove-cuts", help="SAT solver command that takes a CNF file and a proof file "
+                        "and exits 10 or 20; every cut is then proved")
     parser.add_argument("--spares-only", action="store_true", help="build every new gate from the spares' functions")
     parser.add_argument("--spares", default="spare_", help="name prefix of the spare cells, which serve no function")
     arguments = parser.parse_args()
@@ -1247,6 +1289,10 @@ def main():
     frozen = backward_cone(final, unchanged_nets)
     own_pin = set(structural)
     barred = set()
+    prover = None
+    if arguments.prove_cuts:
+        prover = CutProver(revised, final, aliases, shlex.split(arguments.prove_cuts),
+                           os.path.dirname(os.path.abspath(arguments.out)))
     for attempt in range(1, 6):
         if attempt > 1:
             width *= 2
@@ -1259,6 +1305,7 @@ def main():
             patch = Patch(revised, final, (revised_values, revised_second), (final_values, final_second), mask,
                           arguments.candidates)
             patch.prefix = arguments.prefix
+            patch.prover = prover
             patch.copy_roots = {revised_ends[key][0] for key in structural}
             patch.index(set())
             register_outputs = {}
@@ -1322,6 +1369,8 @@ def main():
         # endpoint under patterns of another seed, so that no choice rests on a chance agreement.
         wrong = check(final, revised, patch, references, registers, aliases, 2 * width,
                       f"{arguments.seed}-check-{attempt}")
+        if prover:
+            note(f"try {attempt}: cuts proved {prover.proved}, refuted {prover.refuted}")
         note(f"try {attempt}: {len(patch.cells)} gates and {len(registers)} registers added, "
              f"{len(patch.rewires)} pins rewired, {patch.cut_count} cuts, {len(wrong)} endpoints wrong")
         if not wrong:
@@ -1590,6 +1639,127 @@ def map_to_pool(patch, library, pool):
         mapped += 1
     patch.cells = cells
     return mapped
+
+
+# CUT PROOFS
+# Random patterns can't tell apart two nets that differ only where a rare condition holds, such as two register
+# write strobes, each of which needs its command and address at once. With --prove-cuts every cut is checked
+# by a SAT solver first: the fan-in cones of the revised net and of the final net down to register outputs,
+# ports and macro outputs are encoded gate by gate from their Liberty truth tables, and the cut stands only if
+# no assignment of those leaves tells them apart.
+class CutProver:
+    def __init__(self, revised, final, aliases, command, folder, limit=20000):
+        self.sides = {"revised": revised, "final": final}
+        self.aliases = aliases
+        self.command = command
+        self.folder = folder
+        self.limit = limit
+        self.tables = {}
+        self.results = {}
+        self.proved = 0
+        self.refuted = 0
+
+    def table(self, library, master, output):
+        key = (master, output)
+        if key not in self.tables:
+            _, functions, inputs = library.kind(master)
+            rows = 1 << len(inputs)
+            words = {pin: sum(1 << row for row in range(rows) if row >> index & 1) for index, pin in enumerate(inputs)}
+            self.tables[key] = (inputs, functions[output](words, (1 << rows) - 1), rows)
+        return self.tables[key]
+
+    def leaf(self, side, net):
+        netlist = self.sides[side]
+        constant = re.match(r"^\d+'[bh]([01])$", net)
+        if constant:
+            return ("constant", constant.group(1))
+        if net in netlist.inputs:
+            return ("port", net)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return ("undriven", side, net)
+        name, pin = driver
+        kind = netlist.kind(name)
+        if kind == "register":
+            key = REGISTER_SUFFIX.sub("", name)
+            if side == "final":
+                key = self.aliases.get(key, key)
+            return ("register", key, pin)
+        if kind == "gate":
+            return None
+        return (kind, name, pin)
+
+    def equal(self, revised_net, final_net, inverted):
+        key = (revised_net, final_net, inverted)
+        if key in self.results:
+            return self.results[key]
+        variables = {}
+        clauses = []
+
+        def variable(item):
+            if item not in variables:
+                variables[item] = len(variables) + 1
+            return variables[item]
+
+        def encode(side, root):
+            netlist = self.sides[side]
+            stack = [root]
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                if len(seen) > self.limit:
+                    return None
+                leaf = self.leaf(side, net)
+                if leaf is not None:
+                    if leaf[0] == "constant":
+                        clauses.append([variable((side, net)) * (1 if leaf[1] == "1" else -1)])
+                    else:
+                        clauses.append([-variable((side, net)), variable(leaf)])
+                        clauses.append([variable((side, net)), -variable(leaf)])
+                    continue
+                name, output = netlist.driver[net]
+                master, connections, _ = netlist.instances[name]
+                inputs, truth, rows = self.table(netlist.library, master, output)
+                out = variable((side, net))
+                literals = []
+                for pin in inputs:
+                    source = connections.get(pin)
+                    if source is None:
+                        return None
+                    literals.append(variable((side, source)))
+                    stack.append(source)
+                for row in range(rows):
+                    clause = [-literals[index] if row >> index & 1 else literals[index] for index in range(len(inputs))]
+                    clause.append(out if truth >> row & 1 else -out)
+                    clauses.append(clause)
+            return variable((side, root))
+
+        first = encode("revised", revised_net)
+        second = encode("final", final_net)
+        if first is None or second is None:
+            self.results[key] = False
+            return False
+        # The miter: the two nets differ (or agree, for a complement) in some assignment of the leaves.
+        if inverted:
+            clauses.extend([[first, -second], [-first, second]])
+        else:
+            clauses.extend([[first, second], [-first, -second]])
+        path = f"{self.folder}/cut.cnf"
+        with open(path, "w") as handle:
+            handle.write(f"p cnf {len(variables)} {len(clauses)}\n")
+            for clause in clauses:
+                handle.write(" ".join(map(str, clause)) + " 0\n")
+        result = subprocess.run(self.command + [path, f"{self.folder}/cut.lrat"], capture_output=True, text=True)
+        if result.returncode not in (10, 20):
+            fail(f"the SAT solver ended with exit {result.returncode}: {result.stdout[-200:]}{result.stderr[-200:]}")
+        same = result.returncode == 20
+        self.proved += same
+        self.refuted += not same
+        self.results[key] = same
+        return same
 
 
 def check(final, revised, patch, references, registers, aliases, width, seed):
