@@ -1,6 +1,6 @@
 # REV C COPY
-# Rev C is the erasure enable on top of Rev B. The base sources are copied to build/revc/src, patched with
-# Rev B's patch and then Rev C's, and the cases are regenerated there by the patched model.
+# Rev C is the erasure enable on top of Rev B. The base sources are copied to build/revc/src and patched with
+# Rev B's patch and then Rev C's, by the copy rule of eco/revb.mk.
 REVC_DIR = build/revc
 REVC_SRC = $(REVC_DIR)/src
 REVC_CASES = $(REVC_SRC)/tests/cases
@@ -9,29 +9,7 @@ REVC_JOBS ?= 2
 .PHONY: revc revc-model revc-bench revc-coverage revc-mutants
 revc: $(REVC_DIR)/design.json
 
-$(REVC_DIR)/src.hash: eco/revb.patch eco/revc.patch eco/revc.mk $(REVB_BASE) FORCE
-	@mkdir -p $(@D)
-	@sha256sum eco/revb.patch eco/revc.patch eco/revc.mk $(REVB_BASE) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# A hunk that no longer fits fails here, with no fuzz allowed.
-$(REVC_DIR)/design.json: $(REVC_DIR)/src.hash
-	rm -rf $(REVC_SRC)
-	mkdir -p $(REVC_SRC)
-	cp --parents $(REVB_BASE) $(REVC_SRC)
-	patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - -d $(REVC_SRC) < eco/revb.patch
-	patch -p1 -s -N --fuzz=0 --no-backup-if-mismatch -r - -d $(REVC_SRC) < eco/revc.patch
-	cd $(REVC_SRC) && $(PYTHON) model/gen_cases.py > ../gen_cases.log
-	$(PYTHON) -c 'import json, sys; \
-	  src, cases = sys.argv[1], sys.argv[2]; \
-	  d = json.load(open(src + "/design.json")); \
-	  d["files"] = [src + "/" + f for f in d["files"]]; \
-	  d["model"] = src + "/" + d["model"]; \
-	  b = d["bench"]; \
-	  b["files"] = [src + "/" + f for f in b["files"]]; \
-	  b["data"] = [cases]; \
-	  b["plusargs"] = [a + " +cases=" + cases for a in b["plusargs"]]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(REVC_SRC) $(REVC_CASES) $@
+$(eval $(call patched_copy,$(REVC_DIR),eco/revb.patch eco/revc.patch,eco/revb.mk eco/revc.mk))
 
 # The patched model's own checks.
 revc-model: $(REVC_DIR)/design.json

@@ -324,3 +324,32 @@ proc write_chains {path} {
   close $report
   return [list $chained $chain]
 }
+
+# ROUTING OF THE CHANGE
+# Each net whose pins changed loses its wire and is routed again from the updated guides. A routing violation
+# or a macro pin without access stops the stage, with the failed database kept for a look.
+proc route_touched {stage} {
+  set macro_pins_without_access [write_pin_access $::out/$stage.pin_access.rpt]
+  set rerouted 0
+  dict for {name _} $::touched_nets {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer \
+    -output_drc $::out/$stage.drc.rpt
+  set violations [detailed_route_num_drvs]
+  puts "ECO: $rerouted nets routed again, $violations violations left"
+  if {$violations > 0 || $macro_pins_without_access > 0} {
+    write_db $::out/$stage.failed.odb
+    write_def $::out/$stage.failed.def
+    error "$violations routing violations ($::out/$stage.drc.rpt), $macro_pins_without_access macro pins without access"
+  }
+  return [list $rerouted $violations]
+}

@@ -505,32 +505,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# PIN ACCESS
-set macro_pins_without_access [write_pin_access $out/9_route.pin_access.rpt]
-
 # ROUTING
-# Each net whose pins changed loses its wire and is routed again from the updated guides.
-set rerouted 0
-dict for {name _} $touched_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $out/9_route.drc.rpt
-set violations [detailed_route_num_drvs]
-puts "Rev B: $rerouted nets routed again, $violations violations left"
-if {$violations > 0 || $macro_pins_without_access > 0} {
-  write_db $out/9_route.failed.odb
-  write_def $out/9_route.failed.def
-  error "$violations routing violations ($out/9_route.drc.rpt), $macro_pins_without_access macro pins without access"
-}
+lassign [route_touched 9_route] rerouted violations
 
 # The database and DEF are written before extraction, which drops the router's patches.
 write_stage 9_route

@@ -262,31 +262,8 @@ foreach net $old_nets {
   }
 }
 
-# PIN ACCESS
-set macro_pins_without_access [write_pin_access $out/9_eco.pin_access.rpt]
-
 # ROUTING
-# The touched nets lose their wires and are routed again. Nothing else moves.
-set rerouted 0
-dict for {name _} $touched_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $out/9_eco.drc.rpt
-set violations [detailed_route_num_drvs]
-puts "Rev C: $rerouted nets routed again, $violations violations left"
-if {$violations > 0 || $macro_pins_without_access > 0} {
-  write_db $out/9_eco.failed.odb
-  error "$violations routing violations ($out/9_eco.drc.rpt), $macro_pins_without_access macro pins without access"
-}
+lassign [route_touched 9_eco] rerouted violations
 
 # CHANGES
 # Any cell added, removed, moved or swapped fails the stage.
