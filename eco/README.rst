@@ -169,3 +169,136 @@ and the other erasure runs passed.
 
 A hunk that no longer fits the base stops ``make revb``. This was seen with
 one context line of ``scmb_lane.sv`` changed in a copy of the base.
+
+Rev C
+-----
+
+Rev C adds the erasure enable (CTRL bit 1) on top of Rev B. Its changes to the
+RTL, model, testbench and ``design.json`` are one patch, ``eco/revc.patch``,
+which applies with ``patch -p1`` on top of ``eco/revb.patch`` and carries no
+cases either.
+
+``make revc`` copies the base sources to ``build/revc/src``, applies
+``eco/revb.patch`` and then ``eco/revc.patch`` with no fuzz, regenerates the
+cases there with the patched model, and writes ``build/revc/design.json`` in
+the same way as Rev B's. ``signoff/scmb_revc.toml`` points at it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it does
+   * - ``revc``
+     - the patched copy and its cases
+   * - ``revc-model``
+     - the patched model's own checks
+   * - ``revc-bench``
+     - lock, design and testbench checks of the copy
+   * - ``revc-coverage``, ``revc-mutants``
+     - coverage and mutants of the copy
+   * - ``revc-layout``
+     - the metal-only ECO on Rev B's final database, then the base's final,
+       GDS and picture stages as ``RUN=scmb_revc``
+   * - ``revc-equiv``
+     - the final netlist against the patched RTL and, register by register,
+       against the patched synthesis
+   * - ``revc-own-checks``
+     - scan shift, four-state reset, layout targets, routed slack, clock
+       leaves of the spare flops, macro places and equivalence
+   * - ``signoff-revc``
+     - the layout, its views, the whole sign-off run and the own checks
+
+The RTL change adds two flops and a few gates to Rev B:
+
+* ``cfg_t`` gains ``erasure_enable`` as its first field, so every older field
+  keeps its bit index and every register its name. The new registers are
+  ``u_ring_node.config_q[265]`` and ``u_config_cdc.cfg[265]``.
+* The ring node writes the bit with CTRL bit 0, clears it with the other
+  configuration registers and returns it in bit 1 of a CTRL read.
+* The configuration crossing is unchanged, because its load copies the whole
+  record and its core reset clears it.
+* The ingress takes each buffer half's flag as ``eq_data[63]`` of the first
+  beat AND the committed enable, so the ``erased`` flops and all that reads
+  them are Rev B's.
+
+The layout is built from spares alone (``flow/revc_eco.tcl``). The difference
+script runs with ``--spares-only``, so every new gate is one of the pool's
+functions, and with ``--prove-cuts``, so every net that it takes from the
+final netlist is proved equal by a SAT solver. It found 21 gates and the two
+registers. The ECO took 23 spares (both flops from cluster 45), routed 71 nets
+again and ended at +12.34 ps setup and +9.92 ps hold with no cell added,
+removed, moved or resized (``runs/eco-revc.rst``).
+
+
+Rev C testbench runs
+~~~~~~~~~~~~~~~~~~~~
+
+The model takes CTRL bit 1 as the enable, loaded by the commit, and marks an
+occasion erased only if the committed enable is 1 when its first beat
+arrives. A new ring operation (``OP_RING_RESET``) clears the ring's registers
+and leaves the core's configuration. The six erasure cases of Rev B write
+CTRL = 0x03 and keep Rev B's expected output byte for byte, and the base cases
+are unchanged. Three runs replace or extend Rev B's, within the twelve runs
+of the testbench (12.95 s of simulation in all):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Run
+     - Replaces
+     - What it covers
+   * - al1_flagged, hold2_flagged
+     - al1, hold2
+     - bit 63 set on every first beat with the enable 0; the generator
+       requires the output to equal al1's and hold2's, and to differ with the
+       enable 1
+   * - erasure_enable (ring_reset test)
+     - reset (ring_reset test)
+     - the enable on at the first commit, a CTRL write without a commit, a
+       commit that turns it off, one during traffic that turns it on with a
+       flagged first beat taken while it is pending, a ring reset at beat 8 of
+       54 that clears CTRL, and CTRL read back as 0x03, 0x01, 0x00, 0x01 and
+       0x02 (after writing 0xFE)
+   * - sweep with reconfig_erased
+     - sweep with reconfig
+     - the alternative configuration erases occasion 1 with CTRL = 0x03, so
+       the enable crosses with the configuration under resets
+
+The unflagged al1 and hold2 streams are dropped, because the flagged cases have
+the same expected output. The base reset case is still played by the
+min_reset and sweep runs. Results on the copy: model 58 checks passed, bench
+12 of 12, coverage 99.88% of lines and 99.55% of branches, mutants 30 of 30
+and 17 of 20 in control logic. The survivors are the base's two (92 and 102,
+shown equivalent in ``runs/mutants.rst``) and mutant 109, the write mask of
+the flag store on the ingress line that now carries the enable. A probe case
+in which the next occasion's first beat waits with another flag passes on
+that mutant, because the pass takes its flag about two cycles before the beat
+writes. We believe no legal traffic reaches it, but it is not proved.
+
+Each check was seen to fail on a broken copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Copy
+     - Runs that failed
+   * - Rev B's RTL (enable ignored), or the ingress AND removed
+     - al1_flagged, hold2_flagged, erasure_enable
+   * - enable taken from the ring register, not the commit
+     - erasure_enable, sweep
+   * - ring reset does not clear bit 1
+     - erasure_enable, sweep
+   * - read-back bit 1 stuck at 0, or the write takes data bit 2
+     - erasure_enable; every run with CTRL = 0x03
+   * - core copy cleared by the ring reset, never loaded, or never cleared
+     - erasure_enable (and the erasure runs and sweep where it never loads)
+   * - enable loaded at the commit request instead of the load
+     - erasure_enable
+
+A ring reset's clear of bit 1 is seen only by read-back, since any commit that
+turns the block on again writes CTRL. A core reset's clear of the core copy
+can't be seen at the ports, because the block stays disabled until the next
+commit reloads it. The sweep sees the enable cross in one direction only.

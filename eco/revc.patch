@@ -22,7 +22,7 @@ index d6a6f49..8e0c923 100644
      ]
    },
 diff --git model/gen_cases.py model/gen_cases.py
-index 4889f7e..e9e70b2 100644
+index 4889f7e..99cac3f 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -10,8 +10,8 @@ from scmb_model import (
@@ -79,7 +79,7 @@ index 4889f7e..e9e70b2 100644
  def erased_passes(lanes, ops):
      model = Combiner(lanes)
      run_ops(model, ops)
-@@ -682,5 +692,114 @@ CASES.update({
+@@ -682,5 +692,116 @@ CASES.update({
  })
  
  
@@ -117,9 +117,10 @@ index 4889f7e..e9e70b2 100644
 +def case_erasure_enable(lanes):
 +    """The enable turned on and off by commits between occasions. The first configuration has it set, and a
 +    write of CTRL without a commit leaves the next erasure in force. The second clears it, and its flagged
-+    occasions combine while the third's registers, enable set, are written and its commit is requested in
-+    mid-occasion. A ring reset in the third's traffic clears CTRL, and erasures go on until the next commit,
-+    which loads the enable 0. CTRL is read back as 0x03, 0x01, 0x01 and 0x02."""
++    occasions combine while the third's registers, enable set, are written and its commit is requested after a
++    pass start, so that one more first beat is taken while the commit is pending. A ring reset in the third's
++    traffic clears CTRL, and erasures go on until the next commit, which loads the enable 0. CTRL is read back
++    as 0x03, 0x01, 0x01 and 0x02."""
 +    first = Config(enable=1, erasure=1, dur=2, rb12=1, interleaved=1, size_code=0, n_shift=1, reps=2, period=2,
 +                   rq_shift=1)
 +    for c, (code, cce) in enumerate([(0, 0), (0, 3), (1, 0), (1, 2), (2, 0)]):
@@ -161,7 +162,8 @@ index 4889f7e..e9e70b2 100644
 +    # off by a commit, the next configuration written and requested during traffic
 +    ops += changed_writes(second, ring) + [encode_op(OP_COMMIT)]
 +    ops += run(second, 3, flags=(0, 1, 2)) + changed_writes(third, ring)
-+    ops += run(second, 1, flags=(0,)) + split_at(second, 12, [encode_op(OP_COMMIT_REQUEST)], True)
++    ops += run(second, 1, flags=(0,)) + split_at(second, 40, [encode_op(OP_COMMIT_REQUEST)], True)
++    ops += run(second, 1, flags=(0,))
 +
 +    # on, then a ring reset in mid-occasion
 +    ops += run(third, 2, flags=(1,)) + split_at(third, 20, [encode_op(OP_RING_RESET)], False)
