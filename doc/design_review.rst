@@ -401,3 +401,116 @@ interface's six cycles ahead of ``dec_pass_done``. It did not write new cases,
 and did not look at coverage, mutants, gate level, equivalence, scan or
 layout.
 
+
+
+Review of Rev C and the spare pool
+----------------------------------
+
+The Rev C change, the spare-cell plan and the metal-only ECO were reviewed by a
+reviewer who had not worked on them, with the requirements, the specification's
+*Spare cells* and *Rev C change* sections, the interface, the patch, the flow
+scripts and the built layouts of the first Rev C ECO. It simulated netlist
+cones with the kit's cell models and the ingress alone with its own benches.
+The cases below are those it reported, with what we did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case or risk
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - In the first Rev C layout the ring register of the enable loaded on
+       the REQUANT write strobe instead of the CTRL one, so a CTRL write of
+       0x03 left the enable at 0. The difference script had cut the net on
+       its random patterns, under which both strobes look alike.
+     - fault
+     - Every cut of the difference script is now proved equal by a SAT
+       solver over the fan-in cones before it is taken (``--prove-cuts``).
+       The REQUANT cut is refuted and the CTRL decode that bit 0 uses is
+       taken (28 cuts proved, 1 refuted).
+     - the reviewer's cone check on the new netlist (0 mismatches in 7,168
+       patterns), the equivalence proofs of Rev C
+   * - 2
+     - With the block disabled (after a core reset or CTRL enable 0),
+       ``eq_ready`` is still high in the cycle after an enabling load. A first
+       beat taken in that cycle is kept, and the load then clears the beat
+       count, so every later occasion boundary is one beat late. Shown with
+       the ingress alone. This holds in the base and Rev B too.
+     - fault (every revision)
+     - The RTL is frozen for this release, so the interface states the rule
+       that avoids it (the equalizer holds ``eq_valid`` low from the commit
+       request until COMMIT reads 0) as an erratum. The RTL fix
+       (``eq_ready`` gated by ``cfg_load``) waits for a base-layer revision.
+     - none yet, listed as open
+   * - 3
+     - The Rev C netlist was not proved equal to its RTL: the proof ended
+       without an answer, and a rerun stopped on a dont-touch spare.
+     - risk
+     - Unused spares are taken out of the netlist that the proofs read, with
+       each chain closed over its spare flops, and the spare flops that the
+       ECO took are named as their registers in both proofs.
+     - equivalence of Rev C, both steps
+   * - 4
+     - Control mutant 109 (``erased`` write select of the ingress) survived on
+       the changed line.
+     - risk (test)
+     - Listed as a survivor: a probe case with the next first beat waiting and another flag passes on it, because the pass takes its flag two cycles before the beat writes. Believed unreachable, not proved.
+     - none, listed as open
+   * - 5
+     - The crossing entry of the enable names the spare flop that the ECO
+       chose, so a rerun that picks another spare leaves it stale.
+     - risk
+     - The entry names the flop of the current ECO, and the crossings check
+       fails if it matches nothing, so a stale entry cannot pass.
+     - sign-off crossings on Rev C
+   * - 6
+     - Every spare flop hangs on a domain root, so a register behind a clock
+       gate (two of Rev B's four flops) cannot be built metal-only.
+     - risk
+     - Stated as a limit in the specification's *Spare cells*. Spare flops on
+       gated leaves are left for the next base.
+     - none
+   * - 7
+     - The reach figure counts gates of every function before any ECO. Rev C
+       rebuilt the whole read-back cone of CTRL bit 1 (16 gates over seven
+       clusters, two in lane channels) where one or two gates ORed into the
+       old cone would do.
+     - risk
+     - The specification says what the figure counts. The ECO copies the cone
+       of an endpoint that a new register reaches because the random patterns
+       never show it changed. A smaller patch would need patterns that reach
+       the read strobe, and is left open.
+     - none
+   * - 8
+     - The specification placed the ring-clock spares in the middle region,
+       while five of the 17 stand in the north lane channels and at the
+       north-west band end.
+     - documentation
+     - The section now describes the ring area as the settings define it.
+     - none needed
+   * - 9
+     - The Rev C parts table, the placement sentence and the README did not
+       give the measured ECO.
+     - documentation
+     - The specification, ``eco/README.rst``, ``runs/eco-revc.rst`` and the
+       README give the measured figures.
+     - none needed
+   * - 10
+     - ``revc-layout`` did not depend on ``revb-layout``.
+     - risk (minor)
+     - It does now.
+     - none needed
+
+The reviewer found these to hold: both used spare flops stay on their chains
+(``spare_45_ff_ring`` on chain 7, ``spare_45_ff_clk`` on chain 6); both Rev C
+registers take their reset as a synchronous term in their data, as bit 264
+does; an unused spare captures 0 and its output reaches only the next scan
+input; no occasion is buffered across a load, so every flag is taken under one
+committed enable; ``prune_held`` and ``pass_erased`` are safe across a commit;
+no path samples the ring bit while it changes; the ECO adds, moves, resizes and
+swaps no cell; and the new read-back differs from Rev B's only on a CTRL read
+with the enable set. It did not run the sign-off command or any layout.

@@ -21,8 +21,8 @@ describe the database as built.
 
 .. generated: revb
 
-Rev B's figures come from ``build/scmb_revb`` at commit ``ecf8ab5``, and the base's from
-``build/scmb`` at commit ``bc41900``.
+Rev B's figures come from ``build/scmb_revb`` at commit ``5fb44cb``, and the base's from
+``build/scmb`` at commit ``f79fdcc``.
 
 .. end of generated: revb
 
@@ -38,7 +38,7 @@ pin's exact shape.
 
 .. generated: pins
 
-From ``build/scmb/10_final.def`` of commit ``bc41900``. Positions are pin centers in um from the
+From ``build/scmb/10_final.def`` of commit ``f79fdcc``. Positions are pin centers in um from the
 die's lower left corner, along the edge (y on the west and east edges, x on the north and south
 edges). The die is 393.768 by 199.260 um. Order is that of rising bit index along the edge, and
 pitch the least distance between two of its pins.
@@ -258,7 +258,7 @@ pitch the least distance between two of its pins.
 
 Each of the 257 ``tb_out`` pins stands at the x of its ``tb_in`` pin.
 
-The pins of ``build/scmb_revb/10_final.def`` of commit ``ecf8ab5`` are the same, shape for shape.
+The pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb`` are the same, shape for shape.
 
 .. end of generated: pins
 
@@ -285,8 +285,8 @@ tree builder can balance against.
 
 .. generated: clock
 
-From ``build/scmb/10_final.clock.rpt`` of commit ``bc41900`` and
-``build/scmb_revb/10_final.clock.rpt`` of commit ``ecf8ab5``. Arrivals are in ps from the clock pin
+From ``build/scmb/10_final.clock.rpt`` of commit ``f79fdcc`` and
+``build/scmb_revb/10_final.clock.rpt`` of commit ``5fb44cb``. Arrivals are in ps from the clock pin
 to the clock pins of the registers or the macros, with the extracted wires.
 
 .. list-table::
@@ -306,110 +306,110 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - SS
      - ``clk``
      - registers
-     - 22,213
-     - 426.9
-     - 438.5
-     - 516.8
-     - 89.9
+     - 22,285
+     - 389.5
+     - 400.3
+     - 425.4
+     - 35.9
    * - base
      - SS
      - ``clk``
      - macros
      - 36
-     - 437.1
-     - 453.8
-     - 516.8
-     - 79.7
+     - 406.8
+     - 414.4
+     - 425.4
+     - 18.6
    * - base
      - SS
      - ``ring_clk``
      - registers
-     - 367
-     - 309.2
-     - 318.4
-     - 319.8
-     - 10.6
+     - 384
+     - 268.5
+     - 278.4
+     - 283.7
+     - 15.2
    * - base
      - FF
      - ``clk``
      - registers
-     - 22,213
-     - 238.7
-     - 250.6
-     - 277.8
-     - 39.1
+     - 22,285
+     - 213.1
+     - 228.7
+     - 241.8
+     - 28.7
    * - base
      - FF
      - ``clk``
      - macros
      - 36
-     - 250.3
-     - 257.8
-     - 277.8
-     - 27.5
+     - 229.6
+     - 236.4
+     - 241.8
+     - 12.3
    * - base
      - FF
      - ``ring_clk``
      - registers
-     - 367
-     - 169.4
-     - 176.5
-     - 178.8
-     - 9.5
+     - 384
+     - 148.8
+     - 159.7
+     - 164.7
+     - 15.9
    * - Rev B
      - SS
      - ``clk``
      - registers
-     - 22,217
-     - 426.9
-     - 438.8
-     - 516.8
-     - 89.8
+     - 22,289
+     - 389.6
+     - 400.4
+     - 425.6
+     - 36.0
    * - Rev B
      - SS
      - ``clk``
      - macros
      - 36
-     - 437.1
-     - 453.9
-     - 516.8
-     - 79.6
+     - 406.8
+     - 414.5
+     - 425.6
+     - 18.8
    * - Rev B
      - SS
      - ``ring_clk``
      - registers
-     - 367
-     - 309.2
-     - 319.1
-     - 320.4
-     - 11.2
+     - 384
+     - 268.5
+     - 278.4
+     - 283.7
+     - 15.3
    * - Rev B
      - FF
      - ``clk``
      - registers
-     - 22,217
-     - 238.8
-     - 250.8
-     - 277.8
-     - 39.0
+     - 22,289
+     - 213.1
+     - 228.7
+     - 241.8
+     - 28.7
    * - Rev B
      - FF
      - ``clk``
      - macros
      - 36
-     - 250.4
-     - 257.8
-     - 277.8
-     - 27.4
+     - 229.6
+     - 236.4
+     - 241.8
+     - 12.2
    * - Rev B
      - FF
      - ``ring_clk``
      - registers
-     - 367
-     - 169.4
-     - 176.8
-     - 179.1
-     - 9.7
+     - 384
+     - 148.8
+     - 159.7
+     - 164.7
+     - 15.9
 
 .. end of generated: clock
 
@@ -488,8 +488,8 @@ of their slew and load tables, for a first check of the chip's paths.
 
 .. generated: timing
 
-From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``bc41900`` and
-``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``ecf8ab5``, mode ``func``. Each
+From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``f79fdcc`` and
+``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``5fb44cb``, mode ``func``. Each
 figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read at
 20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and the
 earliest output at FF.
@@ -506,73 +506,73 @@ earliest output at FF.
    * - base
      - ``eq_valid``
      - ``clk``
-     - -162.5
-     - 205.4
+     - -115.2
+     - 174.3
    * - base
      - ``eq_data``
      - ``clk``
-     - -192.2
-     - 200.9
+     - -142.9
+     - 172.2
    * - base
      - ``dec_ready``
      - ``clk``
-     - -133.8
-     - 198.0
+     - -67.7
+     - 159.7
    * - base
      - ``tb_in_valid``
      - ``clk``
-     - -246.3
-     - 205.3
+     - -223.8
+     - 187.1
    * - base
      - ``tb_in_data``
      - ``clk``
-     - -230.9
-     - 217.9
+     - -183.8
+     - 195.2
    * - base
      - ``ring_in_valid``
      - ``ring_clk``
-     - 479.3
-     - 133.4
+     - 543.9
+     - 112.8
    * - base
      - ``ring_in_data``
      - ``ring_clk``
-     - 390.2
-     - 114.6
+     - 413.6
+     - 123.6
    * - Rev B
      - ``eq_valid``
      - ``clk``
-     - -161.5
-     - 205.3
+     - -115.3
+     - 174.4
    * - Rev B
      - ``eq_data``
      - ``clk``
-     - -192.3
-     - 200.9
+     - -143.0
+     - 172.2
    * - Rev B
      - ``dec_ready``
      - ``clk``
-     - -133.5
-     - 198.2
+     - -67.7
+     - 159.7
    * - Rev B
      - ``tb_in_valid``
      - ``clk``
-     - -246.3
-     - 205.3
+     - -223.9
+     - 187.2
    * - Rev B
      - ``tb_in_data``
      - ``clk``
-     - -230.9
-     - 217.9
+     - -183.9
+     - 195.2
    * - Rev B
      - ``ring_in_valid``
      - ``ring_clk``
-     - 477.9
-     - 133.8
+     - 543.7
+     - 112.8
    * - Rev B
      - ``ring_in_data``
      - ``ring_clk``
-     - 390.9
-     - 114.6
+     - 413.6
+     - 123.6
 
 .. list-table::
    :header-rows: 1
@@ -586,111 +586,111 @@ earliest output at FF.
    * - base
      - ``eq_ready``
      - ``clk``
-     - 712.9
-     - 346.1
+     - 677.0
+     - 331.8
    * - base
      - ``dec_valid``
      - ``clk``
-     - 730.0
-     - 363.3
+     - 678.8
+     - 325.4
    * - base
      - ``dec_llr``
      - ``clk``
-     - 667.4
-     - 334.3
+     - 615.3
+     - 300.6
    * - base
      - ``dec_desc``
      - ``clk``
-     - 716.9
-     - 342.8
+     - 658.8
+     - 304.9
    * - base
      - ``dec_last``
      - ``clk``
-     - 681.4
-     - 367.4
+     - 619.3
+     - 326.9
    * - base
      - ``dec_pass_done``
      - ``clk``
-     - 718.8
-     - 356.9
+     - 648.9
+     - 319.3
    * - base
      - ``tb_out_valid``
      - ``clk``
-     - 590.2
-     - 314.6
+     - 506.9
+     - 278.3
    * - base
      - ``tb_out_data``
      - ``clk``
-     - 622.4
-     - 293.7
+     - 559.1
+     - 270.1
    * - base
      - ``ring_out_valid``
      - ``ring_clk``
-     - 807.4
-     - 309.2
+     - 574.7
+     - 260.7
    * - base
      - ``ring_out_data``
      - ``ring_clk``
-     - 645.9
-     - 286.5
+     - 565.4
+     - 258.8
    * - Rev B
      - ``eq_ready``
      - ``clk``
-     - 713.6
-     - 347.2
+     - 652.4
+     - 329.5
    * - Rev B
      - ``dec_valid``
      - ``clk``
-     - 730.5
-     - 363.4
+     - 662.8
+     - 325.5
    * - Rev B
      - ``dec_llr``
      - ``clk``
-     - 668.0
-     - 334.5
+     - 615.5
+     - 300.7
    * - Rev B
      - ``dec_desc``
      - ``clk``
-     - 717.8
-     - 343.1
+     - 659.3
+     - 304.9
    * - Rev B
      - ``dec_last``
      - ``clk``
-     - 681.5
-     - 367.5
+     - 619.4
+     - 327.0
    * - Rev B
      - ``dec_pass_done``
      - ``clk``
-     - 719.3
-     - 356.9
+     - 634.4
+     - 319.4
    * - Rev B
      - ``tb_out_valid``
      - ``clk``
-     - 590.2
-     - 314.6
+     - 506.9
+     - 278.3
    * - Rev B
      - ``tb_out_data``
      - ``clk``
-     - 622.5
-     - 293.7
+     - 559.2
+     - 270.2
    * - Rev B
      - ``ring_out_valid``
      - ``ring_clk``
-     - 807.3
-     - 309.5
+     - 574.7
+     - 260.7
    * - Rev B
      - ``ring_out_data``
      - ``ring_clk``
-     - 647.1
-     - 286.5
+     - 565.4
+     - 258.8
 
-In ``build/scmb/10_final.setup.rpt`` of commit ``bc41900``, the base's worst path from a through-bus
-input runs from ``tb_in_data[82]`` to ``u_through_bus.stage1[82]`` with +13.9 ps of setup slack at
-SS, against +12.8 ps for the worst path of the block.
+In ``build/scmb/10_final.setup.rpt`` of commit ``f79fdcc``, the base's worst path from a through-bus
+input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.1 ps of setup slack at SS,
+the worst setup path of the block.
 
-In ``build/scmb_revb/10_final.setup.rpt`` of commit ``ecf8ab5``, the Rev B's worst path from a
-through-bus input runs from ``tb_in_data[82]`` to ``u_through_bus.stage1[82]`` with +13.4 ps of
-setup slack at SS, against +13.1 ps for the worst path of the block.
+In ``build/scmb_revb/10_final.setup.rpt`` of commit ``5fb44cb``, the Rev B's worst path from a
+through-bus input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.2 ps of setup
+slack at SS, the worst setup path of the block.
 
 .. end of generated: timing
 
@@ -748,8 +748,8 @@ netlist.
 .. generated: scan
 
 Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in
-``build/scmb/10_final.v`` of commit ``bc41900`` and ``build/scmb_revb/10_final.v`` of commit
-``ecf8ab5``.
+``build/scmb/10_final.v`` of commit ``f79fdcc`` and ``build/scmb_revb/10_final.v`` of commit
+``5fb44cb``.
 
 .. list-table::
    :header-rows: 1
@@ -767,113 +767,113 @@ Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flop
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - base
      - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - base
      - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - base
      - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 3,167
+     - 3,179
      - yes
    * - base
      - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - base
      - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - base
      - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - base
      - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``ring_clk``
-     - 365
-     - yes
+     - 382
+     - no
    * - Rev B
      - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - Rev B
      - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - Rev B
      - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - Rev B
      - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
-     - 3,167
+     - 3,179
      - yes
    * - Rev B
      - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 3,170
+     - 3,182
      - no
    * - Rev B
      - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 3,170
+     - 3,178
      - no
    * - Rev B
      - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
-     - 3,168
+     - 3,178
      - no
    * - Rev B
      - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``ring_clk``
-     - 365
-     - yes
+     - 382
+     - no
 
 .. end of generated: scan
 
@@ -888,7 +888,7 @@ over the whole core. The static IR-drop run of sign-off fed each supply at its
 
 .. generated: supply
 
-From the supply pins of ``build/scmb/10_final.def`` of commit ``bc41900``. The first stripe's lower
+From the supply pins of ``build/scmb/10_final.def`` of commit ``f79fdcc``. The first stripe's lower
 or left edge is given in um from the die's lower left corner.
 
 .. list-table::
@@ -956,13 +956,33 @@ For integration the two revisions differ as follows.
 
 * The ports, pin positions, outline, macros, power grid and clock tree are
   the same, because the ECO keeps them frozen.
-* The ECO adds 147 cells and moves one, against limits of 150 and 400, in
-  the lanes' and the hypothesis table's control logic (run record *Rev B ECO on
-  the routed base*). Its four new flops join existing clock-gate leaves and scan chains 4
-  and 5, so those chains are two flops longer.
+* The ECO adds 121 cells and takes 57 spare gates of the base, and moves
+  none, against limits of 150 and 400, in the lanes' and the hypothesis
+  table's control logic (run record *Rev B ECO on the routed base*). Its four
+  new flops join existing clock-gate leaves and scan chain 4, which is four
+  flops longer (3,182).
 * Each revision has its own netlist, GDS, SPEF and timing models, and Rev B is
   signed off on its own configuration to the same limits. A chip built with
   one revision must use that revision's views throughout.
+
+
+Rev C
+-----
+
+Rev C is Rev B with an erasure enable, CTRL bit 1, which is 0 after a ring
+reset and takes effect at the next commit. With it 0 the block behaves at its
+ports as the base revision, and with it 1 as Rev B (interface specification,
+section Rev C). It is a metal-only change of Rev B's layout.
+
+* Every cell of Rev B stands where it was with its master, so the ports,
+  pins, outline, macros, power grid, clock tree and base layers are Rev B's.
+  The new logic is 21 spare gates and two spare flops, joined by 71 rerouted
+  nets (run record *Rev C metal-only ECO on Rev B*).
+* The two flops were already sinks of the tree and links of the scan chains,
+  so the chain lengths are Rev B's.
+* Rev C has its own netlist, GDS and SPEF, and timing models written from its
+  database (``make views RUN=scmb_revc``). The table script does not write
+  Rev C's tables yet, so its port timing is given only by its own views.
 
 
 Hand-off views
@@ -970,8 +990,8 @@ Hand-off views
 
 ``make views`` writes the views of the base into ``build/scmb/views/``.
 ``make views RUN=scmb_revb`` does the same for Rev B into
-``build/scmb_revb/views/`` once its database exists, and ``make views-all``
-makes both. None of them is committed.
+``build/scmb_revb/views/`` once its database exists, ``RUN=scmb_revc`` for
+Rev C, and ``make views-all`` makes all three. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -1030,8 +1050,8 @@ gave ``clk`` and ``ring_clk`` a driving cell, it failed on both ports. Without
 
 .. generated: checks
 
-From the timing models in ``build/scmb/views/`` of commit ``bc41900`` and ``build/scmb_revb/views/``
-of commit ``ecf8ab5``, read as the check reads them.
+From the timing models in ``build/scmb/views/`` of commit ``f79fdcc`` and ``build/scmb_revb/views/``
+of commit ``5fb44cb``, read as the check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -1043,14 +1063,14 @@ of commit ``ecf8ab5``, read as the check reads them.
      - Hold, median SS minus FF
      - Hold arcs lower at FF
    * - base
-     - 0.54 to 0.56
-     - 0.50 to 0.57 (406 arcs)
-     - 138.9 ps
+     - 0.54 to 0.57
+     - 0.52 to 0.58 (406 arcs)
+     - 130.0 ps
      - 342 of 342
    * - Rev B
-     - 0.54 to 0.56
-     - 0.50 to 0.57 (406 arcs)
-     - 138.9 ps
+     - 0.54 to 0.57
+     - 0.52 to 0.58 (406 arcs)
+     - 130.1 ps
      - 342 of 342
 
 .. end of generated: checks

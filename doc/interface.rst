@@ -225,7 +225,8 @@ Input beats
    * - [62:52]
      - slot index
    * - [63]
-     - reserved, ignored in the base revision (erasure flag in Rev B)
+     - reserved, ignored in the base revision (erasure flag in Rev B, and in
+       Rev C while the erasure enable is set)
 
 An occasion is ``dur`` x 27 x ``rb12`` beats. The equalizer sends them in order,
 symbol 0 first, and within a symbol from PRB 0 upward with 18 LLRs a PRB, packed
@@ -453,7 +454,8 @@ unmapped addresses are ignored.
    * - 0x01
      - CTRL
      - RW
-     - [0] enable
+     - [0] enable, [1] erasure enable (Rev C, 0 after a ring reset). In the
+       base revision and Rev B bit 1 reads 0 and ignores writes.
    * - 0x02
      - CORESET
      - RW
@@ -659,7 +661,11 @@ block does not check them, and outside them its outputs are undefined.
      - A commit that enables the block is made while the equalizer is between
        occasions, because the first beat accepted after the load starts an
        occasion. After a core reset the block is disabled until the next
-       commit.
+       commit. Erratum of every revision: while the block is disabled,
+       ``eq_ready`` is still high in the cycle after an enabling load, and a
+       first beat taken in that cycle puts every later occasion boundary one
+       beat late. Until the RTL is mended, the equalizer holds ``eq_valid``
+       low from the commit request until COMMIT reads 0.
 
 ``R`` <= 4 ``P`` makes every start slot close before it is reused 4 ``P``
 occasions later.
@@ -758,3 +764,53 @@ cycle in which ``dec_pass_done`` is high at the pins. A snapshot up to six
 cycles earlier may show part or all of that count, before OCCASIONS counts the
 pass. The descriptor's repetitions field can
 be less than R.
+
+Rev C takes the flag only while its committed erasure enable is set, as
+described below.
+
+
+Rev C
+-----
+
+Rev C is Rev B with an enable for the erasure flag. The enable is CTRL bit 1, a
+ring register that is written and read back like CTRL bit 0. It is 0 after a
+ring reset and locked with the other configuration registers while COMMIT
+reads a request or an acknowledge. A commit copies it into the core's shadow
+with the rest of the configuration, and a core reset clears the core's copy
+with the rest of the shadow. Writing CTRL bit 1 alone changes nothing in the
+core until the next commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Committed erasure enable
+     - ``eq_data[63]`` on the first beat
+     - Occasion
+   * - 0
+     - 0 or 1
+     - combined, as in the base revision
+   * - 1
+     - 0
+     - combined
+   * - 1
+     - 1
+     - erased, as in Rev B
+
+With the committed enable 0, bit 63 is ignored on every beat, and the decoder
+stream, ``dec_pass_done``, ``eq_ready`` and every status counter are those of
+the base revision. With it 1 they are those of Rev B.
+
+The ingress forms an occasion's flag from bit 63 and the committed enable when
+the first beat leaves the input pin register. A load is only taken while no
+occasion is partly or wholly in the buffer, no pass is pending or active and
+no beat is held at the input (see Commit and snapshot). A commit that changes the enable therefore takes
+effect from the first occasion accepted after the load. Every occasion
+accepted before the load kept the flag it was given, and its pass and
+decisions ended before the load. A write to CTRL while a commit is pending is
+ignored, so the value loaded is the one written before COMMIT.
+
+After a ring reset alone the core keeps the enable that it committed, and the
+ring register reads 0, so the next commit loads 0 unless CTRL is written
+again. After a core reset the block is disabled until the next commit, which
+loads the enable as the ring holds it.

@@ -748,6 +748,96 @@ clock tree 984 buffers, and the synthesized logic stands at 106,612 cells after
 repair removed or remapped some of it.
 
 
+Spare cells
+-----------
+
+The base layout carries a pool of spare cells, so that a change after the base
+layers are made can be built from metal alone. The pool is placed by its own
+step (``flow/spares.tcl``) after the power grid and before global placement, as
+fixed clusters on free sites, so placement, legalization and every later stage
+leave them where they are. Every spare instance is named
+``spare_<cluster>_<cell>`` and is found by the pattern ``spare_*``.
+
+The pool holds 72 clusters with 1,313 cells: 1,080 gates, 89 scan flops (72
+on ``clk`` and 17 on ``ring_clk``) and 144 tie cells. A cluster holds 15 gates,
+one or two scan flops and two tie cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cells
+     - Count
+     - Use
+   * - AND2x2, OR2x2, NAND2x1, NOR2x1
+     - 2, 1, 1, 1
+     - enables, gating and the cuts of a rectified net
+   * - XOR2x2, XNOR2x2
+     - 1, 1
+     - compares and counters
+   * - AOI21x1, OAI21x1, AO21x1, OA21x2, AO22x1
+     - 1 each
+     - muxes, load and clear terms of a register
+   * - INVx1, BUFx4f
+     - 2, 1
+     - polarity, and repair of a long new net
+   * - SDFHx1 on ``clk``
+     - 1
+     - a new core register
+   * - SDFHx1 on ``ring_clk``
+     - 1, in the ring area
+     - a new ring register
+   * - TIELOx1
+     - 2
+     - hold every spare input low
+
+We sized the mix from Rev B, the one functional change made so far
+(runs/, *Rev B ECO on the routed base*). It took 114 gates and four flops:
+AND2 and OR2 cuts with inverters and exclusive ORs for most of it, about 30
+complex gates that map onto two or three of the pool's kinds, and 29 buffers.
+Its logic spread over the lanes' control ends, the hypothesis table and the
+release unit. All spares are LVT, the fastest flavour that synthesis and repair
+use, because a metal-only change cannot swap a cell's threshold afterwards.
+
+Clusters stand on a grid of 36 by 24 um over the middle region (11 columns
+and 5 rows, 52 of them kept), where the ingress, scheduler, crossbar,
+hypothesis table and release unit are placed. Each of the 16 lane channels
+has one 11 um from its control end, past the ECO room of Rev B, and each of
+the four band ends has one. A grid point that falls on a macro or a
+through-bus strip is dropped, and so is a cluster whose cells do not all fit
+on free sites within 5 um of its point. The step reports the reach of the
+pool on sample points of every eighth row: every point has at least 15 spare
+gates within 45 um (Manhattan distance), and a spare flop within 38.8 um. The
+fewest stand at the core's south-west corner, and the middle region has
+several clusters within that distance. The figure counts gates of every
+function before any ECO, so a change finds fewer of the function it needs,
+and Rev B took 57 of them. Clusters whose point lies in the west 52% of the
+core and its upper 45% hold the second flop on ``ring_clk``: 12 in the middle
+region, where the ring node and the configuration crossing are placed, four in
+the channels of lanes 8 to 11 and one at the north-west band end.
+
+The pins of the spares in the base:
+
+* every gate input and every flop's data input is tied low by one of the
+  cluster's two tie cells, and gate outputs are open,
+* each flop's clock is on its domain's tree like any other flop of that
+  domain, and its scan enable is ``scan_en``,
+* each flop is on a scan chain, stitched by location with the other flops,
+  so a flop that an ECO takes stays scanned. Its data input being tied, it
+  captures 0 in functional mode,
+* SDFH has no reset pin, so a new register that needs a reset takes it as a
+  synchronous clear through a spare gate, as the base's registers do.
+
+Gates and ties are kept from repair and buffer removal. The flops are not,
+because the tree builder must be free to connect them.
+
+Every spare flop hangs on the root of its domain's tree, with no clock gate.
+A metal-only change can therefore build only registers that synthesis clocks
+from ``clk`` or ``ring_clk`` directly. Two of Rev B's four flops sit behind the
+coarse clock gate of the hypothesis table, so a change like Rev B would need
+their enable as a hold term in logic, or a base-layer ECO for those flops.
+
+
 Lane count
 ----------
 
@@ -940,3 +1030,87 @@ runs, to show that it is ignored.
      - commit_live
      - erasures while a commit is pending, the only repetition of an R = 1
        start erased
+
+
+Rev C change
+------------
+
+Rev C adds an enable for the erasure flag. CTRL bit 1 (the erasure enable)
+gates the flag where the ingress takes it from an occasion's first beat. With
+the committed enable 0 the block behaves at its ports as the base revision,
+and with it 1 as Rev B.
+
+The RTL change is in three files:
+
+* ``scmb_pkg``: ``cfg_t`` gains ``erasure_enable`` as its first field, at the
+  MSB end, so every older field keeps its bit index and every register keeps
+  its synthesized name. The record grows from 265 to 266 bits.
+* ``scmb_ring_node``: a CTRL write loads bit 1 under the condition of bit 0
+  (``config_write`` and address CTRL), ``config_clear`` clears it with the
+  other registers, and a CTRL read returns it in bit 1.
+* ``scmb_ingress``: the flag of a buffer half takes ``eq_data[63]`` of the
+  first beat AND the committed enable, from the pin register as before.
+
+``scmb_config_cdc`` is unchanged. Its shadow load copies the whole record, so
+the commit loads the new bit and a core reset clears it. The bit crosses with
+the rest of the configuration. It is locked while the commit handshake is busy
+and cleared by a ring reset only two ring edges after the request drops, so it
+needs no synchronizer of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Cells
+   * - ring register (``u_ring_node.config_q[265]``)
+     - one flop on ``ring_clk``, with its load and clear, sharing the CTRL
+       write decode of bit 0
+   * - core copy (``u_config_cdc.cfg[265]``)
+     - one flop on the free-running ``clk``, with its load and reset
+   * - read-back
+     - bit 1 of the CTRL read select
+   * - flag gate
+     - one AND on bit 63 ahead of the two ``erased`` flops
+
+Synthesis of Rev B and Rev C differs by exactly these two registers (22,548
+against 22,550), and every Rev B register keeps its name. The cell count moves
+from 107,419 to 107,849 with the optimizer's choices in unchanged logic, as it
+did for Rev B, so it does not measure the change.
+
+We keep the change this small for these reasons:
+
+* The gate sits where the flag is taken, so the two ``erased`` flops,
+  ``pass_erased``, ``prune_held`` and every Rev B cone behind them stay as they
+  are. With the enable 0 every flag is 0, and Rev B's logic with no erased
+  occasion is the base's at the ports.
+* Gating later, at ``pass_erased`` or at each of Rev B's uses of it, would
+  take a gate for each use and reach the lanes' write enables beside the
+  one-cycle prune path.
+* The enable adds no crossing, synchronizer or reset. Taking it with the flag
+  and not at the pass start is safe because a load waits for an empty buffer,
+  so the enable never changes between an occasion's first beat and its pass.
+
+A load does not clear ``pass_erased``, ``prune_held`` or the prune flags of
+closed entries. After a configuration whose last pass was erased, the first
+pass after the load therefore skips its prune count. That count is zero in any
+case, because every entry live in that pass was opened by it and a fresh entry
+never prunes. The other values are read only within a pass, which reloads
+``pass_erased`` at its start. A commit from enable 1 to enable 0 thus gives the
+base's behaviour from the first occasion after the load.
+
+Rev C is built as a metal-only ECO on Rev B's final database from the base's
+spare cells (section *Spare cells*). No cell is added or moved, and the two
+flops and the gates are spare cells joined by new wiring. The ring register
+must be a spare flop on ``ring_clk`` in chain 7 and the core copy one on the
+free-running ``clk`` in a core chain. The path between them has the crossing's
+maximum delay of one core period.
+
+The ECO uses 23 spares (runs/, *Rev C metal-only ECO on Rev B*): the two flops
+of one cluster (``spare_45_ff_ring`` and ``spare_45_ff_clk``), four gates for
+the two registers' load and clear terms, one OR2 for the flag, and 16 gates for
+the read-back. The netlist of the read select changes with synthesis's
+mapping, and the ECO copies the read-back cone of ``ring_out_data[1]`` down to
+nets of proved equal function, instead of one gate ORed into the old cone. The
+old driver of that input is left without a reader, since no cell may be
+removed.

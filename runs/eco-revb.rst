@@ -283,3 +283,29 @@ flow's inputs had not changed, so no base stage ran again), in 95 minutes at
   (-16.42 ps).
 
 The second attempt replaced the layout that these misses came from.
+
+Rev B on the base with spares
+-----------------------------
+
+The base was closed again with the spare pool (``runs/spare-pool.rst``), and
+Rev B was built on it with the same patch and scripts, which now take spares
+where they serve. Figures come from ``make revb-layout`` at 4 threads with the
+scripts of ``52f0a88``, and again with every cut proved (``--prove-cuts``),
+which gave the same patch.
+
+- The difference script found 145 gates and the four flops (114 on the base
+  without spares), because the base's netlist changed with its new placement
+  and repair. All 108 cuts were proved equal by the SAT solver.
+- A new gate that serves at most four pins takes a free spare of its function
+  within 20 um of its place. 57 of the 145 gates came from spares, so the
+  stage added 121 cells (goal 150), removed 27, resized 1 and moved none, and
+  routed 417 nets again.
+- The timing ECO swapped 347 cells to SLVT. Setup ends at +12.20 ps and hold at
+  +9.92 ps (flow slack).
+
+Two things failed on the way. The chain walk of the stage stopped at a
+``CKINVDCx20`` that repair had put on a scan path in the new base, which it
+did not take for an inverter. And the repair of slew and load limits took a
+new x4 SLVT inverter on the threshold enables back to an x1 LVT one behind a
+buffer, which left setup at +0.49 ps after the timing ECO. New cells and the
+taken spares are now kept from that repair, and setup came out at +12.20 ps.

@@ -34,12 +34,19 @@ scmb at ``bc41900``     16     GDS             +12.80    0           +11.48  0 (
 Rev B at ``6c18efe``    16     GDS (ECO)       -16.42    n/a         +5.77   n/a       0    n/a          129,699  ``eco-revb.rst``
 Rev B at ``2c4ab26``    16     GDS (ECO)       -0.86     n/a         +5.72   n/a       0    n/a          n/a      ``eco-revb.rst``
 Rev B at ``ecf8ab5``    16     GDS (ECO)       +13.07    0           +11.48  n/a       0    44,914       129,414  ``eco-revb.rst``
+scmb with spares        16     GDS             +12.07    0           +9.89   1 (2)     0    44,932       129,961  ``spare-pool.rst``
+Rev B with spares       16     GDS (ECO)       +12.20    0           +9.92   n/a       0    44,945       130,055  ``eco-revb.rst``
+Rev C at ``92a509d``    16     GDS (ECO)       +12.34    0           +9.92   n/a       0    44,945       130,055  ``eco-revc.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
 
 (2) Tracks over the global router's adjusted capacity (every such edge still has
 free tracks). Detailed routing ended with 0 violations on both runs.
+
+The rows "scmb with spares" and "Rev B with spares" are the base flow of
+``f79fdcc`` and Rev B's ECO of ``52f0a88``; the Rev C row's ECO proves every
+cut, as does Rev B's since, with the same result.
 
 Rows from the "layout trial" on give routed slack at SS with extracted wires
 and hold at FF. From ``grt_fix`` on, the flow has a timing ECO stage after
@@ -87,6 +94,10 @@ Records
 - ``eco-revb.rst``: Rev B as an ECO on the routed base, its two attempts, its
   checks and its whole sign-off runs.
 - ``release.rst``: the release runs of both revisions.
+- ``spare-pool.rst``: the base closed again with the spare-cell pool, what the
+  pool cost, and its recorded whole sign-off run.
+- ``eco-revc.rst``: Rev C as a metal-only ECO on Rev B from the spares, its
+  checks and its whole sign-off run.
 - ``signoff.csv``: the main figures of the last recorded run, written by the sign-off
   command (``make signoff SIGNOFF_FLAGS=--record``), which later runs compare
   against. It is not edited by hand.

@@ -1,0 +1,105 @@
+Rev C metal-only ECO on Rev B
+=============================
+
+Rev C (the specification, section *Rev C change*) is built from the spare
+cells of the base (section *Spare cells*) and new wiring alone, on Rev B's
+final database. We synthesize the patched copy with the base's own synthesis
+step, compare it with Rev B's synthesized and final netlists, and let the ECO
+stage take a spare for every new gate and register. Every figure below comes
+from one ``make revc-layout`` with 4 threads, on the base and Rev B rebuilt at
+the commit that added the spare pool (``f79fdcc``) with the ECO scripts of
+``52f0a88``. The stage took 1.5 minutes from the difference script to the
+routed database, with the patched synthesis already built.
+
+How the patch is found
+----------------------
+
+The difference script (``scripts/eco_difference.py --spares-only``) leaves
+unused spares out of Rev B's final netlist and finds two new registers
+(``u_ring_node.config_q[265]`` and ``u_config_cdc.cfg[265]``) and two changed
+endpoints, the data of the two ``erased`` flops. Three things needed new rules
+in the script before the patch was right:
+
+- The random patterns never make the configuration load true, since it needs
+  the commit request and an idle block at once. Its net had the word of a tie
+  cell, and the first patch wired a spare tie where the load belongs. A net
+  whose word never changes is now cut only at its structural twin, the net at
+  the same pin of the gate that drives a register of the same name in the final
+  netlist, and is copied otherwise.
+- The read-back of CTRL bit 1 needs command and address at once, about one
+  pattern in 65,536, so the patterns never showed ``ring_out_data[1]`` as
+  changed. An endpoint that a new register reaches through logic is now patched
+  at its own pin, by a copy of its revised cone down to nets of equal function.
+  A run with 2^20 patterns to find it by simulation ran out of memory.
+- Synthesis maps the enable muxes and the read select to AO32, AO221, AO332
+  and OR3, which the pool does not hold. Such a gate is rebuilt from the pool's
+  AND2, OR2, AO21, AO22 and inverters: its inputs are merged where they share a
+  net, and its truth table is covered by prime implicants of the function or of
+  its complement. Nine gates were rebuilt so.
+
+A copy of Rev B's final netlist with the patch applied matched the patched
+netlist at every endpoint under a third seed: 21 gates and two registers,
+two pins rewired.
+
+=========================================  =====
+Patch part                                 Gates
+=========================================  =====
+read-back of CTRL bit 1 (ring_out_data)    16
+enable register load and clear             2
+core copy load                             2
+flag gate at the ingress                   1
+=========================================  =====
+
+The stage
+---------
+
+``flow/revc_eco.tcl`` reads Rev B's final database and keeps every cell with
+its master, place and orientation, fillers included. A spare gate is free while
+its output is open, a spare flop while its data input is on its tie. Each new
+gate takes the nearest free spare of its function to the place that the
+patch's pins give it, and each register the nearest free spare flop on its
+clock's root. Three rounds then move each cell to the free spare of its kind
+that gives the least wire to the pins that it connects. The chosen spares
+leave their ties, the rewired pins leave their old nets, and the touched nets
+lose their wires and are routed again. The register outputs keep the spare
+flops' own nets, which already carry the scan chain. Any added, removed, moved
+or swapped cell stops the stage. The base flow's timing ECO does not run,
+because it swaps thresholds, and the final stage adds no filler, because no
+site was freed.
+
+Results
+-------
+
+=====================================  ===============  ===============
+Figure                                 Rev B            Rev C
+=====================================  ===============  ===============
+Spares used                            57 gates         21 gates, 2 flops
+Spare gates and flops left             1,023 and 89     1,002 and 87
+Cells added, removed, moved, resized   121, 27, 0, 1    0, 0, 0, 0
+Nets routed again                      417              71 (flow), 78 (sign-off)
+Router violations                      0                0
+Setup, ``func_slow`` (ps)              +12.20           +12.34
+Hold, ``func_fast`` (ps)               +9.92            +9.92
+=====================================  ===============  ===============
+
+Rev B's column is its own ECO on the new base (``runs/eco-revb.rst``). Slack
+is the flow's, on the final database with extracted wires. The frozen check of
+sign-off (``signoff run signoff/scmb_revc.toml --only frozen,goals``, ``--out
+build/signoff/revc_frozen``) passed on base layers, ports, clock tree, pins,
+pin order and outline with 0 cells added, removed, resized or moved, and
+counted 78 nets routed again. The flops taken are ``spare_45_ff_clk`` for the
+core copy and ``spare_45_ff_ring`` for the ring register, both in the cluster
+at (160.9, 147.6) um, next to the ring node and the configuration crossing
+(whose cells have their median at about (150, 135) um). Both sit on leaves of
+their domain's tree and stay on their scan chains.
+
+What failed on the way
+----------------------
+
+- The first Rev C stage took every spare by the places that the patch gave,
+  which ignore where the other spares land. The gate that loads the core copy
+  stood a cluster away from its flop, and its 11 fF wire behind a buffer of 37
+  loads missed setup by 1.22 ps. The refinement rounds moved ten cells in the
+  first round and three in the second, and setup came out at +12.34 ps.
+- The tie nets first took their cell's name (``spare_0_tie_0``), which sign-off's
+  netlist reader refuses. They end in ``_low`` now.
