@@ -353,3 +353,33 @@ proc route_touched {stage} {
   }
   return [list $rerouted $violations]
 }
+
+# METAL-ONLY GUARD
+# The master, place and orientation of every cell, fillers included, and the check that none of them changed.
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc check_cells_unchanged {base} {
+  set changed {}
+  set now [cell_state]
+  dict for {name state} $now {
+    if {![dict exists $base $name]} {
+      lappend changed "added $name"
+    } elseif {[dict get $base $name] ne $state} {
+      lappend changed "changed $name"
+    }
+  }
+  dict for {name state} $base {
+    if {![dict exists $now $name]} {
+      lappend changed "removed $name"
+    }
+  }
+  if {[llength $changed]} {
+    error "the metal-only change altered [llength $changed] cells: [lrange $changed 0 9]"
+  }
+}

@@ -16,10 +16,7 @@ source $::env(FLOW_DIR)/eco_procs.tcl
 
 # BASE STATE
 # Every cell's master and place, fillers included, since a metal-only change keeps all of them.
-set base_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set base_cells [cell_state]
 global_route -start_incremental
 
 # The patch: gates, registers and rewired endpoints, written by the difference script.
@@ -267,20 +264,7 @@ lassign [route_touched 9_eco] rerouted violations
 
 # CHANGES
 # Any cell added, removed, moved or swapped fails the stage.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_cells $name]} {
-    lappend changed "added $name"
-    continue
-  }
-  if {[dict get $base_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    lappend changed "changed $name"
-  }
-}
-if {[llength $changed] || [llength [$block getInsts]] != [dict size $base_cells]} {
-  error "the metal-only change altered cells: [lrange $changed 0 9]"
-}
+check_cells_unchanged $base_cells
 
 # The database and DEF are written before extraction, which drops the router's patches.
 write_stage 9_eco
