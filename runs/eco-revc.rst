@@ -6,9 +6,9 @@ cells of the base (section *Spare cells*) and new wiring alone, on Rev B's
 final database. We synthesize the patched copy with the base's own synthesis
 step, compare it with Rev B's synthesized and final netlists, and let the ECO
 stage take a spare for every new gate and register. Every figure below comes
-from one ``make revc-layout`` with 4 threads, on the base and Rev B rebuilt at
-the commit that added the spare pool (``f79fdcc``) with the ECO scripts of
-``52f0a88``. The stage took 1.5 minutes from the difference script to the
+from one ``make revc-layout`` with 4 threads, on the base built with the flow
+of ``f79fdcc`` and Rev B with the ECO scripts of ``7a8c653``, which also built
+Rev C. The stage took 1.5 minutes from the difference script to the
 routed database, with the patched synthesis already built.
 
 How the patch is found
@@ -36,6 +36,15 @@ in the script before the patch was right:
   AND2, OR2, AO21, AO22 and inverters: its inputs are merged where they share a
   net, and its truth table is covered by prime implicants of the function or of
   its complement. Nine gates were rebuilt so.
+
+- Random patterns also let one net stand for another that differs only where
+  a rare condition holds. The first layout's enable register loaded on the
+  REQUANT write strobe instead of the CTRL one, which the review of Rev C found
+  in a simulation of the routed cone (``doc/design_review.rst``). Every cut
+  is now proved equal by a SAT solver over the fan-in cones of both nets, down
+  to register outputs, ports and macro outputs (``--prove-cuts``). Of the 29
+  cuts tried, 28 were proved and the REQUANT one was refuted, so the register
+  now takes the CTRL decode that bit 0 uses.
 
 A copy of Rev B's final netlist with the patch applied matched the patched
 netlist at every endpoint under a third seed: 21 gates and two registers,
@@ -103,3 +112,34 @@ What failed on the way
   first round and three in the second, and setup came out at +12.34 ps.
 - The tie nets first took their cell's name (``spare_0_tie_0``), which sign-off's
   netlist reader refuses. They end in ``_low`` now.
+- The first Rev C netlist was not proved: the free-register proof against the
+  RTL found no relation between the registers, and the paired proof stopped at
+  the unused spare flops, which have no partner. The netlist that the proofs
+  read now leaves unused spares out, with each chain closed over its spare
+  flops, and names the two spare flops that the ECO took as their registers.
+
+Checks on Rev C
+---------------
+
+All seven of our own checks passed on the final layout
+(``make revc-own-checks``). Each was seen to fail on a bad input:
+
+=========================  ========  ==============================================
+Check                      Result    Seen to fail on
+=========================  ========  ==============================================
+final netlist against      proved    a copy of the database with the enable
+patched RTL                          register's strobe put back on REQUANT (no
+                                     answer, exit 2)
+final netlist against      proved    the same copy (exit 1, the proof names
+synthesized netlist                  ``spare_45_ao22x1_0`` and
+                                     ``config_q[265]``)
+cut proofs                 28 of 29  the REQUANT cut itself, refuted
+scan shift, 8 chains       pass      (the base's and Rev B's bench, unchanged)
+four-state reset           pass      (the base's and Rev B's bench, unchanged)
+layout targets             pass      (as for Rev B)
+spare flops on leaves      pass      a spare report with the two flops swapped
+                                     (each hangs below the other's clock)
+metal-only guard           pass      Rev C's database with one filler moved by a
+                                     site
+macro places               pass      (as for Rev B)
+=========================  ========  ==============================================

@@ -1,19 +1,19 @@
 name,figure,value
 scmb,bench_combine_cycles,169
 scmb,bench_release_latency,6
-scmb,cell_area_um2,19298.2
+scmb,cell_area_um2,19333.8
 scmb,core_area_um2,75919
 scmb,die_area_um2,78462.2
 scmb,excepted_endpoints,1342
 scmb,exceptions,12
-scmb,hold_slack_ns,0.011194
+scmb,hold_slack_ns,0.010191
 scmb,max_delays_ns,0.678
 scmb,period_ns,0.678168
-scmb,power_mw,173.936
-scmb,setup_slack_ns,0.011748
+scmb,power_mw,174.872
+scmb,setup_slack_ns,0.014351
 scmb,synth_cells,107226
-scmb,timed_endpoints,96196
-scmb,wire_length_um,1.1458e+06
+scmb,timed_endpoints,96374
+scmb,wire_length_um,1.13917e+06
 scmb_revb,bench_combine_cycles,169
 scmb_revb,bench_release_latency,6
 scmb_revb,cell_area_um2,19315.7

@@ -49,9 +49,43 @@ with an x1 inverter that drove six pins, and the later stages' repair
 recovered it. The pool costs the routed design 0.7 ps of setup and 1.6 ps of hold, and
 the timing ECO swaps 638 more cells to SLVT (0.7% of the cells in all).
 
-Sign-off figures of the whole run are in the next section.
-
 Sign-off
 --------
 
-Pending: the whole recorded run of the base with the pool.
+The whole recorded run of the base with the pool
+(``make signoff-base SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4``, on the layout of
+``f79fdcc`` with the scripts of ``52f0a88``) took 86 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS scmb: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+   ir drop/VDD pass 1.567 % (at most 2), 11 mV at clkbuf_4_0_0_clk (63.153, 121.77)
+   ir drop/VSS pass 1.2801 % (at most 2), 8.96 mV at clkbuf_macro_32 (32.4, 120.42)
+   clocks port_skew/func/FF/clk pass 0.016045 ns (at most 0.033908)
+
+All eight of our own checks passed after it. The pool passed every sign-off
+check unaided: structure, equivalence with the synthesized netlist, the RTL
+check, crossings and gate-level simulation took the unused spares without an
+entry. The figures without the pool are the recorded ones of the base of
+``bc41900`` (``runs/signoff.csv`` before this run), with IR drop and port skew
+from the release run of the same layout:
+
+==========================================  ======================  ======================
+Sign-off figure                             Without pool            With pool
+==========================================  ======================  ======================
+Setup, worst mode and corner (ps)           +11.75                  +14.35
+Hold, worst mode and corner (ps)            +11.19                  +10.19
+Power on the workload, TT (mW)              173.94                  174.87
+Static IR drop, VDD and VSS                 1.30%, 1.26%            1.57%, 1.28%
+Port skew at FF (ps)                        10.2                    16.0
+Cell area (um2)                             19,298                  19,334
+Wire length (um)                            1,145,800               1,139,170
+Timed endpoints                             96,196                  96,374
+Router violations, DRC deck, LVS            0, pass, pass           0, pass, pass
+==========================================  ======================  ======================
+
+The pool costs 1.0 ps of hold, 0.9 mW and 0.27 points of IR drop on VDD,
+whose worst point moved to a clock buffer west of the buffer macros with the
+new tree. Setup came out 2.6 ps better with the new placement, which is the
+placer's spread and not a gain of the pool.
