@@ -13,6 +13,7 @@ REVB_MAKE = $(MAKE) --no-print-directory RUN=$(REVB_RUN) THREADS=$(REVB_THREADS)
 
 .PHONY: revb-layout revb-equiv revb-scan-sim revb-reset-sim revb-own-checks
 revb-layout: revb
+	$(MAKE) --no-print-directory layout
 	$(REVB_MAKE) layout
 
 revb-equiv: revb-layout
