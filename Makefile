@@ -175,17 +175,19 @@ $(OUT)/views/scmb.lef: $(VIEW_WORK)/inputs.hash
 	$(PYTHON) scripts/check_views.py --views $(@D) > $(VIEW_WORK)/check.log 2>&1; \
 	  status=$$?; cat $(VIEW_WORK)/check.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
-# The generated tables of doc/integration.rst, from the final databases, clock reports and views of both runs.
-# Rev B's tables stay pending until its database exists. The commits name the databases' sources and are given
-# on the command line (BASE_COMMIT=... REVB_COMMIT=...).
+# The generated tables of doc/integration.rst, from the final databases, clock reports and views of the base,
+# Rev B and Rev C. A revision's tables stay pending until its database exists. The commits name the databases'
+# sources and are given on the command line (BASE_COMMIT=... REVB_COMMIT=... REVC_COMMIT=...).
 BASE_COMMIT ?= $(error give BASE_COMMIT, the commit that the base database was built from)
 REVB_COMMIT ?=
+REVC_COMMIT ?=
 
 .PHONY: integration-tables
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --doc doc/integration.rst --platform $(PLATFORM_DIR) \
 	  --base build/$(DESIGN) --base-commit $(BASE_COMMIT) --revb build/$(DESIGN)_revb \
-	  $(if $(REVB_COMMIT),--revb-commit $(REVB_COMMIT))
+	  $(if $(REVB_COMMIT),--revb-commit $(REVB_COMMIT)) --revc build/$(DESIGN)_revc \
+	  $(if $(REVC_COMMIT),--revc-commit $(REVC_COMMIT))
 
 # EQUIVALENCE
 # The final netlist is proved equal to the RTL (rtl step), and to the one after the scan flop swap

@@ -2,9 +2,10 @@ Battambang-SCMB integration notes
 =================================
 
 The block is one flat hard macro on ASAP7 (top module ``scmb``), delivered in
-two revisions. Rev B is an ECO on the routed base database, so both revisions
-share the outline, pins, macro placement, power grid and clock tree. Their
-sign-off configurations are ``scmb`` and ``scmb_revb``, with the same limits.
+three revisions. Rev B is an ECO on the routed base database and Rev C a
+metal-only ECO on Rev B's, so all three share the outline, pins, macro
+placement, power grid and clock tree. Their sign-off configurations are
+``scmb``, ``scmb_revb`` and ``scmb_revc``, with the same limits.
 The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze. The
 die is 393.768 by 199.260 um and the core sits 2.16 um inside it on every side.
 What the block does at its ports is specified in the interface specification
@@ -15,16 +16,15 @@ notes. The tables that follow a "From ..." line are written by
 ``scripts/integration_tables.py`` from the final database, the clock report and
 the timing views of a run, and each names the file and commit it was read from.
 ``make integration-tables`` rewrites them, and nothing in them is edited by
-hand. The base is signed off; Rev B is not yet, because it misses setup at SS
-and its goal on added cells (see the README's open items), so its figures here
-describe the database as built.
+hand. The base is signed off. The whole sign-off runs of Rev B and Rev C are
+in progress, so their figures here describe the databases as built.
 
-.. generated: revb
+.. generated: revisions
 
-Rev B's figures come from ``build/scmb_revb`` at commit ``5fb44cb``, and the base's from
-``build/scmb`` at commit ``f79fdcc``.
+Rev B's figures come from ``build/scmb_revb`` at commit ``5fb44cb``, Rev C's from
+``build/scmb_revc`` at commit ``7a8c653`` and the base's from ``build/scmb`` at commit ``f79fdcc``.
 
-.. end of generated: revb
+.. end of generated: revisions
 
 
 Pins
@@ -258,7 +258,8 @@ pitch the least distance between two of its pins.
 
 Each of the 257 ``tb_out`` pins stands at the x of its ``tb_in`` pin.
 
-The pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb`` are the same, shape for shape.
+The signal pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb`` and
+``build/scmb_revc/10_final.def`` of commit ``7a8c653`` are the base's, shape for shape.
 
 .. end of generated: pins
 
@@ -285,9 +286,9 @@ tree builder can balance against.
 
 .. generated: clock
 
-From ``build/scmb/10_final.clock.rpt`` of commit ``f79fdcc`` and
-``build/scmb_revb/10_final.clock.rpt`` of commit ``5fb44cb``. Arrivals are in ps from the clock pin
-to the clock pins of the registers or the macros, with the extracted wires.
+From ``build/scmb/10_final.clock.rpt`` of commit ``f79fdcc``, ``build/scmb_revb/10_final.clock.rpt``
+of commit ``5fb44cb`` and ``build/scmb_revc/10_final.clock.rpt`` of commit ``7a8c653``. Arrivals are
+in ps from the clock pin to the clock pins of the registers or the macros, with the extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +411,226 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - 159.7
      - 164.7
      - 15.9
+   * - Rev C
+     - SS
+     - ``clk``
+     - registers
+     - 22,289
+     - 389.6
+     - 400.4
+     - 425.6
+     - 36.0
+   * - Rev C
+     - SS
+     - ``clk``
+     - macros
+     - 36
+     - 406.8
+     - 414.5
+     - 425.6
+     - 18.8
+   * - Rev C
+     - SS
+     - ``ring_clk``
+     - registers
+     - 384
+     - 268.6
+     - 278.6
+     - 283.9
+     - 15.2
+   * - Rev C
+     - FF
+     - ``clk``
+     - registers
+     - 22,289
+     - 213.1
+     - 228.8
+     - 241.8
+     - 28.7
+   * - Rev C
+     - FF
+     - ``clk``
+     - macros
+     - 36
+     - 229.6
+     - 236.5
+     - 241.8
+     - 12.2
+   * - Rev C
+     - FF
+     - ``ring_clk``
+     - registers
+     - 384
+     - 148.9
+     - 159.8
+     - 164.8
+     - 15.9
 
 .. end of generated: clock
+
+Clock-tree spread at SS
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``registers`` rows above include the 36 macro clock pins, because the
+timer lists the macros among the registers (the base's 22,285 pins are 22,249
+flops and 36 macros). The ``macros`` rows give the macros alone. In every
+layout that we traced, the maximum of the ``registers`` row is a macro.
+
+We traced the sinks of ``clk`` at SS in three layouts of the base: ``ee7488b``
+and ``bc41900``, each rebuilt with ``make layout`` from a checkout of its
+commit, and the current base of ``f79fdcc``. Both rebuilds gave the clock
+reports that these notes carried before (for ``ee7488b`` the one of
+``659f6b9``, whose layout flow differs only in procedures shared among the
+scripts). Every arrival is read as the clock report reads it (the midpoint of
+the early and the late arrival in scene ``func_slow``, on
+``build/scmb/10_final.odb`` with ``10_final.spef``), and each sink's clock net
+is followed back to the clock pin.
+
+The ``registers`` row of ``clk`` at SS, in ps, from
+``build/scmb/10_final.clock.rpt`` of each commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 8 8 8 44
+
+   * - Revision
+     - Commit
+     - Min
+     - Mean
+     - Max
+     - Spread
+     - Sinks at the maximum
+   * - earlier base
+     - ``ee7488b``
+     - 395.4
+     - 409.5
+     - 441.0
+     - 45.6
+     - CORESET buffer macro ``u_buffer.g_macro[1]`` (441.0) at the west end
+       of the middle region, on ``clkbuf_macro_33`` (BUFx4f) of the ungated
+       tree
+   * - base of release 1.0
+     - ``bc41900``
+     - 426.9
+     - 438.5
+     - 516.8
+     - 89.9
+     - lane 15 macros ``g_lane[15].u_lane.g_macro[1]`` and ``g_macro[0]``
+       (516.8 and 516.7) at the east end of the north band, on
+       ``clkbuf_macro_13`` and ``clkbuf_macro_12`` (both BUFx2) below the
+       lane 15 gate
+   * - base with spares
+     - ``f79fdcc``
+     - 389.5
+     - 400.3
+     - 425.4
+     - 35.9
+     - lane 2 macros ``g_lane[2].u_lane.g_macro[0]`` and ``g_macro[1]``
+       (425.4 and 425.2) in the south band, on ``clkbuf_macro_16`` and
+       ``clkbuf_macro_17`` (both BUFx10) below the lane 2 gate
+
+The flops alone, and the cell delay of the 36 macro buffers, in ps from our
+trace of the same layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 8 8 8 8 16 14 16
+
+   * - Commit
+     - Flops
+     - Min
+     - Mean
+     - Max
+     - Spread
+     - 1st to 99th percentile
+     - Macros after the last flop
+     - Macro buffer delay
+   * - ``ee7488b``
+     - 22,150
+     - 395.4
+     - 409.5
+     - 425.5
+     - 30.2
+     - 401.2 to 420.6
+     - 14
+     - 36.6 to 73.5
+   * - ``bc41900``
+     - 22,177
+     - 426.9
+     - 438.4
+     - 449.2
+     - 22.3
+     - 431.1 to 448.0
+     - 21
+     - 37.7 to 112.4
+   * - ``f79fdcc``
+     - 22,249
+     - 389.5
+     - 400.2
+     - 415.5
+     - 26.0
+     - 391.0 to 410.6
+     - 14
+     - 38.5 to 60.1
+
+The flops at either end of the range were these.
+
+* At ``ee7488b`` the latest are lane 14's, on ``clkbuf_leaf_9__024824_`` and
+  ``clkbuf_leaf_10__024824_`` below ``g_lane[14].u_lane_gate.u_icg`` in the
+  north band (425.5). The earliest are the equalizer input registers
+  ``u_ingress.pin_data`` at the west edge, on the ungated leaf
+  ``clkbuf_leaf_18_clk`` (395.4).
+* At ``bc41900`` the latest are ``u_hyp_table`` and ``u_crossbar`` registers in
+  the middle of the block (x 199 to 223 um, y 108 to 127 um), on BUFx24 leaves
+  below ``u_coarse_gate.u_icg`` (449.2). The earliest are ``u_ingress`` input
+  and FIFO registers at the west end of the block, on ungated leaves (426.9).
+* At ``f79fdcc`` the latest are lane 2's, on ``clkbuf_leaf_8__024863_`` and
+  ``clkbuf_leaf_9__024863_`` below ``g_lane[2].u_lane_gate.u_icg`` (415.5).
+  The earliest are ``u_gather`` registers below ``u_coarse_gate.u_icg`` and
+  the spare flops ``spare_0_ff_clk`` and ``spare_70_ff_clk`` (389.5).
+
+At ``bc41900`` the spread doubled because of two pins. The flops alone spread
+22.3 ps, less than at ``ee7488b``, but the two lane 15 macros receive the
+clock 67.6 ps after the last flop. Each hangs on its own macro buffer below the
+lane 15 gate (``g_lane[15].u_lane_gate.u_icg``, ``clkbuf_0__024850_``,
+``clkbuf_2_1__f__024850_``). The clock-tree stage makes every macro buffer a
+copy of the leaf buffer nearest to the macro's clock pin (``flow/cts.tcl``,
+section MACRO CLOCK PINS). For lane 15 that leaf was
+``clkbuf_leaf_4__024850_``, a BUFx2 that drives three flops, so both macro
+buffers became BUFx2, and no later stage resized them. With a macro clock pin
+as its load a BUFx2 takes 112 ps at SS, against 38 to 69 ps for the other 34
+macro buffers (BUFx4f to BUFx24). The clock reaches the two buffers at 401 ps,
+within the 388 to 408 ps of the others, so the tree above them is not late.
+The same rule set the maximum at ``ee7488b`` on a smaller scale, with a BUFx4f
+copy at 71.5 ps, 15.5 ps after the last flop.
+
+No setting of the tree changed between ``ee7488b`` and ``bc41900``.
+``flow/settings.tcl``, ``flow/cts.tcl``, the tree builder's skew bound of
+25 ps and the clock report are the same at both commits. The layout commits
+in between share the library list and the middle region among the scripts
+(``659f6b9``) and add hold buffers at global routing (``bc41900``), after the
+tree and on no clock net. The tree moved with the RTL of ``c4f368f`` (the
+padded buffer stride in the ingress and the gather). A new netlist gave a new
+placement and a new tree, and these notes at ``6e34dec`` already gave 427.6 to
+516.2 ps from ``build/scmb/10_final.clock.rpt`` of ``c4f368f``. Which leaf
+stands nearest a macro pin depends on the placement, so the weak copy came
+with that rebuild. The tree builder does not see it, because it balances the
+tree with the macro pins taken off the net. It reported 9.3 ps of skew for
+``clk`` at ``bc41900`` (``build/scmb/7_cts.log``). The whole tree of
+``bc41900`` is also about 29 ps later than that of ``ee7488b`` (mean 438.5
+against 409.5 ps), which moves the whole range and does not widen it.
+
+The current base still has the cause but not the symptom. Its clock-tree
+stage is that of ``bc41900`` (no change to ``flow/cts.tcl``, its hook or the
+clock-tree settings), and the spare pool changed the placement and so the
+tree. No macro buffer is a BUFx2 this time (BUFx6f to BUFx24, 38.5 to
+60.1 ps). The maximum is lane 2's macros, 9.9 ps after the last flop, which is
+lane 2's own, so the 35.9 ps is the flops' 26.0 ps plus one ordinary macro
+buffer. The re-closure with the spare pool did not remove the cause, and a
+later rebuild can again copy a small leaf next to a macro pin. The fix at the
+cause is to give each macro buffer a master chosen for the macro pin and its
+wire instead of a copy of the nearest leaf. That change has not been made or
+run.
 
 
 Resets
@@ -488,8 +707,9 @@ of their slew and load tables, for a first check of the chip's paths.
 
 .. generated: timing
 
-From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``f79fdcc`` and
-``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``5fb44cb``, mode ``func``. Each
+From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``f79fdcc``,
+``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``5fb44cb`` and
+``build/scmb_revc/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``7a8c653``, mode ``func``. Each
 figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read at
 20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and the
 earliest output at FF.
@@ -572,6 +792,41 @@ earliest output at FF.
      - ``ring_in_data``
      - ``ring_clk``
      - 413.6
+     - 123.6
+   * - Rev C
+     - ``eq_valid``
+     - ``clk``
+     - -115.4
+     - 174.4
+   * - Rev C
+     - ``eq_data``
+     - ``clk``
+     - -143.0
+     - 172.3
+   * - Rev C
+     - ``dec_ready``
+     - ``clk``
+     - -67.7
+     - 159.7
+   * - Rev C
+     - ``tb_in_valid``
+     - ``clk``
+     - -223.9
+     - 187.2
+   * - Rev C
+     - ``tb_in_data``
+     - ``clk``
+     - -184.1
+     - 195.3
+   * - Rev C
+     - ``ring_in_valid``
+     - ``ring_clk``
+     - 542.8
+     - 112.9
+   * - Rev C
+     - ``ring_in_data``
+     - ``ring_clk``
+     - 422.0
      - 123.6
 
 .. list-table::
@@ -683,13 +938,67 @@ earliest output at FF.
      - ``ring_clk``
      - 565.4
      - 258.8
+   * - Rev C
+     - ``eq_ready``
+     - ``clk``
+     - 652.5
+     - 329.5
+   * - Rev C
+     - ``dec_valid``
+     - ``clk``
+     - 662.9
+     - 325.5
+   * - Rev C
+     - ``dec_llr``
+     - ``clk``
+     - 615.5
+     - 300.7
+   * - Rev C
+     - ``dec_desc``
+     - ``clk``
+     - 659.4
+     - 304.9
+   * - Rev C
+     - ``dec_last``
+     - ``clk``
+     - 619.4
+     - 327.0
+   * - Rev C
+     - ``dec_pass_done``
+     - ``clk``
+     - 634.5
+     - 319.4
+   * - Rev C
+     - ``tb_out_valid``
+     - ``clk``
+     - 506.9
+     - 278.3
+   * - Rev C
+     - ``tb_out_data``
+     - ``clk``
+     - 559.2
+     - 270.2
+   * - Rev C
+     - ``ring_out_valid``
+     - ``ring_clk``
+     - 576.0
+     - 260.8
+   * - Rev C
+     - ``ring_out_data``
+     - ``ring_clk``
+     - 565.7
+     - 258.9
 
 In ``build/scmb/10_final.setup.rpt`` of commit ``f79fdcc``, the base's worst path from a through-bus
 input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.1 ps of setup slack at SS,
 the worst setup path of the block.
 
-In ``build/scmb_revb/10_final.setup.rpt`` of commit ``5fb44cb``, the Rev B's worst path from a
+In ``build/scmb_revb/10_final.setup.rpt`` of commit ``5fb44cb``, Rev B's worst path from a
 through-bus input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.2 ps of setup
+slack at SS, the worst setup path of the block.
+
+In ``build/scmb_revc/10_final.setup.rpt`` of commit ``7a8c653``, Rev C's worst path from a
+through-bus input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.3 ps of setup
 slack at SS, the worst setup path of the block.
 
 .. end of generated: timing
@@ -741,15 +1050,16 @@ Scan
 
 The chains are stitched by location after placement. The scan flops have an
 inverting output only, so a chain that passes an odd number of flops and
-inverters inverts its data, as the last column shows. The Rev B ECO adds its new flops to existing
-chains, so the scan patterns of each revision must be generated from its own
+inverters inverts its data, as the last column shows. The Rev B ECO adds its
+new flops to existing chains and Rev C takes spare flops that were already
+links, so the scan patterns of each revision must be generated from its own
 netlist.
 
 .. generated: scan
 
 Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in
-``build/scmb/10_final.v`` of commit ``f79fdcc`` and ``build/scmb_revb/10_final.v`` of commit
-``5fb44cb``.
+``build/scmb/10_final.v`` of commit ``f79fdcc``, ``build/scmb_revb/10_final.v`` of commit
+``5fb44cb`` and ``build/scmb_revc/10_final.v`` of commit ``7a8c653``.
 
 .. list-table::
    :header-rows: 1
@@ -874,6 +1184,62 @@ Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flop
      - ``ring_clk``
      - 382
      - no
+   * - Rev C
+     - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev C
+     - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev C
+     - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev C
+     - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 3,179
+     - yes
+   * - Rev C
+     - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 3,182
+     - no
+   * - Rev C
+     - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev C
+     - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev C
+     - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``ring_clk``
+     - 382
+     - no
 
 .. end of generated: scan
 
@@ -931,6 +1297,9 @@ or left edge is given in um from the die's lower left corner.
      - 21.600
      - 3.360
 
+The supply pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb`` and
+``build/scmb_revc/10_final.def`` of commit ``7a8c653`` are the base's, shape for shape.
+
 .. end of generated: supply
 
 In the recorded sign-off run of the earlier base layout (commit ``ee7488b``)
@@ -981,8 +1350,8 @@ section Rev C). It is a metal-only change of Rev B's layout.
 * The two flops were already sinks of the tree and links of the scan chains,
   so the chain lengths are Rev B's.
 * Rev C has its own netlist, GDS and SPEF, and timing models written from its
-  database (``make views RUN=scmb_revc``). The table script does not write
-  Rev C's tables yet, so its port timing is given only by its own views.
+  database (``make views RUN=scmb_revc``). The generated tables in these notes
+  give its figures beside those of the base and Rev B.
 
 
 Hand-off views
@@ -1050,8 +1419,9 @@ gave ``clk`` and ``ring_clk`` a driving cell, it failed on both ports. Without
 
 .. generated: checks
 
-From the timing models in ``build/scmb/views/`` of commit ``f79fdcc`` and ``build/scmb_revb/views/``
-of commit ``5fb44cb``, read as the check reads them.
+From the timing models in ``build/scmb/views/`` of commit ``f79fdcc``, ``build/scmb_revb/views/`` of
+commit ``5fb44cb`` and ``build/scmb_revc/views/`` of commit ``7a8c653``, read as the check reads
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1068,6 +1438,11 @@ of commit ``5fb44cb``, read as the check reads them.
      - 130.0 ps
      - 342 of 342
    * - Rev B
+     - 0.54 to 0.57
+     - 0.52 to 0.58 (406 arcs)
+     - 130.1 ps
+     - 342 of 342
+   * - Rev C
      - 0.54 to 0.57
      - 0.52 to 0.58 (406 arcs)
      - 130.1 ps

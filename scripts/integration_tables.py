@@ -41,6 +41,14 @@ class Run:
     def source(self, name):
         return f"``{self.path(name)}`` of commit ``{self.commit}``"
 
+    def owner(self):
+        return "the base's" if self.label == "base" else f"{self.label}'s"
+
+
+def listing(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else f"{', '.join(items[:-1])} and {items[-1]}"
+
 
 # DEF PINS
 def read_pins(path):
@@ -114,7 +122,7 @@ def number(value, digits=3):
 
 
 # PINS
-def pin_section(base, revb, revb_pins):
+def pin_section(base, others):
     pins, die = read_pins(base.path("10_final.def"))
     groups = {}
     for pin in pins.values():
@@ -165,20 +173,29 @@ def pin_section(base, revb, revb_pins):
         lines += ["", f"Each of the {len(offsets)} ``tb_out`` pins stands within {number(max(offsets))} um of the "
                       f"x of its ``tb_in`` pin."]
 
-    if revb_pins is not None:
-        moved = [name for name in pins if name not in revb_pins or
-                 (pins[name]["x"], pins[name]["y"], pins[name]["shapes"]) !=
-                 (revb_pins[name]["x"], revb_pins[name]["y"], revb_pins[name]["shapes"])]
-        moved += [name for name in revb_pins if name not in pins]
+    same = []
+    for run, run_pins in others:
+        moved = differing(pins, run_pins, lambda pin: pin["use"] != "SIGNAL")
         if moved:
-            lines += ["", f"In {revb.source('10_final.def')}, {len(moved)} pins differ from the base, among them "
-                          f"{', '.join(f'``{name}``' for name in sorted(moved)[:5])}."]
+            lines += ["", f"In {run.source('10_final.def')}, {len(moved)} pins differ from the base, among them "
+                          f"{', '.join(f'``{name}``' for name in moved[:5])}."]
         else:
-            lines += ["", f"The pins of {revb.source('10_final.def')} are the same, shape for shape."]
+            same.append(run.source("10_final.def"))
+    if same:
+        lines += ["", f"The signal pins of {listing(same)} are the base's, shape for shape."]
     return lines, pins, die
 
 
-def supply_section(base, pins, die):
+# Pins that one side lacks or whose place or shapes differ, apart from those that skip() leaves out.
+def differing(pins, other, skip):
+    names = sorted(name for name in set(pins) | set(other)
+                   if not skip((pins.get(name) or other[name])))
+    return [name for name in names if name not in pins or name not in other or
+            (pins[name]["x"], pins[name]["y"], pins[name]["shapes"]) !=
+            (other[name]["x"], other[name]["y"], other[name]["shapes"])]
+
+
+def supply_section(base, pins, others):
     rows = []
     for net in ("VDD", "VSS"):
         shapes = pins[net]["shapes"]
@@ -195,6 +212,16 @@ def supply_section(base, pins, die):
              f"given in um from the die's lower left corner.", ""]
     lines += table(["Net", "Layer", "Stripes", "Count", "Width (um)", "Pitch (um)", "First at (um)"],
                    rows, [8, 8, 14, 8, 12, 12, 14])
+    same = []
+    for run, run_pins in others:
+        moved = differing(pins, run_pins, lambda pin: pin["use"] not in ("POWER", "GROUND"))
+        if moved:
+            lines += ["", f"The supply pins of {run.source('10_final.def')} differ from the base's "
+                          f"({', '.join(moved)})."]
+        else:
+            same.append(run.source("10_final.def"))
+    if same:
+        lines += ["", f"The supply pins of {listing(same)} are the base's, shape for shape."]
     return lines
 
 
@@ -216,7 +243,7 @@ def clock_section(runs):
                 rows.append([run.label, SCENES[record["scene"]], f"``{record['clock']}``", record["sinks"],
                              f"{int(record['pins']):,}", record["min_ps"], record["mean_ps"], record["max_ps"],
                              record["spread_ps"]])
-    lines = [f"From {' and '.join(sources)}. Arrivals are in ps from the clock pin to the clock pins of the "
+    lines = [f"From {listing(sources)}. Arrivals are in ps from the clock pin to the clock pins of the "
              f"registers or the macros, with the extracted wires.", ""]
     lines += table(["Revision", "Corner", "Clock", "Sinks", "Pins", "Min", "Mean", "Max", "Spread"], rows,
                    [12, 8, 12, 12, 8, 8, 8, 8, 8])
@@ -259,7 +286,7 @@ def timing_section(runs):
                     values = kinds["rising_edge"]
                     outputs.append([run.label, f"``{name}``", f"``{clock}``", number(max(values), 1),
                                     number(min(values), 1)])
-    lines = [f"From {' and '.join(sources)}, mode ``func``. Each figure is the worst over the port's bits, in ps "
+    lines = [f"From {listing(sources)}, mode ``func``. Each figure is the worst over the port's bits, in ps "
              f"against the edge at the block's clock pin, read at 20 ps of clock and data slew and a load of "
              f"5 fF. Setup and the latest output are at SS, hold and the earliest output at FF.", ""]
     lines += table(["Revision", "Input", "Clock", "Setup at SS", "Hold at FF"], inputs, [14, 26, 14, 14, 14])
@@ -290,7 +317,7 @@ def through_bus_path(run):
     if worst is None or not bus:
         return f"{run.source('10_final.setup.rpt')} lists no path from a through-bus input."
     slack, start, end = min(bus)
-    text = (f"In {run.source('10_final.setup.rpt')}, the {run.label}'s worst path from a through-bus input "
+    text = (f"In {run.source('10_final.setup.rpt')}, {run.owner()} worst path from a through-bus input "
             f"runs from ``{start}`` to ``{end.split('$')[0]}`` with {slack:+.1f} ps of setup slack at SS")
     if (slack, start, end) == worst:
         return text + ", the worst setup path of the block."
@@ -318,7 +345,7 @@ def scan_section(runs, platform):
             rows.append([run.label, str(chain), f"``scan_in[{chain}]``", f"``scan_out[{chain}]``",
                          f"``{clock}``", f"{len(flops):,}", "yes" if inverted else "no"])
     lines = [f"Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in "
-             f"{' and '.join(sources)}.", ""]
+             f"{listing(sources)}.", ""]
     lines += table(["Revision", "Chain", "In", "Out", "Clock", "Flops", "Inverting"], rows,
                    [12, 8, 16, 16, 12, 10, 10])
     return lines
@@ -338,7 +365,7 @@ def checks_section(runs):
         rows.append([run.label, f"{trees[0][0]:.2f} to {trees[-1][0]:.2f}",
                      f"{outputs[0][0]:.2f} to {outputs[-1][0]:.2f} ({len(outputs)} arcs)",
                      f"{number(median, 1)} ps", f"{lower} of {len(holds)}"])
-    lines = [f"From the timing models in {' and '.join(sources)}, read as the check reads them.", ""]
+    lines = [f"From the timing models in {listing(sources)}, read as the check reads them.", ""]
     lines += table(["Revision", "Clock tree, FF over SS", "Clock to output, FF over SS", "Hold, median SS minus FF",
                     "Hold arcs lower at FF"], rows, [12, 20, 26, 20, 18])
     return lines
@@ -352,35 +379,47 @@ def main():
     parser.add_argument("--base-commit", required=True)
     parser.add_argument("--revb", help="folder of the Rev B run")
     parser.add_argument("--revb-commit")
+    parser.add_argument("--revc", help="folder of the Rev C run")
+    parser.add_argument("--revc-commit")
     arguments = parser.parse_args()
 
     base = Run("base", arguments.base, arguments.base_commit)
     if not base.built():
         fail(f"the base database in {base.folder} is not built")
     runs = [base]
-    revb = None
-    if arguments.revb:
-        candidate = Run("Rev B", arguments.revb, arguments.revb_commit or "unknown")
-        if candidate.built():
-            if not arguments.revb_commit:
-                fail("--revb-commit is needed with a built Rev B database")
-            revb = candidate
-            runs.append(revb)
-    if revb:
-        status = [f"Rev B's figures come from ``{revb.folder}`` at commit ``{revb.commit}``, and the base's from "
-                  f"``{base.folder}`` at commit ``{base.commit}``."]
-    else:
-        status = [f"**Rev B figures pending.** Rev B's database is not built yet, so every table below gives the "
-                  f"base only, from ``{base.folder}`` at commit ``{base.commit}``. Rev B's pins, supply stripes and "
-                  f"clock tree are the base's, because the ECO keeps them frozen, and its chain lengths and timing "
-                  f"figures are pending until its database is built."]
+    pending = []
+    for label, folder, commit in (("Rev B", arguments.revb, arguments.revb_commit),
+                                  ("Rev C", arguments.revc, arguments.revc_commit)):
+        if not folder:
+            continue
+        run = Run(label, folder, commit or "unknown")
+        if not run.built():
+            pending.append(run)
+        elif not commit:
+            fail(f"--{label.lower().replace(' ', '')}-commit is needed with a built {label} database")
+        else:
+            runs.append(run)
 
-    revb_pins = read_pins(revb.path("10_final.def"))[0] if revb else None
-    pin_lines, pins, die = pin_section(base, revb, revb_pins)
+    # REVISIONS
+    if len(runs) > 1:
+        sources = [f"{run.owner()} from ``{run.folder}`` at commit ``{run.commit}``" for run in runs[1:] + runs[:1]]
+        sources[0] = sources[0].replace(" from ", " figures come from ", 1)
+        status = [f"{listing(sources)}."]
+    else:
+        status = [f"Every table below gives the base only, from ``{base.folder}`` at commit ``{base.commit}``."]
+    frozen = {"Rev B": "the base's, because the ECO keeps them frozen",
+              "Rev C": "Rev B's, because the ECO changes metal only"}
+    for run in pending:
+        status += ["", f"**{run.label} figures pending.** {run.owner()} database is not built yet, so the tables "
+                       f"leave it out. Its pins, supply stripes and clock tree are {frozen[run.label]}, and its chain "
+                       f"lengths and timing figures are pending until its database is built."]
+
+    others = [(run, read_pins(run.path("10_final.def"))[0]) for run in runs[1:]]
+    pin_lines, pins, _ = pin_section(base, others)
     blocks = {
-        "revb": status,
+        "revisions": status,
         "pins": pin_lines,
-        "supply": supply_section(base, pins, die),
+        "supply": supply_section(base, pins, others),
         "clock": clock_section(runs),
         "timing": timing_section(runs),
         "scan": scan_section(runs, arguments.platform),
