@@ -1309,6 +1309,75 @@ up to the M9 stripes adds to the block's. If the chip holds the whole path to
 2% a rail, its own share on those figures is 0.75% on VDD and 0.73% on VSS.
 
 
+Spare cells
+-----------
+
+Every revision carries the base's pool of spare cells for metal-only changes
+(specification, section Spare cells). The pool has 72 fixed clusters of 15
+gates, one or two scan flops and two tie cells, on a grid of 36 by 24 um over
+the middle region, with one cluster at the control end of each lane channel
+and one at each band end (``runs/scmb-spares.png``). Every spare is named
+``spare_<cluster>_<cell>`` (for example ``spare_45_ao22x1_0`` or
+``spare_45_ff_ring``), so the pattern ``spare_*`` finds them in the netlist,
+the DEF and the database. All spares are LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Free spares
+     - In the pool
+     - Base
+     - Rev B
+     - Rev C
+   * - Gates
+     - 1,080
+     - 1,080
+     - 1,023
+     - 1,002
+   * - Flops on ``clk``
+     - 72
+     - 72
+     - 72
+     - 71
+   * - Flops on ``ring_clk``
+     - 17
+     - 17
+     - 17
+     - 16
+
+The figures for Rev B and Rev C come from the reports of their ECO stages
+(``build/scmb_revb/9_route.log`` and ``build/scmb_revc/9_eco.spares.rpt``),
+built on the base of ``f79fdcc`` with the ECO scripts of ``7a8c653``.
+
+A spare is free while its state is the base's:
+
+* a gate is free while its output is open. Its inputs are on one of its
+  cluster's tie nets (``spare_<cluster>_tie_<n>_low``).
+* a flop is free while its data input is on a tie net. Its clock is already a
+  sink of its domain's tree, its scan enable is ``scan_en``, and it is a link
+  of a scan chain, so it captures 0 in functional mode and shifts with its
+  chain.
+
+To take a spare, an ECO moves the gate's inputs from the tie net to the new
+nets and connects its output, or moves a flop's data input to the new data
+net and adds its readers to the net of its output (``QN``), which already
+continues the scan chain, so the new logic takes the inversion. The clock,
+scan enable and scan links of a flop stay as they are. The tie cells stay and
+keep holding the inputs that are not used. Only the touched nets are rerouted,
+and no cell is added, moved or resized, so the base layers stay as they were.
+Our own ECO stage (``flow/revc_eco.tcl``) does this by query, takes the free
+spare of the needed function nearest to the pins that it serves, and refuses
+a register clocked behind a clock gate, because every spare flop hangs on a
+domain root. SDFH has no reset pin, so a new register with a reset takes it
+as a synchronous clear through a spare gate.
+
+After such a change, the equivalence netlists of our own flow rename the
+taken spare flops to the registers they implement and leave the unused spares
+out, and the timing models and SPEF must be written again from the changed
+database (``make views RUN=...``).
+
+
 Rev B
 -----
 
