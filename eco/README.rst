@@ -87,16 +87,21 @@ occasion.
        another
    * - ``erasure_pruning``
      - ``pruning``
-     - two, while entries are pruned
+     - two, while entries are pruned, and in four added occasions the two
+       after a pass that prunes, the first of them pruning as well
    * - ``erasure_void``
      - ``reconfig``
-     - after four occasions of a configuration with no candidate, the last
-       repetition of one start and every repetition of the next, and in the
-       one-symbol configuration the last repetition of a start
+     - first, in an added configuration with R = 2 and P = 2, the last
+       repetition of the second start, which prunes and releases, and both
+       repetitions of the third, with a snapshot in the pass that closes it;
+       then, after four occasions of a configuration with no candidate, the
+       last repetition of one start and every repetition of the next, and in
+       the one-symbol configuration the last repetition of a start
    * - ``erasure_last``
      - ``hold1``
      - the first and the last repetition of one start, whose release comes
-       from the held bank at full decoder rate
+       from the held bank at full decoder rate, and the second and fourth of
+       four added occasions under a held decoder, with two releases cut
    * - ``erasure_reset``
      - ``core_reset``
      - two of the workload, with the core reset asserted in the pass of the
@@ -106,6 +111,52 @@ occasion.
      - ``commit_live``
      - two while a commit is pending, and the only repetition of a start
        with R = 1
+
+Three cases were added to these runs after the review of the revised patch,
+each as occasions appended to or placed ahead of the base case, so the runs
+keep what they tested before. Passes are numbered from 0 in each run.
+
+* A release cut next to an erased pass (``erasure_last``, run with
+  ``+cuts=2``). The release decided in pass 6 is cut at the start of pass 8,
+  with the erased pass 7 between. The release decided in pass 7 is cut at the
+  start of the erased pass 9. It has read nothing by then, because a release
+  reads only after the beats of a cut one have gone out, so it is dropped
+  whole and counts in TRUNCATED alone.
+* ``prune_held`` held over two erased passes with stale flags set
+  (``erasure_pruning``, passes 7 to 10). The combined pass 7 prunes 10
+  entries and flags 17 more, the erased pass 8 closes those 17, and 13 and
+  then 9 of their flags are still set at the skipped counts of the erased
+  pass 9 and the combined pass 10.
+  In ``erasure_void`` the erased pass 3 prunes three entries, whose flags
+  stay set through the skipped counts of passes 4, 5 and 6.
+* A void close with a snapshot between the void count and ``dec_pass_done``
+  (``erasure_void``, pass 5, which closes the eight entries of a start with
+  both repetitions erased). The case puts a snapshot operation (code 0x0B)
+  ahead of the pass's last beat. The testbench holds that beat back so that
+  the copy is taken two cycles before ``dec_pass_done``, and the snapshot must
+  show PRUNED with the eight entries and OCCASIONS without the pass. The
+  interface allows part of the count this early, but the RTL has all of it
+  three cycles before ``dec_pass_done``, and the testbench requires that. The
+  prune count of the pass is skipped with three stale flags set.
+
+A pass with both a void close and real prunes cannot occur. Real prunes need
+a combined pass just before, while a start with every repetition erased was
+live in that pass and erased there, unless R = 1, when no entry outlives its
+own pass.
+
+The model's release timeline let a release read ten beats of its own while
+the decoder was held after the release ahead of it was cut. In the RTL it
+reads nothing until the cut beats have been delivered, so ``erasure_last``
+expected one candidate too many in RELEASED. The timeline now holds the next
+release back by the beats that the cut one had read, and its flagged beat.
+The base cases come out unchanged.
+
+With the three cases the copy gives 57 model checks passed, bench 12 of 12
+in 16.3 s of simulation, coverage 99.88% of lines and 99.55% of branches, and
+mutants 30 of 30 and 18 of 20 in control logic, whose survivors are 92 and
+102 as before. The runs ``erasure_pruning``, ``erasure_void`` and
+``erasure_last`` grow from 18, 61 and 18 us of simulated time to 26, 78 and
+27 us.
 
 Results
 -------
@@ -166,6 +217,26 @@ and the other erasure runs passed.
      - ``erasure_pruning``, ``erasure_void``, ``erasure_reset``
    * - lane writes skipped
      - ``erasure_pruning``
+
+Three more broken copies were run on ``erasure_pruning``, ``erasure_void``
+and ``erasure_last``, with the cases before and after the three additions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Copy
+     - Cases before
+     - Cases after
+   * - ``prune_held`` held over one erased pass only
+     - none failed
+     - ``erasure_pruning`` (PRUNED 9 high), ``erasure_void`` (3 high)
+   * - the void count dropped while ``prune_held`` is set
+     - ``erasure_void``
+     - ``erasure_void``, at the snapshot in the pass and after
+   * - an erased pass not counted toward the cut
+     - none failed
+     - ``erasure_last`` (TRUNCATED 1)
 
 A hunk that no longer fits the base stops ``make revb``. This was seen with
 one context line of ``scmb_lane.sv`` changed in a copy of the base.
@@ -239,8 +310,10 @@ occasion erased only if the committed enable is 1 when its first beat
 arrives. A new ring operation (``OP_RING_RESET``) clears the ring's registers
 and leaves the core's configuration. The six erasure cases of Rev B write
 CTRL = 0x03 and keep Rev B's expected output byte for byte, and the base cases
-are unchanged. Three runs replace or extend Rev B's, within the twelve runs
-of the testbench (12.95 s of simulation in all):
+are unchanged. The Rev C runs ``erasure_pruning``, ``erasure_void`` and
+``erasure_last`` therefore play the three cases that Rev B added, with the
+enable set. Three runs replace or extend Rev B's, within the twelve runs of the
+testbench (16.3 s of simulation in all):
 
 .. list-table::
    :header-rows: 1

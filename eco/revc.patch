@@ -1,5 +1,5 @@
 diff --git design.json design.json
-index d6a6f49..8e0c923 100644
+index bd00321..2093eb0 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,14 +58,14 @@
@@ -9,7 +9,7 @@ index d6a6f49..8e0c923 100644
 -      "+case=al1 +test=play +eq_rate=80 +dec_rate=60 +seed=3",
 +      "+case=al1_flagged +test=play +eq_rate=80 +dec_rate=60 +seed=3",
        "+case=erasure_void +test=play",
-       "+case=erasure_last +test=play +cuts=0",
+       "+case=erasure_last +test=play +cuts=2",
 -      "+case=hold2 +test=play +cuts=1",
 +      "+case=hold2_flagged +test=play +cuts=1",
        "+case=erasure_reset +test=erased_reset",
@@ -22,17 +22,17 @@ index d6a6f49..8e0c923 100644
      ]
    },
 diff --git model/gen_cases.py model/gen_cases.py
-index 4889f7e..99cac3f 100644
+index c9fb60c..f0a66e4 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -10,8 +10,8 @@ from scmb_model import (
      Combiner, Config, ModelError, SimpleCombiner, bundle_of_cce, cce_llr_position, config_ops, encode_op,
      expect_word, hashed_candidates, make_beat, op_word, reference_config, release_timeline, require, run_ops,
      ID_VALUE, LLRS_PER_CCE, OP_BEAT, OP_COMMIT, OP_COMMIT_LOAD, OP_COMMIT_REQUEST, OP_DEC_HOLD, OP_DRAIN, OP_END,
--    OP_GAP, OP_RING_WRITE, OP_STATUS, REG_COMMITS, REG_CORESET, REG_ID, REG_OCCASIONS, REG_PRUNED, REG_RELEASED,
--    REG_REPETITION, REG_REQUANT, REG_TRUNCATED,
-+    OP_GAP, OP_RING_RESET, OP_RING_WRITE, OP_STATUS, REG_COMMITS, REG_CORESET, REG_CTRL, REG_ID, REG_OCCASIONS,
-+    REG_PRUNED, REG_RELEASED, REG_REPETITION, REG_REQUANT, REG_TRUNCATED,
+-    OP_GAP, OP_PASS_SNAPSHOT, OP_RING_WRITE, OP_STATUS, REG_COMMITS, REG_CORESET, REG_ID, REG_OCCASIONS, REG_PRUNED,
+-    REG_RELEASED, REG_REPETITION, REG_REQUANT, REG_TRUNCATED,
++    OP_GAP, OP_PASS_SNAPSHOT, OP_RING_RESET, OP_RING_WRITE, OP_STATUS, REG_COMMITS, REG_CORESET, REG_CTRL, REG_ID,
++    REG_OCCASIONS, REG_PRUNED, REG_RELEASED, REG_REPETITION, REG_REQUANT, REG_TRUNCATED,
  )
  
  REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -79,7 +79,7 @@ index 4889f7e..99cac3f 100644
  def erased_passes(lanes, ops):
      model = Combiner(lanes)
      run_ops(model, ops)
-@@ -682,5 +692,116 @@ CASES.update({
+@@ -755,5 +765,116 @@ CASES.update({
  })
  
  
@@ -197,7 +197,7 @@ index 4889f7e..99cac3f 100644
  if __name__ == "__main__":
      sys.exit(main())
 diff --git model/scmb_model.py model/scmb_model.py
-index 8e92808..5c67c77 100644
+index 1da69b5..46af60a 100644
 --- a/model/scmb_model.py
 +++ b/model/scmb_model.py
 @@ -30,6 +30,7 @@ OP_STATUS = 0x06
@@ -205,10 +205,10 @@ index 8e92808..5c67c77 100644
  OP_COMMIT_REQUEST = 0x08
  OP_COMMIT_LOAD = 0x09
 +OP_RING_RESET = 0x0A
+ OP_PASS_SNAPSHOT = 0x0B
  
  # REGISTER ADDRESSES
- REG_ID = 0x00
-@@ -47,6 +48,7 @@ REG_PRUNED = 0x54
+@@ -48,6 +49,7 @@ REG_PRUNED = 0x54
  REG_TRUNCATED = 0x56
  REG_COMMITS = 0x57
  ID_VALUE = 0x5C
@@ -216,7 +216,7 @@ index 8e92808..5c67c77 100644
  
  
  class ModelError(Exception):
-@@ -85,6 +87,7 @@ def pack_llrs(values):
+@@ -86,6 +88,7 @@ def pack_llrs(values):
  @dataclass
  class Config:
      enable: int = 0
@@ -224,7 +224,7 @@ index 8e92808..5c67c77 100644
      dur: int = 0
      rb12: int = 0
      interleaved: int = 0
-@@ -143,13 +146,14 @@ class Config:
+@@ -144,13 +147,14 @@ class Config:
          for c in range(CANDIDATES):
              writes.append((REG_CANDIDATE + 2 * c, self.cand_first[c] | (self.cand_en[c] << 7)))
              writes.append((REG_CANDIDATE + 2 * c + 1, self.cand_al[c]))
@@ -240,7 +240,7 @@ index 8e92808..5c67c77 100644
          cfg.dur = regs[REG_CORESET] & 3
          cfg.rb12 = (regs[REG_CORESET] >> 4) & 7
          cfg.interleaved = regs[REG_INTERLEAVE] & 1
-@@ -531,7 +535,13 @@ class Combiner:
+@@ -532,7 +536,13 @@ class Combiner:
      def ring_write(self, address, value):
          require(address != REG_ID and address < 0x40, "write to a read-only register")
          if not self.commit_pending:
@@ -255,7 +255,7 @@ index 8e92808..5c67c77 100644
  
      def idle(self):
          live = any(entry.live for entry in self.table.values())
-@@ -562,7 +572,7 @@ class Combiner:
+@@ -563,7 +573,7 @@ class Combiner:
          w = self.beat_index
          if w == 0:
              self.slot_index = (data >> 52) & 0x7FF
@@ -264,7 +264,7 @@ index 8e92808..5c67c77 100644
          half = 128 * (self.ingress_occasion % 2)
          position = buffer_position(cfg, w)
          require(position // BUFFER_MACROS < 128, "occasion beyond its buffer half")
-@@ -774,7 +784,11 @@ class SimpleCombiner:
+@@ -775,7 +785,11 @@ class SimpleCombiner:
  
      def ring_write(self, address, value):
          if not self.pending:
@@ -277,7 +277,7 @@ index 8e92808..5c67c77 100644
  
      def commit(self):
          self.pending = True
-@@ -818,7 +832,7 @@ class SimpleCombiner:
+@@ -819,7 +833,7 @@ class SimpleCombiner:
      def beat(self, data):
          if not self.stream:
              self.slot_index = (data >> 52) & 0x7FF
@@ -286,7 +286,7 @@ index 8e92808..5c67c77 100644
          self.stream.extend(llrs_of_word(data))
          cfg = self.config
          if len(self.stream) == 8 * max(cfg.dur - 1, 1) * cfg.symbol_words:
-@@ -907,6 +921,8 @@ def run_ops(model, ops):
+@@ -908,6 +922,8 @@ def run_ops(model, ops):
              model.commit()
          elif op == OP_BEAT:
              event = model.beat(data)
@@ -436,7 +436,7 @@ index d08818f..775546a 100644
        ADDR_ILV:      read_data = {5'd0, config_q.ilv_size, config_q.interleaved};
        ADDR_SHIFT:    read_data = {2'd0, config_q.n_shift};
 diff --git tb/scmb_tb.sv tb/scmb_tb.sv
-index cfcdc3e..7901538 100644
+index d0f9557..619865a 100644
 --- a/tb/scmb_tb.sv
 +++ b/tb/scmb_tb.sv
 @@ -18,6 +18,7 @@ module scmb_tb;
@@ -444,18 +444,18 @@ index cfcdc3e..7901538 100644
    localparam logic [7:0] OP_COMMIT_REQUEST = 8'h08;
    localparam logic [7:0] OP_COMMIT_LOAD = 8'h09;
 +  localparam logic [7:0] OP_RING_RESET = 8'h0a;
+   localparam logic [7:0] OP_PASS_SNAPSHOT = 8'h0b;
    localparam logic [7:0] BEAT_EXACT = 8'h01;   // on an occasion's last beat, its combine count is exact
    localparam logic [7:0] COMMIT_LATE = 8'h02;  // some pass of this configuration must end phase A after its last beat
- 
-@@ -35,6 +36,7 @@ module scmb_tb;
-   localparam logic [7:0] REG_SNAPSHOT = 8'h41;
+@@ -38,6 +39,7 @@ module scmb_tb;
+   localparam logic [7:0] REG_PRUNED = 8'h54;
    localparam logic [7:0] REG_COMMITS = 8'h57;
    localparam logic [7:0] ID_VALUE = 8'h5c;
 +  localparam logic [7:0] CTRL_BITS = 8'h03;     // enable and erasure enable
  
    localparam int COMBINE_LIMIT = 230;
    localparam int LATENCY_LIMIT = 7;
-@@ -198,6 +200,7 @@ module scmb_tb;
+@@ -203,6 +205,7 @@ module scmb_tb;
    logic [7:0] epoch_coreset = '0;
    int        epoch_reps [int];
    int        epoch_period [int];
@@ -463,7 +463,7 @@ index cfcdc3e..7901538 100644
    logic      epoch_checked [int];      // configurations around a commit during traffic
    int        started_before_request [int];
    int        slot_epoch [int];
-@@ -445,7 +448,8 @@ module scmb_tb;
+@@ -450,7 +453,8 @@ module scmb_tb;
      if (beat_in_occasion == 0) begin
        slot_epoch[int'(data[62:52])] = epoch;
        slot_occasion[int'(data[62:52])] = occasions_in_epoch;
@@ -473,7 +473,7 @@ index cfcdc3e..7901538 100644
        occasions_in_epoch++;
      end
      if (first_beat_hold) begin
-@@ -710,7 +714,7 @@ module scmb_tb;
+@@ -716,7 +720,7 @@ module scmb_tb;
      logic [7:0] unused;
      ring_access(CMD_WRITE, address, data, unused);
      if (address != REG_COMMIT && address != REG_SNAPSHOT && !commit_busy)
@@ -482,7 +482,7 @@ index cfcdc3e..7901538 100644
    endtask
  
    task automatic ring_read(logic [7:0] address, output logic [7:0] value);
-@@ -770,6 +774,7 @@ module scmb_tb;
+@@ -776,6 +780,7 @@ module scmb_tb;
      epoch_coreset = ring_mirror[REG_CORESET];
      epoch_reps[epoch] = int'(ring_mirror[REG_REPETITION][3:0]);
      epoch_period[epoch] = int'(ring_mirror[REG_REPETITION][7:4]);
@@ -490,7 +490,7 @@ index cfcdc3e..7901538 100644
    endtask
  
    // COMMIT DURING TRAFFIC
-@@ -929,8 +934,14 @@ module scmb_tb;
+@@ -1016,8 +1021,14 @@ module scmb_tb;
    endtask
  
    task automatic check_ring_defaults();
@@ -506,7 +506,7 @@ index cfcdc3e..7901538 100644
      for (int address = 0; address < 8'h60; address++) begin
        // mapped registers only
        if (address == 8'h07 || (address > 8'h11 && address < 8'h20) || (address > 8'h41 && address < 8'h50) ||
-@@ -940,7 +951,6 @@ module scmb_tb;
+@@ -1027,7 +1038,6 @@ module scmb_tb;
        if (value != ((address == REG_ID) ? ID_VALUE : 8'h00))
          fail($sformatf("register %02h reads %02h after ring reset", address, value));
      end
@@ -514,7 +514,7 @@ index cfcdc3e..7901538 100644
    endtask
  
    // CORE TRAFFIC
-@@ -1027,6 +1037,13 @@ module scmb_tb;
+@@ -1114,6 +1124,13 @@ module scmb_tb;
            wait_beats_done();
            commit_load_point(slot, int'(op[31:0]));
          end
@@ -525,10 +525,10 @@ index cfcdc3e..7901538 100644
 +            ring_reset_in_case();
 +          join_none
 +        end
-         default: fail($sformatf("case %s: unknown operation %02h at %0d", case_name[slot], op[79:72], i));
-       endcase
-     end
-@@ -1047,6 +1064,13 @@ module scmb_tb;
+         OP_PASS_SNAPSHOT: begin
+           wait_beats_done();
+           await_commit_done();
+@@ -1140,6 +1157,13 @@ module scmb_tb;
      return op_count(slot);
    endfunction
  
@@ -542,7 +542,7 @@ index cfcdc3e..7901538 100644
    function automatic int exact_marks(int slot);
      int total = 0;
      for (int i = 0; i < op_count(slot); i++)
-@@ -1167,7 +1191,7 @@ module scmb_tb;
+@@ -1260,7 +1284,7 @@ module scmb_tb;
      frames_before = rx_frames;
      if (write_during) begin
        @(negedge ring_clk);
@@ -551,7 +551,7 @@ index cfcdc3e..7901538 100644
      end
      while (ring_cycle < start + length)
        @(posedge ring_clk);
-@@ -1253,7 +1277,7 @@ module scmb_tb;
+@@ -1346,7 +1370,7 @@ module scmb_tb;
        op = op_at(slot, i);
        if (op[79:72] != OP_BEAT)
          continue;
@@ -560,7 +560,7 @@ index cfcdc3e..7901538 100644
          return beat_op_index(slot, beat + per_occasion - 1);
        beat++;
      end
-@@ -1298,12 +1322,25 @@ module scmb_tb;
+@@ -1391,12 +1415,25 @@ module scmb_tb;
      check_ring_defaults();
    endtask
  
