@@ -314,8 +314,10 @@ are those it reported.
        every pass counts toward the cut, erased or not, is not exercised. The
        reviewer's own case with five such cuts passed.
      - minor
-     - Listed as open in the README.
-     - the reviewer's own case
+     - Added to the Rev B testbench.
+     - testbench run erasure_last (two cuts under a held decoder, one with an
+       erased pass between decision and cut, one decided in an erased pass and
+       cut at the start of an erased pass)
 
 The reviewer found these to hold, with monitors over the twelve Rev B runs and
 four cases of its own: the flag of each half is written at the first beat, on
@@ -372,15 +374,20 @@ and in coverage.
        combined one). A ``prune_held`` that fell after one pass would count
        the stale flags twice unseen.
      - low
-     - Listed as open in the README.
-     - none yet
+     - Added to the Rev B testbench.
+     - testbench runs erasure_pruning (passes 7 to 10) and erasure_void
+       (passes 3 to 6)
    * - 3
      - No erased pass has both a void close and real prunes, so the void
        count and the prune count never run in one pass, and no status
        snapshot falls between the void count and ``dec_pass_done``.
      - low
-     - Listed as open in the README.
-     - none yet
+     - A pass with both cannot occur. Real prunes need a combined pass just
+       before, in which a start with every repetition erased was live and
+       erased, unless R = 1, when no entry outlives its own pass. A void close
+       with its prune count skipped and stale flags set, with a snapshot two
+       cycles before ``dec_pass_done``, is added to the Rev B testbench.
+     - testbench run erasure_void (pass 5)
 
 The reviewer found these to hold, by reasoning from the RTL: after an erased
 pass every set flag is on a closed entry, and every reader of the flags
