@@ -92,7 +92,10 @@ Closed:
   and a timing ECO on the routed database, hand-off views of every revision
   (`make views`, `make views-all`), and `make signoff` for all three.
 - Rev B: the patch (`eco/revb.patch`, `eco/README.rst`) with six erasure runs
-  in place of six base runs, the ECO on the routed base (`flow/revb_eco.tcl`,
+  in place of six base runs, which also play a release cut next to an erased
+  pass (`erasure_last`), `prune_held` held over two erased passes with stale
+  flags (`erasure_pruning`, `erasure_void`) and a void close with a snapshot
+  two cycles before `dec_pass_done` (`erasure_void`), the ECO on the routed base (`flow/revb_eco.tcl`,
   `scripts/eco_difference.py`), which takes spares where they serve, its own
   checks, and its record (`runs/eco-revb.rst`).
 - Rev C: the patch on top of Rev B's (`eco/revc.patch`) with its bench runs,
@@ -124,12 +127,11 @@ Open:
   unreachable, not proved.
 - Every spare flop hangs on a domain root, so a register behind a clock gate
   (two of Rev B's four flops) cannot be built metal-only from this pool.
-- Three Rev B cases are not testbench runs: a release cut next to an erased
-  pass (the first reviewer's own case passed), `prune_held` held over two
-  erased passes in a row with stale flags set, and a pass with both a void
-  close and real prunes with a snapshot between the void count and
-  `dec_pass_done`. The second review found the RTL right for them by reasoning
-  (`doc/design_review.rst`).
+- A pass with both a void close and real prunes, one of the cases of the
+  review of Rev B, cannot occur (`eco/README.rst`), so the bench plays the
+  nearest case that can. The case that found the Rev B model's fault (a
+  release held behind a cut one) was fixed in the Rev B model only. The base
+  model keeps the simpler timeline, which no base case reaches.
 - Back-to-back combine counts are held to the limit of 230 but not compared
   exactly with the model, which leaves the ingress holds out and gives an upper
   bound (205 at 16 lanes, against 169 measured).
@@ -137,8 +139,13 @@ Open:
   (model estimate 390, RTL 366 in a review's run); the design stays at 16.
 - The sign-off RTL check leaves compare points to random cycles; our own
   proof covers them.
-- The integration notes' generated tables cover the base and Rev B, not yet
-  Rev C.
+- The clock spread at SS of release 1.0 (89.9 ps at `bc41900`) came from two
+  lane macros whose clock buffers the clock-tree stage had copied from a small
+  leaf buffer (`doc/integration.rst`, section Clock-tree spread at SS). The
+  base of release 1.1 has no such buffer (spread 35.9 ps), but the stage still
+  copies the nearest leaf, so a later rebuild can bring it back. Sizing each
+  macro buffer for its own load would change the base's tree, and with it all
+  three signed-off layouts, so it is left for the next base-layer revision.
 
 ## Using the repository
 
