@@ -143,3 +143,41 @@ metal-only guard           pass      Rev C's database with one filler moved by a
                                      site
 macro places               pass      (as for Rev B)
 =========================  ========  ==============================================
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/scmb_revc.toml -j 2 --record`` on the layout above
+(commit ``44ae085``, whose Rev C inputs are those of ``7a8c653``) took 176
+minutes, side by side with the base's release run. It gave SIGNOFF PASS and
+wrote Rev C's rows of ``runs/signoff.csv``. Excerpts::
+
+    PASS  frozen       6 of 6 items passed, 442 s
+    PASS  crossings    10 of 10 items passed, 751 s
+    PASS  lvs          7 of 7 items passed, 828 s
+    PASS  equiv        6 of 6 items passed, 967 s
+    PASS  bench        16 of 16 items passed, 2049 s
+    PASS  rtl          7 of 7 items passed, 3078 s
+    PASS  slack        39 of 39 items passed, 3868 s
+    PASS  routing      6 of 6 items passed, 8367 s
+    PASS  gatesim      24 of 24 items passed, 8448 s
+    PASS  drc          3 of 3 items passed, 10387 s
+    PASS  mutants      2 of 2 items passed, 10546 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS scmb_revc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+* The frozen check found no change to the base layers, ports, pins, pin
+  order, outline or clock tree of Rev B, and counted 0 cells added, removed,
+  moved or resized and 75 nets rerouted. The ECO stage's own report counts
+  71 rerouted nets. We have not traced which four nets make the difference.
+* Setup +14.13 ps at SS, hold +10.25 ps at FF, power 174.9 mW on the workload,
+  static IR drop 1.57% on VDD. Port skew 16.1 ps.
+* The crossing from the spare flop ``spare_45_ff_ring`` into the core is
+  qualified by the commit like the rest of the configuration.
+* Coverage 99.88% of lines and 99.55% of branches, mutants 30 of 30 and 17 of
+  20 in control logic.
+
+The run used the bench cases of ``7a8c653``. The three Rev B cases that the
+testbench plays since (``eco/README.rst``) change the cases and testbench of
+Rev C's copy and none of its RTL, so the layout and every layout check stand.
+The function checks were run again on the new copy (below).

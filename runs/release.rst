@@ -8,8 +8,11 @@ clone, with ``build/`` a link to a cache folder that held the base's layout
 stages of an earlier clean run. The stages check the content of their inputs,
 so no base stage ran again.
 
+Release 1.0
+-----------
+
 Base
-----
+~~~~
 
 ``make signoff-base SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2`` on a clean clone of
 ``1013595`` took 155 minutes. The base's RTL, constraints and flow at that
@@ -42,7 +45,7 @@ commit are those of the release commit. Excerpts::
 The figures lie within 2% of those recorded by the whole run of ``bc41900``.
 
 Rev B
------
+~~~~~
 
 ``make signoff-revb SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` on a clean clone of
 ``5759f4d``, whose ``runs/signoff.csv`` holds the figures recorded by the whole
@@ -70,3 +73,47 @@ build folder of the recorded run served and no stage ran again. Excerpts::
 
 Release 1.0 is commit ``5759f4d``. The commits after it change documents
 only.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the spare-cell pool to the base, Rev B rebuilt on it and
+Rev C as a metal-only ECO on Rev B. Each run below ran the sign-off command on
+a clean clone with ``build/`` a link to the cache folder of this machine's
+builds, in which ``make revc-layout`` had built the base, Rev B and Rev C from
+committed files. The layouts came out as in the recorded runs (the same routed
+slack to 0.01 ps in every revision), and no stage ran again for the runs.
+
+Base
+~~~~
+
+``signoff run signoff/scmb.toml -j 2 --release`` on a clean clone of
+``44ae085`` took 173 minutes, side by side with Rev C's recorded run. The
+base's RTL, constraints and flow at that commit are those of ``f79fdcc``,
+whose recorded run wrote the base's rows of ``runs/signoff.csv``.
+Excerpts::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 504 s
+    PASS  equiv        6 of 6 items passed, 513 s
+    PASS  bench        16 of 16 items passed, 1937 s
+    PASS  slack        39 of 39 items passed, 2698 s
+    PASS  coverage     3 of 3 items passed, 2791 s
+    PASS  ir           2 of 2 items passed, 2996 s
+    PASS  gatesim      24 of 24 items passed, 7233 s
+    PASS  routing      6 of 6 items passed, 8103 s
+    PASS  mutants      2 of 2 items passed, 10198 s
+    PASS  drc          3 of 3 items passed, 10372 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* Setup +14.35 ps at SS, hold +10.19 ps at FF, the figures of the recorded
+  run. Port skew 16.0 ps of 33.9.
+* Power 174.9 mW, static IR drop 1.57% on VDD and 1.28% on VSS.
+* Coverage 99.88% of lines (1,660 of 1,662) and 99.39% of branches (654 of
+  658). Mutants 30 of 30, and 18 of 20 in control logic.
+* Router violations 0, DRC deck clean (89,601 markers in the rules that stock
+  cells break, not judged), LVS passed.
+* Our own checks, ``make own-checks`` in the same clone: floorplan, layout
+  targets, routed slack, layout review, scan shift, four-state reset and both
+  equivalence proofs passed.
