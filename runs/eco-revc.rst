@@ -181,3 +181,18 @@ The run used the bench cases of ``7a8c653``. The three Rev B cases that the
 testbench plays since (``eco/README.rst``) change the cases and testbench of
 Rev C's copy and none of its RTL, so the layout and every layout check stand.
 The function checks were run again on the new copy (below).
+
+``signoff run signoff/scmb_revc.toml -j 2 --only
+lock,design,bench,coverage,mutants,gatesim`` on the copy of ``b7f5daa``, with
+those cases, took 67 minutes and passed all six checks (SIGNOFF PARTIAL, since
+it leaves the layout checks out). Excerpts::
+
+    PASS  bench        16 of 16 items passed, 872 s
+    PASS  coverage     3 of 3 items passed, 454 s
+    PASS  gatesim      24 of 24 items passed, 3398 s
+    PASS  mutants      2 of 2 items passed, 4017 s
+
+Coverage is 99.88% of lines and 99.55% of branches, mutants 30 of 30 and 17
+of 20 in control logic with the survivors 92, 102 and 109 as before, and
+every run passed on the synthesized and the final netlist. The twelve runs
+took 22.4 s of simulation together, against a limit of 40.

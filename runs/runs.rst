@@ -47,6 +47,9 @@ free tracks). Detailed routing ended with 0 violations on both runs.
 The rows "scmb with spares" and "Rev B with spares" are the base flow of
 ``f79fdcc`` and Rev B's ECO of ``52f0a88``; the Rev C row's ECO proves every
 cut, as does Rev B's since, with the same result.
+One ``make revc-layout`` on a clean build folder at ``44ae085`` built all
+three again for the release runs of release 1.1 and gave the same routed slack
+in each (``release.rst``).
 
 Rows from the "layout trial" on give routed slack at SS with extracted wires
 and hold at FF. From ``grt_fix`` on, the flow has a timing ECO stage after
@@ -93,7 +96,7 @@ Records
   them.
 - ``eco-revb.rst``: Rev B as an ECO on the routed base, its two attempts, its
   checks and its whole sign-off runs.
-- ``release.rst``: the release runs of both revisions.
+- ``release.rst``: the release runs of release 1.0 and release 1.1.
 - ``spare-pool.rst``: the base closed again with the spare-cell pool, what the
   pool cost, and its recorded whole sign-off run.
 - ``eco-revc.rst``: Rev C as a metal-only ECO on Rev B from the spares, its
