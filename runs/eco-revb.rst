@@ -309,3 +309,31 @@ did not take for an inverter. And the repair of slew and load limits took a
 new x4 SLVT inverter on the threshold enables back to an x1 LVT one behind a
 buffer, which left setup at +0.49 ps after the timing ECO. New cells and the
 taken spares are now kept from that repair, and setup came out at +12.20 ps.
+
+The release run of Rev B on the new base,
+``signoff run signoff/scmb_revb.toml -j 4 --release`` on a clean clone of
+``8070083`` (with the three Rev B cases of ``eco/README.rst`` in the bench),
+took 104 minutes and compared its figures with Rev B's rows of release 1.0.
+Excerpts::
+
+    PASS  bench        16 of 16 items passed, 547 s
+    PASS  equiv        6 of 6 items passed, 558 s
+    PASS  frozen       6 of 6 items passed, 638 s
+    PASS  lvs          7 of 7 items passed, 1520 s
+    PASS  slack        39 of 39 items passed, 2324 s
+    PASS  gatesim      24 of 24 items passed, 3979 s
+    PASS  routing      6 of 6 items passed, 5924 s
+    PASS  drc          3 of 3 items passed, 6202 s
+    PASS  mutants      2 of 2 items passed, 6223 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scmb_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+* Setup +14.13 ps at SS, hold +10.03 ps at FF, port skew 16.1 ps, power
+  174.9 mW, static IR drop 1.57% on VDD and 1.28% on VSS.
+* Cells added 121 of 150, moved 0 of 400, removed 27; the frozen check found
+  the ports, pins, pin order, outline and clock tree unchanged.
+* Coverage 99.88% of lines and 99.55% of branches, mutants 30 of 30 and 18
+  of 20 in control logic.
+* All seven of our own checks passed (``make revb-own-checks`` at
+  ``1e5cf11``).

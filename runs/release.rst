@@ -117,3 +117,20 @@ Excerpts::
 * Our own checks, ``make own-checks`` in the same clone: floorplan, layout
   targets, routed slack, layout review, scan shift, four-state reset and both
   equivalence proofs passed.
+
+Rev B
+~~~~~
+
+``signoff run signoff/scmb_revb.toml -j 4 --release`` on a clean clone of
+``8070083`` took 104 minutes and gave SIGNOFF PASS with 30 checks passed,
+within 2% of the rows that release 1.0 recorded for Rev B (run record
+*Rev B ECO on the routed base*, where the excerpts stand). Setup +14.13 ps,
+hold +10.03 ps, cells added 121 and moved 0. Our own checks passed.
+
+Rev C
+~~~~~
+
+Rev C had no release run in this session. Its whole recorded run
+(``--record`` on ``44ae085``) gave SIGNOFF PASS with 29 checks passed, and its
+function checks passed again on the copy with the three Rev B cases (run
+record *Rev C metal-only ECO on Rev B*).

@@ -34,44 +34,58 @@ rebuilds Rev B on it, and adds Rev C, the erasure enable, as a metal-only ECO
 on Rev B. The RTL of the base stays frozen at `c4f368f`.
 
 - Base with the pool (flow of `f79fdcc`): **signed off**. Its whole recorded
-  run (`make signoff-base SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS (28
-  checks passed; frozen, antenna, rebuilt, levels, faults and record not
-  applicable), and all eight of our own checks passed (`runs/spare-pool.rst`).
-- Rev B on the new base (ECO scripts of `7a8c653`): all seven of our own checks
-  passed; its whole sign-off run is in progress.
-- Rev C (patch and ECO of `7a8c653`): all seven of our own checks passed,
-  and the frozen check of sign-off passed with no cell added, removed, moved
-  or resized; its whole recorded sign-off run is in progress.
+  run gave SIGNOFF PASS (`runs/spare-pool.rst`), and its release run
+  (`--release`, on a clean clone of `44ae085`) gave SIGNOFF PASS with 29
+  checks passed; frozen, antenna, rebuilt, levels and faults were not
+  applicable. All eight of our own checks passed (`runs/release.rst`).
+- Rev B on the new base (ECO scripts of `7a8c653`): **signed off**. Its
+  release run (`--release`, on a clean clone of `8070083`, with the three
+  Rev B cases in the bench) gave SIGNOFF PASS with 30 checks passed, its figures within 2% of
+  Rev B's recorded rows of release 1.0; antenna, rebuilt, levels and faults
+  were not applicable. All seven of our own checks passed
+  (`runs/eco-revb.rst`).
+- Rev C (patch and ECO of `7a8c653`): **signed off**. Its whole recorded run
+  gave SIGNOFF PASS with 29 checks passed, among them frozen (no cell added,
+  removed, moved or resized); antenna, rebuilt, levels, faults and record
+  were not applicable (`runs/eco-revc.rst`). All seven of our own checks
+  passed. Its function checks (bench, coverage, mutants and gate simulation)
+  passed again on the copy with the three Rev B cases. Its release run
+  (`--release`) was not made. Whole runs took 104 to 176 minutes on this
+  machine and only two fit in its memory side by side, so the session's time
+  went to the base's and Rev B's release runs and Rev C's recorded run, which
+  judged the same layout by every check.
 
-`runs/signoff.csv` holds the recorded figures of every revision, which every
-later run must meet within 2%.
+`runs/signoff.csv` holds the recorded figures of every revision (Rev B's from
+release 1.0), which every later run must meet within 2%.
 
 | Target (the specification's) | Base | Rev B | Rev C | Sign-off item | State |
 |---|---|---|---|---|---|
-| Core clock 1474.56 MHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup +14.4 ps | pending | pending | slack | pending |
-| Hold at FF, 8 ps uncertainty | +10.2 ps | pending | pending | slack | pending |
-| Ring clock 61.44 MHz, scan shift 100 MHz | positive in both modes | pending | pending | slack | pending |
-| Combine cycles, reference search space, at most 230, at every input timing | 169 | pending | pending | bench, run workload | pending |
-| Release latency, at most 7 cycles | 6 | pending | pending | bench, run workload | pending |
-| Port budgets and port skew (at most 33.9 ps) | 16.0 ps | pending | pending | sdc, clocks | pending |
-| Static IR drop at most 2% per rail | VDD 1.57%, VSS 1.28% (estimate: typical-only macro power) | pending | pending | ir | pending |
-| Router DRC, DRC deck, LVS | 0, pass, pass | pending | pending | routing, drc, lvs | pending |
-| Signal routing M1 to M7, power on M8 and M9 | 0 nets above M7 | pending | pending | routing | pending |
-| Netlist equal to the RTL | proved | pending | pending | equiv, rtl, own equivalence checks | pending |
+| Core clock 1474.56 MHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup +14.4 ps | setup +14.1 ps | setup +14.1 ps | slack | met |
+| Hold at FF, 8 ps uncertainty | +10.2 ps | +10.0 ps | +10.2 ps | slack | met |
+| Ring clock 61.44 MHz, scan shift 100 MHz | positive in both modes | positive in both modes | positive in both modes | slack | met |
+| Combine cycles, reference search space, at most 230, at every input timing | 169 | 169 | 169 | bench, run workload | met |
+| Release latency, at most 7 cycles | 6 | 6 | 6 | bench, run workload | met |
+| Port budgets and port skew (at most 33.9 ps) | 16.0 ps | 16.1 ps | 16.1 ps | sdc, clocks | met |
+| Static IR drop at most 2% per rail | VDD 1.57%, VSS 1.28% (estimate: typical-only macro power) | VDD 1.57%, VSS 1.28% | VDD 1.57%, VSS 1.28% | ir | met |
+| Router DRC, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | routing, drc, lvs | met |
+| Signal routing M1 to M7, power on M8 and M9 | 0 nets above M7 | 0 nets above M7 | 0 nets above M7 | routing | met |
+| Netlist equal to the RTL | proved | proved | proved | equiv, rtl, own equivalence checks | met |
 | Full scan, clock gating | 8 chains shifted bit by bit on the routed netlist, spare flops on their chains | 8 chains shifted, new flops on chain 4 | 8 chains shifted, the two spare flops on chains 6 and 7 | own check scan_shift | met |
 | SLVT at most 28% of cells | 0.71% (920 of 129,961) | 1.05% (1,360 of 130,055) | 1.05% (no cell swapped) | own check layout_targets | met |
 | Starting utilization 56%, 2:1 outline, die at most 78,463 um2 | 78,462 um2, core 389.448 x 194.940 um | same outline (frozen) | same outline (frozen) | goals, own check layout_targets | met |
 | Zero pin-access failures at macro pins | 0 of 5,004 signal pins | 0 | 0 | own check layout_targets | met |
 | No control output unknown after reset | none, four-state from X | none | none | own check reset_state | met |
-| ECO: Rev B at most 150 cells added and 400 moved; Rev C metal-only (0 added, 0 moved) | n/a | 121 added (57 spares taken), 0 moved | 0 added, removed, moved or resized; 23 spares taken; base layers frozen | frozen, goals | pending |
-| Planned size about 107,000 synthesized cells (specification, section Planned size) | 107,226 synthesized, 129,961 placed (1,313 spares) | 107,419 synthesized, 130,055 placed | 107,849 synthesized, 130,055 placed | size | met |
+| ECO: Rev B at most 150 cells added and 400 moved; Rev C metal-only (0 added, 0 moved) | n/a | 121 added (57 spares taken), 27 removed, 0 moved | 0 added, removed, moved or resized, 75 nets rerouted; 23 spares taken; base layers frozen | frozen, goals | met |
+| Planned size about 107,000 synthesized cells (specification, section Planned size) | 107,226 synthesized, 129,961 placed (1,313 spares) | 107,383 synthesized, 130,055 placed | 107,813 synthesized, 130,055 placed | size | met |
 
 Figures come from the whole sign-off run of each revision (base: the
-recorded run of `f79fdcc`), unless the item names one of our own checks, whose
-figures come from the same layouts. Power on the workload: base 174.9 mW
-(estimate: the macros' power is typical only). The plan's first estimate was
-82,000 cells; the specification's section Planned size gives the measured size
-and its causes (pipelining, scan, repair).
+recorded run of `f79fdcc`, which its release run repeated; Rev B: the
+release run on `8070083`; Rev C: the recorded run on `44ae085`), unless the item names one of our own
+checks, whose figures come from the same layouts. Power on the workload: base
+174.9 mW, Rev B 174.9 mW, Rev C 174.9 mW (estimates: the macros' power is
+typical only). The plan's first estimate was 82,000 cells; the specification's
+section Planned size gives the measured size and its causes (pipelining, scan,
+repair).
 
 ## What is closed and what is open
 
@@ -81,6 +95,7 @@ Closed:
   change* and *Rev C change*), interface (`doc/interface.rst`), design review
   table with the reviews of the padded buffer stride, both Rev B patches and
   Rev C with the spare pool (`doc/design_review.rst`), and integration notes
+  for all three revisions with the spare pool for a chip's ECO
   (`doc/integration.rst`).
 - Reference model (`model/`) with the combine goal checked at 8, 16 and 20
   lanes and both input timings, and the generated cases (`tests/cases/`).
@@ -95,9 +110,9 @@ Closed:
   in place of six base runs, which also play a release cut next to an erased
   pass (`erasure_last`), `prune_held` held over two erased passes with stale
   flags (`erasure_pruning`, `erasure_void`) and a void close with a snapshot
-  two cycles before `dec_pass_done` (`erasure_void`), the ECO on the routed base (`flow/revb_eco.tcl`,
-  `scripts/eco_difference.py`), which takes spares where they serve, its own
-  checks, and its record (`runs/eco-revb.rst`).
+  two cycles before `dec_pass_done` (`erasure_void`), the ECO on the routed
+  base (`flow/revb_eco.tcl`, `scripts/eco_difference.py`), which takes spares
+  where they serve, its own checks, and its record (`runs/eco-revb.rst`).
 - Rev C: the patch on top of Rev B's (`eco/revc.patch`) with its bench runs,
   coverage 99.88% and 99.55%, mutants 30 of 30 and 17 of 20; the metal-only
   ECO (`flow/revc_eco.tcl`) with every cut of the difference script proved by
@@ -109,6 +124,11 @@ Closed:
 
 Open:
 
+- Rev C has no release run (`--release`) yet, only its whole recorded run and
+  the function checks again on the final copy. Rev B's rows in
+  `runs/signoff.csv` are still those recorded for release 1.0, which the new
+  Rev B met within 2% in its release run; it has no recorded run of its own
+  on the new base.
 - Erratum of every revision, found by the review of Rev C: while the block is
   disabled, `eq_ready` is still high in the cycle after an enabling load, and a
   first beat taken in that cycle puts every later occasion boundary one beat
