@@ -16,8 +16,8 @@ notes. The tables that follow a "From ..." line are written by
 ``scripts/integration_tables.py`` from the final database, the clock report and
 the timing views of a run, and each names the file and commit it was read from.
 ``make integration-tables`` rewrites them, and nothing in them is edited by
-hand. The base is signed off. The whole sign-off runs of Rev B and Rev C are
-in progress, so their figures here describe the databases as built.
+hand. All three revisions are signed off on these databases, which a rebuild
+at ``44ae085`` reproduced with the same routed slack.
 
 .. generated: revisions
 
