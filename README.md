@@ -29,9 +29,12 @@ lanes and the release unit. Rev C is built from 23 spares and new wiring only.
 Release 1.0 is commit `5759f4d`: the base and Rev B, signed off there
 (`runs/release.rst`). It stays buildable from that commit.
 
-Release 1.1 is in progress on main. It puts a spare-cell pool into the base,
+Release 1.1 is commit `4a983de`. It puts a spare-cell pool into the base,
 rebuilds Rev B on it, and adds Rev C, the erasure enable, as a metal-only ECO
-on Rev B. The RTL of the base stays frozen at `c4f368f`.
+on Rev B. The RTL of the base stays frozen at `c4f368f`. The figures below
+come from the runs named with them, on commits whose sources and layouts are
+those of `4a983de` (`runs/release.rst`). The commits after it change this README
+only.
 
 - Base with the pool (flow of `f79fdcc`): **signed off**. Its whole recorded
   run gave SIGNOFF PASS (`runs/spare-pool.rst`), and its release run
