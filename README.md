@@ -32,8 +32,10 @@ Release 1.0 is commit `5759f4d`: the base and Rev B, signed off there
 Release 1.1 is commit `4a983de`. It puts a spare-cell pool into the base,
 rebuilds Rev B on it, and adds Rev C, the erasure enable, as a metal-only ECO
 on Rev B. The RTL of the base stays frozen at `c4f368f`. The figures below
-come from the runs named with them, on commits whose sources and layouts are
-those of `4a983de` (`runs/release.rst`). The commits after it change this README
+come from the runs named with them, on commits whose RTL, constraints, flow
+and layouts are those of `4a983de` (`runs/release.rst`). Rev C's recorded run
+came before the three Rev B cases joined the bench, and its function checks
+were run again with them. The commits after `4a983de` change this README
 only.
 
 - Base with the pool (flow of `f79fdcc`): **signed off**. Its whole recorded
