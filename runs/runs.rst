@@ -37,6 +37,9 @@ Rev B at ``ecf8ab5``    16     GDS (ECO)       +13.07    0           +11.48  n/a
 scmb with spares        16     GDS             +12.07    0           +9.89   1 (2)     0    44,932       129,961  ``spare-pool.rst``
 Rev B with spares       16     GDS (ECO)       +12.20    0           +9.92   n/a       0    44,945       130,055  ``eco-revb.rst``
 Rev C at ``92a509d``    16     GDS (ECO)       +12.34    0           +9.92   n/a       0    44,945       130,055  ``eco-revc.rst``
+``ee7488b`` rebuilt     16     GDS             +12.03    0           +2.91   n/a       0    n/a          n/a      ``doc/integration.rst``
+``bc41900`` rebuilt     16     GDS             +12.80    0           +11.48  n/a       0    n/a          n/a      ``doc/integration.rst``
+rebuild at ``44ae085``  16     GDS, all three  +12.07    0           +9.89   n/a       0    44,932       129,961  ``release.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
@@ -47,9 +50,12 @@ free tracks). Detailed routing ended with 0 violations on both runs.
 The rows "scmb with spares" and "Rev B with spares" are the base flow of
 ``f79fdcc`` and Rev B's ECO of ``52f0a88``; the Rev C row's ECO proves every
 cut, as does Rev B's since, with the same result.
-One ``make revc-layout`` on a clean build folder at ``44ae085`` built all
-three again for the release runs of release 1.1 and gave the same routed slack
-in each (``release.rst``).
+The two rebuilt rows repeat their commits' layouts, with the same slack, for
+the trace of the clock spread at SS in the integration notes (section
+Clock-tree spread at SS). The last row is one ``make revc-layout`` on a clean
+build folder at ``44ae085``, which built all three revisions again for the
+runs of release 1.1. Its figures are the base's, and Rev B and Rev C also came
+out with the slack of their rows above (``release.rst``).
 
 Rows from the "layout trial" on give routed slack at SS with extracted wires
 and hold at FF. From ``grt_fix`` on, the flow has a timing ECO stage after

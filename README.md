@@ -45,20 +45,17 @@ only.
   applicable. All eight of our own checks passed (`runs/release.rst`).
 - Rev B on the new base (ECO scripts of `7a8c653`): **signed off**. Its
   release run (`--release`, on a clean clone of `8070083`, with the three
-  Rev B cases in the bench) gave SIGNOFF PASS with 30 checks passed, its figures within 2% of
-  Rev B's recorded rows of release 1.0; antenna, rebuilt, levels and faults
-  were not applicable. All seven of our own checks passed
-  (`runs/eco-revb.rst`).
+  Rev B cases in the bench) gave SIGNOFF PASS with 30 checks passed, its
+  figures within 2% of Rev B's recorded rows of release 1.0; antenna,
+  rebuilt, levels and faults were not applicable. All seven of our own checks
+  passed (`runs/eco-revb.rst`).
 - Rev C (patch and ECO of `7a8c653`): **signed off**. Its whole recorded run
   gave SIGNOFF PASS with 29 checks passed, among them frozen (no cell added,
   removed, moved or resized); antenna, rebuilt, levels, faults and record
   were not applicable (`runs/eco-revc.rst`). All seven of our own checks
-  passed. Its function checks (bench, coverage, mutants and gate simulation)
-  passed again on the copy with the three Rev B cases. Its release run
-  (`--release`) was not made. Whole runs took 104 to 176 minutes on this
-  machine and only two fit in its memory side by side, so the session's time
-  went to the base's and Rev B's release runs and Rev C's recorded run, which
-  judged the same layout by every check.
+  passed, and its function checks (bench, coverage, mutants and gate
+  simulation) passed again on the copy with the three Rev B cases. Its
+  release run is open (see below).
 
 `runs/signoff.csv` holds the recorded figures of every revision (Rev B's from
 release 1.0), which every later run must meet within 2%.
@@ -83,14 +80,14 @@ release 1.0), which every later run must meet within 2%.
 | ECO: Rev B at most 150 cells added and 400 moved; Rev C metal-only (0 added, 0 moved) | n/a | 121 added (57 spares taken), 27 removed, 0 moved | 0 added, removed, moved or resized, 75 nets rerouted; 23 spares taken; base layers frozen | frozen, goals | met |
 | Planned size about 107,000 synthesized cells (specification, section Planned size) | 107,226 synthesized, 129,961 placed (1,313 spares) | 107,383 synthesized, 130,055 placed | 107,813 synthesized, 130,055 placed | size | met |
 
-Figures come from the whole sign-off run of each revision (base: the
-recorded run of `f79fdcc`, which its release run repeated; Rev B: the
-release run on `8070083`; Rev C: the recorded run on `44ae085`), unless the item names one of our own
-checks, whose figures come from the same layouts. Power on the workload: base
-174.9 mW, Rev B 174.9 mW, Rev C 174.9 mW (estimates: the macros' power is
-typical only). The plan's first estimate was 82,000 cells; the specification's
-section Planned size gives the measured size and its causes (pipelining, scan,
-repair).
+Figures come from the whole sign-off run of each revision (base: the recorded
+run of `f79fdcc`, which its release run repeated; Rev B: the release run on
+`8070083`; Rev C: the recorded run on `44ae085`), unless the item names one of
+our own checks, whose figures come from the same layouts. Power on the
+workload: base 174.9 mW, Rev B 174.9 mW, Rev C 174.9 mW (estimates: the
+macros' power is typical only). The plan's first estimate was 82,000 cells;
+the specification's section Planned size gives the measured size and its
+causes (pipelining, scan, repair).
 
 ## What is closed and what is open
 
@@ -130,7 +127,10 @@ Closed:
 Open:
 
 - Rev C has no release run (`--release`) yet, only its whole recorded run and
-  the function checks again on the final copy. Rev B's rows in
+  the function checks again on the final copy. Whole runs took 104 to 176
+  minutes on this machine and only two fit in its memory side by side, so the
+  time went to the base's and Rev B's release runs and Rev C's recorded run,
+  which judged the same layout by every check. Rev B's rows in
   `runs/signoff.csv` are still those recorded for release 1.0, which the new
   Rev B met within 2% in its release run; it has no recorded run of its own
   on the new base.
