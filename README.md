@@ -35,7 +35,7 @@ on Rev B. The RTL of the base stays frozen at `c4f368f`. The figures below
 come from the runs named with them, on commits whose RTL, constraints, flow
 and layouts are those of `4a983de` (`runs/release.rst`). Rev C's recorded run
 came before the three Rev B cases joined the bench, and its function checks
-were run again with them. The commits after `4a983de` change this README
+were run again with them. The commits after `4a983de` change documents
 only.
 
 - Base with the pool (flow of `f79fdcc`): **signed off**. Its whole recorded
