@@ -311,3 +311,4 @@ own-reset_state: reset-sim
 -include eco/revb.mk
 -include eco/layout.mk
 -include eco/revc.mk
+-include eco/revd.mk
