@@ -661,11 +661,12 @@ block does not check them, and outside them its outputs are undefined.
      - A commit that enables the block is made while the equalizer is between
        occasions, because the first beat accepted after the load starts an
        occasion. After a core reset the block is disabled until the next
-       commit. Erratum of every revision: while the block is disabled,
-       ``eq_ready`` is still high in the cycle after an enabling load, and a
-       first beat taken in that cycle puts every later occasion boundary one
-       beat late. Until the RTL is mended, the equalizer holds ``eq_valid``
-       low from the commit request until COMMIT reads 0.
+       commit. Erratum of the base, Rev B and Rev C: while the block is
+       disabled, ``eq_ready`` is still high in the cycle after an enabling
+       load, and a first beat taken in that cycle puts every later occasion
+       boundary one beat late. With those revisions the equalizer holds
+       ``eq_valid`` low from the commit request until COMMIT reads 0. Rev D
+       mends it (see Rev D).
 
 ``R`` <= 4 ``P`` makes every start slot close before it is reused 4 ``P``
 occasions later.
@@ -814,3 +815,51 @@ After a ring reset alone the core keeps the enable that it committed, and the
 ring register reads 0, so the next commit loads 0 unless CTRL is written
 again. After a core reset the block is disabled until the next commit, which
 loads the enable as the ring holds it.
+
+
+Rev D
+-----
+
+Rev D is Rev C with the erratum of the enabling load mended. At its ports it
+behaves as Rev C except in the cycle after a load that finds the block
+disabled.
+
+A disabled block takes every beat offered to it and drops it, up to and
+including the cycle in which the core takes the load. From the next cycle
+``eq_ready`` is low for at least three ``clk`` cycles, while the shadow
+configuration takes effect and the layout is rebuilt. If the load enables the
+block, the first beat taken after that stretch is the first beat of an
+occasion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Cycle (load taken in L)
+     - Base, Rev B and Rev C
+     - Rev D
+   * - up to L
+     - ``eq_ready`` high, beats dropped
+     - ``eq_ready`` high, beats dropped
+   * - L + 1
+     - ``eq_ready`` high, a beat taken here is kept while the beat count
+       restarts
+     - ``eq_ready`` low
+   * - L + 2 until the layout is rebuilt
+     - ``eq_ready`` low
+     - ``eq_ready`` low
+   * - after that
+     - first beat taken starts an occasion
+     - first beat taken starts an occasion
+
+The equalizer can therefore hold ``eq_valid`` high through an enabling commit.
+It offers the first beat of an occasion and repeats it while beats are dropped,
+and the first beat taken after ``eq_ready`` falls is kept. The rule of the
+erratum is not needed in Rev D. An equalizer that still keeps it, with
+``eq_valid`` low from the commit request until COMMIT reads 0, sees the same
+behaviour as in Rev C.
+
+A load that finds the block enabled is unchanged, because the ingress is not
+ready in the load cycle or the cycle after it (see Commit and snapshot).
+A load that leaves the block disabled also holds ``eq_ready`` low from the
+next cycle for the same stretch, and the beats taken after it are dropped.

@@ -1114,3 +1114,60 @@ mapping, and the ECO copies the read-back cone of ``ring_out_data[1]`` down to
 nets of proved equal function, instead of one gate ORed into the old cone. The
 old driver of that input is left without a reader, since no cell may be
 removed.
+
+
+Rev D change
+------------
+
+Rev D mends the erratum of the enabling load on top of Rev C. In the base,
+Rev B and Rev C, a block that is disabled (after a core reset, or after a
+commit with CTRL enable 0) is still ready in the cycle after a load that
+enables it, and a first beat taken there leaves every later occasion boundary
+one beat late.
+
+The cause is the one-cycle gap between the load decision and its pulse. The
+configuration crossing decides the load in cycle L and copies the shadow on
+that edge, so the new configuration is in force from L + 1. Its registered
+pulse ``cfg_load`` is high in L + 1, and it clears the ingress's beat count,
+write sequence and half state at the end of that cycle. The ingress's ready
+register was computed in L from ``cfg_load``, which is still low then, and a
+disabled block has room, so ``eq_ready`` is high in L + 1. A beat taken there
+counts as kept under the new configuration and is written as word 0, but the
+pulse then restarts the acceptance count, so the next beat is taken as the
+first again. From then on the acceptance side is one beat behind the write
+sequence. Its occasion ends, slot index and hold of the next first beat all
+come one beat late.
+
+The fix is made where the ready register misses the load. The crossing gives
+its load decision to the ingress as ``cfg_load_next``, and the ready register's
+next state takes it as one more term beside ``cfg_load``:
+
+* ``scmb_config_cdc``: the new output ``cfg_load_next`` is the load decision,
+  whose registered copy is ``cfg_load``.
+* ``scmb_ingress``: ``ready_q`` loads 0 in the load cycle, so ``eq_ready`` is
+  low in L + 1.
+* ``scmb``: the new net between them.
+
+No register is added, and ``eq_ready`` is still the ready register gated by the
+synchronized reset, so its output timing is the base's.
+
+The beat offered in L + 1 is refused. It stays offered and is taken once the
+layout is rebuilt, as the first beat of the occasion. We chose this over
+keeping it as the first beat for these reasons:
+
+* A disabled block takes and drops every beat up to and including L, and the
+  equalizer cannot tell L from L + 1 at the ports. A beat kept in L + 1 would
+  be told from the dropped ones only by the low stretch that follows it. With
+  the beat refused, the first beat taken after ``eq_ready`` falls starts the
+  occasion, which the equalizer sees directly.
+* Keeping it would need the beat count, the half state and the write sequence
+  to start one beat on, which changes the next state of about a dozen flops.
+  Refusing it changes one.
+* With the block enabled before the load nothing changes, because a load needs
+  the front end idle, and an enabled front end is idle only with the ready
+  register low. An equalizer that keeps the old rule never offers a beat in
+  L + 1, so it sees no change either.
+
+The ready register is on the free-running ``clk``, not behind a clock gate, and
+the new term is a path inside the core clock from the load decision, which
+already drives the shadow's 266 load enables.
