@@ -246,6 +246,7 @@ ci:
 	$(MAKE) equiv-rtl
 	$(MAKE) revb-bench
 	$(MAKE) revc-bench
+	$(MAKE) revd-bench
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then our own checks of what it does not measure. Each of
