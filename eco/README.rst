@@ -375,3 +375,140 @@ A ring reset's clear of bit 1 is seen only by read-back, since any commit that
 turns the block on again writes CTRL. A core reset's clear of the core copy
 can't be seen at the ports, because the block stays disabled until the next
 commit reloads it. The sweep sees the enable cross in one direction only.
+
+
+Rev D testbench runs
+--------------------
+
+The erratum of every revision up to Rev C is seen only by an equalizer that
+keeps a beat offered through an enabling load. The testbench now plays that
+equalizer, and it tells the kept beat from the ports alone. While the block is
+disabled, every beat that it takes is dropped and the same first beat is
+offered again. The first cycle with ``eq_ready`` low after the commit request
+marks the load, and the first beat taken after that low stretch starts an
+occasion. The stretch must last at least two cycles. Where a core reset
+prevents the load, the pending commit is expected to load before ``eq_ready``
+first rises after the reset, so the first beat taken after it is kept. The RTL
+does this because the load comes in the first cycle after the reset's release,
+while ``eq_ready`` is still held low. The interface specification does not state
+it, so we hold it as the testbench's own rule.
+
+The model drops every beat while its committed enable is 0, and has a core
+reset operation (code 0x0C) that clears the core and keeps the ring registers.
+A commit operation with argument bit 2 set is played with the next beat offered
+through the load. Patches, cases and the other runs are unchanged, and every
+older case comes out byte for byte.
+
+The erratum case, ``enabling_load``, has three enabling loads on two
+configurations of 54 beats an occasion. The model gives 455 output beats in
+seven releases over 11 passes.
+
+* After the power-up reset, followed by three occasions.
+* After a core reset while idle, with a beat offered in the first cycle after
+  the reset (taken and dropped), followed by two occasions.
+* After a commit with CTRL enable 0, followed by four occasions of the second
+  configuration. The disabling commit is requested in the last symbol of an
+  occasion. The next occasion still combines under the old configuration, and
+  the first beat of the one after waits at the input until the load and is
+  then dropped with the rest of its occasion.
+
+The bench has at most twelve runs, so Rev C's commit run carries the new
+checks after its own case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Run
+     - Replaces
+     - What it covers
+   * - ``erasure_commit`` with ``alt=enabling_load`` (``enabling_load``
+       test)
+     - ``erasure_commit`` (``play``)
+     - ``erasure_commit`` from power-up as before, which holds the enabled
+       commits during traffic. Then a core reset and the whole
+       ``enabling_load`` case. Then enabling loads of its first configuration
+       with the first beat offered throughout, each after a core reset and each
+       followed by its first two occasions: one undisturbed, which places the
+       load two cycles after the request edge, one with the core reset asserted
+       in the load cycle and the beat offered from the first cycle after it,
+       and six with a ring reset from two cycles before the request edge to one
+       after the load cycle. COMMITS must agree with what ``eq_ready`` showed.
+
+The near cases map onto the run as follows.
+
+* ``eq_valid`` held high before, during and after the load: every enabling
+  load of the run (98 to 109 beats dropped, then 52 cycles of ``eq_ready``
+  low before the kept beat).
+* A commit that keeps the block enabled, with traffic: the commits of
+  ``erasure_commit``, whose first beat of a new occasion waits through the load.
+* A commit that disables while a beat waits at the input: the third part of
+  ``enabling_load``.
+* A core reset in the load cycle, and an access in the first cycle after it:
+  the reset step, which must be followed by exactly one load.
+* A ring reset in mid-load: the ring reset steps. At -2, -1 and 0 cycles no
+  load is taken, and at 1 to 3 cycles the load is taken from the registers as
+  they were before the reset.
+
+Results on the copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - lock, design, bench
+     - pass, twelve runs in 27.6 s of simulation (16.3 s for Rev C), combine
+       cycles 169, release latency 6
+   * - coverage
+     - lines 99.88% (1,674 of 1,676), branches 99.55% (661 of 664), the
+       same three places unreached as in Rev C
+   * - mutants
+     - 30 of 30 caught, and 17 of 20 in control logic with one more proved
+       equivalent. The survivors are Rev C's three (92, 102 and 109).
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+``make revd-erratum-revc`` and ``make revd-erratum-base`` run the erratum case
+with Rev D's testbench and cases on Rev C's and on the base RTL in the
+four-state simulator, print the first mismatch and fail. Both show the same
+first mismatch at cycle 4337, the first beat of the first release::
+
+    ERROR at cycle 4337: output beat 0 (release 0): desc 39190000 last 0
+      llr 2ccaaca0dcc0f322b0087b42, expected desc 39190000 last 0
+      llr 1820acfcc9502ccaaca0dcc0
+
+The descriptor matches, because the slot index is taken on the acceptance
+side. The sums do not, because the beat taken in the cycle after the load is
+written as word 0 and the same beat offered again as word 1. The low stretch
+starts four cycles after the request edge there, against three in Rev D.
+``make revd-erratum-revd`` passes.
+
+Each copy below changes one thing in Rev D's RTL and was run on the erratum
+case alone and on the combined run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Copy
+     - First error
+   * - the ready register without the load decision (the fix removed)
+     - both, output beat 0 of release 0 as on Rev C
+   * - the first beat not held while a commit waits
+     - erratum case: ``dec_pass_done`` with no occasion outstanding, because
+       the waiting beat starts an occasion under the old configuration;
+       combined run: COMMIT still reads 01 after 100,000 cycles in
+       ``erasure_commit``
+   * - the commit acknowledge not cleared by the core reset
+     - combined run only: no load after a core reset in the load cycle
+   * - the core shadow cleared by the ring reset
+     - combined run only: passes missing after a ring reset that the load
+       preceded
+
+A load that ignores the synchronized ring reset is not seen. It moves the
+first loading step from 1 to 0 cycles after the request edge, and the load
+still takes the registers as they were before the reset, which the interface
+allows.
