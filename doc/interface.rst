@@ -859,6 +859,10 @@ erratum is not needed in Rev D. An equalizer that still keeps it, with
 ``eq_valid`` low from the commit request until COMMIT reads 0, sees the same
 behaviour as in Rev C.
 
+A commit that is still pending when a core reset ends is loaded in the first
+cycle after the reset, so ``eq_ready`` first rises after that load's low
+stretch, and the beats taken then already belong to the loaded configuration.
+
 A load that finds the block enabled is unchanged, because the ingress is not
 ready in the load cycle or the cycle after it (see Commit and snapshot).
 A load that leaves the block disabled also holds ``eq_ready`` low from the
