@@ -521,3 +521,162 @@ committed enable; ``prune_held`` and ``pass_erased`` are safe across a commit;
 no path samples the ring bit while it changes; the ECO adds, moves, resizes and
 swaps no cell; and the new read-back differs from Rev B's only on a CTRL read
 with the enable set. It did not run the sign-off command or any layout.
+
+
+Review of Rev D
+---------------
+
+The Rev D change was reviewed by a reviewer who had not worked on it, with the
+requirements, the specification's *Resets*, *Clock gating* and Rev B to Rev D
+sections, the interface, the patch and the patched RTL of Rev C and Rev D.
+Rev D answers case 2 of the review of Rev C. The reviewer simulated the whole RTL of
+both revisions in Verilator with a bench of its own, which writes the ring,
+holds ``eq_valid`` high or drives it at random, and checks at every cycle that
+each kept first beat starts an occasion and that the acceptance count leads the
+write sequence by the beats held at the pin register and in the skid buffer.
+The runs cover:
+
+* a core reset starting at each cycle from L - 40 to L + 130, a ring reset at
+  each cycle from L - 90 to L + 10, and both together from L - 5 to L + 4,
+* enabling loads after a core reset and after a commit with CTRL enable 0,
+  disabling loads, and loads that keep the block enabled with CTRL 0x01 and
+  0x03, with ``eq_valid`` held high, random, or low from the commit request,
+* CORESET sizes of 27, 162 and 486 beats, eight ring phases, and 200 runs from
+  a random start state.
+
+The same checks were proved unbounded on the ingress and the configuration
+crossing alone by model checking (abc pdr), with the back end, the buffer
+grant, the ring side and both resets as free inputs, the ring clock tied to
+the core clock and the CORESET within its limits. The checks catch the
+erratum on Rev C in every run that offers a beat in L + 1, and within three
+cycles in the proof, and they pass on Rev D. The load decision was also
+timed on the routed Rev C database with its extracted parasitics at the slow
+corner. The reviewer found no fault in the RTL. The cases below are a timing
+risk and gaps in the documents and tests, with the reviewer's proposals, since
+nothing has been done on them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case or risk
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The new term extends a path that is already long. In the Rev C layout
+       the load decision starts at the hypothesis table's ``live`` flops
+       (``any_live``), reaches the shadow enables through two buffers (the
+       last with a fanout of 26) and arrives at 923 ps, with 40 ps of slack at
+       the worst shadow enable. ``ready_q`` needs its data by 1,006 ps and
+       stands about 70 um west of those buffers. Rev D has no layout yet, so
+       the routed path is not known.
+     - risk
+     - Proposed: build the term as one NOR2 of spare cluster 32, 8 um from
+       ``ready_q``, on the OR4 output that now feeds its inverter and on the
+       load decision. The decision is taken at the first buffer of the load
+       net (882 ps) or through a spare buffer, so that the long wire does not
+       load the shadow enables.
+     - proposed: routed slack of the Rev D ECO at ``u_ingress.ready_q`` and
+       ``u_config_cdc.cfg``, and the equivalence proofs of Rev D
+   * - 2
+     - ``cfg_load_next`` is high during a core reset whenever a commit request
+       is seen, although no load is taken, because ``load`` has no reset term
+       (9 and 17 reset cycles in two probes). ``ready_q`` is unaffected, since
+       its reset takes priority. The specification calls the net the load
+       decision whose registered copy is ``cfg_load``, which holds only out of
+       reset, and a later reader without reset priority would act on a load
+       that never happens.
+     - note
+     - Proposed: say so in the specification's *Rev D change*. Adding the
+       reset to ``load`` changes no port and can wait for a base revision.
+     - the reviewer's bench (the net watched in reset)
+   * - 3
+     - The interface gives at least three low cycles after a load. Rev D
+       holds ``eq_ready`` low for 52 cycles after every load (L + 1 to
+       L + 52), whether it enables, disables or keeps the block enabled, and
+       at every CORESET size tried, because the layout build has a fixed
+       length. Rev C raises it at the same cycle. A testbench written from the
+       interface can check only three.
+     - note
+     - Proposed: give the 52 cycles once in the interface (*Rev D*), or say
+       that three is all an equalizer may rely on.
+     - the reviewer's bench (the stretch measured in every run)
+   * - 4
+     - *Stream handshakes* says that the cases holding ``eq_ready`` low are
+       listed under *Conflicts and ordering*, but that table has no row for a
+       configuration load, which holds it low in every revision.
+     - documentation
+     - Proposed: add a row for a load, with ``eq_ready`` low from L + 1 in
+       Rev D (L + 2 before) until the layout is rebuilt.
+     - none needed
+   * - 5
+     - The specification's reason why a load that finds the block enabled is
+       unchanged (an enabled front end is idle only with the ready register
+       low) covers the load cycle only. In L + 1 of Rev C, ``eq_ready`` is held
+       low by the hold of the next first beat while a commit waits and no
+       hypothesis is live.
+     - documentation
+     - Proposed: give that reason. The conclusion holds. With the block
+       enabled no beat met a ready block in L + 1, and with ``eq_valid`` low
+       from the commit request the decoder outputs of Rev C and Rev D were the
+       same, cycle for cycle.
+     - the reviewer's bench (second commits with CTRL 0x01 and 0x03, and the
+       old rule at three CORESET sizes)
+   * - 6
+     - An equalizer that holds ``eq_valid`` high through an enabling commit
+       keeps the first beat taken after ``eq_ready`` falls. A core reset in the
+       low stretch that ends after the commit request has fallen leaves the
+       block disabled while ``eq_ready`` stays low from L + 1 through the
+       reset. In a probe with a 40-cycle reset from L + 31, ``eq_ready`` rose
+       at L + 74 and every later beat was dropped. A commit that loads enable
+       0 gives the same low stretch, so the ports alone do not tell these
+       cases from an enabling load.
+     - note
+     - Proposed: state in the interface that the rule holds only where the
+       equalizer knows that the commit enables the block and that no core
+       reset came after the request.
+     - the reviewer's bench (core reset from L + 31, 40 cycles)
+   * - 7
+     - The patch adds no testbench run yet. The Rev C testbench passes on
+       Rev C's RTL, so none of its runs takes a beat in L + 1 of an enabling
+       load. In Rev C the erratum reaches the decoder port (794 decoder beats
+       against 801 in Rev D in one probe), so a bench run can see it.
+     - risk (test)
+     - Proposed: runs with ``eq_valid`` held high through an enabling commit
+       after a core reset and after a commit with CTRL enable 0, with a core
+       reset from L - 1 to L + 2 and a ring reset from L - 3 to L, each seen
+       to fail on Rev C's RTL, and a mutant that drops the new term, which
+       they must kill.
+     - proposed: Rev D bench and mutants
+
+The reviewer found these to hold in every run, and in the proof where it says
+so:
+
+* A load is taken only with the pin register and the skid buffer empty, so no
+  beat is in flight at a load, and no beat is kept in L or L + 1 (proved).
+* A request still high after a core reset is loaded in the first cycle after
+  it, with ``eq_ready`` low throughout, and the first beat after the stretch
+  starts an occasion. A reset that ends after the request has fallen leaves
+  the block disabled and every beat dropped.
+* A ring reset asserted up to three cycles before the load aborted the
+  commit, and one asserted later came after a single load. ``load`` carries
+  the same ring reset term as the shadow and the acknowledge, so a ring reset
+  in the load cycle stops all three together.
+* The new term reads only core flops and the outputs of the request and ring
+  reset synchronizers, which already reached ``ready_q`` through
+  ``commit_pending``. No ring-domain data reaches ``ready_q``, so the change
+  adds no crossing.
+* CTRL bit 1 is taken with the first beat as it leaves the pin register, more
+  than 52 cycles after the load, so every flag is taken under the enable just
+  loaded.
+* No flop is added. ``ready_q`` keeps its reset and its scan flop, and
+  ``eq_ready`` is still ``ready_q`` gated by the synchronized reset. The
+  four-state reset check, run on the RTL, reports the same for Rev C and
+  Rev D. On RTL it fails in both at the samples before the first clock edges,
+  because it is written for the netlist.
+
+It did not run the sign-off command, the testbench, coverage, mutants or the
+model, built no netlist or layout of Rev D and simulated no netlist. The timing
+figures come from the Rev C database and estimate Rev D's.
