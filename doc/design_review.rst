@@ -552,8 +552,7 @@ erratum on Rev C in every run that offers a beat in L + 1, and within three
 cycles in the proof, and they pass on Rev D. The load decision was also
 timed on the routed Rev C database with its extracted parasitics at the slow
 corner. The reviewer found no fault in the RTL. The cases below are a timing
-risk and gaps in the documents and tests, with the reviewer's proposals, since
-nothing has been done on them yet.
+risk and gaps in the documents and tests, with what we did.
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +588,8 @@ nothing has been done on them yet.
        reset, and a later reader without reset priority would act on a load
        that never happens.
      - note
-     - Proposed: say so in the specification's *Rev D change*. Adding the
-       reset to ``load`` changes no port and can wait for a base revision.
+     - The specification's *Rev D change* says so. Adding the reset to
+       ``load`` changes no port and waits for a base revision.
      - the reviewer's bench (the net watched in reset)
    * - 3
      - The interface gives at least three low cycles after a load. Rev D
@@ -600,16 +599,16 @@ nothing has been done on them yet.
        length. Rev C raises it at the same cycle. A testbench written from the
        interface can check only three.
      - note
-     - Proposed: give the 52 cycles once in the interface (*Rev D*), or say
-       that three is all an equalizer may rely on.
-     - the reviewer's bench (the stretch measured in every run)
+     - The interface (*Rev D*) gives the stretch as L + 1 to L + 52.
+     - the reviewer's bench (the stretch measured in every run); the Rev D
+       bench checks at least two low cycles
    * - 4
      - *Stream handshakes* says that the cases holding ``eq_ready`` low are
        listed under *Conflicts and ordering*, but that table has no row for a
        configuration load, which holds it low in every revision.
      - documentation
-     - Proposed: add a row for a load, with ``eq_ready`` low from L + 1 in
-       Rev D (L + 2 before) until the layout is rebuilt.
+     - The table has a row for a load, with ``eq_ready`` low from L + 1 in
+       Rev D (L + 2 before) to L + 52.
      - none needed
    * - 5
      - The specification's reason why a load that finds the block enabled is
@@ -618,10 +617,10 @@ nothing has been done on them yet.
        low by the hold of the next first beat while a commit waits and no
        hypothesis is live.
      - documentation
-     - Proposed: give that reason. The conclusion holds. With the block
-       enabled no beat met a ready block in L + 1, and with ``eq_valid`` low
-       from the commit request the decoder outputs of Rev C and Rev D were the
-       same, cycle for cycle.
+     - The specification gives that reason. The conclusion holds. With the
+       block enabled no beat met a ready block in L + 1, and with ``eq_valid``
+       low from the commit request the decoder outputs of Rev C and Rev D were
+       the same, cycle for cycle.
      - the reviewer's bench (second commits with CTRL 0x01 and 0x03, and the
        old rule at three CORESET sizes)
    * - 6
@@ -634,22 +633,25 @@ nothing has been done on them yet.
        0 gives the same low stretch, so the ports alone do not tell these
        cases from an enabling load.
      - note
-     - Proposed: state in the interface that the rule holds only where the
-       equalizer knows that the commit enables the block and that no core
-       reset came after the request.
+     - The interface (*Rev D*) states that the rule serves a commit that
+       the equalizer knows will enable the block, with no core reset after
+       the request.
      - the reviewer's bench (core reset from L + 31, 40 cycles)
    * - 7
-     - The patch adds no testbench run yet. The Rev C testbench passes on
+     - When reviewed, the patch had no testbench run yet. The Rev C testbench passes on
        Rev C's RTL, so none of its runs takes a beat in L + 1 of an enabling
        load. In Rev C the erratum reaches the decoder port (794 decoder beats
        against 801 in Rev D in one probe), so a bench run can see it.
      - risk (test)
-     - Proposed: runs with ``eq_valid`` held high through an enabling commit
-       after a core reset and after a commit with CTRL enable 0, with a core
-       reset from L - 1 to L + 2 and a ring reset from L - 3 to L, each seen
-       to fail on Rev C's RTL, and a mutant that drops the new term, which
-       they must kill.
-     - proposed: Rev D bench and mutants
+     - The Rev D bench plays the case ``enabling_load`` (``eq_valid`` held
+       high through enabling loads after power-up, a core reset and a commit
+       with CTRL enable 0), a core reset in the load cycle and a sweep of ring
+       resets around the load. The case fails on Rev C's and the base's RTL
+       (``make revd-erratum-revc``, ``make revd-erratum-base``) and on Rev D's
+       with the new term removed. Whether the sign-off's mutant draw takes
+       the new term is not ours to choose.
+     - Rev D bench run ``erasure_commit`` with ``enabling_load``, and the
+       erratum targets
 
 The reviewer found these to hold in every run, and in the proof where it says
 so:

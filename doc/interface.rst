@@ -715,6 +715,10 @@ Conflicts and ordering
      - The stream holds and the release stops reading when its packing buffer
        is full. Passes go on. If the release is still open at the second pass
        after its decision, it is cut as above.
+   * - A configuration load (in cycle L) and beats at the input
+     - ``eq_ready`` is low from L + 1 to L + 52 in Rev D, while the layout is
+       rebuilt. In the base, Rev B and Rev C it is low from L + 2, and in
+       L + 1 only if the block was enabled (see Configuration limits, enable).
    * - A COMMIT or SNAPSHOT write while its handshake is busy
      - The write is ignored. Configuration writes while COMMIT shows a
        request or acknowledge are ignored, and the data byte is forwarded
@@ -825,9 +829,9 @@ behaves as Rev C except in the cycle after a load that finds the block
 disabled.
 
 A disabled block takes every beat offered to it and drops it, up to and
-including the cycle in which the core takes the load. From the next cycle
-``eq_ready`` is low for at least three ``clk`` cycles, while the shadow
-configuration takes effect and the layout is rebuilt. If the load enables the
+including the cycle in which the core takes the load (L). ``eq_ready`` is then
+low from L + 1 to L + 52, while the shadow configuration takes effect and the
+layout is rebuilt, which takes a fixed 52 cycles. If the load enables the
 block, the first beat taken after that stretch is the first beat of an
 occasion.
 
@@ -845,7 +849,7 @@ occasion.
      - ``eq_ready`` high, a beat taken here is kept while the beat count
        restarts
      - ``eq_ready`` low
-   * - L + 2 until the layout is rebuilt
+   * - L + 2 to L + 52
      - ``eq_ready`` low
      - ``eq_ready`` low
    * - after that
@@ -858,6 +862,12 @@ and the first beat taken after ``eq_ready`` falls is kept. The rule of the
 erratum is not needed in Rev D. An equalizer that still keeps it, with
 ``eq_valid`` low from the commit request until COMMIT reads 0, sees the same
 behaviour as in Rev C.
+
+The rule serves a commit that the equalizer knows will enable the block, with
+no core reset after the request. A core reset disables the block and holds
+``eq_ready`` low as well, and a load that leaves the block disabled gives the
+same low stretch, so the ports alone do not tell these from an enabling
+load.
 
 A commit that is still pending when a core reset ends is loaded in the first
 cycle after the reset, so ``eq_ready`` first rises after that load's low

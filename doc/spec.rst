@@ -1143,7 +1143,9 @@ its load decision to the ingress as ``cfg_load_next``, and the ready register's
 next state takes it as one more term beside ``cfg_load``:
 
 * ``scmb_config_cdc``: the new output ``cfg_load_next`` is the load decision,
-  whose registered copy is ``cfg_load``.
+  whose registered copy is ``cfg_load``. During a core reset it can be high
+  while a request is seen, but no load is taken because the shadow's reset has
+  priority, and so does the ready register's.
 * ``scmb_ingress``: ``ready_q`` loads 0 in the load cycle, so ``eq_ready`` is
   low in L + 1.
 * ``scmb``: the new net between them.
@@ -1163,10 +1165,12 @@ keeping it as the first beat for these reasons:
 * Keeping it would need the beat count, the half state and the write sequence
   to start one beat on, which changes the next state of about a dozen flops.
   Refusing it changes one.
-* With the block enabled before the load nothing changes, because a load needs
-  the front end idle, and an enabled front end is idle only with the ready
-  register low. An equalizer that keeps the old rule never offers a beat in
-  L + 1, so it sees no change either.
+* With the block enabled before the load nothing changes. A load needs the
+  front end idle, and an enabled front end is idle only with the ready
+  register low, so no beat is taken in L. In L + 1 the ready register is low
+  as well, because in L the commit is still pending with no hypothesis live,
+  which holds the next first beat. An equalizer that keeps the old rule never
+  offers a beat in L + 1, so it sees no change either.
 
 The ready register is on the free-running ``clk``, not behind a clock gate, and
 the new term is a path inside the core clock from the load decision, which
