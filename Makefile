@@ -176,18 +176,20 @@ $(OUT)/views/scmb.lef: $(VIEW_WORK)/inputs.hash
 	  status=$$?; cat $(VIEW_WORK)/check.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
 # The generated tables of doc/integration.rst, from the final databases, clock reports and views of the base,
-# Rev B and Rev C. A revision's tables stay pending until its database exists. The commits name the databases'
-# sources and are given on the command line (BASE_COMMIT=... REVB_COMMIT=... REVC_COMMIT=...).
+# Rev B, Rev C and Rev D. A revision's tables stay pending until its database exists. The commits name the
+# databases' sources and are given on the command line (BASE_COMMIT=... REVB_COMMIT=... and so on).
 BASE_COMMIT ?= $(error give BASE_COMMIT, the commit that the base database was built from)
 REVB_COMMIT ?=
 REVC_COMMIT ?=
+REVD_COMMIT ?=
 
 .PHONY: integration-tables
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --doc doc/integration.rst --platform $(PLATFORM_DIR) \
 	  --base build/$(DESIGN) --base-commit $(BASE_COMMIT) --revb build/$(DESIGN)_revb \
 	  $(if $(REVB_COMMIT),--revb-commit $(REVB_COMMIT)) --revc build/$(DESIGN)_revc \
-	  $(if $(REVC_COMMIT),--revc-commit $(REVC_COMMIT))
+	  $(if $(REVC_COMMIT),--revc-commit $(REVC_COMMIT)) --revd build/$(DESIGN)_revd \
+	  $(if $(REVD_COMMIT),--revd-commit $(REVD_COMMIT))
 
 # EQUIVALENCE
 # The final netlist is proved equal to the RTL (rtl step), and to the one after the scan flop swap

@@ -381,6 +381,8 @@ def main():
     parser.add_argument("--revb-commit")
     parser.add_argument("--revc", help="folder of the Rev C run")
     parser.add_argument("--revc-commit")
+    parser.add_argument("--revd", help="folder of the Rev D run")
+    parser.add_argument("--revd-commit")
     arguments = parser.parse_args()
 
     base = Run("base", arguments.base, arguments.base_commit)
@@ -389,7 +391,8 @@ def main():
     runs = [base]
     pending = []
     for label, folder, commit in (("Rev B", arguments.revb, arguments.revb_commit),
-                                  ("Rev C", arguments.revc, arguments.revc_commit)):
+                                  ("Rev C", arguments.revc, arguments.revc_commit),
+                                  ("Rev D", arguments.revd, arguments.revd_commit)):
         if not folder:
             continue
         run = Run(label, folder, commit or "unknown")
@@ -408,7 +411,8 @@ def main():
     else:
         status = [f"Every table below gives the base only, from ``{base.folder}`` at commit ``{base.commit}``."]
     frozen = {"Rev B": "the base's, because the ECO keeps them frozen",
-              "Rev C": "Rev B's, because the ECO changes metal only"}
+              "Rev C": "Rev B's, because the ECO changes metal only",
+              "Rev D": "Rev C's, because the ECO changes metal only"}
     for run in pending:
         status += ["", f"**{run.label} figures pending.** {run.owner()} database is not built yet, so the tables "
                        f"leave it out. Its pins, supply stripes and clock tree are {frozen[run.label]}, and its chain "
