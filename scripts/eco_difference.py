@@ -174,6 +174,24 @@ class Netlist:
         if spares:
             self.drop_unused_spares(spares)
 
+    # A spare flop that an earlier metal-only change took is named as the register that it implements, from that
+    # change's spare report. Its name in the layout database stays the spare's.
+    def rename_spare_registers(self, report):
+        try:
+            lines = open(report).read().splitlines()
+        except OSError as error:
+            fail(f"cannot read {report}: {error}")
+        for line in lines:
+            fields = line.split("\t")
+            if fields[0] != "register":
+                continue
+            if len(fields) != 4 or fields[3] not in self.instances:
+                fail(f"spare line names no flop of {self.path}: {line}")
+            register = fields[1].replace("\\", "")
+            entry = self.instances.pop(fields[3])
+            self.instances[register] = entry
+        self.connect()
+
     def is_output(self, master, pin):
         kind, functions, _ = self.library.kind(master)
         base_pin = pin.split("[")[0]
@@ -243,7 +261,36 @@ def leaf_word(key, width, seed):
     uniform = generator.getrandbits(width)
     low = generator.getrandbits(quarter) & generator.getrandbits(quarter) & generator.getrandbits(quarter)
     high = generator.getrandbits(quarter) | generator.getrandbits(quarter) | generator.getrandbits(quarter)
-    return (uniform & ((1 << (2 * quarter)) - 1)) | (low << (2 * quarter)) | (high << (3 * quarter))
+    word = (uniform & ((1 << (2 * quarter)) - 1)) | (low << (2 * quarter)) | (high << (3 * quarter))
+    for bit, value in FORCED_BITS.get(key, ()):
+        word = word | 1 << bit if value else word & ~(1 << bit)
+    return word
+
+
+# Counterexamples of the endpoint proofs, added to every set of patterns: each one holds its leaves at their
+# values in a run of COUNTEREXAMPLE_BITS low bits, while every other leaf stays random there.
+FORCED_BITS = {}
+COUNTEREXAMPLE_BITS = 32
+COUNTEREXAMPLES = []
+
+
+def force_counterexample(model):
+    index = len(COUNTEREXAMPLES)
+    COUNTEREXAMPLES.append(model)
+    for leaf, value in model.items():
+        if leaf[0] == "port":
+            key = ("port", leaf[1])
+        elif leaf[0] == "register":
+            key = ("register", leaf[1])
+            value = value if leaf[2] == "QN" else not value
+        elif leaf[0] == "macro":
+            key = ("macro", leaf[1], leaf[2])
+        elif leaf[0] == "icg":
+            key = ("clock", leaf[1])
+        else:
+            continue
+        bits = FORCED_BITS.setdefault(key, [])
+        bits.extend((bit, value) for bit in range(index * COUNTEREXAMPLE_BITS, (index + 1) * COUNTEREXAMPLE_BITS))
 
 
 def simulate(netlist, width, seed, aliases):
@@ -299,6 +346,55 @@ def simulate(netlist, width, seed, aliases):
     if stuck:
         fail(f"{len(stuck)} gates of {netlist.path} never evaluated (a loop?), such as {stuck[0]}")
     return values
+
+
+# CONE SIGNATURES
+# A hash of the cone of every net down to its leaves, from the functions of its gates and not their names, with
+# buffers passed. Endpoints of equal signature in two netlists are equal by construction.
+def cone_signatures(netlist):
+    signatures = {}
+
+    def leaf(net):
+        if net in netlist.inputs:
+            return ("port", net)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return ("open", net)
+        name, pin = driver
+        kind = netlist.kind(name)
+        if kind == "register":
+            return ("register", REGISTER_SUFFIX.sub("", name), pin)
+        if kind == "gate":
+            return None
+        return (kind, name, pin)
+
+    for root in list(netlist.driver) + netlist.inputs:
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            if net in signatures:
+                stack.pop()
+                continue
+            found = leaf(net)
+            if found is not None:
+                signatures[net] = hash(found)
+                stack.pop()
+                continue
+            name, output = netlist.driver[net]
+            master, connections, _ = netlist.instances[name]
+            _, functions, inputs = netlist.library.kind(master)
+            sources = [connections.get(pin) for pin in inputs]
+            waiting = [source for source in sources if source is not None and source not in signatures]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            if netlist.library.is_buffer(master):
+                signatures[net] = signatures[sources[0]]
+            else:
+                signatures[net] = hash((netlist.library.functions[master], output,
+                                        tuple(signatures.get(source, hash(source)) for source in sources)))
+    return signatures
 
 
 # ENDPOINTS
@@ -372,6 +468,7 @@ class Patch:
         self.leaves = set()
         self.twins = {}
         self.prover = None
+        self.prove_options = False
         self.copy_roots = set()
         self.final_registers = final.registers()
 
@@ -1098,6 +1195,13 @@ def rectify(final, revised, final_values, revised_values, mask, changed, final_e
                 mended_groups = {re.sub(r"\[\d+\]", "", key[1]) for index, key, target in reached}
                 if any(re.sub(r"\[\d+\]", "", key[1]) not in mended_groups for key in harmed):
                     fits = False
+                # Where the patterns can't show a rare change, the option must also be proved at every endpoint pin
+                # of the group, and a group of inner pins is left to the endpoints' own pins.
+                if fits and patch.prove_options:
+                    fits = all(pin in pin_targets for pin, flip in pins) and \
+                        all(patch.prover.equal_option(revised_ends[pin_targets[pin][1]][0], kind, option,
+                                                      inverted != flip, source[0] if source else None)
+                            for pin, flip in pins)
                 if fits:
                     choice = (price, kind, option, inverted)
                     break
@@ -1165,7 +1269,13 @@ def main():
                         "and exits 10 or 20; every cut is then proved")
     parser.add_argument("--spares-only", action="store_true", help="build every new gate from the spares' functions")
     parser.add_argument("--spares", default="spare_", help="name prefix of the spare cells, which serve no function")
+    parser.add_argument("--renamed", help="spare report of an earlier metal-only change, whose spare flops are "
+                        "named as the registers that they implement")
+    parser.add_argument("--prove-endpoints", action="store_true", help="with --prove-cuts, prove the endpoints that "
+                        "the patterns find equal but whose cones differ, and every patched endpoint")
     arguments = parser.parse_args()
+    if arguments.prove_endpoints and not arguments.prove_cuts:
+        fail("--prove-endpoints needs the solver of --prove-cuts")
 
     libraries = sorted({path for pattern in arguments.liberty for path in glob.glob(pattern)})
     if not libraries:
@@ -1173,6 +1283,8 @@ def main():
     library = Library(read_liberty(libraries))
     base = Netlist(arguments.base_synth, arguments.top, library)
     final = Netlist(arguments.base_final, arguments.top, library, arguments.spares)
+    if arguments.renamed:
+        final.rename_spare_registers(arguments.renamed)
     revised = Netlist(arguments.revised, arguments.top, library)
     report = []
 
@@ -1244,6 +1356,65 @@ def main():
                not (key[0] == "register" and key[1] in removed_registers)]
     if dropped:
         fail(f"{len(dropped)} endpoints of the base netlist are not in the revised one, such as {dropped[0]}")
+
+    # ENDPOINT PROOFS
+    # A change that needs a rare condition, such as a configuration load, leaves every pattern as it was. An
+    # endpoint whose cone differs from the base's and reads a rare net is therefore proved equal by the solver.
+    # A net is rare where it holds one value in all but a 1,024th of either set of patterns. Each refuted endpoint
+    # joins the changed ones, and its counterexample joins the patterns, so that the patch can be chosen on them.
+    if arguments.prove_endpoints:
+        base_signatures = cone_signatures(base)
+        revised_signatures = cone_signatures(revised)
+        rare = set()
+        for net in revised.driver:
+            driver = revised.gate_driver(net)
+            if driver is not None and revised.instances[driver][0].startswith("TIE"):
+                continue
+            for words in (revised_values, revised_second):
+                ones = bin(words.get(net, 0)).count("1")
+                if min(ones, width - ones) <= width >> 10:
+                    rare.add(net)
+                    break
+        for name in revised.order:
+            master, connections, _ = revised.instances[name]
+            _, functions, inputs = revised.library.kind(master)
+            if any(connections.get(pin) in rare for pin in inputs):
+                rare.update(connections[pin] for pin in functions if pin in connections)
+        suspects = [key for key, (net, _) in sorted(revised_ends.items())
+                    if key not in changed and key in base_ends and net in rare
+                    and not (key[0] == "register" and key[1] in new_registers)
+                    and revised_signatures.get(net) != base_signatures.get(base_ends[key][0])]
+        endpoint_prover = CutProver(revised, base, {}, shlex.split(arguments.prove_cuts),
+                                    os.path.dirname(os.path.abspath(arguments.out)), limit=200000)
+        refuted = []
+        for key in suspects:
+            if endpoint_prover.equal(revised_ends[key][0], base_ends[key][0], False):
+                continue
+            model = endpoint_prover.counterexample()
+            if model is None:
+                fail(f"endpoint {key} could not be proved: its cone passes the prover's limit")
+            force_counterexample(model)
+            refuted.append(key)
+        note(f"endpoint proofs: {len(suspects)} endpoints with other cones that read rare nets, "
+             f"{endpoint_prover.proved} proved equal, {len(refuted)} refuted")
+        if refuted:
+            base_values = simulate(base, width, arguments.seed, {})
+            final_values = simulate(final, width, arguments.seed, aliases)
+            revised_values = simulate(revised, width, arguments.seed, {})
+            final_second = simulate(final, width, f"{arguments.seed}-second", aliases)
+            revised_second = simulate(revised, width, f"{arguments.seed}-second", {})
+            differing = [key for key, (net, _) in base_ends.items()
+                         if key in final_ends and base_values.get(net) != final_values.get(final_ends[key][0])]
+            if differing:
+                fail(f"the final netlist differs from the base netlist at {len(differing)} endpoints under the "
+                     f"counterexamples, such as {differing[0]}")
+            for key in refuted:
+                if revised_values.get(revised_ends[key][0]) == base_values.get(base_ends[key][0]):
+                    fail(f"the counterexample of endpoint {key} does not show in the patterns")
+                note(f"  refuted: {key}")
+                changed.append(key)
+            changed.sort()
+
     groups = {}
     for key in changed:
         group = re.sub(r"\[\d+\]", "[]", f"{key[0]} {key[1]} {key[2]}")
@@ -1306,6 +1477,7 @@ def main():
                           arguments.candidates)
             patch.prefix = arguments.prefix
             patch.prover = prover
+            patch.prove_options = arguments.prove_endpoints
             patch.copy_roots = {revised_ends[key][0] for key in structural}
             patch.index(set())
             register_outputs = {}
@@ -1367,8 +1539,11 @@ def main():
         # CHECK
         # The patch is applied to a copy of the final netlist, which must then match the revised netlist at every
         # endpoint under patterns of another seed, so that no choice rests on a chance agreement.
+        proof = None
+        if arguments.prove_endpoints:
+            proof = (shlex.split(arguments.prove_cuts), os.path.dirname(os.path.abspath(arguments.out)), changed, note)
         wrong = check(final, revised, patch, references, registers, aliases, 2 * width,
-                      f"{arguments.seed}-check-{attempt}")
+                      f"{arguments.seed}-check-{attempt}", proof)
         if prover:
             note(f"try {attempt}: cuts proved {prover.proved}, refuted {prover.refuted}")
         note(f"try {attempt}: {len(patch.cells)} gates and {len(registers)} registers added, "
@@ -1689,67 +1864,62 @@ class CutProver:
             return None
         return (kind, name, pin)
 
-    def equal(self, revised_net, final_net, inverted):
-        key = (revised_net, final_net, inverted)
-        if key in self.results:
-            return self.results[key]
-        variables = {}
-        clauses = []
+    def variable(self, item):
+        if item not in self.variables:
+            self.variables[item] = len(self.variables) + 1
+        return self.variables[item]
 
-        def variable(item):
-            if item not in variables:
-                variables[item] = len(variables) + 1
-            return variables[item]
-
-        def encode(side, root):
-            netlist = self.sides[side]
-            stack = [root]
-            seen = set()
-            while stack:
-                net = stack.pop()
-                if net in seen:
-                    continue
-                seen.add(net)
-                if len(seen) > self.limit:
+    def encode(self, side, root):
+        netlist = self.sides[side]
+        variable = self.variable
+        clauses = self.clauses
+        stack = [root]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if len(seen) > self.limit:
+                return None
+            leaf = self.leaf(side, net)
+            if leaf is not None:
+                if leaf[0] == "constant":
+                    clauses.append([variable((side, net)) * (1 if leaf[1] == "1" else -1)])
+                else:
+                    clauses.append([-variable((side, net)), variable(leaf)])
+                    clauses.append([variable((side, net)), -variable(leaf)])
+                continue
+            name, output = netlist.driver[net]
+            master, connections, _ = netlist.instances[name]
+            inputs, truth, rows = self.table(netlist.library, master, output)
+            out = variable((side, net))
+            literals = []
+            for pin in inputs:
+                source = connections.get(pin)
+                if source is None:
                     return None
-                leaf = self.leaf(side, net)
-                if leaf is not None:
-                    if leaf[0] == "constant":
-                        clauses.append([variable((side, net)) * (1 if leaf[1] == "1" else -1)])
-                    else:
-                        clauses.append([-variable((side, net)), variable(leaf)])
-                        clauses.append([variable((side, net)), -variable(leaf)])
-                    continue
-                name, output = netlist.driver[net]
-                master, connections, _ = netlist.instances[name]
-                inputs, truth, rows = self.table(netlist.library, master, output)
-                out = variable((side, net))
-                literals = []
-                for pin in inputs:
-                    source = connections.get(pin)
-                    if source is None:
-                        return None
-                    literals.append(variable((side, source)))
-                    stack.append(source)
-                for row in range(rows):
-                    clause = [-literals[index] if row >> index & 1 else literals[index] for index in range(len(inputs))]
-                    clause.append(out if truth >> row & 1 else -out)
-                    clauses.append(clause)
-            return variable((side, root))
+                literals.append(variable((side, source)))
+                stack.append(source)
+            for row in range(rows):
+                clause = [-literals[index] if row >> index & 1 else literals[index] for index in range(len(inputs))]
+                clause.append(out if truth >> row & 1 else -out)
+                clauses.append(clause)
+        return variable((side, root))
 
-        first = encode("revised", revised_net)
-        second = encode("final", final_net)
+    def solve(self, key, first, second, inverted):
         if first is None or second is None:
             self.results[key] = False
             return False
         # The miter: the two nets differ (or agree, for a complement) in some assignment of the leaves.
+        clauses = self.clauses
         if inverted:
             clauses.extend([[first, -second], [-first, second]])
         else:
             clauses.extend([[first, second], [-first, -second]])
         path = f"{self.folder}/cut.cnf"
         with open(path, "w") as handle:
-            handle.write(f"p cnf {len(variables)} {len(clauses)}\n")
+            handle.write(f"p cnf {len(self.variables)} {len(clauses)}\n")
             for clause in clauses:
                 handle.write(" ".join(map(str, clause)) + " 0\n")
         result = subprocess.run(self.command + [path, f"{self.folder}/cut.lrat"], capture_output=True, text=True)
@@ -1759,10 +1929,75 @@ class CutProver:
         self.proved += same
         self.refuted += not same
         self.results[key] = same
+        self.last = (self.variables, result.stdout)
         return same
 
+    def equal(self, revised_net, final_net, inverted):
+        key = (revised_net, final_net, inverted)
+        self.last = None
+        if key in self.results:
+            return self.results[key]
+        self.variables = {}
+        self.clauses = []
+        first = self.encode("revised", revised_net)
+        second = self.encode("final", final_net)
+        return self.solve(key, first, second, inverted)
 
-def check(final, revised, patch, references, registers, aliases, width, seed):
+    # A revised net against a gate of the patch: kind is "net" for the option alone, or the gate that combines
+    # the final netlist's net with it. An option is a revised net or a two-input term of revised nets.
+    def equal_option(self, revised_net, kind, option, inverted, source):
+        key = ("option", revised_net, kind, option, inverted, source)
+        self.last = None
+        if key in self.results:
+            return self.results[key]
+        self.variables = {}
+        self.clauses = []
+        first = self.encode("revised", revised_net)
+
+        def gate(operation, a, b):
+            out = self.variable(("gate", len(self.variables)))
+            if operation == "and":
+                self.clauses.extend([[-out, a], [-out, b], [out, -a, -b]])
+            elif operation == "or":
+                self.clauses.extend([[out, -a], [out, -b], [-out, a, b]])
+            else:
+                self.clauses.extend([[-out, a, b], [-out, -a, -b], [out, -a, b], [out, a, -b]])
+            return out
+
+        if isinstance(option, str):
+            value = self.encode("revised", option)
+        else:
+            term_kind, first_net, first_inverted, second_net, second_inverted = option
+            a = self.encode("revised", first_net)
+            b = self.encode("revised", second_net)
+            value = None if a is None or b is None else \
+                gate(term_kind, -a if first_inverted else a, -b if second_inverted else b)
+        if value is not None and inverted:
+            value = -value
+        if value is not None and kind != "net":
+            other = self.encode("final", source)
+            if other is None:
+                value = None
+            else:
+                value = gate({"nand": "and", "nor": "or"}.get(kind, kind), other, value)
+                if kind in ("nand", "nor"):
+                    value = -value
+        return self.solve(key, first, value, False)
+
+    # The leaves of the last refuted miter with their values, or None where the miter was not built.
+    def counterexample(self):
+        if self.last is None:
+            return None
+        variables, output = self.last
+        true = set()
+        for line in output.splitlines():
+            if line.startswith("v "):
+                true.update(int(word) for word in line.split()[1:] if int(word) > 0)
+        return {item: variables[item] in true for item in variables
+                if item[0] in ("port", "register", "macro", "icg")}
+
+
+def check(final, revised, patch, references, registers, aliases, width, seed, prove=None):
     """Endpoints at which the patched copy of the final netlist differs from the revised netlist."""
     instances = {name: [entry[0], dict(entry[1]), entry[2]] for name, entry in final.instances.items()}
     copy = Netlist.__new__(Netlist)
@@ -1793,9 +2028,29 @@ def check(final, revised, patch, references, registers, aliases, width, seed):
     revised_values = simulate(revised, width, seed, {})
     copy_ends = endpoints(copy)
     wrong = []
-    for key, (net, _) in sorted(endpoints(revised).items()):
+    revised_ends = endpoints(revised)
+    for key, (net, _) in sorted(revised_ends.items()):
         if key not in copy_ends or copy_values.get(copy_ends[key][0]) != revised_values.get(net):
             wrong.append(key)
+
+    # With a solver, every endpoint that the patch can reach is proved as well. A refuted one is wrong, and its
+    # counterexample joins the patterns of the next try.
+    if prove is not None:
+        command, folder, changed, note = prove
+        reach = forward_cone(final, [pin for pin in references if pin[0] != "port"])
+        keys = sorted(set(changed) | {key for key, (net, _) in copy_ends.items() if net in reach})
+        prover = CutProver(revised, copy, aliases, command, folder, limit=200000)
+        for key in keys:
+            if key in wrong or key not in revised_ends:
+                continue
+            if prover.equal(revised_ends[key][0], copy_ends[key][0], False):
+                continue
+            model = prover.counterexample()
+            if model is None:
+                fail(f"patched endpoint {key} could not be proved: its cone passes the prover's limit")
+            force_counterexample(model)
+            wrong.append(key)
+        note(f"  patched endpoints proved: {prover.proved} of {prover.proved + prover.refuted}")
     return wrong
 
 
