@@ -153,6 +153,7 @@ views-all:
 	$(MAKE) views RUN=$(DESIGN)
 	$(MAKE) views RUN=$(DESIGN)_revb
 	$(MAKE) views RUN=$(DESIGN)_revc
+	$(MAKE) views RUN=$(DESIGN)_revd
 
 $(VIEW_WORK)/inputs.hash: $(VIEW_LAYOUT) FORCE
 	@for file in $(VIEW_DATABASE); do \
@@ -254,11 +255,12 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = layout_targets floorplan routed_slack review_layout scan_shift reset_state equivalence_layout equivalence_rtl
 
-.PHONY: signoff signoff-base signoff-revb signoff-revc own-checks $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-base signoff-revb signoff-revc signoff-revd own-checks $(addprefix own-,$(OWN_CHECKS))
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
 	  $(MAKE) --no-print-directory signoff-revb || status=1; \
-	  $(MAKE) --no-print-directory signoff-revc || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-revc || status=1; \
+	  $(MAKE) --no-print-directory signoff-revd || status=1; exit $$status
 
 signoff-base: layout views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
@@ -275,6 +277,12 @@ signoff-revc: revc-layout
 	$(MAKE) --no-print-directory views RUN=$(DESIGN)_revc
 	signoff run signoff/$(DESIGN)_revc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  status=$$?; $(MAKE) revc-own-checks || status=1; exit $$status
+
+# Rev D: the metal-only ECO on Rev C's final database, its views, its whole sign-off run and its own checks.
+signoff-revd: revd-layout
+	$(MAKE) --no-print-directory views RUN=$(DESIGN)_revd
+	signoff run signoff/$(DESIGN)_revd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  status=$$?; $(MAKE) revd-own-checks || status=1; exit $$status
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \

@@ -24,3 +24,90 @@ revd-coverage: $(REVD_DIR)/design.json
 
 revd-mutants: $(REVD_DIR)/design.json
 	signoff run signoff/scmb_revd.toml -j $(REVD_JOBS) --only mutants --out build/signoff/revd_mutants
+
+# REV D LAYOUT
+# Rev D is Rev C's final database with the mended ready register built from free spares and new wires only.
+# The change needs a configuration load, which random patterns never reach, so the difference script proves
+# every endpoint whose cone differs and reads a rare net, and proves each patched endpoint. It names the spare
+# flops of Rev C as their registers from Rev C's spare report. The stage writes 9_eco, so the base flow's
+# final, GDS and picture stages follow it and the timing ECO does not run.
+REVD_RUN = $(DESIGN)_revd
+REVD_OUT = build/$(REVD_RUN)
+REVD_START ?= $(REVC_OUT)
+REVD_RTL_FILES = $(addprefix $(REVD_SRC)/,$(shell cat rtl/files.f))
+REVD_MAKE = $(MAKE) --no-print-directory RUN=$(REVD_RUN) THREADS=$(REVB_THREADS) REVD_START=$(REVD_START) \
+  RTL_FILES="$(REVD_RTL_FILES)"
+
+.PHONY: revd-layout revd-equiv
+revd-layout: revd revc-layout
+	$(REVD_MAKE) layout
+
+revd-equiv: revd-layout
+	$(REVD_MAKE) equiv-rtl equiv-synth
+
+ifeq ($(RUN),$(REVD_RUN))
+$(eval $(call stamp,9_revd,$(OUT)/1_synth.v $(REVD_START)/1_synth.v $(REVD_START)/10_final.v \
+  $(REVD_START)/10_final.odb $(REVD_START)/9_eco.spares.rpt $(TIMING_SCRIPTS) flow/revd_eco.tcl flow/eco_procs.tcl \
+  scripts/eco_difference.py,$(CELL_FLAVOURS)))
+
+$(OUT)/9_eco.odb: $(OUT)/9_revd.hash
+	$(PYTHON) scripts/eco_difference.py --prefix revd --spares-only --prove-cuts "$(SAT_SOLVER)" --prove-endpoints \
+	  --renamed $(REVD_START)/9_eco.spares.rpt --base-synth $(REVD_START)/1_synth.v --base-final $(REVD_START)/10_final.v \
+	  --revised $(OUT)/1_synth.v --liberty $(ECO_LIBERTY) --out $(OUT)/9_eco.patch.tcl \
+	  --report $(OUT)/9_eco.patch.rpt > $(OUT)/9_eco.patch.log 2>&1 || { tail -20 $(OUT)/9_eco.patch.log; exit 1; }
+	@grep -E '^(changed|endpoint proofs|  refuted|  patched|try|gates)' $(OUT)/9_eco.patch.rpt
+	ECO_BASE_DIR=$(REVD_START) ECO_PATCH=$(OUT)/9_eco.patch.tcl $(LAYOUT) -log $(OUT)/9_eco.log flow/revd_eco.tcl \
+	  > /dev/null || { tail -20 $(OUT)/9_eco.log; exit 1; }
+	@grep -E '^(spares_used|spare_|nets_rerouted|router_violations)' $(OUT)/9_eco.spares.rpt
+
+# The spare report of Rev D lists Rev C's spare registers as well, so one file names every taken flop.
+export EQUIV_RENAME = $(OUT)/9_eco.spares.rpt
+
+# The final netlist against the synthesized netlist of the patched RTL, register by register.
+.PHONY: equiv-synth
+equiv-synth: $(EQUIV_DIR)/synth.pass
+
+$(EQUIV_DIR)/synth.pass: $(OUT)/1_synth.v $(EQUIV_DATABASE) $(EQUIV_SCRIPTS) $(EQUIV_RENAME)
+	$(EQUIV_CHECK) $(DESIGN) $(OUT)/1_synth.v $(EQUIV_DATABASE) $(EQUIV_DIR)/synth synth
+	touch $@
+endif
+
+# REV D OWN CHECKS
+# Rev C's set on the Rev D files. No flop is new, so the clock check holds Rev C's spare flops and every other
+# flop to their leaves, and the macros are held to Rev C's places. A failure is reported and the rest go on.
+REVD_CHECKS = scan_shift reset_state layout_targets routed_slack clock_leaves macro_places equivalence
+
+.PHONY: revd-scan-sim revd-reset-sim revd-own-checks $(addprefix revd-own-,$(REVD_CHECKS))
+revd-scan-sim: revd-layout
+	$(REVD_MAKE) scan-sim
+
+revd-reset-sim: revd-layout
+	$(REVD_MAKE) reset-sim
+
+revd-own-checks: revd-layout
+	@failed=0; for check in $(REVD_CHECKS); do \
+	  $(MAKE) --no-print-directory revd-own-$$check > build/own_revd_$$check.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "pass  $$check"; \
+	  else failed=$$((failed + 1)); echo "FAIL  $$check (build/own_revd_$$check.log)"; tail -5 build/own_revd_$$check.log; fi; \
+	done; echo "Rev D own checks: $$failed failed"; [ $$failed -eq 0 ]
+
+revd-own-scan_shift: revd-scan-sim
+
+revd-own-reset_state: revd-reset-sim
+
+revd-own-layout_targets:
+	$(PYTHON) scripts/layout_targets.py --netlist $(REVD_OUT)/10_final.v --def $(REVD_OUT)/10_final.def \
+	  --pin-access $(REVD_OUT)/9_eco.pin_access.rpt --clock-report $(REVD_OUT)/10_final.clock.rpt \
+	  --settings flow/settings.tcl --sdc 'constraints/*/*.sdc'
+
+revd-own-routed_slack:
+	scripts/routed_slack.sh $(REVD_OUT)/10_final.slack.rpt
+
+revd-own-clock_leaves:
+	$(PYTHON) scripts/clock_leaves.py --base $(REVD_START)/10_final.v --revised $(REVD_OUT)/10_final.v \
+	  --synth $(REVD_OUT)/1_synth.v --spares $(REVD_OUT)/9_eco.spares.rpt
+
+revd-own-macro_places:
+	$(PYTHON) scripts/macro_places.py --base $(REVD_START)/10_final.def --revised $(REVD_OUT)/10_final.def
+
+revd-own-equivalence: revd-equiv
