@@ -111,3 +111,37 @@ revc-own-macro_places:
 	$(PYTHON) scripts/macro_places.py --base $(REVC_START)/10_final.def --revised $(REVC_OUT)/10_final.def
 
 revc-own-equivalence: revc-equiv
+
+# PROOF OF MUTANT 109
+# The patched block with its ring domain, lanes, release unit, table entries and buffer grant left free, and every
+# flop behind the coarse gate moved to the free clock with the gate's enable. prove must pass, reach must find the
+# mutated write while the pass of half 0 runs, and broken must fail on a copy whose passes start only once the whole
+# occasion is in the buffer.
+PROOF_DIR = build/proof
+PROOF_FILES = proof/cells.v proof/erased_flag.sv proof/erased_flag.ys proof/gated_clocks.py proof/erased_flag.sby
+PROOF_DEFINES_prove = -DHELPERS
+PROOF_DEFINES_reach = -DREACH
+
+.PHONY: revc-proof
+revc-proof: $(PROOF_DIR)/prove.pass $(PROOF_DIR)/reach.pass $(PROOF_DIR)/broken.pass
+
+.PRECIOUS: $(PROOF_DIR)/%/model/erased_flag.il
+$(PROOF_DIR)/%/model/erased_flag.il: $(REVC_DIR)/design.json $(PROOF_FILES)
+	rm -rf $(PROOF_DIR)/$* && mkdir -p $(@D)
+	cp $(REVC_SRC)/rtl/*.sv proof/cells.v proof/erased_flag.sv proof/erased_flag.ys $(@D)/
+	if [ $* = broken ]; then \
+	  sed -i 's/assign start_ok = state == S_IDLE \&\& occasion_a_ready/assign start_ok = state == S_IDLE \&\& occasion_b_ready/' \
+	    $(@D)/scmb_scheduler.sv; \
+	  grep -q 'assign start_ok = state == S_IDLE && occasion_b_ready' $(@D)/scmb_scheduler.sv; \
+	fi
+	cd $(@D) && PROOF_DEFINES="$(PROOF_DEFINES_$*)" yosys -q -l model.log -y $(CURDIR)/proof/gated_clocks.py
+
+$(PROOF_DIR)/prove.pass: $(PROOF_DIR)/prove/model/erased_flag.il
+	cd $(<D) && sby -f -d ../run $(CURDIR)/proof/erased_flag.sby prove > ../sby.log 2>&1 \
+	  || { tail -5 $(CURDIR)/$(PROOF_DIR)/prove/sby.log; exit 1; }
+	touch $@
+
+$(PROOF_DIR)/reach.pass $(PROOF_DIR)/broken.pass: $(PROOF_DIR)/%.pass: $(PROOF_DIR)/%/model/erased_flag.il
+	cd $(<D) && sby -f -d ../run $(CURDIR)/proof/erased_flag.sby $* > ../sby.log 2>&1; \
+	  grep -q "DONE (FAIL" $(CURDIR)/$(PROOF_DIR)/$*/sby.log || { tail -5 $(CURDIR)/$(PROOF_DIR)/$*/sby.log; exit 1; }
+	touch $@

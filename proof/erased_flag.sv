@@ -1,0 +1,298 @@
+module erased_flag (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         eq_valid,
+  input  wire [63:0]  eq_data,
+  input  wire         ring_clk,
+  input  wire         ring_rst_n,
+  input  wire         ring_in_valid,
+  input  wire [7:0]   ring_in_data,
+  input  wire         dec_ready,
+  input  wire         tb_in_valid,
+  input  wire [255:0] tb_in_data,
+  input  wire         scan_en,
+  input  wire         test_mode,
+  input  wire [7:0]   scan_in
+);
+
+  scmb dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .eq_valid       (eq_valid),
+    .eq_ready       (),
+    .eq_data        (eq_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (),
+    .ring_out_data  (),
+    .dec_valid      (),
+    .dec_ready      (dec_ready),
+    .dec_llr        (),
+    .dec_desc       (),
+    .dec_last       (),
+    .dec_pass_done  (),
+    .tb_in_valid    (tb_in_valid),
+    .tb_in_data     (tb_in_data),
+    .tb_out_valid   (),
+    .tb_out_data    (),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       ()
+  );
+
+  // PROBES
+  // Driven from the flattened design by the model script.
+  wire [8:0]   accept_beat;
+  wire         accept_half;
+  wire         pin_valid;
+  wire         pin_first;
+  wire         pin_half;
+  wire [1:0]   fifo_count;
+  wire [8:0]   wr_beat;
+  wire         wr_half;
+  wire [1:0]   occupied;
+  wire [1:0]   a_ready;
+  wire [1:0]   complete;
+  wire         pass_half;
+  wire [8:0]   occasion_last;
+  wire [8:0]   a_beats;
+  wire [265:0] cfg;
+  wire [265:0] ring_cfg;
+  wire         cfg_load;
+  wire         rst;
+  wire         layout_busy;
+  wire [2:0]   state;
+  wire         pass_active;
+  wire         start_ok;
+  wire         primed;
+  wire         gather_ready;
+  wire         row_last;
+  wire         row_valid;
+  wire         win_last;
+  wire         win_valid;
+  wire         mid_last;
+  wire         lane_last;
+  wire         lane_pass_end;
+  wire [11:0]  end_pipe;
+  wire [35:0]  cce_used;
+  wire         any_used;
+  wire [1:0]   build_state;
+  wire [15:0]  build_mask;
+  wire         build_mask_valid;
+  wire [5:0]   build_mask_e;
+  wire [5:0]   build_e;
+  wire         after_valid;
+  wire [5:0]   after_e;
+  wire         next_valid;
+  wire [15:0]  next_mask;
+  wire [7:0]   block0;
+  wire [7:0]   block1;
+  wire [7:0]   block2;
+  wire         s1_valid;
+  wire         s2_valid;
+  wire         s3_valid;
+  wire         s4_valid;
+  wire         s5_valid;
+  wire [3:0]   s5_count;
+  wire         cur_valid;
+  wire         cur_started;
+  wire [3:0]   read_left;
+
+  localparam [2:0] S_IDLE = 3'd0;
+  localparam [2:0] S_END  = 3'd4;
+
+  // FUNCTIONAL MODE AND RESET AT START
+  reg started = 1'b0;
+
+  always @(posedge clk)
+    started <= 1'b1;
+
+  always @(*) begin
+    assume (!scan_en);
+    assume (!test_mode);
+    if (!started)
+      assume (!rst_n);
+  end
+
+  // NO BEAT IN THE LOAD CYCLE
+  // The interface holds eq_valid low from the commit request until COMMIT reads 0, which covers this cycle.
+  always @(*)
+    assume (!(cfg_load && eq_valid));
+
+  // LEGAL GEOMETRY
+  always @(*)
+    assume (ring_cfg[261:259] != 3'd7);
+
+  // CYCLES SINCE THE LAYOUT BUILD
+  reg [3:0] quiet = 4'd0;
+
+  always @(posedge clk)
+    if (rst || cfg_load || layout_busy)
+      quiet <= 4'd0;
+    else if (quiet != 4'd15)
+      quiet <= quiet + 4'd1;
+
+  // CYCLE AFTER RESET
+  reg rst_q = 1'b1;
+
+  always @(posedge clk)
+    rst_q <= rst;
+
+  // STALE FLAG OF HALF 0
+  // Set where the mutated write also takes erased[0] from a half 1 first beat, cleared where half 0 takes its own.
+  reg stale = 1'b0;
+
+  always @(posedge clk)
+    if (pin_valid && pin_first)
+      stale <= pin_half;
+
+  // CANDIDATES COVERING A CCE
+  // Field offsets follow cfg_t of the package (cand_al at 0, cand_first at 48, cand_en at 144).
+  function [15:0] cover_mask(input [265:0] config_word, input [5:0] e);
+    integer i;
+    reg [7:0] first;
+    reg [7:0] limit;
+    begin
+      for (i = 0; i < 16; i = i + 1) begin
+        first = {2'b00, config_word[48 + 6 * i +: 6]};
+        limit = first + (8'd1 << config_word[3 * i +: 3]);
+        cover_mask[i] = config_word[144 + i] && {2'b00, e} >= first && {2'b00, e} < limit;
+      end
+    end
+  endfunction
+
+  // DERIVED VALUES
+  wire       ph = pass_half;
+  wire [1:0] dur = cfg[263:262];
+  wire [2:0] rb12 = cfg[261:259];
+  wire       enabled = cfg[264] && dur != 2'd0 && rb12 != 3'd0;
+  wire [2:0] in_flight = {2'b0, pin_valid} + {1'b0, fifo_count};
+  wire [9:0] size = {1'b0, occasion_last} + 10'd1;
+  wire [9:0] accept_index = (accept_half ? size : 10'd0) + {1'b0, accept_beat};
+  wire [9:0] write_index = (wr_half ? size : 10'd0) + {1'b0, wr_beat};
+  wire [9:0] ahead = write_index + {7'd0, in_flight};
+  wire [9:0] write_plus = ahead >= 10'd2 * size ? ahead - 10'd2 * size : ahead;
+  wire [9:0] pin_index = accept_index == 10'd0 ? 10'd2 * size - 10'd1 : accept_index - 10'd1;
+  wire [16:0] chain = {row_last, win_last, mid_last, lane_last, lane_pass_end, end_pipe};
+  wire       idle = state == S_IDLE;
+  wire       newest_half = accept_beat != 9'd0 ? accept_half : !accept_half;
+
+  // GOAL
+  // The mutant and the design differ in erased[0] only while the stale flag is set, and erased[0] is read only
+  // where the pass of half 0 starts.
+`ifdef REACH
+  always @(*)
+    if (started)
+      assert (!(stale && !pass_half && pass_active));
+`else
+  always @(*)
+    if (started)
+      assert (!(stale && start_ok && !pass_half));
+`endif
+
+`ifdef HELPERS
+  always @(*)
+    if (started && !rst) begin
+      // pass end chain and scheduler state
+      assert ((chain & (chain - 17'd1)) == 17'd0);
+      assert ((chain != 17'd0) == (state == S_END));
+      assert (!row_last || row_valid);
+      assert (!win_last || win_valid);
+      assert (!idle == pass_active);
+      assert (idle || (occupied[ph] && a_ready[ph]));
+      assert (!(state == 3'd3 || state == S_END) || complete[ph]);
+
+      // configuration and layout
+      assert (cfg[261:259] != 3'd7);
+      assert (!(layout_busy || cfg_load) || (occupied == 2'b00 && in_flight == 3'd0 && idle));
+      assert (occupied == 2'b00 || enabled);
+      assert (in_flight == 3'd0 || enabled);
+      assert (cfg_load || rst_q || occasion_last == 9'(dur) * 9'(rb12) * 9'd27 - 9'd1);
+      assert (cfg_load || rst_q || a_beats == (9'(dur) - 9'd1) * 9'(rb12) * 9'd27);
+
+      // pointers
+      assert (!enabled || accept_beat <= occasion_last);
+      assert (!enabled || wr_beat <= occasion_last);
+      assert (fifo_count != 2'd3);
+      assert (!enabled || write_plus == accept_index);
+      assert (!pin_valid || pin_first == (pin_index == 10'd0 || pin_index == size));
+      assert (!pin_valid || pin_half == (pin_index >= size));
+
+      // halves
+      assert (!occupied[!ph] || occupied[ph]);
+      assert (occupied != 2'b00 || (accept_beat == 9'd0 && accept_half == ph && in_flight == 3'd0 && wr_beat == 9'd0 && wr_half == ph));
+      assert (occupied == 2'b00 || occupied[!ph] || (accept_half == ph && accept_beat != 9'd0) || (accept_half != ph && accept_beat == 9'd0));
+      assert (!occupied[!ph] || (accept_half != ph && accept_beat != 9'd0) || (accept_half == ph && accept_beat == 9'd0));
+      assert (!a_ready[0] || occupied[0]);
+      assert (!a_ready[1] || occupied[1]);
+      assert (!complete[0] || a_ready[0]);
+      assert (!complete[1] || a_ready[1]);
+      assert (wr_beat == 9'd0 || (a_ready[wr_half] == (wr_beat >= a_beats) && !complete[wr_half]));
+      assert (wr_beat != 9'd0 || a_ready[wr_half] == complete[wr_half]);
+      assert (a_ready[!wr_half] == complete[!wr_half]);
+      assert (occupied[wr_half] || (wr_beat == 9'd0 && in_flight == 3'd0));
+      assert (!complete[ph] || occupied[!ph] || accept_half != ph || accept_beat == 9'd0);
+      assert (occupied != 2'b11 || complete[ph] == !(wr_half == ph && wr_beat != 9'd0));
+      assert (occupied != 2'b11 || complete[!ph] == (wr_half == ph && wr_beat == 9'd0));
+      assert (occupied[!ph] || complete[ph] == (occupied[ph] && wr_half != ph && wr_beat == 9'd0));
+      assert (occupied[!ph] || !complete[!ph]);
+
+      // start timing
+      assert (!occupied[!ph] || !idle);
+      assert (!(occupied[ph] && accept_half != ph && idle) || start_ok);
+      assert (quiet == 4'd15 || (ph == 1'b0 && !occupied[1] && accept_half == 1'b0 && accept_beat <= 9'(quiet)));
+
+      // stale flag
+      assert (!(stale && occupied != 2'b00) || newest_half
+              || (pin_valid && pin_first && !pin_half && accept_half == 1'b0 && accept_beat == 9'd1));
+    end
+
+  // START LEMMA
+  // After a pass, and once the layout has settled, the block queue and the gather window are primed whenever the
+  // scheduler waits, so the pass of half 0 starts in the cycle after the decision that frees half 1.
+  wire layout_settled = build_state == 2'd0 && !cfg_load;
+
+  always @(*)
+    if (started && !rst) begin
+      assert (!(state == S_IDLE && quiet == 4'd15) || (primed && gather_ready));
+
+      // layout tables
+      assert (!layout_settled || any_used == (cce_used != 36'd0));
+      assert (!(build_state == 2'd1 && !cfg_load && !build_mask_valid) || (build_e == 6'd0 && !any_used));
+      assert (!(build_state == 2'd1 && !cfg_load && build_mask_valid) || (build_mask == cover_mask(cfg, build_mask_e)
+              && build_e == build_mask_e + 6'd1 && build_mask_e < 6'd36));
+      assert (!(build_state == 2'd1 && !cfg_load && build_mask_valid)
+              || any_used == ((cce_used & ((36'd1 << build_mask_e) - 36'd1)) != 36'd0));
+      assert (!((build_state == 2'd2 || build_state == 2'd3) && !cfg_load) || any_used == (cce_used != 36'd0));
+
+      // block stream
+      assert (!(layout_settled && after_valid) || cce_used[after_e]);
+      assert (!(layout_settled && next_valid) || (after_valid && next_mask != 16'd0));
+      assert (!(layout_settled && any_used && quiet >= 4'd3) || (after_valid && next_valid));
+
+      assert (!block1[7] || block0[7]);
+      assert (!block2[7] || block1[7]);
+
+      // gather stages
+      assert (!s5_valid || s5_count >= 4'd5);
+      assert (!(layout_settled && any_used && cur_valid) || ((s1_valid || s2_valid) && (s2_valid || s3_valid)
+              && (s3_valid || s4_valid) && (s5_valid || (s4_valid && !cur_started && read_left >= 4'd5))));
+      assert (!(layout_settled && any_used && quiet >= 4'd8) || cur_valid);
+    end
+
+  genvar e;
+  for (e = 0; e < 36; e = e + 1) begin : g_cce
+    always @(*)
+      if (started && !rst) begin
+        if (layout_settled || ((build_state == 2'd2 || build_state == 2'd3) && !cfg_load))
+          assert (cce_used[e] == (cover_mask(cfg, e) != 16'd0));
+        if (build_state == 2'd1 && !cfg_load && build_mask_valid && e < build_mask_e)
+          assert (cce_used[e] == (cover_mask(cfg, e) != 16'd0));
+      end
+  end
+`endif
+
+endmodule
