@@ -465,8 +465,14 @@ The cases below are those it reported, with what we did.
      - Control mutant 109 (``erased`` write select of the ingress) survived on
        the changed line.
      - risk (test)
-     - Listed as a survivor: a probe case with the next first beat waiting and another flag passes on it, because the pass takes its flag two cycles before the beat writes. Believed unreachable, not proved.
-     - none, listed as open
+     - Proved equivalent. The pass of half 0 takes its flag exactly two
+       cycles before the first half 1 first beat can be written, and later
+       writes come while that pass runs or while half 0 waits for its own
+       first beat. A k-induction proof on the whole block, with the ring,
+       lanes, release unit and table entries free, shows that no pass of
+       half 0 starts between the mutated write and half 0's own flag.
+     - proof of mutant 109 (run record *Mutant survivors of the recorded
+       sign-off run*, section *Mutant 109 of Rev C*)
    * - 5
      - The crossing entry of the enable names the spare flop that the ECO
        chose, so a rerun that picks another spare leaves it stale.

@@ -268,6 +268,9 @@ the same way as Rev B's. ``signoff/scmb_revc.toml`` points at it.
      - lock, design and testbench checks of the copy
    * - ``revc-coverage``, ``revc-mutants``
      - coverage and mutants of the copy
+   * - ``revc-proof``
+     - the proof that mutant 109 is equivalent, and its two checks that must
+       fail
    * - ``revc-layout``
      - the metal-only ECO on Rev B's final database, then the base's final,
        GDS and picture stages as ``RUN=scmb_revc``
@@ -347,8 +350,10 @@ and 17 of 20 in control logic. The survivors are the base's two (92 and 102,
 shown equivalent in ``runs/mutants.rst``) and mutant 109, the write mask of
 the flag store on the ingress line that now carries the enable. A probe case
 in which the next occasion's first beat waits with another flag passes on
-that mutant, because the pass takes its flag about two cycles before the beat
-writes. We believe no legal traffic reaches it, but it is not proved.
+that mutant, because the pass takes its flag two cycles before the beat
+writes. A proof on the patched block shows that no legal traffic reaches it
+(run record *Mutant survivors of the recorded sign-off run*, section *Mutant
+109 of Rev C*).
 
 Each check was seen to fail on a broken copy of the RTL:
 

@@ -294,6 +294,132 @@ We ran the mutant check once at ``1708824`` (``--only mutants -j 2``, 777 s)::
 The same 51 mutants were drawn, with the same verdicts. Mutant 102 also
 survives the random input timing, which spreads the last symbol's beats.
 
+Mutant 109 of Rev C
+-------------------
+
+The Rev C copy adds the erasure enable to the line of the ingress that takes
+each buffer half's flag from the first beat of an occasion. Its mutant check
+leaves control mutant 109 alive, which also writes ``erased[0]`` whenever the
+first beat of a half 1 occasion reaches the pin register. ``erased[0]`` is read
+in one place only, where the scheduler starts the pass of half 0 and copies it
+into ``pass_erased``. The mutant is therefore equivalent unless such a first
+beat is written after half 0 has taken its occasion and before the pass of that
+occasion starts.
+
+Timing of the flag
+~~~~~~~~~~~~~~~~~~
+
+The first beat of a half 1 occasion waits while half 1 is occupied, and half 1
+is freed by the decision of its pass (``pass_done`` in cycle P). The ready
+register sees the free half in cycle P+1, so the beat is taken at P+2 at the
+earliest and written into ``erased`` at the edge that ends P+3. The scheduler
+is idle from P+1, and if half 0 holds an occasion whose first phase may start,
+the pass starts in P+1 and takes its flag at the edge that ends P+1. The flag
+is therefore taken exactly two cycles before the earliest overwrite. Two other
+cases are further apart:
+
+- After a layout build the pass of the first occasion waits for the block
+  queue and the gather window. The proof holds them primed from 15 cycles
+  after the build ends (6 in the ``reach`` trace below), and the next
+  occasion's first beat follows at least 27 beats later.
+- If half 0 is still being filled when P+1 comes, the pass starts as soon as
+  the first beat of the last symbol is written, and the next first beat again
+  follows at least 27 beats later.
+
+A first beat written into half 1 while half 0 is empty (after a reset, a
+configuration load, or once the pass of half 0 has taken its decisions) is
+harmless, because half 0 takes its next flag from its own first beat before any
+pass can read it. The only traffic that breaks the order of first beats is a
+beat taken in the cycle of a configuration load, which the interface forbids
+as an erratum (the equalizer holds ``eq_valid`` low from the commit request
+until COMMIT reads 0).
+
+Proof
+~~~~~
+
+We proved this by k-induction on the whole patched block (``make
+revc-proof``, scripts in ``proof/``). The ring domain, the lanes, the release
+unit, the table entries, the buffer macros and the buffer write grant are
+replaced by free inputs, so any behavior that the block can show is a
+behavior of the model. Every flop behind the coarse clock gate is moved to the
+free clock with the gate's enable as its own, which is what the gate's latch
+gives in each cycle. A stale flag beside the model is set where the mutated
+write also takes ``erased[0]`` from a half 1 first beat and cleared where half 0
+takes its own flag, so the mutant and the design differ only while it is set.
+The goal is that the pass of half 0 never starts with the stale flag set.
+
+The model assumes functional mode, a reset in its first cycle, ``rb12`` of at
+most 6 (the 9-bit occasion length overflows at 7, a value the interface lists
+as undefined) and no beat in the load cycle. Every other input and
+configuration field is free, which covers ``dur`` 1 to 3, ``rb12`` 1 to 6, a
+held decoder, a pending commit, erased passes and the reset in any cycle.
+
+A first attempt with ``abc pdr`` on the goal alone did not finish in 15
+minutes, nor did a first form of the lemma for the start of the pass in 10.
+With the block queue and the gather cut free, the goal was even false in the
+model, because the start could then lag behind a whole occasion after a layout
+build. The proof that closes adds about 50 invariants, each checked together
+with the goal:
+
+- the pass end pipeline from the last row to ``pass_done`` holds one token and
+  only while the scheduler waits for the decision,
+- the accept and write positions of the ingress differ by the beats in the pin
+  register and the skid buffer, and the occupied, first-phase and complete
+  flags of both halves follow from them,
+- the newer half is occupied only while the pass of the older half runs, and
+  an idle scheduler whose next half holds a whole occasion starts in that
+  cycle,
+- once the layout has settled, every used CCE has a candidate, the block
+  queue has no gap and holds two blocks whenever the scheduler waits, and the
+  gather keeps its current CCE valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Check
+     - Engine
+     - Result
+   * - ``prove``: goal and invariants
+     - ``smtbmc`` with z3, depth 8
+     - PASS, base case and induction, in 486 s
+   * - ``reach``: the mutated write while the pass of half 0 runs
+     - ``abc bmc3``
+     - fails as required at step 85, 23 cycles after the pass took its flag
+   * - ``broken``: a copy whose passes start only once the whole occasion
+       is in the buffer
+     - ``abc bmc3``
+     - fails as required at step 85, the pass starting one cycle after the
+       half 1 first beat is written
+
+``make revc-proof`` ran the three checks in 8 minutes 24 seconds::
+
+   prove   summary: engine_0 (smtbmc z3) returned pass for basecase
+   prove   summary: engine_0 (smtbmc z3) returned pass for induction
+   prove   summary: successful proof by k-induction.
+   reach   summary: engine_0 (abc bmc3) returned FAIL
+   reach   summary:   failed assertion ... at erased_flag.sv:189.7-189.53 step 85
+   broken  summary: engine_0 (abc bmc3) returned FAIL
+   broken  summary:   failed assertion ... at erased_flag.sv:193.7-193.50 step 85
+
+The ``reach`` trace shows a one-symbol occasion after a layout build whose
+next first beat arrives back to back, so the mutated write does happen in
+ordinary traffic and the goal is not met vacuously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutant 109
+     - Release 1.1
+     - Now
+   * - verdict
+     - survivor, believed unreachable
+     - equivalent, proved on the block
+   * - control mutants of Rev C caught
+     - 17 of 20
+     - 17 of 20, and 109 proved equivalent
+
 Not checked
 -----------
 
@@ -304,3 +430,7 @@ Not checked
   timing, and was not attempted.
 - The scheduler proof lets the configuration change in any cycle, which covers
   the design's behavior but is not limited to it.
+- The proof of mutant 109 takes the clock gate and the asynchronous assertion
+  of the reset synchronizer in a cycle model, and covers no scan operation.
+- The sign-off command's mutant check was not rerun for mutant 109. Its own
+  proof of the mutant ended undecided, so it keeps listing 109 as a survivor.

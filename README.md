@@ -148,8 +148,9 @@ Open:
 - Rev C rebuilds the read-back cone of CTRL bit 1 (16 of its 21 gates), where
   one or two gates ORed into the old cone would do, because random patterns
   never reach the read strobe. Mutant 109 of the Rev C copy (the flag store's
-  write mask on the changed ingress line) survives; it is believed
-  unreachable, not proved.
+  write mask on the changed ingress line) survives the sign-off command's
+  mutant check, and our own proof on the patched block (`make revc-proof`)
+  shows it equivalent.
 - Every spare flop hangs on a domain root, so a register behind a clock gate
   (two of Rev B's four flops) cannot be built metal-only from this pool.
 - A pass with both a void close and real prunes, one of the cases of the
