@@ -406,6 +406,17 @@ The ``reach`` trace shows a one-symbol occasion after a layout build whose
 next first beat arrives back to back, so the mutated write does happen in
 ordinary traffic and the goal is not met vacuously.
 
+We ran the sign-off command's mutant check on the copy once more with the
+proof in place (``--only mutants -j 2``, 790 s). Its draw and verdicts are
+unchanged, and it still lists 109, because its own proof of the mutant ends
+undecided::
+
+   PASS  mutants      2 of 2 items passed, 790 s
+         note: survivor 92 (control): .../scmb_scheduler.sv:327: ...
+         note: survivor 102 (control): .../scmb_ingress.sv:241: ...
+         note: survivor 109 (control): .../scmb_ingress.sv:223: bit 0 of
+         'erased[pin_half] <= pin_data[63] && cfg.erasure_enable' stuck at 1 ...
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -432,5 +443,3 @@ Not checked
   the design's behavior but is not limited to it.
 - The proof of mutant 109 takes the clock gate and the asynchronous assertion
   of the reset synchronizer in a cycle model, and covers no scan operation.
-- The sign-off command's mutant check was not rerun for mutant 109. Its own
-  proof of the mutant ended undecided, so it keeps listing 109 as a survivor.
