@@ -40,6 +40,7 @@ Rev C at ``92a509d``    16     GDS (ECO)       +12.34    0           +9.92   n/a
 ``ee7488b`` rebuilt     16     GDS             +12.03    0           +2.91   n/a       0    n/a          n/a      ``doc/integration.rst``
 ``bc41900`` rebuilt     16     GDS             +12.80    0           +11.48  n/a       0    n/a          n/a      ``doc/integration.rst``
 rebuild at ``44ae085``  16     GDS, all three  +12.07    0           +9.89   n/a       0    44,932       129,961  ``release.rst``
+Rev D at ``790b73f``    16     GDS (ECO)       +10.98    0           +9.92   n/a       0    44,945       130,055  ``eco-revd.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
@@ -107,6 +108,8 @@ Records
   pool cost, and its recorded whole sign-off run.
 - ``eco-revc.rst``: Rev C as a metal-only ECO on Rev B from the spares, its
   checks and its whole sign-off run.
+- ``eco-revd.rst``: Rev D as a metal-only ECO on Rev C from one spare gate,
+  the endpoint proofs that found the change, and its checks.
 - ``signoff.csv``: the main figures of the last recorded run, written by the sign-off
   command (``make signoff SIGNOFF_FLAGS=--record``), which later runs compare
   against. It is not edited by hand.
