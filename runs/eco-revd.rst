@@ -50,7 +50,9 @@ they were:
 The patch is one gate, ``ready_q.D = D_old AND NOT load``. The old D net
 (``_111129_``) is kept as it is, and NOT load already exists in Rev C as
 ``net10301``, the inverter of the load that drives the select of the
-configuration muxes, or its buffered copy ``net17444``. That one cut is
+configuration muxes, or its buffered copy ``net17444``. The solver's counts
+include the options: the cheapest one, a net equal to the new function in
+every pattern, was refuted, and the AND option and the cut at NOT load were
 proved. The ideal of one or two spare gates is met, with one.
 
 Two earlier versions of the addition did worse:
