@@ -56,6 +56,8 @@ $(OUT)/9_eco.odb: $(OUT)/9_revd.hash
 	  --revised $(OUT)/1_synth.v --liberty $(ECO_LIBERTY) --out $(OUT)/9_eco.patch.tcl \
 	  --report $(OUT)/9_eco.patch.rpt > $(OUT)/9_eco.patch.log 2>&1 || { tail -20 $(OUT)/9_eco.patch.log; exit 1; }
 	@grep -E '^(changed|endpoint proofs|  refuted|  patched|try|gates)' $(OUT)/9_eco.patch.rpt
+	@if grep -q ' 0 gates and 0 registers added, 0 pins rewired' $(OUT)/9_eco.patch.rpt; then \
+	  echo "the patch is empty, so the layout would stay Rev C's"; exit 1; fi
 	ECO_BASE_DIR=$(REVD_START) ECO_PATCH=$(OUT)/9_eco.patch.tcl $(LAYOUT) -log $(OUT)/9_eco.log flow/revd_eco.tcl \
 	  > /dev/null || { tail -20 $(OUT)/9_eco.log; exit 1; }
 	@grep -E '^(spares_used|spare_|nets_rerouted|router_violations)' $(OUT)/9_eco.spares.rpt
