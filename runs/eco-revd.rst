@@ -138,8 +138,8 @@ What failed on the way
 - The first run of the difference script on Rev C stopped at the two spare
   flops of Rev C, which carry no register name (``--renamed`` since).
 - With those named, it found no changed endpoint and wrote an empty patch
-  with exit 0. A Rev D layout built from it would be Rev C's, and only the
-  equivalence proofs against the Rev D RTL would catch that.
+  with exit 0. A Rev D layout built from it would be Rev C's. The stage now
+  stops on an empty patch, and did so on that run's report.
 - The first endpoint proofs and the first option choice are the two slower
   or larger versions above.
 
