@@ -2,10 +2,12 @@ Battambang-SCMB integration notes
 =================================
 
 The block is one flat hard macro on ASAP7 (top module ``scmb``), delivered in
-three revisions. Rev B is an ECO on the routed base database and Rev C a
-metal-only ECO on Rev B's, so all three share the outline, pins, macro
-placement, power grid and clock tree. Their sign-off configurations are
-``scmb``, ``scmb_revb`` and ``scmb_revc``, with the same limits.
+four revisions. Rev B is an ECO on the routed base database, Rev C a
+metal-only ECO on Rev B's and Rev D a metal-only ECO on Rev C's, so all four
+share the outline, pins, macro placement, power grid and clock tree. Their
+sign-off configurations are ``scmb``, ``scmb_revb``, ``scmb_revc`` and
+``scmb_revd``, with the same limits. Rev D is the revision for the chip: it
+gives the base's and Rev B's behaviour by CTRL bit 1 and has no erratum.
 The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze. The
 die is 393.768 by 199.260 um and the core sits 2.16 um inside it on every side.
 What the block does at its ports is specified in the interface specification
@@ -1323,32 +1325,40 @@ the DEF and the database. All spares are LVT.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 16 15 15 15 15
 
    * - Free spares
      - In the pool
      - Base
      - Rev B
      - Rev C
+     - Rev D
    * - Gates
      - 1,080
      - 1,080
      - 1,023
      - 1,002
+     - 1,001
    * - Flops on ``clk``
      - 72
      - 72
      - 72
+     - 71
      - 71
    * - Flops on ``ring_clk``
      - 17
      - 17
      - 17
      - 16
+     - 16
 
-The figures for Rev B and Rev C come from the reports of their ECO stages
-(``build/scmb_revb/9_route.log`` and ``build/scmb_revc/9_eco.spares.rpt``),
-built on the base of ``f79fdcc`` with the ECO scripts of ``7a8c653``.
+The figures for Rev B, Rev C and Rev D come from the reports of their ECO
+stages (``build/scmb_revb/9_route.log``, ``build/scmb_revc/9_eco.spares.rpt``
+and ``build/scmb_revd/9_eco.spares.rpt``), built on the base of ``f79fdcc``
+with the ECO scripts of ``7a8c653`` (Rev B and Rev C) and ``22673ad``
+(Rev D). Rev D took one AND2 of cluster 32, at (88.5, 123.4) um, which keeps
+12 of its 17 spares free. Every other cluster is as Rev C left it, and
+cluster 45 has no free flop.
 
 A spare is free while its state is the base's:
 
@@ -1423,13 +1433,50 @@ section Rev C). It is a metal-only change of Rev B's layout.
   give its figures beside those of the base and Rev B.
 
 
+Rev D
+-----
+
+Rev D is Rev C with the erratum of the enabling load mended. In the base,
+Rev B and Rev C, a disabled block is still ready in the cycle after a load
+that enables it, and a first beat taken there puts every later occasion
+boundary one beat late, so their equalizer must hold ``eq_valid`` low from the
+commit request until COMMIT reads 0. Rev D refuses that beat, and the
+equalizer may hold ``eq_valid`` high through the commit (interface
+specification, section Rev D). With CTRL bit 1 at 0 it behaves as the base,
+and with it 1 as Rev B, so a chip needs no other revision.
+
+* Every cell of Rev C stands where it was with its master, so the ports,
+  pins, outline, macros, power grid, clock tree, scan chains and base layers
+  are Rev C's. The change is one spare AND2 in front of the ingress ready
+  register, joined by 5 rerouted nets (run record *Rev D metal-only ECO on
+  Rev C*).
+* Rev D has its own netlist, GDS and SPEF, and timing models written from its
+  database (``make views RUN=scmb_revd``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Revision
+     - Open at the ports
+   * - Base
+     - the erratum of the enabling load
+   * - Rev B
+     - the erratum of the enabling load
+   * - Rev C
+     - the erratum of the enabling load
+   * - Rev D
+     - none known
+
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of the base into ``build/scmb/views/``.
 ``make views RUN=scmb_revb`` does the same for Rev B into
 ``build/scmb_revb/views/`` once its database exists, ``RUN=scmb_revc`` for
-Rev C, and ``make views-all`` makes all three. None of them is committed.
+Rev C and ``RUN=scmb_revd`` for Rev D, and ``make views-all`` makes all four.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1

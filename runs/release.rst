@@ -134,3 +134,39 @@ Rev C had no release run in this session. Its whole recorded run
 (``--record`` on ``44ae085``) gave SIGNOFF PASS with 29 checks passed, and its
 function checks passed again on the copy with the three Rev B cases (run
 record *Rev C metal-only ECO on Rev B*).
+
+Release 1.2
+-----------
+
+Release 1.2 adds Rev D, the enabling-load erratum mended as a metal-only ECO
+on Rev C, and the runs that release 1.1 left open. As before, each run ran the
+sign-off command on a clean clone with ``build/`` a link to the cache folder
+of this machine's builds.
+
+Rev C
+~~~~~
+
+``signoff run signoff/scmb_revc.toml -j 4 --release`` on a clean clone of
+``b79c606`` took 90 minutes. Rev C's patch, ECO scripts and layout at that
+commit are those of release 1.1, whose layouts the cache held. The clone stood
+in a folder with no locked limits beside it, so the lock was not compared in
+this run (it is compared, and passes, in every run from the project folder,
+whose limits file is the same). Excerpts::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  bench        16 of 16 items passed, 267 s
+    PASS  equiv        6 of 6 items passed, 436 s
+    PASS  frozen       6 of 6 items passed, 622 s
+    PASS  slack        39 of 39 items passed, 2376 s
+    PASS  gatesim      24 of 24 items passed, 4510 s
+    PASS  mutants      2 of 2 items passed, 5242 s
+    PASS  drc          3 of 3 items passed, 5403 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scmb_revc: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+* Setup +14.13 ps at SS, hold +10.25 ps at FF, power 174.9 mW, the figures of
+  Rev C's recorded run, which the record check compared within 2%.
+* The mutant check still lists mutant 109, which its own proof leaves
+  undecided. Our proof (``make revc-proof``, run record *Mutant 109 of Rev C*
+  in ``runs/mutants.rst``) shows it equivalent.
