@@ -115,18 +115,18 @@ through the spare::
 Results
 -------
 
-=====================================  ================  ================
-Figure                                 Rev C             Rev D
-=====================================  ================  ================
-Spares used                            21 gates, 2 flops 1 gate
-Spare gates and flops left             1,002 and 87      1,001 and 87
-Cells added, removed, moved, resized   0, 0, 0, 0        0, 0, 0, 0
-Nets routed again                      71                5
-Router violations                      0                 0
-Setup, ``func_slow`` (ps)              +12.34            +10.98
-Hold, ``func_fast`` (ps)               +9.92             +9.92
-Design area (um2)                      44,945            44,945
-=====================================  ================  ================
+=====================================  ====================  ====================
+Figure                                 Rev C                 Rev D
+=====================================  ====================  ====================
+Spares used                            21 gates, 2 flops     1 gate
+Spare gates and flops left             1,002 and 87          1,001 and 87
+Cells added, removed, moved, resized   0, 0, 0, 0            0, 0, 0, 0
+Nets routed again                      71                    5
+Router violations                      0                     0
+Setup, ``func_slow`` (ps)              +12.34                +10.98
+Hold, ``func_fast`` (ps)               +9.92                 +9.92
+Design area (um2)                      44,945                44,945
+=====================================  ====================  ====================
 
 Slack is the flow's, on the final database with extracted wires. Cluster 32
 now has 5 of its 17 spares in use (Rev B and Rev C took 4 of them) and keeps
