@@ -24,7 +24,8 @@ at ``44ae085`` reproduced with the same routed slack.
 .. generated: revisions
 
 Rev B's figures come from ``build/scmb_revb`` at commit ``5fb44cb``, Rev C's from
-``build/scmb_revc`` at commit ``7a8c653`` and the base's from ``build/scmb`` at commit ``f79fdcc``.
+``build/scmb_revc`` at commit ``7a8c653``, Rev D's from ``build/scmb_revd`` at commit ``22673ad``
+and the base's from ``build/scmb`` at commit ``f79fdcc``.
 
 .. end of generated: revisions
 
@@ -260,8 +261,9 @@ pitch the least distance between two of its pins.
 
 Each of the 257 ``tb_out`` pins stands at the x of its ``tb_in`` pin.
 
-The signal pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb`` and
-``build/scmb_revc/10_final.def`` of commit ``7a8c653`` are the base's, shape for shape.
+The signal pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb``,
+``build/scmb_revc/10_final.def`` of commit ``7a8c653`` and ``build/scmb_revd/10_final.def`` of
+commit ``22673ad`` are the base's, shape for shape.
 
 .. end of generated: pins
 
@@ -289,8 +291,9 @@ tree builder can balance against.
 .. generated: clock
 
 From ``build/scmb/10_final.clock.rpt`` of commit ``f79fdcc``, ``build/scmb_revb/10_final.clock.rpt``
-of commit ``5fb44cb`` and ``build/scmb_revc/10_final.clock.rpt`` of commit ``7a8c653``. Arrivals are
-in ps from the clock pin to the clock pins of the registers or the macros, with the extracted wires.
+of commit ``5fb44cb``, ``build/scmb_revc/10_final.clock.rpt`` of commit ``7a8c653`` and
+``build/scmb_revd/10_final.clock.rpt`` of commit ``22673ad``. Arrivals are in ps from the clock pin
+to the clock pins of the registers or the macros, with the extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -466,6 +469,60 @@ in ps from the clock pin to the clock pins of the registers or the macros, with 
      - 148.9
      - 159.8
      - 164.8
+     - 15.9
+   * - Rev D
+     - SS
+     - ``clk``
+     - registers
+     - 22,289
+     - 389.6
+     - 400.4
+     - 425.6
+     - 36.0
+   * - Rev D
+     - SS
+     - ``clk``
+     - macros
+     - 36
+     - 406.8
+     - 414.5
+     - 425.6
+     - 18.8
+   * - Rev D
+     - SS
+     - ``ring_clk``
+     - registers
+     - 384
+     - 269.3
+     - 279.3
+     - 284.6
+     - 15.2
+   * - Rev D
+     - FF
+     - ``clk``
+     - registers
+     - 22,289
+     - 213.1
+     - 228.8
+     - 241.8
+     - 28.7
+   * - Rev D
+     - FF
+     - ``clk``
+     - macros
+     - 36
+     - 229.6
+     - 236.5
+     - 241.8
+     - 12.2
+   * - Rev D
+     - FF
+     - ``ring_clk``
+     - registers
+     - 384
+     - 149.3
+     - 160.2
+     - 165.2
      - 15.9
 
 .. end of generated: clock
@@ -710,8 +767,9 @@ of their slew and load tables, for a first check of the chip's paths.
 .. generated: timing
 
 From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``f79fdcc``,
-``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``5fb44cb`` and
-``build/scmb_revc/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``7a8c653``, mode ``func``. Each
+``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``5fb44cb``,
+``build/scmb_revc/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``7a8c653`` and
+``build/scmb_revd/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``22673ad``, mode ``func``. Each
 figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read at
 20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and the
 earliest output at FF.
@@ -830,6 +888,41 @@ earliest output at FF.
      - ``ring_clk``
      - 422.0
      - 123.6
+   * - Rev D
+     - ``eq_valid``
+     - ``clk``
+     - -93.8
+     - 174.4
+   * - Rev D
+     - ``eq_data``
+     - ``clk``
+     - -143.0
+     - 172.3
+   * - Rev D
+     - ``dec_ready``
+     - ``clk``
+     - -67.7
+     - 159.7
+   * - Rev D
+     - ``tb_in_valid``
+     - ``clk``
+     - -223.9
+     - 187.2
+   * - Rev D
+     - ``tb_in_data``
+     - ``clk``
+     - -184.1
+     - 195.3
+   * - Rev D
+     - ``ring_in_valid``
+     - ``ring_clk``
+     - 542.4
+     - 113.3
+   * - Rev D
+     - ``ring_in_data``
+     - ``ring_clk``
+     - 421.3
+     - 124.1
 
 .. list-table::
    :header-rows: 1
@@ -990,6 +1083,56 @@ earliest output at FF.
      - ``ring_clk``
      - 565.7
      - 258.9
+   * - Rev D
+     - ``eq_ready``
+     - ``clk``
+     - 652.5
+     - 329.5
+   * - Rev D
+     - ``dec_valid``
+     - ``clk``
+     - 662.9
+     - 325.5
+   * - Rev D
+     - ``dec_llr``
+     - ``clk``
+     - 615.5
+     - 300.7
+   * - Rev D
+     - ``dec_desc``
+     - ``clk``
+     - 659.4
+     - 304.9
+   * - Rev D
+     - ``dec_last``
+     - ``clk``
+     - 619.4
+     - 327.0
+   * - Rev D
+     - ``dec_pass_done``
+     - ``clk``
+     - 634.5
+     - 319.4
+   * - Rev D
+     - ``tb_out_valid``
+     - ``clk``
+     - 506.9
+     - 278.3
+   * - Rev D
+     - ``tb_out_data``
+     - ``clk``
+     - 559.2
+     - 270.2
+   * - Rev D
+     - ``ring_out_valid``
+     - ``ring_clk``
+     - 576.7
+     - 261.2
+   * - Rev D
+     - ``ring_out_data``
+     - ``ring_clk``
+     - 566.4
+     - 259.3
 
 In ``build/scmb/10_final.setup.rpt`` of commit ``f79fdcc``, the base's worst path from a through-bus
 input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.1 ps of setup slack at SS,
@@ -1002,6 +1145,10 @@ slack at SS, the worst setup path of the block.
 In ``build/scmb_revc/10_final.setup.rpt`` of commit ``7a8c653``, Rev C's worst path from a
 through-bus input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.3 ps of setup
 slack at SS, the worst setup path of the block.
+
+In ``build/scmb_revd/10_final.setup.rpt`` of commit ``22673ad``, Rev D's worst path from a
+through-bus input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.3 ps of setup
+slack at SS, against +11.0 ps for the worst path of the block.
 
 .. end of generated: timing
 
@@ -1061,7 +1208,8 @@ netlist.
 
 Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in
 ``build/scmb/10_final.v`` of commit ``f79fdcc``, ``build/scmb_revb/10_final.v`` of commit
-``5fb44cb`` and ``build/scmb_revc/10_final.v`` of commit ``7a8c653``.
+``5fb44cb``, ``build/scmb_revc/10_final.v`` of commit ``7a8c653`` and ``build/scmb_revd/10_final.v``
+of commit ``22673ad``.
 
 .. list-table::
    :header-rows: 1
@@ -1242,6 +1390,62 @@ Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flop
      - ``ring_clk``
      - 382
      - no
+   * - Rev D
+     - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev D
+     - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev D
+     - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev D
+     - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 3,179
+     - yes
+   * - Rev D
+     - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 3,182
+     - no
+   * - Rev D
+     - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev D
+     - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 3,178
+     - no
+   * - Rev D
+     - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``ring_clk``
+     - 382
+     - no
 
 .. end of generated: scan
 
@@ -1299,8 +1503,9 @@ or left edge is given in um from the die's lower left corner.
      - 21.600
      - 3.360
 
-The supply pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb`` and
-``build/scmb_revc/10_final.def`` of commit ``7a8c653`` are the base's, shape for shape.
+The supply pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb``,
+``build/scmb_revc/10_final.def`` of commit ``7a8c653`` and ``build/scmb_revd/10_final.def`` of
+commit ``22673ad`` are the base's, shape for shape.
 
 .. end of generated: supply
 
@@ -1536,8 +1741,8 @@ gave ``clk`` and ``ring_clk`` a driving cell, it failed on both ports. Without
 .. generated: checks
 
 From the timing models in ``build/scmb/views/`` of commit ``f79fdcc``, ``build/scmb_revb/views/`` of
-commit ``5fb44cb`` and ``build/scmb_revc/views/`` of commit ``7a8c653``, read as the check reads
-them.
+commit ``5fb44cb``, ``build/scmb_revc/views/`` of commit ``7a8c653`` and ``build/scmb_revd/views/``
+of commit ``22673ad``, read as the check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -1559,6 +1764,11 @@ them.
      - 130.1 ps
      - 342 of 342
    * - Rev C
+     - 0.54 to 0.57
+     - 0.52 to 0.58 (406 arcs)
+     - 130.1 ps
+     - 342 of 342
+   * - Rev D
      - 0.54 to 0.57
      - 0.52 to 0.58 (406 arcs)
      - 130.1 ps
