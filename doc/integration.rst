@@ -1655,6 +1655,11 @@ and with it 1 as Rev B, so a chip needs no other revision.
   are Rev C's. The change is one spare AND2 in front of the ingress ready
   register, joined by 5 rerouted nets (run record *Rev D metal-only ECO on
   Rev C*).
+* The AND2 stands between ``eq_valid`` and the ready register, so the setup
+  time of ``eq_valid`` in Rev D's model is 21.6 ps longer than Rev C's
+  (-93.8 ps against -115.4 ps at SS, in the timing table above). The
+  equalizer's input budget is still met, by +11.0 ps on that path in the
+  flow's own timing of the final database.
 * Rev D has its own netlist, GDS and SPEF, and timing models written from its
   database (``make views RUN=scmb_revd``).
 
