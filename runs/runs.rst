@@ -53,10 +53,14 @@ The rows "scmb with spares" and "Rev B with spares" are the base flow of
 cut, as does Rev B's since, with the same result.
 The two rebuilt rows repeat their commits' layouts, with the same slack, for
 the trace of the clock spread at SS in the integration notes (section
-Clock-tree spread at SS). The last row is one ``make revc-layout`` on a clean
-build folder at ``44ae085``, which built all three revisions again for the
-runs of release 1.1. Its figures are the base's, and Rev B and Rev C also came
-out with the slack of their rows above (``release.rst``).
+Clock-tree spread at SS). The row "rebuild at ``44ae085``" is one
+``make revc-layout`` on a clean build folder, which built all three revisions
+again for the runs of release 1.1. Its figures are the base's, and Rev B and
+Rev C also came out with the slack of their rows above (``release.rst``).
+The Rev D row's layout was built again in the build folder of the release
+runs by ``make revd-layout`` at ``d6161d2``, after the ECO procedures were
+shared. Rev B's and Rev C's ECO stages ran again there with byte-identical
+databases, and Rev D's final DEF came out byte-identical to the row's.
 
 Rows from the "layout trial" on give routed slack at SS with extracted wires
 and hold at FF. From ``grt_fix`` on, the flow has a timing ECO stage after
