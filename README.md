@@ -19,10 +19,11 @@ west, the through-bus pins over the macro columns with their two flop stages
 in strips at the top and bottom of the middle region. The base carries a pool
 of 1,313 spare cells in 72 fixed clusters (`runs/scmb-spares.png`).
 
-Rev B's and Rev C's routed layouts (`runs/scmb_revb-routed.png`,
-`runs/scmb_revc-routed.png`) are the same at this scale. Rev B adds 121 cells
-and takes 57 spare gates in the control logic of the hypothesis table, the
-lanes and the release unit. Rev C is built from 23 spares and new wiring only.
+Rev B's, Rev C's and Rev D's routed layouts (`runs/scmb_revb-routed.png`,
+`runs/scmb_revc-routed.png`, `runs/scmb_revd-routed.png`) are the same at
+this scale. Rev B adds 121 cells and takes 57 spare gates in the control
+logic of the hypothesis table, the lanes and the release unit. Rev C is built
+from 23 spares and new wiring only, and Rev D from one more spare gate.
 
 ## Status
 
@@ -31,61 +32,68 @@ Release 1.0 is commit `5759f4d`: the base and Rev B, signed off there
 
 Release 1.1 is commit `4a983de`. It puts a spare-cell pool into the base,
 rebuilds Rev B on it, and adds Rev C, the erasure enable, as a metal-only ECO
-on Rev B. The RTL of the base stays frozen at `c4f368f`. The figures below
-come from the runs named with them, on commits whose RTL, constraints, flow
-and layouts are those of `4a983de` (`runs/release.rst`). Rev C's recorded run
-came before the three Rev B cases joined the bench, and its function checks
-were run again with them. The commits after `4a983de` change documents
-only.
+on Rev B. The RTL of the base stays frozen at `c4f368f`.
 
-- Base with the pool (flow of `f79fdcc`): **signed off**. Its whole recorded
-  run gave SIGNOFF PASS (`runs/spare-pool.rst`), and its release run
-  (`--release`, on a clean clone of `44ae085`) gave SIGNOFF PASS with 29
-  checks passed; frozen, antenna, rebuilt, levels and faults were not
-  applicable. All eight of our own checks passed (`runs/release.rst`).
-- Rev B on the new base (ECO scripts of `7a8c653`): **signed off**. Its
-  release run (`--release`, on a clean clone of `8070083`, with the three
-  Rev B cases in the bench) gave SIGNOFF PASS with 30 checks passed, its
-  figures within 2% of Rev B's recorded rows of release 1.0; antenna,
-  rebuilt, levels and faults were not applicable. All seven of our own checks
-  passed (`runs/eco-revb.rst`).
+Release 1.2 adds Rev D, the revision for the chip: Rev C with the erratum of
+the enabling load mended, as a metal-only ECO on Rev C from one spare gate
+(`runs/eco-revd.rst`). With CTRL bit 1 at 0 it behaves as the base and with it
+1 as Rev B. Release 1.2 is not closed yet, because Rev D's release run is
+still to be made (see Open). The figures below come from the runs named with
+them, on commits whose RTL, constraints, flow and layouts are those of
+`2cf3413` (`runs/release.rst`).
+
+- Base with the pool (flow of `f79fdcc`): **signed off** in release 1.1. Its
+  whole recorded run and its release run (`--release`, on a clean clone of
+  `44ae085`) gave SIGNOFF PASS with 29 checks passed. All eight of our own
+  checks passed (`runs/release.rst`).
+- Rev B on the new base (ECO scripts of `7a8c653`): **signed off** in release
+  1.1 by its release run (`--release`, on a clean clone of `8070083`), 30
+  checks passed, its figures within 2% of Rev B's recorded rows of release
+  1.0. All seven of our own checks passed (`runs/eco-revb.rst`).
 - Rev C (patch and ECO of `7a8c653`): **signed off**. Its whole recorded run
-  gave SIGNOFF PASS with 29 checks passed, among them frozen (no cell added,
-  removed, moved or resized); antenna, rebuilt, levels, faults and record
-  were not applicable (`runs/eco-revc.rst`). All seven of our own checks
-  passed, and its function checks (bench, coverage, mutants and gate
-  simulation) passed again on the copy with the three Rev B cases. Its
-  release run is open (see below).
+  (on `44ae085`) and its release run (`--release`, on a clean clone of
+  `b79c606`, 90 minutes) gave SIGNOFF PASS with 29 checks passed, among them
+  frozen (no cell added, removed, moved or resized). The clone stood where no
+  locked limits lay beside it, so the release run did not compare the lock.
+  All seven of our own checks passed (`runs/eco-revc.rst`, `runs/release.rst`).
+- Rev D (patch of `728a064`, ECO of `22673ad`): its whole recorded run
+  (`--record`, on a clean clone of `ccc1b30`, 82 minutes) gave **SIGNOFF
+  PASS** with 29 checks passed, among them lock, frozen (no cell added,
+  removed, moved or resized, 5 nets rerouted) and goals (cells added and moved
+  at most 0). All seven of our own checks passed (`make revd-own-checks`),
+  among them the ECO stage's own guard, which fails on any cell added,
+  removed, moved or swapped. Its release run is open.
 
 `runs/signoff.csv` holds the recorded figures of every revision (Rev B's from
 release 1.0), which every later run must meet within 2%.
 
-| Target (the specification's) | Base | Rev B | Rev C | Sign-off item | State |
-|---|---|---|---|---|---|
-| Core clock 1474.56 MHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup +14.4 ps | setup +14.1 ps | setup +14.1 ps | slack | met |
-| Hold at FF, 8 ps uncertainty | +10.2 ps | +10.0 ps | +10.2 ps | slack | met |
-| Ring clock 61.44 MHz, scan shift 100 MHz | positive in both modes | positive in both modes | positive in both modes | slack | met |
-| Combine cycles, reference search space, at most 230, at every input timing | 169 | 169 | 169 | bench, run workload | met |
-| Release latency, at most 7 cycles | 6 | 6 | 6 | bench, run workload | met |
-| Port budgets and port skew (at most 33.9 ps) | 16.0 ps | 16.1 ps | 16.1 ps | sdc, clocks | met |
-| Static IR drop at most 2% per rail | VDD 1.57%, VSS 1.28% (estimate: typical-only macro power) | VDD 1.57%, VSS 1.28% | VDD 1.57%, VSS 1.28% | ir | met |
-| Router DRC, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | routing, drc, lvs | met |
-| Signal routing M1 to M7, power on M8 and M9 | 0 nets above M7 | 0 nets above M7 | 0 nets above M7 | routing | met |
-| Netlist equal to the RTL | proved | proved | proved | equiv, rtl, own equivalence checks | met |
-| Full scan, clock gating | 8 chains shifted bit by bit on the routed netlist, spare flops on their chains | 8 chains shifted, new flops on chain 4 | 8 chains shifted, the two spare flops on chains 6 and 7 | own check scan_shift | met |
-| SLVT at most 28% of cells | 0.71% (920 of 129,961) | 1.05% (1,360 of 130,055) | 1.05% (no cell swapped) | own check layout_targets | met |
-| Starting utilization 56%, 2:1 outline, die at most 78,463 um2 | 78,462 um2, core 389.448 x 194.940 um | same outline (frozen) | same outline (frozen) | goals, own check layout_targets | met |
-| Zero pin-access failures at macro pins | 0 of 5,004 signal pins | 0 | 0 | own check layout_targets | met |
-| No control output unknown after reset | none, four-state from X | none | none | own check reset_state | met |
-| ECO: Rev B at most 150 cells added and 400 moved; Rev C metal-only (0 added, 0 moved) | n/a | 121 added (57 spares taken), 27 removed, 0 moved | 0 added, removed, moved or resized, 75 nets rerouted; 23 spares taken; base layers frozen | frozen, goals | met |
-| Planned size about 107,000 synthesized cells (specification, section Planned size) | 107,226 synthesized, 129,961 placed (1,313 spares) | 107,383 synthesized, 130,055 placed | 107,813 synthesized, 130,055 placed | size | met |
+| Target (the specification's) | Base | Rev B | Rev C | Rev D | Sign-off item | State |
+|---|---|---|---|---|---|---|
+| Core clock 1474.56 MHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup +14.4 ps | setup +14.1 ps | setup +14.1 ps | setup +14.1 ps | slack | met |
+| Hold at FF, 8 ps uncertainty | +10.2 ps | +10.0 ps | +10.2 ps | +10.2 ps | slack | met |
+| Ring clock 61.44 MHz, scan shift 100 MHz | positive in both modes | positive in both modes | positive in both modes | positive in both modes | slack | met |
+| Combine cycles, reference search space, at most 230, at every input timing | 169 | 169 | 169 | 169 | bench, run workload | met |
+| Release latency, at most 7 cycles | 6 | 6 | 6 | 6 | bench, run workload | met |
+| Port budgets and port skew (at most 33.9 ps) | 16.0 ps | 16.1 ps | 16.1 ps | 16.1 ps | sdc, clocks | met |
+| Static IR drop at most 2% per rail | VDD 1.57%, VSS 1.28% (estimate: typical-only macro power) | VDD 1.57%, VSS 1.28% | VDD 1.57%, VSS 1.28% | VDD 1.57%, VSS 1.28% | ir | met |
+| Router DRC, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | routing, drc, lvs | met |
+| Signal routing M1 to M7, power on M8 and M9 | 0 nets above M7 | 0 nets above M7 | 0 nets above M7 | 0 nets above M7 | routing | met |
+| Netlist equal to the RTL | proved | proved | proved | proved | equiv, rtl, own equivalence checks | met |
+| Full scan, clock gating | 8 chains shifted bit by bit on the routed netlist, spare flops on their chains | 8 chains shifted, new flops on chain 4 | 8 chains shifted, the two spare flops on chains 6 and 7 | 8 chains shifted, chains as Rev C's | own check scan_shift | met |
+| SLVT at most 28% of cells | 0.71% (920 of 129,961) | 1.05% (1,360 of 130,055) | 1.05% (no cell swapped) | 1.05% (no cell swapped) | own check layout_targets | met |
+| Starting utilization 56%, 2:1 outline, die at most 78,463 um2 | 78,462 um2, core 389.448 x 194.940 um | same outline (frozen) | same outline (frozen) | same outline (frozen) | goals, own check layout_targets | met |
+| Zero pin-access failures at macro pins | 0 of 5,004 signal pins | 0 | 0 | 0 | own check layout_targets | met |
+| No control output unknown after reset | none, four-state from X | none | none | none | own check reset_state | met |
+| ECO: Rev B at most 150 cells added and 400 moved; Rev C and Rev D metal-only (0 added, 0 moved) | n/a | 121 added (57 spares taken), 27 removed, 0 moved | 0 added, removed, moved or resized, 75 nets rerouted; 23 spares taken; base layers frozen | 0 added, removed, moved or resized, 5 nets rerouted; 1 spare taken; base layers frozen | frozen, goals | met |
+| Planned size about 107,000 synthesized cells (specification, section Planned size) | 107,226 synthesized, 129,961 placed (1,313 spares) | 107,383 synthesized, 130,055 placed | 107,813 synthesized, 130,055 placed | 107,480 synthesized, 130,055 placed | size | met |
+| No beat kept in the cycle after an enabling load (interface, section Rev D) | erratum (`make revd-erratum-base` fails) | erratum | erratum (`make revd-erratum-revc` fails) | mended, bench run `erasure_commit` with `enabling_load` | bench | met in Rev D only |
 
 Figures come from the whole sign-off run of each revision (base: the recorded
 run of `f79fdcc`, which its release run repeated; Rev B: the release run on
-`8070083`; Rev C: the recorded run on `44ae085`), unless the item names one of
-our own checks, whose figures come from the same layouts. Power on the
-workload: base 174.9 mW, Rev B 174.9 mW, Rev C 174.9 mW (estimates: the
-macros' power is typical only). The plan's first estimate was 82,000 cells;
+`8070083`; Rev C: the release run on `b79c606`, which repeated its recorded
+run; Rev D: the recorded run on `ccc1b30`), unless the item names one of our
+own checks, whose figures come from the same layouts. Power on the workload:
+174.9 mW in every revision (estimates: the macros' power is typical only). The plan's first estimate was 82,000 cells;
 the specification's section Planned size gives the measured size and its
 causes (pipelining, scan, repair).
 
@@ -94,10 +102,11 @@ causes (pipelining, scan, repair).
 Closed:
 
 - Specification (`doc/spec.rst`, with the sections *Spare cells*, *Rev B
-  change* and *Rev C change*), interface (`doc/interface.rst`), design review
-  table with the reviews of the padded buffer stride, both Rev B patches and
-  Rev C with the spare pool (`doc/design_review.rst`), and integration notes
-  for all three revisions with the spare pool for a chip's ECO
+  change*, *Rev C change* and *Rev D change*), interface (`doc/interface.rst`,
+  with Rev D's behaviour at an enabling load), design review table with the
+  reviews of the padded buffer stride, both Rev B patches, Rev C with the
+  spare pool and Rev D (`doc/design_review.rst`), and integration notes for
+  all four revisions with the spare pool for a chip's ECO
   (`doc/integration.rst`).
 - Reference model (`model/`) with the combine goal checked at 8, 16 and 20
   lanes and both input timings, and the generated cases (`tests/cases/`).
@@ -107,7 +116,7 @@ Closed:
   survivors are shown equivalent (`runs/mutants.rst`).
 - Flow from synthesis to GDS with the spare-pool stage (`flow/spares.tcl`)
   and a timing ECO on the routed database, hand-off views of every revision
-  (`make views`, `make views-all`), and `make signoff` for all three.
+  (`make views`, `make views-all`), and `make signoff` for all four.
 - Rev B: the patch (`eco/revb.patch`, `eco/README.rst`) with six erasure runs
   in place of six base runs, which also play a release cut next to an erased
   pass (`erasure_last`), `prune_held` held over two erased passes with stale
@@ -118,28 +127,53 @@ Closed:
 - Rev C: the patch on top of Rev B's (`eco/revc.patch`) with its bench runs,
   coverage 99.88% and 99.55%, mutants 30 of 30 and 17 of 20; the metal-only
   ECO (`flow/revc_eco.tcl`) with every cut of the difference script proved by
-  a SAT solver; its own checks and its record (`runs/eco-revc.rst`).
+  a SAT solver; its own checks and its record (`runs/eco-revc.rst`). Mutant
+  109 of the Rev C copy (the flag store's write mask on the changed ingress
+  line) survives the sign-off command's mutant check, whose own proof of it
+  stays undecided, and our own proof on the patched block (`make revc-proof`,
+  k-induction, with a reach check and a broken copy that must fail) shows it
+  equivalent (`runs/mutants.rst`).
+- Rev D: the erratum of the enabling load mended (`eco/revd.patch`). The ready
+  register falls on the load decision, so the beat offered in the cycle after
+  the load is refused and `eq_ready` is still a register output. The bench
+  holds every Rev C run and plays the erratum case `enabling_load` and the
+  near cases (eq_valid held high through enabling loads, commits that keep the
+  block enabled, a disabling commit with a beat waiting, a core reset in the
+  load cycle and ring resets around it) within its twelve runs: 12 of 12,
+  coverage 99.88% and 99.55%, mutants 30 of 30 and 17 of 20. The erratum case
+  fails on the base's and Rev C's RTL (`make revd-erratum-base`,
+  `make revd-erratum-revc`, first mismatch in `eco/README.rst`). The
+  metal-only ECO on Rev C's final database (`flow/revd_eco.tcl`) builds the
+  change from one spare AND2 and 5 rerouted nets, where the difference script
+  proves every endpoint whose cone reads a rare net (`runs/eco-revd.rst`).
+  Flow slack +10.98 ps setup and +9.92 ps hold.
 - CI (`.ci/run`, `make ci`) runs the sign-off function checks, the base flow
   through detailed routing and GDS with its checks and equivalence, and the
-  Rev B and Rev C testbenches. The ECO stages of Rev B and Rev C run in
-  `make signoff` (about 10 minutes after the base), not in CI.
+  Rev B, Rev C and Rev D testbenches (32 minutes on this machine at
+  `aaf6ac4`). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
+  (about 20 minutes after the base), not in CI.
 
 Open:
 
-- Rev C has no release run (`--release`) yet, only its whole recorded run and
-  the function checks again on the final copy. Whole runs took 104 to 176
-  minutes on this machine and only two fit in its memory side by side, so the
-  time went to the base's and Rev B's release runs and Rev C's recorded run,
-  which judged the same layout by every check. Rev B's rows in
-  `runs/signoff.csv` are still those recorded for release 1.0, which the new
-  Rev B met within 2% in its release run; it has no recorded run of its own
-  on the new base.
-- Erratum of every revision, found by the review of Rev C: while the block is
-  disabled, `eq_ready` is still high in the cycle after an enabling load, and a
-  first beat taken in that cycle puts every later occasion boundary one beat
-  late. The interface states the rule that avoids it (no `eq_valid` from the
-  commit request until COMMIT reads 0). The RTL fix (`eq_ready` gated by the
-  load) needs a base-layer revision. No testbench run covers the case.
+- Rev D's release run (`--release`) is not made yet, so release 1.2 is not
+  closed. Whole runs took 82 to 90 minutes here at 4 to 6 jobs, and two did
+  not fit in memory side by side (a second run was stopped when 2 GB were
+  left), so Rev D's recorded run and Rev B's came first.
+- Rev B's rows in `runs/signoff.csv` are still those recorded for release 1.0,
+  which the new Rev B met within 2% in its release run.
+- The erratum of the enabling load stays in the base, Rev B and Rev C, whose
+  layouts are released as they were. With them the equalizer holds
+  `eq_valid` low from the commit request until COMMIT reads 0 (interface,
+  section Configuration limits). `make revd-erratum-base` and
+  `make revd-erratum-revc` show the fault, and the case is kept out of their
+  sign-off benches because their interface excludes that input.
+- Mutants 92, 102 and 109 survive on the Rev D copy as on Rev C. 109 is
+  proved equivalent on Rev C only, under Rev C's rule of no beat in the load
+  cycle, and 92 on the base scheduler; 102 is argued from the RTL and not
+  proved (`runs/mutants.rst`).
+- The load decision that Rev D's ready register reads is high during a core
+  reset whenever a request is seen, without a load. No port shows it, because
+  both the shadow's and the ready register's resets take priority.
 - Rev B's change is larger than the plan's sizing of about 60 gates and three
   flops: on the base with spares it takes 145 gates (57 of them spares) and
   four flops, because the held thresholds, repetition counts and `first`
@@ -147,10 +181,9 @@ Open:
   every repetition erased change more than the lanes' write enables.
 - Rev C rebuilds the read-back cone of CTRL bit 1 (16 of its 21 gates), where
   one or two gates ORed into the old cone would do, because random patterns
-  never reach the read strobe. Mutant 109 of the Rev C copy (the flag store's
-  write mask on the changed ingress line) survives the sign-off command's
-  mutant check, and our own proof on the patched block (`make revc-proof`)
-  shows it equivalent.
+  never reach the read strobe. The endpoint proofs that built Rev D's one gate
+  do not apply where a new register reaches an endpoint, and Rev C's stage
+  was not run with them, since its layout is released.
 - Every spare flop hangs on a domain root, so a register behind a clock gate
   (two of Rev B's four flops) cannot be built metal-only from this pool.
 - A pass with both a void close and real prunes, one of the cases of the
@@ -171,7 +204,7 @@ Open:
   base of release 1.1 has no such buffer (spread 35.9 ps), but the stage still
   copies the nearest leaf, so a later rebuild can bring it back. Sizing each
   macro buffer for its own load would change the base's tree, and with it all
-  three signed-off layouts, so it is left for the next base-layer revision.
+  four layouts, so it is left for the next base-layer revision.
 
 ## Using the repository
 
@@ -181,13 +214,16 @@ OpenROAD, KLayout, Yosys, Verilator, Python 3 and ImageMagick.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks by the sign-off command (lock, design, bench, coverage, mutants), the flow through detailed routing and GDS with the floorplan check, routed slack, the sign-off placement, macro and grid checks, `--early` on the placed design, equivalence of the final netlist with the RTL, and the Rev B and Rev C testbenches |
-| `make signoff` | from a clean checkout, for the base, Rev B and Rev C: the flow to GDS (the ECOs for Rev B and Rev C), the hand-off views, the whole sign-off run and then our own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars (`make signoff-base`, `make signoff-revb`, `make signoff-revc` run one revision) |
+| `make ci` | the test command: function checks by the sign-off command (lock, design, bench, coverage, mutants), the flow through detailed routing and GDS with the floorplan check, routed slack, the sign-off placement, macro and grid checks, `--early` on the placed design, equivalence of the final netlist with the RTL, and the Rev B, Rev C and Rev D testbenches |
+| `make signoff` | from a clean checkout, for the base, Rev B, Rev C and Rev D: the flow to GDS (the ECOs for Rev B, Rev C and Rev D), the hand-off views, the whole sign-off run and then our own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars (`make signoff-base`, `make signoff-revb`, `make signoff-revc`, `make signoff-revd` run one revision) |
 | `make layout` | the flow through the final database, GDS and picture |
-| `make views`, `make views-all` | the hand-off views in `build/scmb/views/` (and `build/scmb_revb/views/`, `build/scmb_revc/views/`): GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes |
+| `make views`, `make views-all` | the hand-off views in `build/scmb/views/` (and `build/scmb_revb/views/`, `build/scmb_revc/views/`, `build/scmb_revd/views/`): GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes |
 | `make revb`, `make revb-bench` | the patched Rev B copy under `build/revb/`, and its testbench checks |
 | `make revb-layout`, `make revb-own-checks` | the Rev B ECO on the base's final database, and our own checks of it |
 | `make revc`, `make revc-bench`, `make revc-layout`, `make revc-own-checks` | the same for Rev C, whose metal-only ECO runs on Rev B's final database |
+| `make revc-proof` | the proof that mutant 109 of the Rev C copy is equivalent (`runs/mutants.rst`) |
+| `make revd`, `make revd-bench`, `make revd-layout`, `make revd-own-checks` | the same for Rev D, whose metal-only ECO runs on Rev C's final database |
+| `make revd-erratum-base`, `make revd-erratum-revc`, `make revd-erratum-revd` | the erratum case (`enabling_load`) with Rev D's testbench on the RTL of the base, Rev C or Rev D; it fails on the first two |
 | `make spares-picture` | the spare pool over the floorplan (`runs/scmb-spares.png`) |
 | `make sim` | every testbench run in four-state simulation |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset benches on the routed netlist |
@@ -210,7 +246,8 @@ at which they repeat exactly.
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
 | `flow/`, `scripts/` | layout scripts (OpenROAD commands), the floorplan check and our own sign-off checks |
 | `tools/` | everything that names the tools: synthesis script, make includes, hooks |
-| `eco/` | the Rev B and Rev C patches, their make rules and notes |
+| `eco/` | the Rev B, Rev C and Rev D patches, their make rules and notes |
+| `proof/` | the formal model and proof of mutant 109 of Rev C |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | table of runs, run records (the release runs in `runs/release.rst`), layout pictures, report excerpts, `signoff.csv` |
