@@ -200,9 +200,43 @@ Rev C's recorded run, because its worst paths lie elsewhere. It times the
 path from ``eq_valid`` through the spare into ``ready_q`` at +24.3 ps, against
 the flow's +11.0 ps.
 
+Whole recorded run
+------------------
+
+``signoff run signoff/scmb_revd.toml -j 6 --record`` on a clean clone of
+``ccc1b30``, with ``build/`` a link to the build folder in which
+``make revd-layout`` had built the layout at ``d6161d2`` (the same final DEF
+as above), took 82 minutes and wrote Rev D's rows of ``runs/signoff.csv``.
+The bench was the final one of ``728a064``. Excerpts::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 201 s
+    PASS  crossings    10 of 10 items passed, 380 s
+    PASS  equiv        6 of 6 items passed, 474 s
+    PASS  coverage     3 of 3 items passed, 532 s
+    PASS  frozen       6 of 6 items passed, 630 s
+    PASS  rtl          7 of 7 items passed, 1328 s
+    PASS  mutants      2 of 2 items passed, 2118 s
+    PASS  slack        39 of 39 items passed, 2408 s
+    PASS  gatesim      24 of 24 items passed, 2872 s
+    PASS  drc          3 of 3 items passed, 3629 s
+    PASS  ir           2 of 2 items passed, 4163 s
+    PASS  routing      6 of 6 items passed, 4887 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS scmb_revd: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+* Setup +14.13 ps at SS, hold +10.25 ps at FF, port skew 16.1 ps of 33.9.
+* Power 174.9 mW, static IR drop 1.57% on VDD and 1.28% on VSS.
+* Frozen: base layers, ports, clock tree, pins, pin order and outline
+  unchanged, cells added, removed, moved and resized 0, nets rerouted 5.
+* Mutants 30 of 30, and 17 of 20 in control logic with the survivors 92, 102
+  and 109 of Rev C.
+* Synthesis of Rev D gives 107,480 cells against Rev C's 107,813, with the
+  optimizer's choices in unchanged logic, as for Rev B and Rev C.
+
 Not run
 -------
 
-The whole sign-off run of ``signoff/scmb_revd.toml`` was not run. The bench,
-coverage and mutant checks wait for the final Rev D testbench, and the gate
-simulation, ``rtl``, DRC, LVS, power and IR-drop checks were not run either.
+The single checks above came before the final Rev D testbench. The whole
+recorded run covers every check. Rev D's release run (``--release``) was not
+made yet.
