@@ -18,8 +18,10 @@ notes. The tables that follow a "From ..." line are written by
 ``scripts/integration_tables.py`` from the final database, the clock report and
 the timing views of a run, and each names the file and commit it was read from.
 ``make integration-tables`` rewrites them, and nothing in them is edited by
-hand. All three revisions are signed off on these databases, which a rebuild
-at ``44ae085`` reproduced with the same routed slack.
+hand. The base, Rev B and Rev C are signed off on these databases, which a
+rebuild at ``44ae085`` reproduced with the same routed slack. Rev D passed its
+whole recorded sign-off run on its database, and its release run is still to
+be made.
 
 .. generated: revisions
 
