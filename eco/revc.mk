@@ -112,36 +112,60 @@ revc-own-macro_places:
 
 revc-own-equivalence: revc-equiv
 
-# PROOF OF MUTANT 109
-# The patched block with its ring domain, lanes, release unit, table entries and buffer grant left free, and every
-# flop behind the coarse gate moved to the free clock with the gate's enable. prove must pass, reach must find the
-# mutated write while the pass of half 0 runs, and broken must fail on a copy whose passes start only once the whole
-# occasion is in the buffer.
-PROOF_DIR = build/proof
+# PROOFS ON THE BLOCK
+# A copy's checks run on the patched block with its ring domain, lanes, release unit and table entries left free,
+# and every flop behind the coarse gate moved to the free clock with the gate's enable. A check named in
+# PROOF_PASS_<copy> must pass, one in PROOF_FAIL_<copy> must end in a trace. A check with PROOF_EDIT_<check> runs
+# on a copy of the sources with that sed edit made to PROOF_EDIT_FILE_<check>, and the edit must change the file.
+# <copy>-proof leaves out the checks in PROOF_OPEN_<copy>.
 PROOF_FILES = proof/cells.v proof/erased_flag.sv proof/erased_flag.ys proof/gated_clocks.py proof/erased_flag.sby
-PROOF_DEFINES_prove = -DHELPERS
-PROOF_DEFINES_reach = -DREACH
+PROOF_TASK = $(or $(PROOF_TASK_$(1)),$(1))
 
-.PHONY: revc-proof
-revc-proof: $(PROOF_DIR)/prove.pass $(PROOF_DIR)/reach.pass $(PROOF_DIR)/broken.pass
+# The buffer write grant is a free input, unless a check keeps it (PROOF_KEEP_<check>) because the gather's reads
+# must hold the ingress back as they do in the block.
+PROOF_CUTS = w:dut.buffer_wr_grant
 
-.PRECIOUS: $(PROOF_DIR)/%/model/erased_flag.il
-$(PROOF_DIR)/%/model/erased_flag.il: $(REVC_DIR)/design.json $(PROOF_FILES)
-	rm -rf $(PROOF_DIR)/$* && mkdir -p $(@D)
-	cp $(REVC_SRC)/rtl/*.sv proof/cells.v proof/erased_flag.sv proof/erased_flag.ys $(@D)/
-	if [ $* = broken ]; then \
-	  sed -i 's/assign start_ok = state == S_IDLE \&\& occasion_a_ready/assign start_ok = state == S_IDLE \&\& occasion_b_ready/' \
-	    $(@D)/scmb_scheduler.sv; \
-	  grep -q 'assign start_ok = state == S_IDLE && occasion_b_ready' $(@D)/scmb_scheduler.sv; \
+PROOF_EDIT_FILE_broken = scmb_scheduler.sv
+PROOF_EDIT_broken = s/assign start_ok = state == S_IDLE \&\& occasion_a_ready/assign start_ok = state == S_IDLE \&\& occasion_b_ready/
+
+# block_proofs: copy name, its source folder, its design.json
+define block_proofs
+.PHONY: $(1)-proof
+$(1)-proof: $$(foreach check,$$(filter-out $$(PROOF_OPEN_$(1)),$$(PROOF_PASS_$(1)) $$(PROOF_FAIL_$(1))),build/proof/$(1)/$$(check).pass)
+
+.PRECIOUS: build/proof/$(1)/%/model/erased_flag.il
+build/proof/$(1)/%/model/erased_flag.il: $(3) $$(PROOF_FILES)
+	rm -rf build/proof/$(1)/$$* && mkdir -p $$(@D)
+	cp $(2)/rtl/*.sv proof/cells.v proof/erased_flag.sv proof/erased_flag.ys $$(@D)/
+	if [ -n '$$(PROOF_EDIT_$$*)' ]; then \
+	  sed -i '$$(PROOF_EDIT_$$*)' $$(@D)/$$(PROOF_EDIT_FILE_$$*); \
+	  ! cmp -s $$(@D)/$$(PROOF_EDIT_FILE_$$*) $(2)/rtl/$$(PROOF_EDIT_FILE_$$*); \
 	fi
-	cd $(@D) && PROOF_DEFINES="$(PROOF_DEFINES_$*)" yosys -q -l model.log -y $(CURDIR)/proof/gated_clocks.py
+	cd $$(@D) && PROOF_DEFINES="$$(PROOF_DEFINES_$(1)_$$*)" PROOF_CUTS="$$(filter-out $$(PROOF_KEEP_$$*),$$(PROOF_CUTS))" \
+	  yosys -q -l model.log -y $$(CURDIR)/proof/gated_clocks.py
 
-$(PROOF_DIR)/prove.pass: $(PROOF_DIR)/prove/model/erased_flag.il
-	cd $(<D) && sby -f -d ../run $(CURDIR)/proof/erased_flag.sby prove > ../sby.log 2>&1 \
-	  || { tail -5 $(CURDIR)/$(PROOF_DIR)/prove/sby.log; exit 1; }
-	touch $@
+$$(foreach check,$$(PROOF_PASS_$(1)),build/proof/$(1)/$$(check).pass): build/proof/$(1)/%.pass: \
+  build/proof/$(1)/%/model/erased_flag.il
+	cd $$(<D) && sby -f -d ../run $$(CURDIR)/proof/erased_flag.sby $$(call PROOF_TASK,$$*) > ../sby.log 2>&1 \
+	  || { tail -5 $$(CURDIR)/build/proof/$(1)/$$*/sby.log; exit 1; }
+	grep -q "DONE (PASS" $$(CURDIR)/build/proof/$(1)/$$*/sby.log
+	touch $$@
 
-$(PROOF_DIR)/reach.pass $(PROOF_DIR)/broken.pass: $(PROOF_DIR)/%.pass: $(PROOF_DIR)/%/model/erased_flag.il
-	cd $(<D) && sby -f -d ../run $(CURDIR)/proof/erased_flag.sby $* > ../sby.log 2>&1; \
-	  grep -q "DONE (FAIL" $(CURDIR)/$(PROOF_DIR)/$*/sby.log || { tail -5 $(CURDIR)/$(PROOF_DIR)/$*/sby.log; exit 1; }
-	touch $@
+$$(foreach check,$$(PROOF_FAIL_$(1)),build/proof/$(1)/$$(check).pass): build/proof/$(1)/%.pass: \
+  build/proof/$(1)/%/model/erased_flag.il
+	cd $$(<D) && sby -f -d ../run $$(CURDIR)/proof/erased_flag.sby $$(call PROOF_TASK,$$*) > ../sby.log 2>&1; \
+	  grep -q "DONE (FAIL" $$(CURDIR)/build/proof/$(1)/$$*/sby.log \
+	  || { tail -5 $$(CURDIR)/build/proof/$(1)/$$*/sby.log; exit 1; }
+	touch $$@
+endef
+
+# PROOF OF MUTANT 109
+# prove must pass, reach must find the mutated write while the pass of half 0 runs, and broken must fail on a copy
+# whose passes start only once the whole occasion is in the buffer. Rev C's interface forbids a beat in the load
+# cycle, which the model assumes.
+PROOF_PASS_revc = prove
+PROOF_FAIL_revc = reach broken
+PROOF_DEFINES_revc_prove = -DHELPERS
+PROOF_DEFINES_revc_reach = -DREACH
+
+$(eval $(call block_proofs,revc,$(REVC_SRC),$(REVC_DIR)/design.json))

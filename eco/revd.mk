@@ -139,3 +139,79 @@ revd-own-macro_places:
 	$(PYTHON) scripts/macro_places.py --base $(REVD_START)/10_final.def --revised $(REVD_OUT)/10_final.def
 
 revd-own-equivalence: revd-equiv
+
+# PROOFS OF THE MUTANT SURVIVORS
+# Mutant 109 as on Rev C, with no assumption on the load cycle. Its beat rule is asserted instead, because the
+# ready register of Rev D guarantees it.
+PROOF_PASS_revd = prove complete
+PROOF_FAIL_revd = reach broken complete_reach complete_broken
+PROOF_DEFINES_revd_prove = -DHELPERS -DLOAD_GUARDED
+PROOF_DEFINES_revd_reach = -DREACH -DLOAD_GUARDED
+PROOF_DEFINES_revd_broken = -DLOAD_GUARDED
+
+# Mutant 102 on the same model, with the buffer write grant kept. complete must pass, complete_reach must find
+# phase B starting after the two complete flags differed in its wait, and complete_broken must fail on a copy
+# that sets b_time as the last beat is accepted, before it can be written.
+PROOF_DEFINES_revd_complete = -DHELPERS -DLOAD_GUARDED -DCOMPLETE
+PROOF_DEFINES_revd_complete_reach = -DREACH -DLOAD_GUARDED -DCOMPLETE
+PROOF_DEFINES_revd_complete_broken = -DLOAD_GUARDED -DCOMPLETE
+PROOF_TASK_complete = prove
+PROOF_TASK_complete_reach = reach
+PROOF_TASK_complete_broken = reach
+PROOF_KEEP_complete = w:dut.buffer_wr_grant
+PROOF_KEEP_complete_reach = w:dut.buffer_wr_grant
+PROOF_KEEP_complete_broken = w:dut.buffer_wr_grant
+PROOF_EDIT_FILE_complete_broken = scmb_ingress.sv
+PROOF_EDIT_complete_broken = s/if (last_seen_2) begin/if (accept_kept \&\& accept_last) begin/; \
+  s/b_time\[last_half_2\] <= 1/b_time[accept_half] <= 1/
+
+# complete ends undecided: its induction step still fails on states of the gather window and the block queue that
+# no run reaches, so these three checks stand apart from revd-proof, and revd-proof-102 fails until it closes.
+PROOF_OPEN_revd = complete complete_reach complete_broken
+
+.PHONY: revd-proof-102
+revd-proof-102: $(addprefix build/proof/revd/,$(addsuffix .pass,$(PROOF_OPEN_revd)))
+
+$(eval $(call block_proofs,revd,$(REVD_SRC),$(REVD_DIR)/design.json))
+
+# PROOF OF MUTANT 92
+# The scheduler alone against its mutated copy (proof/mutant_92.patch), with every input free and every register
+# of both copies starting at zero. m92_prove must pass, m92_reach must find next_valid differing between the
+# copies, and m92_broken must fail on a copy whose block stream starts with after_first low.
+MITER_FILES = proof/scheduler_miter.ys proof/scheduler_miter.sby proof/mutant_92.patch
+MITER_DIR = build/proof/revd
+MITER_SCRIPT = $(CURDIR)/proof/scheduler_miter.ys
+MITER_STEP_reach = expose w:next_valid;
+MITER_EDIT_broken = s/after_first <= 1'b1;/after_first <= 1'b0;/
+
+.PHONY: revd-miter
+revd-miter: $(MITER_DIR)/m92_prove.pass $(MITER_DIR)/m92_reach.pass $(MITER_DIR)/m92_broken.pass
+revd-proof: revd-miter
+
+.PRECIOUS: $(MITER_DIR)/m92_%/model/scheduler_miter.il
+$(MITER_DIR)/m92_%/model/scheduler_miter.il: $(REVD_DIR)/design.json $(MITER_FILES)
+	rm -rf $(MITER_DIR)/m92_$* && mkdir -p $(@D)/mutant
+	cp $(REVD_SRC)/rtl/scmb_pkg.sv $(REVD_SRC)/rtl/scmb_scheduler.sv $(@D)/
+	cp $(REVD_SRC)/rtl/scmb_scheduler.sv $(@D)/mutant/
+	if [ -n "$(MITER_EDIT_$*)" ]; then sed -i "$(MITER_EDIT_$*)" $(@D)/mutant/scmb_scheduler.sv; \
+	else patch -s -d $(@D)/mutant < proof/mutant_92.patch; fi
+	! cmp -s $(@D)/mutant/scmb_scheduler.sv $(@D)/scmb_scheduler.sv
+	cd $(@D) && yosys -q -l model.log -p 'script $(MITER_SCRIPT) copies:miter; $(MITER_STEP_$*) script $(MITER_SCRIPT) miter:'
+
+$(MITER_DIR)/m92_prove.pass: $(MITER_DIR)/m92_prove/model/scheduler_miter.il
+	cd $(<D) && sby -f -d ../run $(CURDIR)/proof/scheduler_miter.sby prove > ../sby.log 2>&1 \
+	  || { tail -5 $(CURDIR)/$(MITER_DIR)/m92_prove/sby.log; exit 1; }
+	grep -q "DONE (PASS" $(CURDIR)/$(MITER_DIR)/m92_prove/sby.log
+	touch $@
+
+# The broken copy differs only once a layout has been built, about 60 cycles in, which the property engine finds
+# in a few minutes and the bounded one did not reach at depth 40 in 23 minutes.
+MITER_TASK_reach = differ
+MITER_TASK_broken = prove
+
+$(MITER_DIR)/m92_reach.pass $(MITER_DIR)/m92_broken.pass: $(MITER_DIR)/m92_%.pass: \
+  $(MITER_DIR)/m92_%/model/scheduler_miter.il
+	cd $(<D) && sby -f -d ../run $(CURDIR)/proof/scheduler_miter.sby $(MITER_TASK_$*) > ../sby.log 2>&1; \
+	  grep -q "DONE (FAIL" $(CURDIR)/$(MITER_DIR)/m92_$*/sby.log \
+	  || { tail -5 $(CURDIR)/$(MITER_DIR)/m92_$*/sby.log; exit 1; }
+	touch $@

@@ -19,7 +19,7 @@ module erased_flag (
     .clk            (clk),
     .rst_n          (rst_n),
     .eq_valid       (eq_valid),
-    .eq_ready       (),
+    .eq_ready       (eq_ready),
     .eq_data        (eq_data),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
@@ -42,6 +42,8 @@ module erased_flag (
     .scan_in        (scan_in),
     .scan_out       ()
   );
+
+  wire         eq_ready;
 
   // PROBES
   // Driven from the flattened design by the model script.
@@ -88,7 +90,7 @@ module erased_flag (
   wire [5:0]   after_e;
   wire         next_valid;
   wire [15:0]  next_mask;
-  wire [7:0]   block0;
+  wire [7:0]   block0;       // valid, cand, window, last_cce, last_list
   wire [7:0]   block1;
   wire [7:0]   block2;
   wire         s1_valid;
@@ -100,9 +102,33 @@ module erased_flag (
   wire         cur_valid;
   wire         cur_started;
   wire [3:0]   read_left;
+  wire [1:0]   b_time;
+  wire         wr_pop;
+  wire         pass_done;
+  wire         last_seen_1;
+  wire         last_seen_2;
+  wire         last_half_1;
+  wire         last_half_2;
+  wire [3:0]   rd_en;
+  wire         gather_active;
+  wire         gather_last_1;
+  wire         gather_last_2;
+  wire [1:0]   slot_ready;
+  wire         issue;
+  wire         last_row;
+  wire [1:0]   busy;
+  wire         cur_window;
+  wire         cur_last;
+  wire         cur_done;
+  wire         go_a;
+  wire         window_1;
+  wire         window_2;
 
-  localparam [2:0] S_IDLE = 3'd0;
-  localparam [2:0] S_END  = 3'd4;
+  localparam [2:0] S_IDLE   = 3'd0;
+  localparam [2:0] S_A      = 3'd1;
+  localparam [2:0] S_WAIT_B = 3'd2;
+  localparam [2:0] S_B      = 3'd3;
+  localparam [2:0] S_END    = 3'd4;
 
   // FUNCTIONAL MODE AND RESET AT START
   reg started = 1'b0;
@@ -118,9 +144,18 @@ module erased_flag (
   end
 
   // NO BEAT IN THE LOAD CYCLE
-  // The interface holds eq_valid low from the commit request until COMMIT reads 0, which covers this cycle.
+  // Rev C's interface holds eq_valid low from the commit request until COMMIT reads 0, which covers this cycle.
+  // Rev D's ready register falls on the load decision, so there it is a lemma of the proof.
+`ifdef LOAD_GUARDED
+`ifdef HELPERS
+  always @(*)
+    if (started)
+      assert (!(cfg_load && eq_ready));
+`endif
+`else
   always @(*)
     assume (!(cfg_load && eq_valid));
+`endif
 
   // LEGAL GEOMETRY
   always @(*)
@@ -179,7 +214,99 @@ module erased_flag (
   wire [16:0] chain = {row_last, win_last, mid_last, lane_last, lane_pass_end, end_pipe};
   wire       idle = state == S_IDLE;
   wire       newest_half = accept_beat != 9'd0 ? accept_half : !accept_half;
+  wire       layout_settled = build_state == 2'd0 && !cfg_load;
 
+`ifdef COMPLETE
+  // COMPLETE FLAGS OF MUTANT 102
+  // The mutated condition sets the flag of the half being written in every cycle that does not write its last
+  // beat. The flags feed occasion_b_ready alone, which the scheduler reads only while it waits for phase B.
+  wire       wr_last = wr_beat == occasion_last;
+  wire [9:0] remaining = {1'b0, occasion_last} - {1'b0, wr_beat} + 10'd1;
+  reg  [1:0] complete_mutant;
+
+  always @(posedge clk)
+    if (rst || cfg_load) begin
+      complete_mutant <= 2'b00;
+    end else begin
+      if (!(wr_pop && wr_last))
+        complete_mutant[wr_half] <= 1'b1;
+      if (pass_done)
+        complete_mutant[pass_half] <= 1'b0;
+    end
+
+  // Cycles in a row without a buffer read, up to 3
+  reg [1:0] read_quiet = 2'd0;
+
+  always @(posedge clk)
+    if (rd_en != 4'd0)
+      read_quiet <= 2'd0;
+    else if (read_quiet != 2'd3)
+      read_quiet <= read_quiet + 2'd1;
+
+  // Set while the scheduler waits for phase B once the two flags of its half have differed
+  reg differed = 1'b0;
+
+  always @(posedge clk)
+    differed <= state == S_WAIT_B && (differed || complete[ph] != complete_mutant[ph]);
+
+  // GOAL
+`ifdef REACH
+  always @(*)
+    if (started && !rst)
+      assert (!(state == S_WAIT_B && differed && b_time[ph] && complete[ph]));
+`else
+  always @(*)
+    if (started && !rst && state == S_WAIT_B)
+      assert ((complete[ph] && b_time[ph]) == (complete_mutant[ph] && b_time[ph]));
+`endif
+
+`ifdef HELPERS
+  always @(*)
+    if (started && !rst) begin
+      assert (!complete[0] || complete_mutant[0]);
+      assert (!complete[1] || complete_mutant[1]);
+      assert (wr_beat == 9'd0 || complete_mutant[wr_half]);
+      assert (!(state == S_WAIT_B && b_time[ph]) || complete[ph]);
+
+      // last beat of a half on its way to the buffer
+      assert (!eq_ready || {1'b0, fifo_count} + {1'b0, pin_valid} <= 2'd1);
+      assert (!(last_seen_1 && !complete[last_half_1])
+              || (wr_half == last_half_1 && remaining <= 10'd2 && in_flight >= remaining[2:0]));
+      assert (!(last_seen_2 && !complete[last_half_2])
+              || (wr_half == last_half_2 && remaining <= 10'd2 && in_flight >= remaining[2:0]
+                  && (read_quiet == 2'd0 || remaining <= 10'd1)));
+      assert (!(b_time[0] && !complete[0])
+              || (wr_half == 1'b0 && remaining <= 10'd2 && in_flight >= remaining[2:0]
+                  && {8'd0, read_quiet} + remaining <= 10'd2));
+      assert (!(b_time[1] && !complete[1])
+              || (wr_half == 1'b1 && remaining <= 10'd2 && in_flight >= remaining[2:0]
+                  && {8'd0, read_quiet} + remaining <= 10'd2));
+
+      // buffer reads around the pass
+      assert (!(state == S_IDLE || state == S_WAIT_B || state == S_END) || (rd_en == 4'd0 && read_quiet >= 2'd2
+              && !gather_active && !gather_last_1 && !gather_last_2 && slot_ready == 2'b00 && busy == 2'b00));
+      assert (!(state == S_IDLE || state == S_WAIT_B || state == S_END) || !go_a);
+
+      // between phases both streams stand at the first CCE
+      if ((state == S_IDLE || state == S_WAIT_B || state == S_END) && layout_settled && any_used) begin
+        assert (!cur_valid || (cur_window == 1'b0 && !cur_started && read_left >= 4'd5));
+        assert (!block0[7] || block0[2] == 1'b0);
+      end
+
+      // last block of a phase against the gather's last CCE
+      if ((state == S_A || state == S_B) && block0[7] && block0[0]) begin
+        assert (!slot_ready[!block0[2]] && !busy[!block0[2]]);
+        if (gather_active)
+          assert (cur_valid && cur_last && cur_window == block0[2] && !slot_ready[block0[2]]);
+        else
+          assert ((go_a && slot_ready == 2'b00 && !gather_last_1 && !gather_last_2)
+                  || (gather_last_1 && window_1 == block0[2] && !slot_ready[block0[2]])
+                  || (gather_last_2 && window_2 == block0[2] && !slot_ready[block0[2]])
+                  || (!gather_last_1 && !gather_last_2 && rd_en == 4'd0 && read_quiet >= 2'd1));
+      end
+    end
+`endif
+`else
   // GOAL
   // The mutant and the design differ in erased[0] only while the stale flag is set, and erased[0] is read only
   // where the pass of half 0 starts.
@@ -191,6 +318,7 @@ module erased_flag (
   always @(*)
     if (started)
       assert (!(stale && start_ok && !pass_half));
+`endif
 `endif
 
 `ifdef HELPERS
@@ -253,8 +381,6 @@ module erased_flag (
   // START LEMMA
   // After a pass, and once the layout has settled, the block queue and the gather window are primed whenever the
   // scheduler waits, so the pass of half 0 starts in the cycle after the decision that frees half 1.
-  wire layout_settled = build_state == 2'd0 && !cfg_load;
-
   always @(*)
     if (started && !rst) begin
       assert (!(state == S_IDLE && quiet == 4'd15) || (primed && gather_ready));

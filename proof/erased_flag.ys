@@ -60,12 +60,32 @@ connect -nounset -set s5_count dut.u_gather.s5_count
 connect -nounset -set cur_valid dut.u_gather.cur_valid
 connect -nounset -set cur_started dut.u_gather.cur_started
 connect -nounset -set read_left dut.u_gather.read_left
+connect -nounset -set b_time dut.u_ingress.b_time
+connect -nounset -set wr_pop dut.u_ingress.pop
+connect -nounset -set pass_done dut.u_ingress.pass_done
+connect -nounset -set last_seen_1 dut.u_ingress.last_seen_1
+connect -nounset -set last_seen_2 dut.u_ingress.last_seen_2
+connect -nounset -set last_half_1 dut.u_ingress.last_half_1
+connect -nounset -set last_half_2 dut.u_ingress.last_half_2
+connect -nounset -set rd_en dut.u_gather.rd_en
+connect -nounset -set gather_active dut.u_gather.phase_active
+connect -nounset -set gather_last_1 dut.u_gather.last_1
+connect -nounset -set gather_last_2 dut.u_gather.last_2
+connect -nounset -set slot_ready dut.u_gather.slot_ready
+connect -nounset -set issue dut.u_scheduler.issue
+connect -nounset -set last_row dut.u_scheduler.last_row
+connect -nounset -set busy dut.u_gather.busy
+connect -nounset -set cur_window dut.u_gather.cur_window
+connect -nounset -set cur_last dut.u_gather.cur_last
+connect -nounset -set cur_done dut.u_gather.cur_done
+connect -nounset -set go_a dut.u_scheduler.go_a
+connect -nounset -set window_1 dut.u_gather.window_1
+connect -nounset -set window_2 dut.u_gather.window_2
 opt_clean
 
-# free inputs in place of the ring domain, the lanes, the release unit, the table entries and the buffer grant
+# free inputs in place of the ring domain, the lanes, the release unit and the table entries
 cutpoint w:dut.ring_cfg w:dut.commit_req w:dut.snap_req w:dut.ring_rst w:dut.any_live w:dut.rel_busy
 cutpoint w:dut.u_hyp_table.route_valid w:dut.u_hyp_table.match_valid w:dut.u_hyp_table.part_valid
 cutpoint w:dut.u_hyp_table.merge_hit w:dut.u_hyp_table.rel_valid
-cutpoint w:dut.buffer_wr_grant
 opt_clean
 dffunmap

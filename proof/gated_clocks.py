@@ -7,6 +7,10 @@ design = ys.yosys_get_design()
 defines = os.environ.get("PROOF_DEFINES", "")
 ys.run_pass(f"read_verilog -formal -sv {defines} erased_flag.sv", design)
 ys.run_pass("script erased_flag.ys", design)
+cuts = os.environ.get("PROOF_CUTS", "").strip()
+if cuts:
+    ys.run_pass(f"cutpoint {cuts}", design)
+    ys.run_pass("opt_clean", design)
 module = design.module(ys.IdString("\\erased_flag"))
 gate_type = "\\ICGx1_ASAP7_75t_R"
 
