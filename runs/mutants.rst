@@ -443,3 +443,189 @@ Not checked
   the design's behavior but is not limited to it.
 - The proof of mutant 109 takes the clock gate and the asynchronous assertion
   of the reset synchronizer in a cycle model, and covers no scan operation.
+
+Mutant survivors of Rev D
+-------------------------
+
+Rev D makes the ingress ready register fall on the load decision of the
+configuration crossing (``cfg_load_next``), so no beat is taken in the cycle
+after a load. The sign-off command's mutant check on the Rev D copy
+(``--only mutants -j 2``, 1078 s) drew the same mutants as on Rev C, proved
+101 equivalent itself and left the same three alive::
+
+   PASS  mutants      2 of 2 items passed, 1078 s
+         pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+         pass control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Line in the Rev D copy
+     - Change
+   * - 92
+     - ``rtl/scmb_scheduler.sv:327``
+     - ``u_scheduler.after_valid`` inverted as the condition of
+       ``if (any_used) begin``, in the logic of ``u_scheduler.next_valid``
+   * - 102
+     - ``rtl/scmb_ingress.sv:242``
+     - ``pop && wr_last`` inverted, in the logic of ``u_ingress.complete``
+   * - 109
+     - ``rtl/scmb_ingress.sv:224``
+     - bit 0 of the write condition of
+       ``erased[pin_half] <= pin_data[63] && cfg.erasure_enable`` stuck at 1
+
+``make revd-proof`` runs the checks of 109 and 92 on ``build/revd/src``, and
+``make revd-proof-102`` those of 102. The rules of the block proofs in
+``eco/revc.mk`` now take the source copy as a parameter, so Rev C and Rev D run
+the same model files and rules, each in its own folder under ``build/proof``.
+
+Mutant 109
+~~~~~~~~~~
+
+The model, the goal and the invariants are those of Rev C. The model no longer
+assumes that no beat is taken in the load cycle. It asserts instead that
+``eq_ready`` is low whenever ``cfg_load`` is high, and the induction proves this
+lemma together with the goal. It holds because ``cfg_load`` is the registered
+load decision and the ready register takes ``!cfg_load_next`` from the same
+decision. The other assumptions stay: functional mode, a reset in the first
+cycle and ``rb12`` of at most 6.
+
+Mutant 92
+~~~~~~~~~
+
+The Rev D scheduler is the base scheduler with Rev B's erased flag of the pass,
+which does not reach the block stream, so we repeated the miter of the base
+under make. The mutant is written as a patch (``proof/mutant_92.patch``):
+``next_valid`` moves to a process of its own in which the first condition of
+the block stream reads ``after_valid`` where the design reads
+``!after_valid``, while every other register of that process keeps the design's
+condition. This is the change that the mutant check names ("in the logic of
+``u_scheduler.next_valid``") and it shows the behavior derived above for the
+base. Both copies start with every register at zero, and every input,
+configuration and reset included, is free in every cycle.
+
+Mutant 102
+~~~~~~~~~~
+
+The flags of ``complete`` feed ``occasion_b_ready`` alone, which the scheduler
+reads only while it waits for phase B (``start_b``). A shadow register in the
+block model follows the mutated line: it is cleared by a reset or a load, set
+for ``wr_half`` in every cycle that does not write the last beat, and cleared
+for ``pass_half`` by ``pass_done``. The goal is that, while the scheduler waits
+for phase B, ``complete`` and the shadow give the same ``occasion_b_ready``.
+Where that holds, the mutant and the design start phase B in the same cycle and
+no other register can differ. This model keeps the buffer write grant, because
+the argument rests on the gather's reads holding the ingress back only until
+phase A's reads end.
+
+We added lemmas in four groups:
+
+- ``complete`` implies the shadow, and the shadow of the half being written is
+  set from its first write,
+- once its last beat is accepted, a half that is not complete has that beat at
+  most two places from the write port, and with ``b_time`` set it has seen a
+  read in one of the last two cycles,
+- while the scheduler is idle, waits for phase B or waits for the decision, no
+  buffer read has been made for two cycles, the gather is idle and no window
+  slot is busy or ready, and both streams stand at the first CCE,
+- when the block queue holds the last block of a phase, the gather is on the
+  last CCE in the same window slot, or its reads have ended.
+
+The base case holds to depth 8, but the induction step still fails. Each of
+the five attempts in a scratch folder, 3 to 6 minutes each, failed on a start
+state that no run reaches, and each lemma group moved the failure without
+removing it. The run under make failed as the last of them, on the lemmas of
+the last block::
+
+   complete  summary: engine_0 (smtbmc z3) returned pass for basecase
+   complete  summary: engine_0 (smtbmc z3) returned FAIL for induction
+   complete  DONE (UNKNOWN, rc=4)
+
+Its counterexample starts in phase A with the block queue at the last block
+of the list while the gather reads a CCE that is not the last. Closing it needs
+an invariant on the positions of the gather and the block queue in the CCE
+list and on the window slot of each, which we have not written. ``abc pdr`` on
+the goal without lemmas reached frame 33 in 26 minutes without an answer and
+was stopped. Mutant 102 is therefore not proved on Rev D. It rests on the
+argument in section Mutant 102 above and on the testbench runs, and
+``make revd-proof-102`` fails until the proof closes.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Check
+     - Engine
+     - Result
+   * - 109 ``prove``: goal, invariants and the load lemma
+     - ``smtbmc`` with z3, depth 8
+     - PASS, base case and induction, in 538 s
+   * - 109 ``reach``
+     - ``abc bmc3``
+     - fails as required at step 85, in 245 s
+   * - 109 ``broken``: passes start only once the whole occasion is in the
+       buffer
+     - ``abc bmc3``
+     - fails as required at step 85, in 180 s
+   * - 92 ``m92_prove``: scheduler against the mutant, all outputs
+     - ``abc pdr``
+     - PASS in 89 s
+   * - 92 ``m92_reach``: ``next_valid`` made an output of both copies
+     - ``abc bmc3``
+     - fails as required at step 1, in 7 s
+   * - 92 ``m92_broken``: ``after_first`` loaded with 0 at the start
+     - ``abc pdr``
+     - fails as required at step 56, in 88 s
+   * - 102 ``complete``
+     - ``smtbmc`` with z3, depth 8
+     - base case passes, induction fails, so the proof ends undecided (UNKNOWN) after 290 s
+   * - 102 ``complete_reach``: phase B starts after the two flags differed
+       in its wait
+     - ``abc bmc3``
+     - fails as required at step 85, in 256 s
+   * - 102 ``complete_broken``: ``b_time`` set as the last beat is accepted
+     - ``abc bmc3``
+     - fails as required at step 83, in 385 s
+
+Every trace is replayed with z3 (``aigsmt z3``), so no result rests on the
+installed Yices. ``make revd-proof`` ran its six checks one after another in
+20 minutes 37 seconds::
+
+   prove       summary: successful proof by k-induction.
+   reach       summary:   failed assertion ... at erased_flag.sv:316.7-316.53 step 85
+   broken      summary:   failed assertion ... at erased_flag.sv:320.7-320.50 step 85
+   m92_prove   summary: engine_0 (abc pdr) returned PASS
+   m92_reach   summary:   failed assertion ... auto_miter ... at  step 1
+   m92_broken  summary:   failed assertion ... auto_miter ... at  step 56
+
+``make revd-proof-102`` stops at the failed ``complete``, so we ran
+``complete_reach`` and ``complete_broken`` by their own targets. The reach trace
+is a one-symbol occasion whose pass waits for phase B from its first written
+beat, while the shadow is already set and ``complete`` is not.
+
+What failed on the way:
+
+- ``m92_broken`` as a bounded check (``abc bmc3``, depth 40) gave no trace
+  after 23 minutes, because the broken copy differs only after a layout has
+  been built. The property engine finds the trace at step 56.
+- The five scratch attempts at the induction of 102 and the stopped
+  ``abc pdr`` run, as described above.
+- A first lemma on the phases used the scheduler state ``S_B`` before the model
+  declared it, and Yosys took it as an implicit wire. We saw the warning,
+  declared the state and ran again.
+
+Not checked on Rev D:
+
+- ``make revc-proof`` was not run again after its rules were generalized.
+  ``make -n revc-proof`` gives the commands of the recorded run with the model
+  in ``build/proof/revc``.
+- Mutant 102 is not proved.
+- The scheduler miter starts both copies with every register at zero, so a
+  register without reset that starts at another value is not covered.
+- The block proofs take the clock gate and the asynchronous assertion of the
+  reset synchronizer in a cycle model and cover no scan operation.

@@ -150,7 +150,9 @@ Open:
   never reach the read strobe. Mutant 109 of the Rev C copy (the flag store's
   write mask on the changed ingress line) survives the sign-off command's
   mutant check, and our own proof on the patched block (`make revc-proof`)
-  shows it equivalent.
+  shows it equivalent. On Rev D `make revd-proof` proves 109 without the
+  interface's load-cycle rule and 92 on the scheduler. Mutant 102 is not
+  proved (`make revd-proof-102` ends undecided).
 - Every spare flop hangs on a domain root, so a register behind a clock gate
   (two of Rev B's four flops) cannot be built metal-only from this pool.
 - A pass with both a void close and real prunes, one of the cases of the
