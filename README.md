@@ -167,10 +167,14 @@ Open:
   section Configuration limits). `make revd-erratum-base` and
   `make revd-erratum-revc` show the fault, and the case is kept out of their
   sign-off benches because their interface excludes that input.
-- Mutants 92, 102 and 109 survive on the Rev D copy as on Rev C. 109 is
-  proved equivalent on Rev C only, under Rev C's rule of no beat in the load
-  cycle, and 92 on the base scheduler; 102 is argued from the RTL and not
-  proved (`runs/mutants.rst`).
+- Mutants 92, 102 and 109 survive the sign-off command's mutant check on the
+  Rev D copy as on Rev C. Our own proofs settle two of them
+  (`make revd-proof`, `runs/mutants.rst`): 109 on the patched block, where
+  the absence of a beat in the load cycle is now a proved lemma rather than
+  an assumption, and 92 by a miter of the scheduler, each with a reach check
+  and a broken copy that must fail. Mutant 102 is not proved. Its
+  k-induction (`make revd-proof-102`) ends undecided, a listed miss, so it is
+  still only argued from the RTL.
 - The load decision that Rev D's ready register reads is high during a core
   reset whenever a request is seen, without a load. No port shows it, because
   both the shadow's and the ready register's resets take priority.
