@@ -382,6 +382,57 @@ can't be seen at the ports, because the block stays disabled until the next
 commit reloads it. The sweep sees the enable cross in one direction only.
 
 
+Rev D
+-----
+
+Rev D mends the erratum of the enabling load on top of Rev C (specification,
+section Rev D change). Its changes to the RTL, model, testbench and
+``design.json`` are one patch, ``eco/revd.patch``, which applies with
+``patch -p1`` on top of ``eco/revb.patch`` and ``eco/revc.patch`` and carries
+no cases. ``make revd`` builds the copy in ``build/revd/src`` as for Rev C, and
+``signoff/scmb_revd.toml`` points at ``build/revd/design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it does
+   * - ``revd``, ``revd-model``
+     - the patched copy and its cases, and the patched model's own checks
+   * - ``revd-bench``, ``revd-coverage``, ``revd-mutants``
+     - lock, design and testbench checks, coverage and mutants of the copy
+   * - ``revd-erratum-base``, ``revd-erratum-revc``, ``revd-erratum-revd``
+     - the erratum case with Rev D's testbench on each revision's RTL
+   * - ``revd-layout``
+     - the metal-only ECO on Rev C's final database, then the base's final,
+       GDS and picture stages as ``RUN=scmb_revd``
+   * - ``revd-equiv``
+     - the final netlist against the patched RTL and, register by register,
+       against the patched synthesis
+   * - ``revd-own-checks``
+     - scan shift, four-state reset, layout targets, routed slack, clock
+       leaves, macro places and equivalence
+   * - ``revd-proof``, ``revd-proof-102``
+     - the proofs of the surviving mutants 109 and 92, and of 102
+       (``runs/mutants.rst``)
+   * - ``signoff-revd``
+     - the layout, its views, the whole sign-off run and the own checks
+
+The RTL change is three lines of logic and no register:
+
+* ``scmb_config_cdc`` gives its load decision to the ingress as
+  ``cfg_load_next``.
+* ``scmb_ingress`` clears the next state of ``ready_q`` on it, so
+  ``eq_ready`` is low in the cycle after the load.
+* ``scmb`` carries the new net.
+
+The layout takes one spare AND2 (``spare_32_and2x2_0``) between the old next
+state of ``ready_q`` and its D pin, with the existing inverted load net as its
+second input, and routes 5 nets again (``runs/eco-revd.rst``). The difference
+script found it only with ``--prove-endpoints``, because random patterns never
+make the load true.
+
 Rev D testbench runs
 --------------------
 
