@@ -419,7 +419,7 @@ no cases. ``make revd`` builds the copy in ``build/revd/src`` as for Rev C, and
    * - ``signoff-revd``
      - the layout, its views, the whole sign-off run and the own checks
 
-The RTL change is three lines of logic and no register:
+The RTL change adds one net and no register:
 
 * ``scmb_config_cdc`` gives its load decision to the ingress as
   ``cfg_load_next``.
