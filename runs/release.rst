@@ -170,3 +170,36 @@ whose limits file is the same). Excerpts::
 * The mutant check still lists mutant 109, which its own proof leaves
   undecided. Our proof (``make revc-proof``, run record *Mutant 109 of Rev C*
   in ``runs/mutants.rst``) shows it equivalent.
+
+Rev B recorded run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/scmb_revb.toml -j 8 --record`` on a clean clone of
+``2cf3413`` took 85 minutes and wrote Rev B's rows of ``runs/signoff.csv`` in
+place of those of release 1.0, so every revision's rows are now its own. The
+layout is the one that release 1.1's release run signed off, built again in
+this machine's build folder (run table, Rev D row). Excerpts::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 169 s
+    PASS  equiv        6 of 6 items passed, 544 s
+    PASS  frozen       6 of 6 items passed, 647 s
+    PASS  rtl          7 of 7 items passed, 1371 s
+    PASS  gatesim      24 of 24 items passed, 2012 s
+    PASS  mutants      2 of 2 items passed, 2247 s
+    PASS  slack        39 of 39 items passed, 2590 s
+    PASS  drc          3 of 3 items passed, 2643 s
+    PASS  routing      6 of 6 items passed, 5073 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS scmb_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+* Setup +14.13 ps at SS, hold +10.03 ps at FF, port skew 16.1 ps of 33.9.
+* Power 174.9 mW, static IR drop 1.57% on VDD and 1.28% on VSS.
+* Cells added 121 of 150, removed 27, moved 0 of 400, nets rerouted 467.
+* Against the rows of release 1.0, setup moved from +12.78 to +14.13 ps and
+  hold from +11.19 to +10.03 ps, as the base with the pool moved them.
+
+An earlier start of this run, side by side with Rev D's recorded run, was
+stopped at ten minutes when the machine had 2 GB of memory left, so that
+Rev D's run could finish.
+

@@ -16,19 +16,19 @@ scmb,timed_endpoints,96374
 scmb,wire_length_um,1.13917e+06
 scmb_revb,bench_combine_cycles,169
 scmb_revb,bench_release_latency,6
-scmb_revb,cell_area_um2,19315.7
+scmb_revb,cell_area_um2,19345.9
 scmb_revb,core_area_um2,75919
 scmb_revb,die_area_um2,78462.2
 scmb_revb,excepted_endpoints,1342
 scmb_revb,exceptions,12
-scmb_revb,hold_slack_ns,0.011194
+scmb_revb,hold_slack_ns,0.010033
 scmb_revb,max_delays_ns,0.678
 scmb_revb,period_ns,0.678168
-scmb_revb,power_mw,174.765
-scmb_revb,setup_slack_ns,0.012776
+scmb_revb,power_mw,174.891
+scmb_revb,setup_slack_ns,0.014133
 scmb_revb,synth_cells,107383
-scmb_revb,timed_endpoints,96212
-scmb_revb,wire_length_um,1.15007e+06
+scmb_revb,timed_endpoints,96390
+scmb_revb,wire_length_um,1.1446e+06
 scmb_revc,bench_combine_cycles,169
 scmb_revc,bench_release_latency,6
 scmb_revc,cell_area_um2,19345.9
