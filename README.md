@@ -49,7 +49,10 @@ them, on commits whose RTL, constraints, flow and layouts are those of
 - Rev B on the new base (ECO scripts of `7a8c653`): **signed off** in release
   1.1 by its release run (`--release`, on a clean clone of `8070083`), 30
   checks passed, its figures within 2% of Rev B's recorded rows of release
-  1.0. All seven of our own checks passed (`runs/eco-revb.rst`).
+  1.0. Its whole recorded run on the new base (`--record`, on a clean clone
+  of `2cf3413`, 85 minutes) gave SIGNOFF PASS with 29 checks passed and wrote
+  its own rows of `runs/signoff.csv`. All seven of our own checks passed
+  (`runs/eco-revb.rst`, `runs/release.rst`).
 - Rev C (patch and ECO of `7a8c653`): **signed off**. Its whole recorded run
   (on `44ae085`) and its release run (`--release`, on a clean clone of
   `b79c606`, 90 minutes) gave SIGNOFF PASS with 29 checks passed, among them
@@ -64,8 +67,8 @@ them, on commits whose RTL, constraints, flow and layouts are those of
   among them the ECO stage's own guard, which fails on any cell added,
   removed, moved or swapped. Its release run is open.
 
-`runs/signoff.csv` holds the recorded figures of every revision (Rev B's from
-release 1.0), which every later run must meet within 2%.
+`runs/signoff.csv` holds the recorded figures of every revision, each from
+its own recorded run, which every later run must meet within 2%.
 
 | Target (the specification's) | Base | Rev B | Rev C | Rev D | Sign-off item | State |
 |---|---|---|---|---|---|---|
@@ -89,8 +92,8 @@ release 1.0), which every later run must meet within 2%.
 | No beat kept in the cycle after an enabling load (interface, section Rev D) | erratum (`make revd-erratum-base` fails) | erratum | erratum (`make revd-erratum-revc` fails) | mended, bench run `erasure_commit` with `enabling_load` | bench | met in Rev D only |
 
 Figures come from the whole sign-off run of each revision (base: the recorded
-run of `f79fdcc`, which its release run repeated; Rev B: the release run on
-`8070083`; Rev C: the release run on `b79c606`, which repeated its recorded
+run of `f79fdcc`, which its release run repeated; Rev B: the recorded run on
+`2cf3413`; Rev C: the release run on `b79c606`, which repeated its recorded
 run; Rev D: the recorded run on `ccc1b30`), unless the item names one of our
 own checks, whose figures come from the same layouts. Power on the workload:
 174.9 mW in every revision (estimates: the macros' power is typical only). The plan's first estimate was 82,000 cells;
@@ -156,11 +159,10 @@ Closed:
 Open:
 
 - Rev D's release run (`--release`) is not made yet, so release 1.2 is not
-  closed. Whole runs took 82 to 90 minutes here at 4 to 6 jobs, and two did
-  not fit in memory side by side (a second run was stopped when 2 GB were
-  left), so Rev D's recorded run and Rev B's came first.
-- Rev B's rows in `runs/signoff.csv` are still those recorded for release 1.0,
-  which the new Rev B met within 2% in its release run.
+  closed and has no release commit. Whole runs took 82 to 90 minutes here at
+  4 to 8 jobs, and two did not fit in memory side by side (a second run was
+  stopped when 2 GB were left), so Rev D's recorded run, Rev B's recorded run
+  and Rev C's release run came first.
 - The erratum of the enabling load stays in the base, Rev B and Rev C, whose
   layouts are released as they were. With them the equalizer holds
   `eq_valid` low from the commit request until COMMIT reads 0 (interface,
