@@ -578,13 +578,15 @@ risk and gaps in the documents and tests, with what we did.
        stands about 70 um west of those buffers. Rev D has no layout yet, so
        the routed path is not known.
      - risk
-     - Proposed: build the term as one NOR2 of spare cluster 32, 8 um from
-       ``ready_q``, on the OR4 output that now feeds its inverter and on the
-       load decision. The decision is taken at the first buffer of the load
-       net (882 ps) or through a spare buffer, so that the long wire does not
-       load the shadow enables.
-     - proposed: routed slack of the Rev D ECO at ``u_ingress.ready_q`` and
-       ``u_config_cdc.cfg``, and the equivalence proofs of Rev D
+     - The ECO built the term as one AND2 of spare cluster 32
+       (``spare_32_and2x2_0``), on the old next state of ``ready_q`` and on
+       the inverted load net that already drives the shadow's load muxes, so
+       no buffer of the load net gained a reader. The worst path into
+       ``ready_q`` starts at ``eq_valid`` and has +11.0 ps in the flow and
+       +24.3 ps in sign-off, and sign-off's worst setup is Rev C's (+14.13
+       ps).
+     - routed slack of the Rev D ECO, the whole recorded sign-off run of
+       Rev D, and the equivalence proofs of Rev D
    * - 2
      - ``cfg_load_next`` is high during a core reset whenever a commit request
        is seen, although no load is taken, because ``load`` has no reset term
