@@ -580,8 +580,8 @@ risk and gaps in the documents and tests, with what we did.
      - risk
      - The ECO built the term as one AND2 of spare cluster 32
        (``spare_32_and2x2_0``), on the old next state of ``ready_q`` and on
-       the inverted load net that already drives the shadow's load muxes, so
-       no buffer of the load net gained a reader. The worst path into
+       the inverted load net that already drives the shadow's load muxes
+       (``net10301``), so the load net itself gained no reader. The worst path into
        ``ready_q`` starts at ``eq_valid`` and has +11.0 ps in the flow and
        +24.3 ps in sign-off, and sign-off's worst setup is Rev C's (+14.13
        ps).
