@@ -64,7 +64,7 @@ them, on commits whose RTL, constraints, flow and layouts are those of
   PASS** with 29 checks passed, among them lock, frozen (no cell added,
   removed, moved or resized, 5 nets rerouted) and goals (cells added and moved
   at most 0). All seven of our own checks passed (`make revd-own-checks`),
-  among them the ECO stage's own guard, which fails on any cell added,
+  and so did the ECO stage's own guard, which fails on any cell added,
   removed, moved or swapped. Its release run is open.
 
 `runs/signoff.csv` holds the recorded figures of every revision, each from
