@@ -150,8 +150,8 @@ Rev C
 ``b79c606`` took 90 minutes. Rev C's patch, ECO scripts and layout at that
 commit are those of release 1.1, whose layouts the cache held. The clone stood
 in a folder with no locked limits beside it, so the lock was not compared in
-this run (it is compared, and passes, in every run from the project folder,
-whose limits file is the same). Excerpts::
+this run. ``signoff run signoff/scmb_revc.toml --only lock`` from the project
+folder at ``adaa75d``, whose limits file is the same, passed it. Excerpts::
 
     N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  bench        16 of 16 items passed, 267 s
