@@ -72,45 +72,51 @@ $(EQUIV_DIR)/synth.pass: $(OUT)/1_synth.v $(EQUIV_DATABASE) $(EQUIV_SCRIPTS) $(E
 	touch $@
 endif
 
-# REV C OWN CHECKS
-# Each check of Rev B's set runs on the Rev C files. The clock check takes the spare flops that the ECO used as
-# the new registers, and the macros are held to Rev B's places. A failure is reported and the rest go on.
-REVC_CHECKS = scan_shift reset_state layout_targets routed_slack clock_leaves macro_places equivalence
+# METAL-ONLY OWN CHECKS
+# Each check of Rev B's set runs on the files of a metal-only revision: $(1) is its prefix (revc), $(2) its
+# label, $(3) its output folder, $(4) the folder of the revision it starts from and $(5) its make command. The
+# clock check takes the spare flops that the ECOs used as their registers, and the macros are held to the
+# places of the start. A failure is reported and the rest go on.
+METAL_CHECKS = scan_shift reset_state layout_targets routed_slack clock_leaves macro_places equivalence
 
-.PHONY: revc-scan-sim revc-reset-sim revc-own-checks $(addprefix revc-own-,$(REVC_CHECKS))
-revc-scan-sim: revc-layout
-	$(REVC_MAKE) scan-sim
+define metal_checks
+.PHONY: $(1)-scan-sim $(1)-reset-sim $(1)-own-checks $(addprefix $(1)-own-,$(METAL_CHECKS))
+$(1)-scan-sim: $(1)-layout
+	$(5) scan-sim
 
-revc-reset-sim: revc-layout
-	$(REVC_MAKE) reset-sim
+$(1)-reset-sim: $(1)-layout
+	$(5) reset-sim
 
-revc-own-checks: revc-layout
-	@failed=0; for check in $(REVC_CHECKS); do \
-	  $(MAKE) --no-print-directory revc-own-$$check > build/own_revc_$$check.log 2>&1; \
-	  if [ $$? -eq 0 ]; then echo "pass  $$check"; \
-	  else failed=$$((failed + 1)); echo "FAIL  $$check (build/own_revc_$$check.log)"; tail -5 build/own_revc_$$check.log; fi; \
-	done; echo "Rev C own checks: $$failed failed"; [ $$failed -eq 0 ]
+$(1)-own-checks: $(1)-layout
+	@failed=0; for check in $(METAL_CHECKS); do \
+	  $$(MAKE) --no-print-directory $(1)-own-$$$$check > build/own_$(1)_$$$$check.log 2>&1; \
+	  if [ $$$$? -eq 0 ]; then echo "pass  $$$$check"; \
+	  else failed=$$$$((failed + 1)); echo "FAIL  $$$$check (build/own_$(1)_$$$$check.log)"; tail -5 build/own_$(1)_$$$$check.log; fi; \
+	done; echo "$(2) own checks: $$$$failed failed"; [ $$$$failed -eq 0 ]
 
-revc-own-scan_shift: revc-scan-sim
+$(1)-own-scan_shift: $(1)-scan-sim
 
-revc-own-reset_state: revc-reset-sim
+$(1)-own-reset_state: $(1)-reset-sim
 
-revc-own-layout_targets:
-	$(PYTHON) scripts/layout_targets.py --netlist $(REVC_OUT)/10_final.v --def $(REVC_OUT)/10_final.def \
-	  --pin-access $(REVC_OUT)/9_eco.pin_access.rpt --clock-report $(REVC_OUT)/10_final.clock.rpt \
+$(1)-own-layout_targets:
+	$$(PYTHON) scripts/layout_targets.py --netlist $(3)/10_final.v --def $(3)/10_final.def \
+	  --pin-access $(3)/9_eco.pin_access.rpt --clock-report $(3)/10_final.clock.rpt \
 	  --settings flow/settings.tcl --sdc 'constraints/*/*.sdc'
 
-revc-own-routed_slack:
-	scripts/routed_slack.sh $(REVC_OUT)/10_final.slack.rpt
+$(1)-own-routed_slack:
+	scripts/routed_slack.sh $(3)/10_final.slack.rpt
 
-revc-own-clock_leaves:
-	$(PYTHON) scripts/clock_leaves.py --base $(REVC_START)/10_final.v --revised $(REVC_OUT)/10_final.v \
-	  --synth $(REVC_OUT)/1_synth.v --spares $(REVC_OUT)/9_eco.spares.rpt
+$(1)-own-clock_leaves:
+	$$(PYTHON) scripts/clock_leaves.py --base $(4)/10_final.v --revised $(3)/10_final.v \
+	  --synth $(3)/1_synth.v --spares $(3)/9_eco.spares.rpt
 
-revc-own-macro_places:
-	$(PYTHON) scripts/macro_places.py --base $(REVC_START)/10_final.def --revised $(REVC_OUT)/10_final.def
+$(1)-own-macro_places:
+	$$(PYTHON) scripts/macro_places.py --base $(4)/10_final.def --revised $(3)/10_final.def
 
-revc-own-equivalence: revc-equiv
+$(1)-own-equivalence: $(1)-equiv
+endef
+
+$(eval $(call metal_checks,revc,Rev C,$(REVC_OUT),$(REVC_START),$(REVC_MAKE)))
 
 # PROOFS ON THE BLOCK
 # A copy's checks run on the patched block with its ring domain, lanes, release unit and table entries left free,
@@ -165,7 +171,7 @@ endef
 # cycle, which the model assumes.
 PROOF_PASS_revc = prove
 PROOF_FAIL_revc = reach broken
-PROOF_DEFINES_revc_prove = -DHELPERS
+PROOF_DEFINES_revc_prove = -DLEMMAS
 PROOF_DEFINES_revc_reach = -DREACH
 
 $(eval $(call block_proofs,revc,$(REVC_SRC),$(REVC_DIR)/design.json))

@@ -102,57 +102,22 @@ endif
 
 # REV D OWN CHECKS
 # Rev C's set on the Rev D files. No flop is new, so the clock check holds Rev C's spare flops and every other
-# flop to their leaves, and the macros are held to Rev C's places. A failure is reported and the rest go on.
-REVD_CHECKS = scan_shift reset_state layout_targets routed_slack clock_leaves macro_places equivalence
-
-.PHONY: revd-scan-sim revd-reset-sim revd-own-checks $(addprefix revd-own-,$(REVD_CHECKS))
-revd-scan-sim: revd-layout
-	$(REVD_MAKE) scan-sim
-
-revd-reset-sim: revd-layout
-	$(REVD_MAKE) reset-sim
-
-revd-own-checks: revd-layout
-	@failed=0; for check in $(REVD_CHECKS); do \
-	  $(MAKE) --no-print-directory revd-own-$$check > build/own_revd_$$check.log 2>&1; \
-	  if [ $$? -eq 0 ]; then echo "pass  $$check"; \
-	  else failed=$$((failed + 1)); echo "FAIL  $$check (build/own_revd_$$check.log)"; tail -5 build/own_revd_$$check.log; fi; \
-	done; echo "Rev D own checks: $$failed failed"; [ $$failed -eq 0 ]
-
-revd-own-scan_shift: revd-scan-sim
-
-revd-own-reset_state: revd-reset-sim
-
-revd-own-layout_targets:
-	$(PYTHON) scripts/layout_targets.py --netlist $(REVD_OUT)/10_final.v --def $(REVD_OUT)/10_final.def \
-	  --pin-access $(REVD_OUT)/9_eco.pin_access.rpt --clock-report $(REVD_OUT)/10_final.clock.rpt \
-	  --settings flow/settings.tcl --sdc 'constraints/*/*.sdc'
-
-revd-own-routed_slack:
-	scripts/routed_slack.sh $(REVD_OUT)/10_final.slack.rpt
-
-revd-own-clock_leaves:
-	$(PYTHON) scripts/clock_leaves.py --base $(REVD_START)/10_final.v --revised $(REVD_OUT)/10_final.v \
-	  --synth $(REVD_OUT)/1_synth.v --spares $(REVD_OUT)/9_eco.spares.rpt
-
-revd-own-macro_places:
-	$(PYTHON) scripts/macro_places.py --base $(REVD_START)/10_final.def --revised $(REVD_OUT)/10_final.def
-
-revd-own-equivalence: revd-equiv
+# flop to their leaves.
+$(eval $(call metal_checks,revd,Rev D,$(REVD_OUT),$(REVD_START),$(REVD_MAKE)))
 
 # PROOFS OF THE MUTANT SURVIVORS
 # Mutant 109 as on Rev C, with no assumption on the load cycle. Its beat rule is asserted instead, because the
 # ready register of Rev D guarantees it.
 PROOF_PASS_revd = prove complete
 PROOF_FAIL_revd = reach broken complete_reach complete_broken
-PROOF_DEFINES_revd_prove = -DHELPERS -DLOAD_GUARDED
+PROOF_DEFINES_revd_prove = -DLEMMAS -DLOAD_GUARDED
 PROOF_DEFINES_revd_reach = -DREACH -DLOAD_GUARDED
 PROOF_DEFINES_revd_broken = -DLOAD_GUARDED
 
 # Mutant 102 on the same model, with the buffer write grant kept. complete must pass, complete_reach must find
 # phase B starting after the two complete flags differed in its wait, and complete_broken must fail on a copy
 # that sets b_time as the last beat is accepted, before it can be written.
-PROOF_DEFINES_revd_complete = -DHELPERS -DLOAD_GUARDED -DCOMPLETE
+PROOF_DEFINES_revd_complete = -DLEMMAS -DLOAD_GUARDED -DCOMPLETE
 PROOF_DEFINES_revd_complete_reach = -DREACH -DLOAD_GUARDED -DCOMPLETE
 PROOF_DEFINES_revd_complete_broken = -DLOAD_GUARDED -DCOMPLETE
 PROOF_TASK_complete = prove
