@@ -147,7 +147,7 @@ module erased_flag (
   // Rev C's interface holds eq_valid low from the commit request until COMMIT reads 0, which covers this cycle.
   // Rev D's ready register falls on the load decision, so there it is a lemma of the proof.
 `ifdef LOAD_GUARDED
-`ifdef HELPERS
+`ifdef LEMMAS
   always @(*)
     if (started)
       assert (!(cfg_load && eq_ready));
@@ -260,7 +260,7 @@ module erased_flag (
       assert ((complete[ph] && b_time[ph]) == (complete_mutant[ph] && b_time[ph]));
 `endif
 
-`ifdef HELPERS
+`ifdef LEMMAS
   always @(*)
     if (started && !rst) begin
       assert (!complete[0] || complete_mutant[0]);
@@ -321,7 +321,7 @@ module erased_flag (
 `endif
 `endif
 
-`ifdef HELPERS
+`ifdef LEMMAS
   always @(*)
     if (started && !rst) begin
       // pass end chain and scheduler state

@@ -150,10 +150,10 @@ Rev C
 ``b79c606`` took 90 minutes. Rev C's patch, ECO scripts and layout at that
 commit are those of release 1.1, whose layouts the cache held. The clone stood
 in a folder with no locked limits beside it, so the lock was not compared in
-this run. ``signoff run signoff/scmb_revc.toml --only lock`` from the project
-folder at ``adaa75d``, whose limits file is the same, passed it. Excerpts::
+this run (lock not applicable). ``signoff run signoff/scmb_revc.toml --only
+lock`` from the project folder at ``adaa75d``, whose limits file is the same,
+passed it. Excerpts::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  bench        16 of 16 items passed, 267 s
     PASS  equiv        6 of 6 items passed, 436 s
     PASS  frozen       6 of 6 items passed, 622 s
