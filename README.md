@@ -153,7 +153,7 @@ Closed:
 - CI (`.ci/run`, `make ci`) runs the sign-off function checks, the base flow
   through detailed routing and GDS with its checks and equivalence, and the
   Rev B, Rev C and Rev D testbenches (33 minutes on this machine at
-  `a885e0a`). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
+  `41c9fe0`). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
   (about 20 minutes after the base), not in CI.
 
 Open:
