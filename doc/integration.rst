@@ -19,9 +19,9 @@ notes. The tables that follow a "From ..." line are written by
 the timing views of a run, and each names the file and commit it was read from.
 ``make integration-tables`` rewrites them, and nothing in them is edited by
 hand. The base, Rev B and Rev C are signed off on these databases, which a
-rebuild at ``44ae085`` reproduced with the same routed slack. Rev D passed its
-whole recorded sign-off run on its database, and its release run is still to
-be made.
+rebuild at ``44ae085`` reproduced with the same routed slack. Rev D is signed
+off on its database by its recorded run and by its release run on
+``da0d81b``, the commit of release 1.2.
 
 .. generated: revisions
 

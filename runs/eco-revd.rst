@@ -234,9 +234,16 @@ The bench was the final one of ``728a064``. Excerpts::
 * Synthesis of Rev D gives 107,480 cells against Rev C's 107,813, with the
   optimizer's choices in unchanged logic, as for Rev B and Rev C.
 
+Release run
+-----------
+
+``signoff run signoff/scmb_revd.toml -j 6 --release`` on a clean clone of
+``da0d81b``, the commit of release 1.2, gave SIGNOFF PASS with 30 checks
+passed in 77 minutes, lock and record among them, on the same final DEF.
+Its excerpts are in the run record *Release runs*.
+
 Not run
 -------
 
 The single checks above came before the final Rev D testbench. The whole
-recorded run covers every check. Rev D's release run (``--release``) was not
-made yet.
+recorded run covers every check.

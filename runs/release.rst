@@ -141,10 +141,126 @@ Release 1.2
 Release 1.2 adds Rev D, the enabling-load erratum mended as a metal-only ECO
 on Rev C, and the runs that release 1.1 left open. As before, each run ran the
 sign-off command on a clean clone with ``build/`` a link to the cache folder
-of this machine's builds.
+of this machine's builds. Release 1.2 is commit ``da0d81b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 10 12 30
+
+   * - Revision
+     - Run
+     - Commit
+     - Jobs
+     - Time
+     - Verdict
+   * - Rev D
+     - ``--release``
+     - ``da0d81b``
+     - 6
+     - 77 min
+     - SIGNOFF PASS, 30 passed
+   * - Rev C
+     - ``--release``
+     - ``da0d81b``
+     - 6
+     - 60 min
+     - SIGNOFF PASS, 30 passed
+   * - Rev C
+     - ``--release``
+     - ``b79c606``
+     - 4
+     - 90 min
+     - SIGNOFF PASS, 29 passed (lock not compared)
+   * - Rev B
+     - ``--record``
+     - ``2cf3413``
+     - 8
+     - 85 min
+     - SIGNOFF PASS, 29 passed
+   * - Rev D
+     - ``--record``
+     - ``ccc1b30``
+     - 6
+     - 82 min
+     - SIGNOFF PASS, 29 passed
+
+The base is released as it was in release 1.1, by its release run on
+``44ae085`` above. Between release 1.1 (``4a983de``) and ``da0d81b`` the
+base's RTL, testbench, cases, constraints, flow and sign-off files did not
+change, nor did Rev B's and Rev C's patches. The difference script and the
+procedures that Rev C's ECO stage now shares with Rev D's changed, and they
+rebuild Rev B's and Rev C's databases byte-identical (run record *Rev D
+metal-only ECO on Rev C*). The base had no release run on ``da0d81b``.
+
+Rev D
+~~~~~
+
+``signoff run signoff/scmb_revd.toml -j 6 --release`` on a clean clone of
+``da0d81b`` took 77 minutes. The clone stood beside the locked limits, so the
+lock was compared. Before the run, ``make revd-layout`` in the clone found
+every stage of the base, Rev B, Rev C and Rev D up to date (11 s), and the
+final DEF was the one of the recorded run (MD5 ``be2052f4``). Excerpts::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 285 s
+    PASS  crossings    10 of 10 items passed, 468 s
+    PASS  equiv        6 of 6 items passed, 551 s
+    PASS  frozen       6 of 6 items passed, 587 s
+    PASS  coverage     3 of 3 items passed, 617 s
+    PASS  rtl          7 of 7 items passed, 1518 s
+    PASS  lvs          7 of 7 items passed, 1543 s
+    PASS  slack        39 of 39 items passed, 2342 s
+    PASS  gatesim      24 of 24 items passed, 2913 s
+    PASS  mutants      2 of 2 items passed, 3447 s
+    PASS  drc          3 of 3 items passed, 3715 s
+    PASS  ir           2 of 2 items passed, 3886 s
+    PASS  routing      6 of 6 items passed, 4600 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scmb_revd: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+* Setup +14.13 ps at SS, hold +10.25 ps at FF, power 174.9 mW, 107,480
+  synthesized cells, the figures of Rev D's recorded run, which the record
+  check compared within 2%.
+* Frozen and goals: no cell added, removed, moved or resized against Rev C's
+  final database.
+* The mutant check lists the survivors 92, 102 and 109, as in the recorded
+  run (``runs/mutants.rst``).
+* ``make revd-own-checks`` in the same clone, while Rev C's release run
+  below was going: scan shift, four-state reset, layout targets, routed
+  slack, clock leaves, macro places and both equivalence proofs passed
+  (0 failed, 85 s).
 
 Rev C
 ~~~~~
+
+``signoff run signoff/scmb_revc.toml -j 6 --release`` in the same clone of
+``da0d81b`` took 60 minutes, after Rev D's run, with the lock compared this
+time. Excerpts::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 191 s
+    PASS  equiv        6 of 6 items passed, 363 s
+    PASS  frozen       6 of 6 items passed, 403 s
+    PASS  lvs          7 of 7 items passed, 590 s
+    PASS  rtl          7 of 7 items passed, 1140 s
+    PASS  slack        39 of 39 items passed, 1531 s
+    PASS  gatesim      24 of 24 items passed, 1853 s
+    PASS  mutants      2 of 2 items passed, 2780 s
+    PASS  drc          3 of 3 items passed, 2781 s
+    PASS  ir           2 of 2 items passed, 3117 s
+    PASS  routing      6 of 6 items passed, 3578 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scmb_revc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+* Setup +14.13 ps at SS, hold +10.25 ps at FF, power 174.9 mW, 107,813
+  synthesized cells, within 2% of Rev C's recorded rows.
+* ``make revc-own-checks`` in the same clone: the same seven checks as for
+  Rev D passed (0 failed, 85 s).
+
+Rev C on ``b79c606``
+^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run signoff/scmb_revc.toml -j 4 --release`` on a clean clone of
 ``b79c606`` took 90 minutes. Rev C's patch, ECO scripts and layout at that

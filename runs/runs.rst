@@ -107,7 +107,7 @@ Records
   them.
 - ``eco-revb.rst``: Rev B as an ECO on the routed base, its two attempts, its
   checks and its whole sign-off runs.
-- ``release.rst``: the release runs of release 1.0 and release 1.1.
+- ``release.rst``: the release runs of releases 1.0, 1.1 and 1.2.
 - ``spare-pool.rst``: the base closed again with the spare-cell pool, what the
   pool cost, and its recorded whole sign-off run.
 - ``eco-revc.rst``: Rev C as a metal-only ECO on Rev B from the spares, its

@@ -37,10 +37,11 @@ on Rev B. The RTL of the base stays frozen at `c4f368f`.
 Release 1.2 adds Rev D, the revision for the chip: Rev C with the erratum of
 the enabling load mended, as a metal-only ECO on Rev C from one spare gate
 (`runs/eco-revd.rst`). With CTRL bit 1 at 0 it behaves as the base and with it
-1 as Rev B. Release 1.2 is not closed yet, because Rev D's release run is
-still to be made (see Open). The figures below come from the runs named with
-them, on commits whose RTL, constraints, flow and layouts are those of
-`2cf3413` (`runs/release.rst`).
+1 as Rev B. Release 1.2 is commit `da0d81b`. Rev D's and Rev C's release
+runs (`--release`) on a clean clone of it gave SIGNOFF PASS with 30 checks
+passed each, lock and record among them. The figures below come from the
+runs named with them, on commits whose RTL, constraints, flow and layouts are
+those of `da0d81b` (`runs/release.rst`).
 
 - Base with the pool (flow of `f79fdcc`): **signed off** in release 1.1. Its
   whole recorded run and its release run (`--release`, on a clean clone of
@@ -54,18 +55,21 @@ them, on commits whose RTL, constraints, flow and layouts are those of
   its own rows of `runs/signoff.csv`. All seven of our own checks passed
   (`runs/eco-revb.rst`, `runs/release.rst`).
 - Rev C (patch and ECO of `7a8c653`): **signed off**. Its whole recorded run
-  (on `44ae085`) and its release run (`--release`, on a clean clone of
-  `b79c606`, 90 minutes) gave SIGNOFF PASS with 29 checks passed, among them
-  frozen (no cell added, removed, moved or resized). The clone stood where no
-  locked limits lay beside it, so the release run did not compare the lock.
-  All seven of our own checks passed (`runs/eco-revc.rst`, `runs/release.rst`).
-- Rev D (patch of `728a064`, ECO of `22673ad`): its whole recorded run
-  (`--record`, on a clean clone of `ccc1b30`, 82 minutes) gave **SIGNOFF
-  PASS** with 29 checks passed, among them lock, frozen (no cell added,
-  removed, moved or resized, 5 nets rerouted) and goals (cells added and moved
-  at most 0). All seven of our own checks passed (`make revd-own-checks`),
-  and so did the ECO stage's own guard, which fails on any cell added,
-  removed, moved or swapped. Its release run is open.
+  (on `44ae085`) and its release runs (`--release`, on clean clones of
+  `b79c606` and of `da0d81b`, 90 and 60 minutes) gave SIGNOFF PASS, among
+  them frozen (no cell added, removed, moved or resized). The run on
+  `b79c606` stood where no locked limits lay beside it and did not compare
+  the lock (29 passed); the run on `da0d81b` compared it (30 passed). All
+  seven of our own checks passed (`runs/eco-revc.rst`, `runs/release.rst`).
+- Rev D (patch of `728a064`, ECO of `22673ad`): **signed off**. Its whole
+  recorded run (`--record`, on a clean clone of `ccc1b30`, 82 minutes) gave
+  SIGNOFF PASS with 29 checks passed, and its release run (`--release`, on a
+  clean clone of `da0d81b`, 77 minutes) SIGNOFF PASS with 30, among them
+  lock, record, frozen (no cell added, removed, moved or resized, 5 nets
+  rerouted) and goals (cells added and moved at most 0). All seven of our own
+  checks passed in the release clone (`make revd-own-checks`), and so did the
+  ECO stage's own guard, which fails on any cell added, removed, moved or
+  swapped.
 
 `runs/signoff.csv` holds the recorded figures of every revision, each from
 its own recorded run, which every later run must meet within 2%.
@@ -93,8 +97,8 @@ its own recorded run, which every later run must meet within 2%.
 
 Figures come from the whole sign-off run of each revision (base: the recorded
 run of `f79fdcc`, which its release run repeated; Rev B: the recorded run on
-`2cf3413`; Rev C: the release run on `b79c606`, which repeated its recorded
-run; Rev D: the recorded run on `ccc1b30`), unless the item names one of our
+`2cf3413`; Rev C and Rev D: the release runs on `da0d81b`, which repeated
+their recorded runs), unless the item names one of our
 own checks, whose figures come from the same layouts. Power on the workload:
 174.9 mW in every revision (estimates: the macros' power is typical only). The plan's first estimate was 82,000 cells;
 the specification's section Planned size gives the measured size and its
@@ -158,11 +162,11 @@ Closed:
 
 Open:
 
-- Rev D's release run (`--release`) is not made yet, so release 1.2 is not
-  closed and has no release commit. Whole runs took 82 to 90 minutes here at
-  4 to 8 jobs, and two did not fit in memory side by side (a second run was
-  stopped when 2 GB were left), so Rev D's recorded run, Rev B's recorded run
-  and Rev C's release run came first.
+- The base had no release run on `da0d81b`. It is released by its run of
+  release 1.1 on `44ae085`, and its RTL, testbench, constraints, flow and
+  sign-off files did not change since. Whole runs took 60 to 90 minutes here
+  at 4 to 8 jobs, and two did not fit in memory side by side (a second run was
+  stopped when 2 GB were left), so the runs went one after another.
 - The erratum of the enabling load stays in the base, Rev B and Rev C, whose
   layouts are released as they were. With them the equalizer holds
   `eq_valid` low from the commit request until COMMIT reads 0 (interface,
