@@ -123,8 +123,10 @@ $(eval $(call metal_checks,revc,Rev C,$(REVC_OUT),$(REVC_START),$(REVC_MAKE)))
 # and every flop behind the coarse gate moved to the free clock with the gate's enable. A check named in
 # PROOF_PASS_<copy> must pass, one in PROOF_FAIL_<copy> must end in a trace. A check with PROOF_EDIT_<check> runs
 # on a copy of the sources with that sed edit made to PROOF_EDIT_FILE_<check>, and the edit must change the file.
-# <copy>-proof leaves out the checks in PROOF_OPEN_<copy>.
-PROOF_FILES = proof/cells.v proof/erased_flag.sv proof/erased_flag.ys proof/gated_clocks.py proof/erased_flag.sby
+# A check with PROOF_PART_<check> (k/n) asserts only part k of n of the properties in the induction step
+# (proof/step_parts.py). <copy>-proof leaves out the checks in PROOF_OPEN_<copy>.
+PROOF_FILES = proof/cells.v proof/erased_flag.sv proof/erased_flag.ys proof/gated_clocks.py proof/step_parts.py \
+  proof/erased_flag.sby
 PROOF_TASK = $(or $(PROOF_TASK_$(1)),$(1))
 
 # The buffer write grant is a free input, unless a check keeps it (PROOF_KEEP_<check>) because the gather's reads
@@ -149,6 +151,9 @@ build/proof/$(1)/%/model/erased_flag.il: $(3) $$(PROOF_FILES)
 	fi
 	cd $$(@D) && PROOF_DEFINES="$$(PROOF_DEFINES_$(1)_$$*)" PROOF_CUTS="$$(filter-out $$(PROOF_KEEP_$$*),$$(PROOF_CUTS))" \
 	  yosys -q -l model.log -y $$(CURDIR)/proof/gated_clocks.py
+	if [ -n '$$(PROOF_PART_$$*)' ]; then \
+	  cd $$(@D) && PROOF_PART=$$(PROOF_PART_$$*) yosys -q -l parts.log -y $$(CURDIR)/proof/step_parts.py; \
+	fi
 
 $$(foreach check,$$(PROOF_PASS_$(1)),build/proof/$(1)/$$(check).pass): build/proof/$(1)/%.pass: \
   build/proof/$(1)/%/model/erased_flag.il

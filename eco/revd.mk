@@ -108,31 +108,41 @@ $(eval $(call metal_checks,revd,Rev D,$(REVD_OUT),$(REVD_START),$(REVD_MAKE)))
 # PROOFS OF THE MUTANT SURVIVORS
 # Mutant 109 as on Rev C, with no assumption on the load cycle. Its beat rule is asserted instead, because the
 # ready register of Rev D guarantees it.
-PROOF_PASS_revd = prove complete
+PROOF_PASS_revd = prove $(PROOF_STEPS_102)
 PROOF_FAIL_revd = reach broken complete_reach complete_broken
 PROOF_DEFINES_revd_prove = -DLEMMAS -DLOAD_GUARDED
 PROOF_DEFINES_revd_reach = -DREACH -DLOAD_GUARDED
 PROOF_DEFINES_revd_broken = -DLOAD_GUARDED
 
-# Mutant 102 on the same model, with the buffer write grant kept. complete must pass, complete_reach must find
-# phase B starting after the two complete flags differed in its wait, and complete_broken must fail on a copy
-# that sets b_time as the last beat is accepted, before it can be written.
-PROOF_DEFINES_revd_complete = -DLEMMAS -DLOAD_GUARDED -DCOMPLETE
+# Mutant 102 on the same model, with the buffer write grant kept. Its invariant is 1-inductive, and the
+# induction step is checked in eight parts, complete_1 to complete_8, each asserting one eighth of the
+# properties against all of them in the cycle before (proof/step_parts.py). Every part must pass.
+# complete_reach must find phase B starting after the two complete flags differed in its wait, and
+# complete_broken must fail on a copy that sets b_time as the last beat is accepted, before it can be written.
+PROOF_PARTS_102 = 1 2 3 4 5 6 7 8
+PROOF_STEPS_102 = $(addprefix complete_,$(PROOF_PARTS_102))
+
+define complete_part
+PROOF_DEFINES_revd_complete_$(1) = -DLEMMAS -DLOAD_GUARDED -DCOMPLETE
+PROOF_TASK_complete_$(1) = complete
+PROOF_KEEP_complete_$(1) = w:dut.buffer_wr_grant
+PROOF_PART_complete_$(1) = $(1)/$(words $(PROOF_PARTS_102))
+endef
+
+$(foreach part,$(PROOF_PARTS_102),$(eval $(call complete_part,$(part))))
+
 PROOF_DEFINES_revd_complete_reach = -DREACH -DLOAD_GUARDED -DCOMPLETE
 PROOF_DEFINES_revd_complete_broken = -DLOAD_GUARDED -DCOMPLETE
-PROOF_TASK_complete = prove
 PROOF_TASK_complete_reach = reach
 PROOF_TASK_complete_broken = reach
-PROOF_KEEP_complete = w:dut.buffer_wr_grant
 PROOF_KEEP_complete_reach = w:dut.buffer_wr_grant
 PROOF_KEEP_complete_broken = w:dut.buffer_wr_grant
 PROOF_EDIT_FILE_complete_broken = scmb_ingress.sv
 PROOF_EDIT_complete_broken = s/if (last_seen_2) begin/if (accept_kept \&\& accept_last) begin/; \
   s/b_time\[last_half_2\] <= 1/b_time[accept_half] <= 1/
 
-# complete ends undecided: its induction step still fails on states of the gather window and the block queue that
-# no run reaches, so these three checks stand apart from revd-proof, and revd-proof-102 fails until it closes.
-PROOF_OPEN_revd = complete complete_reach complete_broken
+# The checks of 102 add about half an hour when run one after another, so they stand apart from revd-proof.
+PROOF_OPEN_revd = $(PROOF_STEPS_102) complete_reach complete_broken
 
 .PHONY: revd-proof-102
 revd-proof-102: $(addprefix build/proof/revd/,$(addsuffix .pass,$(PROOF_OPEN_revd)))

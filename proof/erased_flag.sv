@@ -123,6 +123,27 @@ module erased_flag (
   wire         go_a;
   wire         window_1;
   wire         window_2;
+  wire         coarse_enable;
+  wire         gather_go;
+  wire         stream_started;
+  wire         take_cur;
+  wire [5:0]   s1_cce;
+  wire [5:0]   s2_cce;
+  wire         s2_first;
+  wire         s2_last;
+  wire         s3_first;
+  wire         s3_last;
+  wire         s4_first;
+  wire         s4_last;
+  wire         s5_first;
+  wire         s5_last;
+  wire [15:0]  cce_rest;
+  wire         cce_window;
+  wire         next_first;
+  wire         after_first;
+  wire         block_pop;
+  wire         emit;
+  wire         reload;
 
   localparam [2:0] S_IDLE   = 3'd0;
   localparam [2:0] S_A      = 3'd1;
@@ -237,8 +258,11 @@ module erased_flag (
   // Cycles in a row without a buffer read, up to 3
   reg [1:0] read_quiet = 2'd0;
 
+  // A core reset clears the ingress that a read could hold back, so the count restarts full.
   always @(posedge clk)
-    if (rd_en != 4'd0)
+    if (rst)
+      read_quiet <= 2'd3;
+    else if (rd_en != 4'd0)
       read_quiet <= 2'd0;
     else if (read_quiet != 2'd3)
       read_quiet <= read_quiet + 2'd1;
@@ -303,6 +327,249 @@ module erased_flag (
                   || (gather_last_1 && window_1 == block0[2] && !slot_ready[block0[2]])
                   || (gather_last_2 && window_2 == block0[2] && !slot_ready[block0[2]])
                   || (!gather_last_1 && !gather_last_2 && rd_en == 4'd0 && read_quiet >= 2'd1));
+      end
+    end
+`endif
+
+`ifdef LEMMAS
+  // CCE LISTS
+  function [5:0] first_used(input [35:0] used);
+    integer i;
+    begin
+      first_used = 6'd0;
+      for (i = 35; i >= 0; i = i - 1)
+        if (used[i])
+          first_used = i;
+    end
+  endfunction
+
+  function [5:0] final_used(input [35:0] used);
+    integer i;
+    begin
+      final_used = 6'd0;
+      for (i = 0; i < 36; i = i + 1)
+        if (used[i])
+          final_used = i;
+    end
+  endfunction
+
+  function [5:0] next_used(input [35:0] used, input [5:0] e);
+    integer i;
+    reg found;
+    begin
+      found = 1'b0;
+      next_used = 6'd0;
+      for (i = 35; i >= 0; i = i - 1)
+        if (used[i] && i > e) begin
+          found = 1'b1;
+          next_used = i;
+        end
+      if (!found)
+        next_used = first_used(used);
+    end
+  endfunction
+
+  // Window slot of a CCE, which alternates along the list from slot 0
+  function parity_before(input [35:0] used, input [5:0] e);
+    parity_before = ^(used & ((36'd1 << e) - 36'd1));
+  endfunction
+
+  function is_used(input [35:0] used, input [5:0] e);
+    is_used = (used & (36'd1 << e)) != 36'd0;
+  endfunction
+
+  function is_final(input [35:0] used, input [5:0] e);
+    is_final = (used & ~((36'd2 << e) - 36'd1)) == 36'd0;
+  endfunction
+
+  // CCE INDICES OF BOTH STREAMS
+  // Neither stream stores the CCE index past its first stages, so shadow registers take it along, with the
+  // design's own load conditions. They load only while the coarse gate is open, as the registers they follow.
+  reg  [5:0] gather_cce_3 = 6'd0;
+  reg  [5:0] gather_cce_4 = 6'd0;
+  reg  [5:0] gather_cce_5 = 6'd0;
+  reg  [5:0] gather_cce = 6'd0;
+  reg  [5:0] following_cce = 6'd0;
+  reg  [5:0] rest_cce = 6'd0;
+  reg  [5:0] block_cce_0 = 6'd0;
+  reg  [5:0] block_cce_1 = 6'd0;
+  reg  [5:0] block_cce_2 = 6'd0;
+  reg  [5:0] queue_cce_0;
+  reg  [5:0] queue_cce_1;
+  reg  [5:0] queue_cce_2;
+  wire       queue_valid_0 = block_pop ? block1[7] : block0[7];
+  wire       queue_valid_1 = block_pop ? block2[7] : block1[7];
+
+  always @(*) begin
+    queue_cce_0 = block_pop ? block_cce_1 : block_cce_0;
+    queue_cce_1 = block_pop ? block_cce_2 : block_cce_1;
+    queue_cce_2 = block_cce_2;
+    if (emit) begin
+      if (!queue_valid_0)
+        queue_cce_0 = rest_cce;
+      else if (!queue_valid_1)
+        queue_cce_1 = rest_cce;
+      else
+        queue_cce_2 = rest_cce;
+    end
+  end
+
+  always @(posedge clk)
+    if (coarse_enable) begin
+      if (!s3_valid)
+        gather_cce_3 <= s2_cce;
+      if (!s4_valid)
+        gather_cce_4 <= gather_cce_3;
+      if (!s5_valid)
+        gather_cce_5 <= gather_cce_4;
+      if (take_cur && s5_valid)
+        gather_cce <= gather_cce_5;
+
+      block_cce_0 <= queue_cce_0;
+      block_cce_1 <= queue_cce_1;
+      block_cce_2 <= queue_cce_2;
+      if (after_valid && (!next_valid || reload))
+        following_cce <= after_e;
+      if (after_valid && next_valid && reload)
+        rest_cce <= following_cce;
+    end
+
+  // Derived positions
+  wire [5:0] first_cce = first_used(cce_used);
+  wire [5:0] final_cce = final_used(cce_used);
+  wire [5:0] carry_5 = cur_valid ? gather_cce : final_cce;
+  wire [5:0] carry_4 = s5_valid ? gather_cce_5 : carry_5;
+  wire [5:0] carry_3 = s4_valid ? gather_cce_4 : carry_4;
+  wire [5:0] carry_2 = s3_valid ? gather_cce_3 : carry_3;
+  wire [5:0] carry_1 = s2_valid ? s2_cce : carry_2;
+  wire [5:0] newest_cce = block2[7] ? block_cce_2 : block1[7] ? block_cce_1 : block_cce_0;
+  wire       newest_last = block2[7] ? block2[1] : block1[7] ? block1[1] : block0[1];
+  wire [5:0] head_next = next_used(cce_used, block_cce_0);
+  wire [5:0] head_after = next_used(cce_used, head_next);
+  wire       head_final = is_final(cce_used, block_cce_0);
+  wire       head_next_final = is_final(cce_used, head_next);
+  wire       head_window = block0[2];
+  wire       gather_on = gather_active || gather_go;
+  wire [1:0] filling = {(gather_last_1 && window_1) || (gather_last_2 && window_2),
+                        (gather_last_1 && !window_1) || (gather_last_2 && !window_2)};
+  wire [1:0] read_done = slot_ready | filling;
+  wire       head_busy = busy[head_window];
+  wire       head_done = read_done[head_window];
+  wire       other_busy = busy[!head_window];
+  wire       other_done = read_done[!head_window];
+
+  always @(*)
+    if (started && !rst) begin
+      assert (state <= S_END);
+
+      // both streams reset during the layout build
+      if (build_state == 2'd2 || build_state == 2'd3)
+        assert (!stream_started && !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !cur_valid
+                && !block0[7] && !after_valid && !next_valid && cce_rest == 16'd0);
+
+      // state just after a reset
+      if (rst_q)
+        assert (cfg == 266'd0 && !eq_ready && idle && build_state == 2'd0 && cce_used == 36'd0 && !any_used
+                && occasion_last == 9'd0 && a_beats == 9'd0 && occupied == 2'b00 && a_ready == 2'b00
+                && complete == 2'b00 && b_time == 2'b00 && !pin_valid && fifo_count == 2'd0 && accept_beat == 9'd0
+                && accept_half == 1'b0 && wr_beat == 9'd0 && wr_half == 1'b0 && ph == 1'b0 && !cfg_load);
+
+      // last beat in the pin register
+      assert (last_half_1 == pin_half);
+      assert (!last_seen_1 || (pin_valid && accept_beat == 9'd0 && accept_half != last_half_1
+              && !complete[last_half_1]));
+
+      assert (in_flight <= 3'd2);
+
+      // a first beat waits while its half is occupied
+      assert (!(eq_ready && enabled && accept_beat == 9'd0) || !occupied[accept_half]);
+
+      // ingress held through the layout build
+      if (layout_busy)
+        assert (!eq_ready && ph == 1'b0 && accept_half == 1'b0 && accept_beat == 9'd0);
+
+      if (layout_settled && any_used) begin
+        // startup after the layout build
+        assert (after_valid == (quiet >= 4'd1));
+        assert (next_valid == (quiet >= 4'd2));
+        assert ((cce_rest != 16'd0) == (quiet >= 4'd3));
+        assert (block0[7] == (quiet >= 4'd4));
+        assert (block1[7] || quiet <= 4'd4);
+        assert (!block1[7] || quiet >= 4'd5);
+        assert (stream_started == (quiet >= 4'd1));
+        if (quiet <= 4'd6)
+          assert ({cur_valid, s5_valid, s4_valid, s3_valid, s2_valid, s1_valid}
+                  == (quiet == 4'd0 ? 6'b000000 : quiet == 4'd1 ? 6'b000001 : quiet == 4'd2 ? 6'b000010
+                      : quiet == 4'd3 ? 6'b000101 : quiet == 4'd4 ? 6'b001010 : quiet == 4'd5 ? 6'b010101
+                      : 6'b101010));
+        else
+          assert (cur_valid);
+
+        // gather stream in list order
+        assert (stream_started || !(s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || cur_valid));
+        assert (!cur_valid || (is_used(cce_used, gather_cce) && cur_last == is_final(cce_used, gather_cce)
+                && cur_window == parity_before(cce_used, gather_cce)));
+        assert (!s5_valid || (gather_cce_5 == next_used(cce_used, carry_5) && s5_first == (gather_cce_5 == first_cce)
+                && s5_last == is_final(cce_used, gather_cce_5)));
+        assert (!s4_valid || (gather_cce_4 == next_used(cce_used, carry_4) && s4_first == (gather_cce_4 == first_cce)
+                && s4_last == is_final(cce_used, gather_cce_4)));
+        assert (!s3_valid || (gather_cce_3 == next_used(cce_used, carry_3) && s3_first == (gather_cce_3 == first_cce)
+                && s3_last == is_final(cce_used, gather_cce_3)));
+        assert (!s2_valid || (s2_cce == next_used(cce_used, carry_2) && s2_first == (s2_cce == first_cce)
+                && s2_last == is_final(cce_used, s2_cce)));
+        assert (!s1_valid || s1_cce == next_used(cce_used, carry_1));
+        assert (s1_valid || !stream_started || (s2_valid && s1_cce == s2_cce));
+
+        // block stream in list order
+        assert (!after_valid || after_first == (after_e == first_cce));
+        assert (!next_valid || (is_used(cce_used, following_cce) && after_e == next_used(cce_used, following_cce)
+                && next_first == (following_cce == first_cce)));
+        assert (cce_rest == 16'd0 || (next_valid && is_used(cce_used, rest_cce)
+                && cce_window == parity_before(cce_used, rest_cce) && following_cce == next_used(cce_used, rest_cce)));
+        assert (!after_valid || next_valid || after_e == first_cce);
+        assert (cce_rest != 16'd0 || !next_valid || following_cce == first_cce);
+        assert (block0[7] || cce_rest == 16'd0 || rest_cce == first_cce);
+        assert (!block0[7] || (cce_rest != 16'd0
+                && rest_cce == (newest_last ? next_used(cce_used, newest_cce) : newest_cce)));
+        assert (!block0[7] || (is_used(cce_used, block_cce_0) && block0[2] == parity_before(cce_used, block_cce_0)
+                && block0[0] == (block0[1] && is_final(cce_used, block_cce_0))));
+        assert (!block1[7] || (is_used(cce_used, block_cce_1) && block1[2] == parity_before(cce_used, block_cce_1)
+                && block1[0] == (block1[1] && is_final(cce_used, block_cce_1))
+                && block_cce_1 == (block0[1] ? head_next : block_cce_0)));
+        assert (!block2[7] || (is_used(cce_used, block_cce_2) && block2[2] == parity_before(cce_used, block_cce_2)
+                && block2[0] == (block2[1] && is_final(cce_used, block_cce_2))
+                && block_cce_2 == (block1[1] ? next_used(cce_used, block_cce_1) : block_cce_1)));
+
+        // window slots
+        assert ((slot_ready & filling) == 2'b00);
+        assert (!gather_last_1 || !cur_started);
+        assert (!(gather_last_1 && gather_last_2));
+        assert (!cur_valid || cur_started || read_left >= 4'd5);
+        assert (idle || (block0[7] && cur_valid));
+
+        // both streams at the first CCE between phases
+        if (state == S_IDLE || state == S_WAIT_B || state == S_END) begin
+          assert (!block0[7] || block_cce_0 == first_cce);
+          assert (!cur_valid || gather_cce == first_cce);
+        end
+      end
+
+      // gather at most two CCEs ahead of the head block
+      if (state == S_A || state == S_B) begin
+        assert (any_used);
+        if (gather_on)
+          assert ((gather_cce == block_cce_0 && !head_done && head_busy == cur_started && !other_busy && !other_done)
+                  || (!head_final && gather_cce == head_next && head_busy && head_done && other_busy == cur_started
+                      && !other_done)
+                  || (!head_final && !head_next_final && gather_cce == head_after && !cur_started && head_busy
+                      && head_done && other_busy && other_done));
+        else begin
+          assert (gather_cce == first_cce && !cur_started);
+          assert ((head_final && head_busy && head_done && !other_busy && !other_done)
+                  || (!head_final && head_next_final && head_busy && head_done && other_busy && other_done));
+          assert (!gather_last_2 || rd_en == 4'd0);
+          assert (gather_last_1 || gather_last_2 || (rd_en == 4'd0 && read_quiet >= 2'd1));
+        end
       end
     end
 `endif

@@ -81,6 +81,27 @@ connect -nounset -set cur_done dut.u_gather.cur_done
 connect -nounset -set go_a dut.u_scheduler.go_a
 connect -nounset -set window_1 dut.u_gather.window_1
 connect -nounset -set window_2 dut.u_gather.window_2
+connect -nounset -set coarse_enable dut.coarse_enable
+connect -nounset -set gather_go dut.u_gather.go
+connect -nounset -set stream_started dut.u_gather.stream_started
+connect -nounset -set take_cur dut.u_gather.take_cur
+connect -nounset -set s1_cce dut.u_gather.s1_cce
+connect -nounset -set s2_cce dut.u_gather.s2_cce
+connect -nounset -set s2_first dut.u_gather.s2_first
+connect -nounset -set s2_last dut.u_gather.s2_last
+connect -nounset -set s3_first dut.u_gather.s3_first
+connect -nounset -set s3_last dut.u_gather.s3_last
+connect -nounset -set s4_first dut.u_gather.s4_first
+connect -nounset -set s4_last dut.u_gather.s4_last
+connect -nounset -set s5_first dut.u_gather.s5_first
+connect -nounset -set s5_last dut.u_gather.s5_last
+connect -nounset -set cce_rest dut.u_scheduler.cce_rest
+connect -nounset -set cce_window dut.u_scheduler.cce_window
+connect -nounset -set next_first dut.u_scheduler.next_first
+connect -nounset -set after_first dut.u_scheduler.after_first
+connect -nounset -set block_pop dut.u_scheduler.pop
+connect -nounset -set emit dut.u_scheduler.emit
+connect -nounset -set reload dut.u_scheduler.reload
 opt_clean
 
 # free inputs in place of the ring domain, the lanes, the release unit and the table entries
