@@ -436,9 +436,9 @@ Not checked
 
 - The forty-seed sweeps for mutant 99 ran with the old stimulus and were not
   repeated.
-- Mutant 102 rests on the argument above and on the twelve runs. A proof would
-  need the ingress, buffer, gather and scheduler together with the decision
-  timing, and was not attempted.
+- On Rev C, mutant 102 rests on the argument above and on the twelve runs. It
+  is proved on the Rev D copy only (section Mutant survivors of Rev D), whose
+  ingress differs in the ready register.
 - The scheduler proof lets the configuration change in any cycle, which covers
   the design's behavior but is not limited to it.
 - The proof of mutant 109 takes the clock gate and the asynchronous assertion
@@ -533,24 +533,59 @@ We added lemmas in four groups:
 - when the block queue holds the last block of a phase, the gather is on the
   last CCE in the same window slot, or its reads have ended.
 
-The base case holds to depth 8, but the induction step still fails. Each of
-the five attempts in a scratch folder, 3 to 6 minutes each, failed on a start
-state that no run reaches, and each lemma group moved the failure without
-removing it. The run under make failed as the last of them, on the lemmas of
-the last block::
+The base case held to depth 8, but the induction step failed, in five
+attempts in a scratch folder and then under make, where the counterexample
+started in phase A with the block queue at the last block of the list while
+the gather read a CCE that was not the last. We ran that check once more on
+the Rev D copy and read its trace. In its first cycle the block stream has
+reached the final CCE of the list (CCE 33, ``next_first`` set) while stage 2 of
+the gather holds CCE 16, and both window slots are ready although only slot 1
+is busy. No lemma tied the CCE that the gather reads to the CCE of
+the head block, so the step could start from any pair of them.
 
-   complete  summary: engine_0 (smtbmc z3) returned pass for basecase
-   complete  summary: engine_0 (smtbmc z3) returned FAIL for induction
-   complete  DONE (UNKNOWN, rc=4)
+Neither stream keeps the CCE index past its first stages, so the model now
+takes it along in shadow registers: for stages 3 to 5 and the current CCE of
+the gather, and for ``next_mask``, ``cce_rest`` and the three queue entries of
+the block stream. Each loads under the design's own condition and only while
+the coarse gate is open, as the register that it follows. The window slot of a
+CCE is the parity of its place in the list. The new lemmas are:
 
-Its counterexample starts in phase A with the block queue at the last block
-of the list while the gather reads a CCE that is not the last. Closing it needs
-an invariant on the positions of the gather and the block queue in the CCE
-list and on the window slot of each, which we have not written. ``abc pdr`` on
-the goal without lemmas reached frame 33 in 26 minutes without an answer and
-was stopped. Mutant 102 is therefore not proved on Rev D. It rests on the
-argument in section Mutant 102 above and on the testbench runs, and
-``make revd-proof-102`` fails until the proof closes.
+- each valid stage of the gather holds the CCE after the next valid stage
+  downstream, and its first and last flags and the current window slot agree
+  with that index,
+- the queue entries, ``cce_rest`` and ``next_mask`` hold the CCEs of the list in
+  the same way, each block's window slot agrees with its CCE, and
+  ``last_list`` marks only the last block of the final CCE,
+- in phase A and phase B the gather reads the head block's CCE, the one after
+  it or the one after that, and the busy, filling and ready states of both
+  window slots follow from which of the three it is,
+- once the gather has read the final CCE of a phase it stands at the first
+  CCE, and its last read lies at least one cycle back unless a slot is still
+  being filled,
+- between phases both streams stand at the first CCE,
+- the startup of both streams in the cycles after a layout build, counted by
+  ``quiet``, the ingress during the build, every register of the checks just
+  after a core reset, at most two beats in the pin register and skid buffer,
+  a last beat taken in the cycle before still in the pin register, and no
+  scheduler state beyond ``S_END``.
+
+One definition of the model changed: the count of cycles without a buffer
+read (``read_quiet``) restarts full on a core reset, because the reset clears
+the ingress that a read could hold back. It is a register of the model and
+feeds only lemmas.
+
+With these lemmas every property holds in a cycle after all of them held in
+the cycle before, so the invariant is inductive at depth 1. z3 did not decide
+that step as one check, so ``make revd-proof-102`` checks it in eight parts
+(``complete_1`` to ``complete_8``, ``proof/step_parts.py``). Part k asserts
+the properties whose place in source order is k modulo 8 and takes every other
+property as an assumption on the cycle before, through a flop of its own. Each
+part therefore assumes the whole invariant in the first cycle and nothing but
+the model's assumptions in the second, so the eight steps together make exactly
+the one induction step, and each part checks its own properties in the base
+case as well. No lemma is assumed without being proved, and the model's
+assumptions are unchanged: functional mode, a reset in the first cycle and
+``rb12`` of at most 6. Every input, configuration field and reset stays free.
 
 Results
 ~~~~~~~
@@ -581,16 +616,21 @@ Results
    * - 92 ``m92_broken``: ``after_first`` loaded with 0 at the start
      - ``abc pdr``
      - fails as required at step 56, in 88 s
-   * - 102 ``complete``
+   * - 102 ``complete`` before the new lemmas
      - ``smtbmc`` with z3, depth 8
      - base case passes, induction fails, so the proof ends undecided (UNKNOWN) after 290 s
+   * - 102 ``complete_1`` to ``complete_8``: goal and invariants, the step in
+       eight parts
+     - ``smtbmc`` with z3, depth 1
+     - PASS, base case and induction in every part, in 22 to 833 s a part
+       (1,656 s in all)
    * - 102 ``complete_reach``: phase B starts after the two flags differed
        in its wait
      - ``abc bmc3``
-     - fails as required at step 85, in 256 s
+     - fails as required at step 85, in 60 s
    * - 102 ``complete_broken``: ``b_time`` set as the last beat is accepted
      - ``abc bmc3``
-     - fails as required at step 83, in 385 s
+     - fails as required at step 83, in 141 s
 
 Every trace is replayed with z3 (``aigsmt z3``), so no result rests on the
 installed Yices. ``make revd-proof`` ran its six checks one after another in
@@ -603,10 +643,20 @@ installed Yices. ``make revd-proof`` ran its six checks one after another in
    m92_reach   summary:   failed assertion ... auto_miter ... at  step 1
    m92_broken  summary:   failed assertion ... auto_miter ... at  step 56
 
-``make revd-proof-102`` stops at the failed ``complete``, so we ran
-``complete_reach`` and ``complete_broken`` by their own targets. The reach trace
-is a one-symbol occasion whose pass waits for phase B from its first written
-beat, while the shadow is already set and ``complete`` is not.
+``make -j3 revd-proof-102`` ran the ten checks of 102 in 1,036 s. Each of the
+eight parts ended as ``complete_6`` did, the longest at 833 s::
+
+   complete_6       summary: engine_0 (smtbmc z3) returned pass for basecase
+   complete_6       summary: engine_0 (smtbmc z3) returned pass for induction
+   complete_6       summary: successful proof by k-induction.
+   complete_reach   summary:   failed assertion ... at erased_flag.sv:280.7-280.78 step 85
+   complete_broken  summary:   failed assertion ... at erased_flag.sv:284.7-284.83 step 83
+
+The reach trace is a one-symbol occasion whose pass waits for phase B from its
+first written beat, while the shadow is already set and ``complete`` is not.
+The model files of 109 changed with the new probes, so we ran
+``make -j2 revd-proof`` again (382 s). Its six checks gave the verdicts above,
+``prove`` in 364 s, and ``m92_broken`` failed at step 58 instead of 56.
 
 What failed on the way:
 
@@ -615,16 +665,34 @@ What failed on the way:
   been built. The property engine finds the trace at step 56.
 - The five scratch attempts at the induction of 102 and the stopped
   ``abc pdr`` run, as described above.
+- With the shadow indices, a depth 8 run took 25 minutes to fail on a start
+  state in the unused scheduler state 6, which a lemma now excludes.
+- At depth 1 the step then failed on further states that no run reaches:
+  ``after_e`` away from the first CCE before the first load of
+  ``next_mask``, ``cce_rest`` away from the first CCE with the queue empty,
+  both gather last flags set, the cycle after a core reset with registers
+  that it clears, a first beat taken while its half was occupied, three beats
+  in flight, and a last beat already written in the cycle after it was taken.
+  Each became a lemma.
+- The whole step as one check ended without an answer and was stopped: z3
+  after 34 minutes, and a copy with every property merged into one assertion
+  after 30 minutes on z3 and 16 minutes on ``abc pdr``.
+- A bounded check of the lemmas from reset (``abc bmc3``) reached only step 27
+  in 8 minutes and was stopped, so the lemmas were not run on traces as long as
+  the reach check's beyond what the induction itself covers.
 - A first lemma on the phases used the scheduler state ``S_B`` before the model
   declared it, and Yosys took it as an implicit wire. We saw the warning,
   declared the state and ran again.
 
 Not checked on Rev D:
 
-- ``make revc-proof`` was not run again after its rules were generalized.
-  ``make -n revc-proof`` gives the commands of the recorded run with the model
-  in ``build/proof/revc``.
-- Mutant 102 is not proved.
+- ``make revc-proof`` was not run again after its rules were generalized, nor
+  after the model files gained the probes of 102. ``make -n revc-proof`` gives
+  the commands of the recorded run with the model in ``build/proof/revc``.
+- The sign-off command's mutant check still counts 102 as a survivor, because
+  its own proof of the mutant ends undecided. We did not run it again.
+- The eight parts of the step of 102 were not run as one check, which z3 did
+  not finish.
 - The scheduler miter starts both copies with every register at zero, so a
   register without reset that starts at another value is not covered.
 - The block proofs take the clock gate and the asynchronous assertion of the
