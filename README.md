@@ -171,12 +171,12 @@ Open:
   sign-off benches because their interface excludes that input.
 - Mutants 92, 102 and 109 survive the sign-off command's mutant check on the
   Rev D copy as on Rev C, because the command's own proofs of them end
-  undecided. Our own proofs settle all three (`runs/mutants.rst`):
-  109 on the patched block, where the absence of a beat in the load cycle is
-  now a proved lemma rather than an assumption, and 92 by a miter of the
-  scheduler (`make revd-proof`), and 102 by a k-induction on the patched
-  block whose step is checked in eight parts (`make revd-proof-102`). Each
-  has a reach check and a broken copy that must fail.
+  undecided. Our own proofs settle all three (`runs/mutants.rst`). In
+  `make revd-proof`, 109 is proved on the patched block, where the absence of
+  a beat in the load cycle is now a proved lemma rather than an assumption,
+  and 92 by a miter of the scheduler. `make revd-proof-102` proves 102 by a
+  k-induction on the patched block whose step is checked in eight parts.
+  Each proof has a reach check and a broken copy that must fail.
 - The load decision that Rev D's ready register reads is high during a core
   reset whenever a request is seen, without a load. No port shows it, because
   both the shadow's and the ready register's resets take priority.
