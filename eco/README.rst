@@ -347,7 +347,7 @@ the same expected output. The base reset case is still played by the
 min_reset and sweep runs. Results on the copy: model 58 checks passed, bench
 12 of 12, coverage 99.88% of lines and 99.55% of branches, mutants 30 of 30
 and 17 of 20 in control logic. The survivors are the base's two (92 and 102,
-shown equivalent in ``runs/mutants.rst``) and mutant 109, the write mask of
+argued equivalent in ``runs/mutants.rst`` and proved there on the Rev D copy) and mutant 109, the write mask of
 the flag store on the ingress line that now carries the enable. A probe case
 in which the next occasion's first beat waits with another flag passes on
 that mutant, because the pass takes its flag two cycles before the beat

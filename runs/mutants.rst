@@ -658,6 +658,22 @@ The model files of 109 changed with the new probes, so we ran
 ``make -j2 revd-proof`` again (382 s). Its six checks gave the verdicts above,
 ``prove`` in 364 s, and ``m92_broken`` failed at step 58 instead of 56.
 
+The parts were also run once on the broken copy of ``complete_broken``
+(``b_time`` set as the last beat is accepted), with the defines, the kept
+write grant and the split of ``complete_1`` to ``complete_8``, from a make
+file of our own outside the repository. Parts 2, 3 and 6 failed their
+induction step (z3, 5 minutes at four jobs), part 2 on the goal itself, so a
+false invariant does not pass through the split::
+
+   bad_2  summary:   failed assertion ... at erased_flag.sv:284.7-284.83
+   bad_2  DONE (UNKNOWN, rc=4)
+   bad_3  summary:   failed assertion ... at erased_flag.sv:305.7-307.63
+   bad_6  summary:   failed assertion ... at erased_flag.sv:293.7-293.66
+
+``make -j2 revc-proof`` ran again on the changed model files and passed in
+5 minutes 45 seconds: ``prove`` by k-induction in 240 s, ``reach`` failing
+as required at step 85 in 172 s and ``broken`` at step 85 in 140 s.
+
 What failed on the way:
 
 - ``m92_broken`` as a bounded check (``abc bmc3``, depth 40) gave no trace
@@ -686,9 +702,6 @@ What failed on the way:
 
 Not checked on Rev D:
 
-- ``make revc-proof`` was not run again after its rules were generalized, nor
-  after the model files gained the probes of 102. ``make -n revc-proof`` gives
-  the commands of the recorded run with the model in ``build/proof/revc``.
 - The sign-off command's mutant check still counts 102 as a survivor, because
   its own proof of the mutant ends undecided. We did not run it again.
 - The eight parts of the step of 102 were not run as one check, which z3 did
