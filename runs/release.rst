@@ -165,6 +165,12 @@ of this machine's builds. Release 1.2 is commit ``da0d81b``.
      - 6
      - 60 min
      - SIGNOFF PASS, 30 passed
+   * - Rev B
+     - ``--release``
+     - ``da0d81b``
+     - 6
+     - 53 min
+     - SIGNOFF PASS, 30 passed
    * - Rev C
      - ``--release``
      - ``b79c606``
@@ -190,7 +196,8 @@ base's RTL, testbench, cases, constraints, flow and sign-off files did not
 change, nor did Rev B's and Rev C's patches. The difference script and the
 procedures that Rev C's ECO stage now shares with Rev D's changed, and they
 rebuild Rev B's and Rev C's databases byte-identical (run record *Rev D
-metal-only ECO on Rev C*). The base had no release run on ``da0d81b``.
+metal-only ECO on Rev C*). The base had no release run on ``da0d81b``, since
+whole runs went one after another here and the session's time allowed three.
 
 Rev D
 ~~~~~
@@ -259,8 +266,38 @@ time. Excerpts::
 * ``make revc-own-checks`` in the same clone: the same seven checks as for
   Rev D passed (0 failed, 85 s).
 
+Rev B
+~~~~~
+
+``signoff run signoff/scmb_revb.toml -j 6 --release`` in the same clone of
+``da0d81b`` took 53 minutes, after Rev C's run. Excerpts::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 169 s
+    PASS  crossings    9 of 9 items passed, 265 s
+    PASS  equiv        6 of 6 items passed, 372 s
+    PASS  frozen       6 of 6 items passed, 422 s
+    PASS  rtl          7 of 7 items passed, 902 s
+    PASS  lvs          7 of 7 items passed, 1479 s
+    PASS  slack        39 of 39 items passed, 1784 s
+    PASS  ir           2 of 2 items passed, 1809 s
+    PASS  gatesim      24 of 24 items passed, 2125 s
+    PASS  drc          3 of 3 items passed, 2616 s
+    PASS  mutants      2 of 2 items passed, 2684 s
+    PASS  routing      6 of 6 items passed, 3140 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scmb_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+* Setup +14.13 ps at SS, hold +10.03 ps at FF, power 174.9 mW, 107,383
+  synthesized cells, within 2% of the rows of Rev B's recorded run on
+  ``2cf3413`` below.
+* ``make revb-own-checks`` in the same clone: scan shift, four-state reset,
+  layout targets, routed slack, clock leaves, macro places and equivalence
+  passed (0 failed, 76 s).
+
 Rev C on ``b79c606``
-^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/scmb_revc.toml -j 4 --release`` on a clean clone of
 ``b79c606`` took 90 minutes. Rev C's patch, ECO scripts and layout at that

@@ -37,9 +37,9 @@ on Rev B. The RTL of the base stays frozen at `c4f368f`.
 Release 1.2 adds Rev D, the revision for the chip: Rev C with the erratum of
 the enabling load mended, as a metal-only ECO on Rev C from one spare gate
 (`runs/eco-revd.rst`). With CTRL bit 1 at 0 it behaves as the base and with it
-1 as Rev B. Release 1.2 is commit `da0d81b`. Rev D's and Rev C's release
-runs (`--release`) on a clean clone of it gave SIGNOFF PASS with 30 checks
-passed each, lock and record among them. The figures below come from the
+1 as Rev B. Release 1.2 is commit `da0d81b`. The release runs
+(`--release`) of Rev D, Rev C and Rev B on a clean clone of it gave SIGNOFF
+PASS with 30 checks passed each, lock and record among them. The figures below come from the
 runs named with them, on commits whose RTL, constraints, flow and layouts are
 those of `da0d81b` (`runs/release.rst`).
 
@@ -52,8 +52,9 @@ those of `da0d81b` (`runs/release.rst`).
   checks passed, its figures within 2% of Rev B's recorded rows of release
   1.0. Its whole recorded run on the new base (`--record`, on a clean clone
   of `2cf3413`, 85 minutes) gave SIGNOFF PASS with 29 checks passed and wrote
-  its own rows of `runs/signoff.csv`. All seven of our own checks passed
-  (`runs/eco-revb.rst`, `runs/release.rst`).
+  its own rows of `runs/signoff.csv`, and its release run on a clean clone of
+  `da0d81b` (53 minutes) gave SIGNOFF PASS with 30. All seven of our own
+  checks passed in that clone (`runs/eco-revb.rst`, `runs/release.rst`).
 - Rev C (patch and ECO of `7a8c653`): **signed off**. Its whole recorded run
   (on `44ae085`) and its release runs (`--release`, on clean clones of
   `b79c606` and of `da0d81b`, 90 and 60 minutes) gave SIGNOFF PASS, among
@@ -96,9 +97,8 @@ its own recorded run, which every later run must meet within 2%.
 | No beat kept in the cycle after an enabling load (interface, section Rev D) | erratum (`make revd-erratum-base` fails) | erratum | erratum (`make revd-erratum-revc` fails) | mended, bench run `erasure_commit` with `enabling_load` | bench | met in Rev D only |
 
 Figures come from the whole sign-off run of each revision (base: the recorded
-run of `f79fdcc`, which its release run repeated; Rev B: the recorded run on
-`2cf3413`; Rev C and Rev D: the release runs on `da0d81b`, which repeated
-their recorded runs), unless the item names one of our
+run of `f79fdcc`, which its release run repeated; Rev B, Rev C and Rev D:
+the release runs on `da0d81b`, which repeated their recorded runs), unless the item names one of our
 own checks, whose figures come from the same layouts. Power on the workload:
 174.9 mW in every revision (estimates: the macros' power is typical only). The plan's first estimate was 82,000 cells;
 the specification's section Planned size gives the measured size and its
@@ -164,7 +164,7 @@ Open:
 
 - The base had no release run on `da0d81b`. It is released by its run of
   release 1.1 on `44ae085`, and its RTL, testbench, constraints, flow and
-  sign-off files did not change since. Whole runs took 60 to 90 minutes here
+  sign-off files did not change since. Whole runs took 53 to 90 minutes here
   at 4 to 8 jobs, and two did not fit in memory side by side (a second run was
   stopped when 2 GB were left), so the runs went one after another.
 - The erratum of the enabling load stays in the base, Rev B and Rev C, whose
