@@ -156,8 +156,8 @@ Closed:
   Flow slack +10.98 ps setup and +9.92 ps hold.
 - CI (`.ci/run`, `make ci`) runs the sign-off function checks, the base flow
   through detailed routing and GDS with its checks and equivalence, and the
-  Rev B, Rev C and Rev D testbenches (33 minutes on this machine at
-  `41c9fe0`). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
+  Rev B, Rev C and Rev D testbenches (22 minutes on this machine at
+  `7c5f42f`, with an empty HOME, on a clean clone). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
   (about 20 minutes after the base), not in CI.
 
 Open:
