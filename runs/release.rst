@@ -171,6 +171,12 @@ of this machine's builds. Release 1.2 is commit ``da0d81b``.
      - 6
      - 53 min
      - SIGNOFF PASS, 30 passed
+   * - Base
+     - ``--release``
+     - ``da0d81b``
+     - 4
+     - 64 min
+     - SIGNOFF PASS, 29 passed
    * - Rev C
      - ``--release``
      - ``b79c606``
@@ -190,14 +196,13 @@ of this machine's builds. Release 1.2 is commit ``da0d81b``.
      - 82 min
      - SIGNOFF PASS, 29 passed
 
-The base is released as it was in release 1.1, by its release run on
-``44ae085`` above. Between release 1.1 (``4a983de``) and ``da0d81b`` the
-base's RTL, testbench, cases, constraints, flow and sign-off files did not
-change, nor did Rev B's and Rev C's patches. The difference script and the
-procedures that Rev C's ECO stage now shares with Rev D's changed, and they
-rebuild Rev B's and Rev C's databases byte-identical (run record *Rev D
-metal-only ECO on Rev C*). The base had no release run on ``da0d81b``, since
-whole runs went one after another here and the session's time allowed three.
+Between release 1.1 (``4a983de``) and ``da0d81b`` the base's RTL, testbench,
+cases, constraints, flow and sign-off files did not change, nor did Rev B's
+and Rev C's patches. The difference script and the procedures that Rev C's
+ECO stage now shares with Rev D's changed, and they rebuild Rev B's and
+Rev C's databases byte-identical (run record *Rev D metal-only ECO on Rev C*).
+Two whole runs did not fit in memory side by side, so the four release runs
+went one after another, the base's beside the CI pre-check.
 
 Rev D
 ~~~~~
@@ -295,6 +300,35 @@ Rev B
 * ``make revb-own-checks`` in the same clone: scan shift, four-state reset,
   layout targets, routed slack, clock leaves, macro places and equivalence
   passed (0 failed, 76 s).
+
+Base
+~~~~
+
+``signoff run signoff/scmb.toml -j 4 --release`` in the same clone of
+``da0d81b`` took 64 minutes, after Rev B's run. Excerpts::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 158 s
+    PASS  coverage     3 of 3 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 407 s
+    PASS  rtl          7 of 7 items passed, 1048 s
+    PASS  lvs          7 of 7 items passed, 1215 s
+    PASS  slack        39 of 39 items passed, 1565 s
+    PASS  gatesim      24 of 24 items passed, 2220 s
+    PASS  ir           2 of 2 items passed, 3125 s
+    PASS  routing      6 of 6 items passed, 3716 s
+    PASS  drc          3 of 3 items passed, 3839 s
+    PASS  mutants      2 of 2 items passed, 3839 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* Setup +14.35 ps at SS, hold +10.19 ps at FF, power 174.9 mW, 107,226
+  synthesized cells, within 2% of the base's rows recorded by the run of
+  ``f79fdcc``.
+* ``make own-checks`` in the same clone: layout targets, floorplan, routed
+  slack, layout review, scan shift, four-state reset and both equivalence
+  proofs passed (0 unlisted failures, 77 s).
 
 Rev C on ``b79c606``
 ~~~~~~~~~~~~~~~~~~~~

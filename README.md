@@ -38,15 +38,16 @@ Release 1.2 adds Rev D, the revision for the chip: Rev C with the erratum of
 the enabling load mended, as a metal-only ECO on Rev C from one spare gate
 (`runs/eco-revd.rst`). With CTRL bit 1 at 0 it behaves as the base and with it
 1 as Rev B. Release 1.2 is commit `da0d81b`. The release runs
-(`--release`) of Rev D, Rev C and Rev B on a clean clone of it gave SIGNOFF
-PASS with 30 checks passed each, lock and record among them. The figures below come from the
-runs named with them, on commits whose RTL, constraints, flow and layouts are
-those of `da0d81b` (`runs/release.rst`).
+(`--release`) of all four revisions on a clean clone of it gave SIGNOFF PASS,
+lock and record among the checks (30 passed for Rev D, Rev C and Rev B, 29
+for the base, which has no frozen check). The figures below come from the
+runs named with them (`runs/release.rst`).
 
-- Base with the pool (flow of `f79fdcc`): **signed off** in release 1.1. Its
-  whole recorded run and its release run (`--release`, on a clean clone of
-  `44ae085`) gave SIGNOFF PASS with 29 checks passed. All eight of our own
-  checks passed (`runs/release.rst`).
+- Base with the pool (flow of `f79fdcc`): **signed off**. Its whole recorded
+  run and its release runs (`--release`, on clean clones of `44ae085` for
+  release 1.1 and of `da0d81b`, 64 minutes) gave SIGNOFF PASS with 29 checks
+  passed. All eight of our own checks passed in both clones
+  (`runs/release.rst`).
 - Rev B on the new base (ECO scripts of `7a8c653`): **signed off** in release
   1.1 by its release run (`--release`, on a clean clone of `8070083`), 30
   checks passed, its figures within 2% of Rev B's recorded rows of release
@@ -96,10 +97,9 @@ its own recorded run, which every later run must meet within 2%.
 | Planned size about 107,000 synthesized cells (specification, section Planned size) | 107,226 synthesized, 129,961 placed (1,313 spares) | 107,383 synthesized, 130,055 placed | 107,813 synthesized, 130,055 placed | 107,480 synthesized, 130,055 placed | size | met |
 | No beat kept in the cycle after an enabling load (interface, section Rev D) | erratum (`make revd-erratum-base` fails) | erratum | erratum (`make revd-erratum-revc` fails) | mended, bench run `erasure_commit` with `enabling_load` | bench | met in Rev D only |
 
-Figures come from the whole sign-off run of each revision (base: the recorded
-run of `f79fdcc`, which its release run repeated; Rev B, Rev C and Rev D:
-the release runs on `da0d81b`, which repeated their recorded runs), unless the item names one of our
-own checks, whose figures come from the same layouts. Power on the workload:
+Figures come from the release run of each revision on `da0d81b`, which
+repeated the revision's recorded run within 2%, unless the item names one of
+our own checks, whose figures come from the same layouts. Power on the workload:
 174.9 mW in every revision (estimates: the macros' power is typical only). The plan's first estimate was 82,000 cells;
 the specification's section Planned size gives the measured size and its
 causes (pipelining, scan, repair).
@@ -162,11 +162,6 @@ Closed:
 
 Open:
 
-- The base had no release run on `da0d81b`. It is released by its run of
-  release 1.1 on `44ae085`, and its RTL, testbench, constraints, flow and
-  sign-off files did not change since. Whole runs took 53 to 90 minutes here
-  at 4 to 8 jobs, and two did not fit in memory side by side (a second run was
-  stopped when 2 GB were left), so the runs went one after another.
 - The erratum of the enabling load stays in the base, Rev B and Rev C, whose
   layouts are released as they were. With them the equalizer holds
   `eq_valid` low from the commit request until COMMIT reads 0 (interface,
