@@ -382,6 +382,16 @@ module erased_flag (
     is_final = (used & ~((36'd2 << e) - 36'd1)) == 36'd0;
   endfunction
 
+  // A gather stage holds the CCE after the one downstream of it, with its first and last flags
+  function stage_in_order(input [35:0] used, input [5:0] e, input [5:0] downstream, input first, input last);
+    stage_in_order = e == next_used(used, downstream) && first == (e == first_used(used)) && last == is_final(used, e);
+  endfunction
+
+  // A queued block holds a used CCE, its window slot and its end-of-list flag
+  function block_in_order(input [35:0] used, input [7:0] block, input [5:0] e);
+    block_in_order = is_used(used, e) && block[2] == parity_before(used, e) && block[0] == (block[1] && is_final(used, e));
+  endfunction
+
   // CCE INDICES OF BOTH STREAMS
   // Neither stream stores the CCE index past its first stages, so shadow registers take it along, with the
   // design's own load conditions. They load only while the coarse gate is open, as the registers they follow.
@@ -509,14 +519,10 @@ module erased_flag (
         assert (stream_started || !(s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || cur_valid));
         assert (!cur_valid || (is_used(cce_used, gather_cce) && cur_last == is_final(cce_used, gather_cce)
                 && cur_window == parity_before(cce_used, gather_cce)));
-        assert (!s5_valid || (gather_cce_5 == next_used(cce_used, carry_5) && s5_first == (gather_cce_5 == first_cce)
-                && s5_last == is_final(cce_used, gather_cce_5)));
-        assert (!s4_valid || (gather_cce_4 == next_used(cce_used, carry_4) && s4_first == (gather_cce_4 == first_cce)
-                && s4_last == is_final(cce_used, gather_cce_4)));
-        assert (!s3_valid || (gather_cce_3 == next_used(cce_used, carry_3) && s3_first == (gather_cce_3 == first_cce)
-                && s3_last == is_final(cce_used, gather_cce_3)));
-        assert (!s2_valid || (s2_cce == next_used(cce_used, carry_2) && s2_first == (s2_cce == first_cce)
-                && s2_last == is_final(cce_used, s2_cce)));
+        assert (!s5_valid || stage_in_order(cce_used, gather_cce_5, carry_5, s5_first, s5_last));
+        assert (!s4_valid || stage_in_order(cce_used, gather_cce_4, carry_4, s4_first, s4_last));
+        assert (!s3_valid || stage_in_order(cce_used, gather_cce_3, carry_3, s3_first, s3_last));
+        assert (!s2_valid || stage_in_order(cce_used, s2_cce, carry_2, s2_first, s2_last));
         assert (!s1_valid || s1_cce == next_used(cce_used, carry_1));
         assert (s1_valid || !stream_started || (s2_valid && s1_cce == s2_cce));
 
@@ -531,13 +537,10 @@ module erased_flag (
         assert (block0[7] || cce_rest == 16'd0 || rest_cce == first_cce);
         assert (!block0[7] || (cce_rest != 16'd0
                 && rest_cce == (newest_last ? next_used(cce_used, newest_cce) : newest_cce)));
-        assert (!block0[7] || (is_used(cce_used, block_cce_0) && block0[2] == parity_before(cce_used, block_cce_0)
-                && block0[0] == (block0[1] && is_final(cce_used, block_cce_0))));
-        assert (!block1[7] || (is_used(cce_used, block_cce_1) && block1[2] == parity_before(cce_used, block_cce_1)
-                && block1[0] == (block1[1] && is_final(cce_used, block_cce_1))
+        assert (!block0[7] || block_in_order(cce_used, block0, block_cce_0));
+        assert (!block1[7] || (block_in_order(cce_used, block1, block_cce_1)
                 && block_cce_1 == (block0[1] ? head_next : block_cce_0)));
-        assert (!block2[7] || (is_used(cce_used, block_cce_2) && block2[2] == parity_before(cce_used, block_cce_2)
-                && block2[0] == (block2[1] && is_final(cce_used, block_cce_2))
+        assert (!block2[7] || (block_in_order(cce_used, block2, block_cce_2)
                 && block_cce_2 == (block1[1] ? next_used(cce_used, block_cce_1) : block_cce_1)));
 
         // window slots

@@ -674,6 +674,14 @@ false invariant does not pass through the split::
 5 minutes 45 seconds: ``prove`` by k-induction in 240 s, ``reach`` failing
 as required at step 85 in 172 s and ``broken`` at step 85 in 140 s.
 
+The order lemmas of the gather stages and the queued blocks were then written
+through two functions of the model (``stage_in_order``, ``block_in_order``),
+with the same 192 assertions in the same order, so each part keeps the same
+properties. ``make -j4 revd-proof-102`` passed again in 24 minutes 12
+seconds, the longest part now ``complete_6`` at 1,373 s, and
+``make -j3 revd-proof revc-proof`` passed in 7 minutes 10 seconds with the
+verdicts above.
+
 What failed on the way:
 
 - ``m92_broken`` as a bounded check (``abc bmc3``, depth 40) gave no trace
