@@ -232,6 +232,35 @@ sim:
 	done < build/sim/runs.txt; \
 	echo "$$((run - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# COMBINE COUNTS AT ANOTHER LANE COUNT
+# The reference search space at LANE_COUNT lanes (8 by default) at three input timings, on a copy of the package
+# and of the bench. The copy of the bench does not stop after 20 errors: back to back the RTL cuts releases,
+# which the expected stream does not model, so only the combine counts of that run are read.
+LANE_COUNT ?= 8
+LANE_COMBINE_DIR = build/lane_combine_$(LANE_COUNT)
+LANE_COMBINE_OCCASIONS = paced:4 last_symbol:4 back_to_back:20
+
+.PHONY: lane-combine
+lane-combine:
+	@rm -rf $(LANE_COMBINE_DIR) && mkdir -p $(LANE_COMBINE_DIR)
+	@sed 's/\(parameter int LANES = \)[0-9]*/\1$(LANE_COUNT)/' rtl/scmb_pkg.sv > $(LANE_COMBINE_DIR)/scmb_pkg.sv
+	@sed 's/if (errors >= 20)/if (errors >= 1000000)/' tb/scmb_tb.sv > $(LANE_COMBINE_DIR)/scmb_tb.sv
+	@cmp -s tb/scmb_tb.sv $(LANE_COMBINE_DIR)/scmb_tb.sv && { echo "the bench's error limit was not found"; exit 1; } || true
+	@{ echo $(CURDIR)/$(LANE_COMBINE_DIR)/scmb_pkg.sv; \
+	  for file in $(filter-out rtl/scmb_pkg.sv,$(RTL_FILES)) tb/models/fakeram_256x64.v tb/models/asap7_cells.v; do \
+	    echo $(CURDIR)/$$file; done; \
+	  echo $(CURDIR)/$(LANE_COMBINE_DIR)/scmb_tb.sv; } > $(LANE_COMBINE_DIR)/files.f
+	@for run in $(LANE_COMBINE_OCCASIONS); do \
+	  timing=$${run%%:*}; occasions=$${run##*:}; \
+	  $(PYTHON) scripts/lane_combine_case.py --lanes $(LANE_COUNT) --occasions $$occasions --timing $$timing \
+	    --out $(LANE_COMBINE_DIR) || exit 1; \
+	  (cd $(LANE_COMBINE_DIR) && $(SIMULATE) -f files.f +case=$$timing +test=play +period_ns=$(CLOCK_PERIOD_NS) \
+	    > $$timing.log 2>&1); \
+	  counts=$$(sed -n 's/^NOTE cycle [0-9]*: combine cycles \([0-9]*\),.*/\1/p' $(LANE_COMBINE_DIR)/$$timing.log | tr '\n' ' '); \
+	  [ -n "$$counts" ] || { echo "$$timing: no combine count in $(LANE_COMBINE_DIR)/$$timing.log"; exit 1; }; \
+	  echo "$$timing: combine cycles $$counts($$(grep -m1 "^BENCH" $(LANE_COMBINE_DIR)/$$timing.log))"; \
+	done
+
 # CONTINUOUS INTEGRATION
 # Function checks, the flow through GDS with its own checks, legal macros and connected supplies on the final
 # database, the constraints on the placed design, routed slack and the equivalence of the final netlist.
