@@ -744,7 +744,8 @@ directions of it.
      - Note
    * - equalizer (``eq_*``)
      - 305 ps
-     - every input is registered at its pin
+     - ``eq_data`` is registered at its pin, ``eq_valid`` feeds the
+       acceptance logic
    * - decoder (``dec_*``)
      - 271 ps
      - ``dec_ready`` drives the output skid buffer's enables through logic
@@ -754,7 +755,8 @@ directions of it.
      - see Through-bus
    * - ring (``ring_in_*``, ``ring_out_*``)
      - 8 ns
-     - point to point to the previous and the next node
+     - point to point to the previous and the next node; ``ring_in_*`` feed
+       the node's logic, which forwards a byte one ``ring_clk`` cycle later
    * - resets
      - one ``clk`` period
      - to the synchronizers only

@@ -7,8 +7,11 @@ streams combined candidates to the decoders on the east, is configured over an
 through-bus from north to south. Everything but the ring is synchronous to
 ``clk``. Every data port is registered next to its pin with no logic between
 the pin and the flop. The exceptions are ``dec_ready``, which pops the output
-skid buffer directly, and the outputs that a reset forces low at once
-(``eq_ready``, ``dec_valid``, ``dec_pass_done`` and ``ring_out_valid``).
+skid buffer directly, ``eq_valid``, which feeds the acceptance logic,
+``ring_in_valid`` and ``ring_in_data``, which feed the ring node's logic so
+that a byte is forwarded one ``ring_clk`` cycle later, and the outputs that a
+reset forces low at once (``eq_ready``, ``dec_valid``, ``dec_pass_done`` and
+``ring_out_valid``).
 
 
 Ports
@@ -429,7 +432,9 @@ forwarded, nothing is written, and the next valid byte starts a new frame.
        the register's value (0 for an unmapped address) in place of B3.
 
 While the ring reset is asserted ``ring_out_valid`` is 0 and incoming bytes are
-ignored. The first valid byte after the reset starts a frame.
+ignored. Bytes sampled at the first two ``ring_clk`` edges after ``ring_rst_n``
+rises are ignored (none with ``test_mode`` high). The first valid byte after
+them starts a frame.
 
 
 Registers
@@ -598,8 +603,9 @@ Resets at the ports
      - Core reset alone
      - Ring reset alone
    * - ``eq_ready``
-     - low from the assertion (gated by the synchronizer output), and for at
-       least three ``clk`` edges after ``rst_n`` rises
+     - low from the assertion (gated by the synchronizer output), and for
+       three ``clk`` edges after ``rst_n`` rises (one with ``test_mode``
+       high)
      - unaffected
    * - ``dec_valid``, ``dec_pass_done``
      - low from the assertion, and the beats in flight are lost
@@ -652,7 +658,8 @@ block does not check them, and outside them its outputs are undefined.
    * - shift
      - ``n_shift`` < ``N_CCE``
    * - candidates
-     - AL code 0 to 4, first CCE + AL <= ``N_CCE`` for every enabled candidate
+     - For every enabled candidate, AL code 0 to 4 and first CCE + AL <=
+       ``N_CCE``. The fields of a disabled candidate are free.
    * - sum of enabled ALs (``K``)
      - at most 72 at 16 lanes, 73 at 8 lanes, 91 at 20 lanes
    * - repetition
@@ -686,14 +693,18 @@ Conflicts and ordering
        later cycle, and ``eq_ready`` follows the skid buffer's room. No beat is
        lost or repeated.
    * - A release read and a pass on one lane macro
-     - The release issues no read while a pass is active (from the pass start
-       to its decision cycle) and resumes after the decision. A pass is never
+     - The release issues no read from a pass start to the cycle before its
+       decision, and reads again from the decision cycle. A pass is never
        delayed by a release.
    * - A commit during traffic
      - No new start opens while the commit is pending. Live entries keep
        combining and releasing. Once no hypothesis is live, the ingress holds
        the first beat of the next occasion (``eq_ready`` low). The load is
        taken when the block is idle as defined under Commit and snapshot.
+       A commit that keeps the block enabled keeps ``dur`` and ``rb12``. To
+       change them, commit CTRL enable 0 first, and the new configuration
+       once COMMIT reads 0, as an enabling commit (see Configuration limits,
+       enable).
    * - The first beat of occasion ``o`` + 2 while pass ``o`` is running
      - The ingress holds it until pass ``o`` has taken its decisions, because
        the buffer holds two occasions.

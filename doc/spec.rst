@@ -258,10 +258,11 @@ All gates are ``scmb_clock_gate`` (ICG cells) with the test enable on
   release. It is open while a pass is pending or active, while a release is
   open, and for the cycles that carry a decision to the pins. Otherwise the
   back end stops for the rest of the slot.
-* One gate a lane sits below it and opens for the lane's pass rows and release
-  reads.
-* Per-entry enables in the hypothesis table are left to synthesis, which turns
-  them into gates.
+* One gate a lane, beside the coarse gate on the free-running clock, opens
+  while a pass is active, while a release is open, and while the lane's own
+  pipeline drains.
+* Synthesis adds no clock gate, so the hypothesis table's per-entry enables
+  are enable logic, and the block has 1 + ``LANES`` gates (17 at 16 lanes).
 * The ingress, buffer control, configuration crossing, through-bus and
   synchronizers run on the free-running clock.
 
@@ -418,7 +419,9 @@ Release
 The release reads the bank that ``sel`` names after the decision's toggle,
 captured at the decision, because the final sums of a pass are in the bank it
 wrote. It issues reads only while no pass is active, so it never takes a macro
-cycle from a pass and never meets a bank that the lanes are writing. Each cycle
+cycle from a pass and never meets a bank that the lanes are writing. It also
+reads in the decision cycle and the next, before the next pass can start, so a
+pass that follows at once does not delay the first beat. Each cycle
 it reads up to four of the candidate's next words in stream order, at most one
 a lane, stopping at the first lane that repeats, while its packing buffer has
 room. There is no first-beat prefetch. The released sums stay in their bank
@@ -436,8 +439,10 @@ Reference search space
 The reference CORESET has 3 symbols by 48 PRBs (``dur`` 3, ``rb12`` 4), bundles
 of six REGs and interleaver size 2, so it has 24 CCEs and 324 beats an
 occasion. Each repetition start has 16 candidates at aggregation levels 1, 2, 4,
-8 and 16 (2, 6, 5, 2 and 1 candidates), placed by the hash in the reference
-model. That gives ``K`` = 66 blocks a start. With four starts the pass combines
+8 and 16 (2, 6, 5, 2 and 1 candidates). Their first CCEs are 17 and 5 at AL1
+(candidates 0 and 1), 6, 10, 14, 18, 22 and 2 at AL2 (2 to 7), 16, 20, 0, 4
+and 8 at AL4 (8 to 12), 16 and 0 at AL8 (13 and 14), and 0 at AL16 (15).
+That gives ``K`` = 66 blocks a start. With four starts the pass combines
 264 blocks, or 28,512 values, stored in 3,696 lane words a bank.
 
 Storage
@@ -845,10 +850,15 @@ Lane count
 
 * 16 lanes use two macros a lane, 32 in the store and 36 in all.
 * 8 lanes use four macros a lane (each bank two macros deep, 512 rows). The
-  reference then has 198 phase B rows and 264 phase A rows. The model gives
-  228 combine cycles at the equalizer's rate, and up to 390 with the last
-  symbol back to back, because phase A then runs far past the last beat. The
-  model's self-test lists this as a miss, so 8 lanes do not meet the goal.
+  reference then has 198 phase B rows and 264 phase A rows. The RTL gives
+  228 combine cycles at the equalizer's rate, 366 for one occasion after an
+  idle block with the last symbol back to back, because phase A then runs far
+  past the last beat, and 522 with occasions back to back, because a pass
+  starts its phase A only once the previous pass has decided and the 462 rows
+  of both phases outlast the 324 beats of an occasion (runs/, *Lane count
+  from the first synthesis*, section Combine counts at 8 lanes).
+  The model's self-test lists 8 lanes back to back as a miss, so 8 lanes do
+  not meet the goal.
 * 20 lanes use two macros a lane, 40 in the store and 44 in all. The gain is
   in storage (``K`` up to 91), since the reference gives 171 combine cycles at
   the equalizer's rate against 169 at 16 lanes.

@@ -42,3 +42,39 @@ What was not checked
   267 ps (20). At all three counts the slowest register path runs from the
   configuration shadow to the pruned counter of the hypothesis table, as
   described in ``first-placement.rst``.
+
+Combine counts at 8 lanes
+-------------------------
+
+``make lane-combine`` (``LANE_COUNT=8``, run at commit ``6eef86b``) plays the
+reference search space, one configuration, on a copy of the package with 8
+lanes and a copy of the bench. The case is written by
+``scripts/lane_combine_case.py`` with the reference model's candidate
+placement. Each figure is the bench's combine count (last input beat to
+``dec_pass_done``) of one pass.
+
+=============  =========  =================================================
+Input timing   Occasions  Combine cycles, pass by pass
+=============  =========  =================================================
+paced          4          228, 228, 228, 228 (bench passes, exact counts)
+last symbol    4          366, 366, 366, 366
+back to back   20         366, 396, 428, 460, 498, then 522 for the other 15
+=============  =========  =================================================
+
+- Paced: each occasion pauses before its last beat, as at the equalizer's
+  symbol rate, and the counts equal the model's.
+- Last symbol: the last symbol comes back to back and 1,500 idle cycles
+  follow each occasion, so every pass starts from an idle block. Phase A
+  (264 rows) runs far past the last beat.
+- Back to back: every beat at one a cycle with no gap between occasions. A
+  pass starts its phase A only once the previous pass has decided, and phase
+  A and phase B (198 rows) together take longer than the 324 beats of an
+  occasion, so the passes run back to back, the ingress holds the input, and
+  the count settles at 522.
+- The two runs over 230 fail the bench on the combine limit, as they must.
+  Back to back, the stream check also fails wherever the RTL cuts a release,
+  because the expected stream of this case does not model cuts, so the copy
+  of the bench does not stop after 20 errors and only its combine counts are
+  read.
+- The same target at 16 lanes (``LANE_COUNT=16``) gave 169 for every pass at
+  all three timings.

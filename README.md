@@ -199,8 +199,10 @@ Open:
 - Back-to-back combine counts are held to the limit of 230 but not compared
   exactly with the model, which leaves the ingress holds out and gives an upper
   bound (205 at 16 lanes, against 169 measured).
-- 8 lanes would miss the combine goal with the last symbol back to back
-  (model estimate 390, RTL 366 in a review's run); the design stays at 16.
+- 8 lanes would miss the combine goal. The RTL at 8 lanes gives 228 combine
+  cycles at the equalizer's rate, 366 for one occasion after an idle block
+  with the last symbol back to back, and 522 with occasions back to back
+  (`make lane-combine`, `runs/lane-count.rst`); the design stays at 16.
 - The sign-off RTL check leaves compare points to random cycles; our own
   proof covers them.
 - The clock spread at SS of release 1.0 (89.9 ps at `bc41900`) came from two
