@@ -1,7 +1,7 @@
 # Battambang-SCMB, flat, ASAP7. Base and Rev B configurations both include this file.
 kind = "block"
 kit = "asap7"
-cells = 164000                 # ceiling: twice the planned 82,000 cells at 16 lanes
+cells = 82000                  # planned size at 16 lanes
 
 [limits]
 ir_drop_pct = 2                # static drop per rail
