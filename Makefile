@@ -232,6 +232,17 @@ sim:
 	done < build/sim/runs.txt; \
 	echo "$$((run - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# SCAN ENABLE IN MODE SHIFT
+# The shift-mode paths from scan_en on the final layout of RUN (the base, or scmb_revb and so on), setup at SS
+# and hold at FF, each against both budget clocks and to both clocks' registers and the clock gates.
+.PHONY: scan-enable
+scan-enable:
+	@rm -f $(OUT)/scan_enable.ss.rpt $(OUT)/scan_enable.ff.rpt
+	@for corner in SS FF; do \
+	  SCAN_ENABLE_CORNER=$$corner $(LAYOUT) -log $(OUT)/scan_enable.$$corner.log flow/scan_enable.tcl > /dev/null \
+	    || { grep -h "^FAIL" $(OUT)/scan_enable.$$corner.log; tail -n 2 $(OUT)/scan_enable.$$corner.log; exit 1; }; \
+	done; for corner in ss ff; do sed -n '/^$$/q;p' $(OUT)/scan_enable.$$corner.rpt; done
+
 # COMBINE COUNTS AT ANOTHER LANE COUNT
 # The reference search space at LANE_COUNT lanes (8 by default) at three input timings, on a copy of the package
 # and of the bench. The copy of the bench does not stop after 20 errors: back to back the RTL cuts releases,

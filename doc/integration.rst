@@ -276,12 +276,14 @@ Clocks
 * ``clk`` is the 1474.56 MHz core clock (678.168 ps), 48 times the 30.72 MHz
   sample clock.
 * ``ring_clk`` is the 61.44 MHz ring clock, asynchronous to ``clk``.
-* In mode ``shift`` both clocks run at 100 MHz.
+* In mode ``shift`` both clocks run at 100 MHz, in phase from the tester's
+  one time base, and the paths between them are timed as synchronous.
 
 The block generates no clock. Its only clock logic is its own clock gates,
-whose test enable is ``scan_en``. The crossings between the two clocks are
-inside the block and are constrained there, so the chip treats ``clk`` and
-``ring_clk`` as asynchronous and needs no other constraint between them.
+whose test enable is ``scan_en``. In mode ``func`` the crossings between the
+two clocks are inside the block and are constrained there, so the chip treats
+``clk`` and ``ring_clk`` as asynchronous and needs no other constraint between
+them.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The chip's tree must therefore reach the block's clock
@@ -1737,7 +1739,8 @@ any of the following does not hold.
   its value at SS. All arcs are read at 20 ps of slew and 5 fF of load. A fast
   model written with slow delays gives a ratio of 1 and a difference of 0.
 * Each SDC creates ``clk`` and ``ring_clk``, gives no clock port a driving
-  cell, and holds ``scan_en`` at 0 (``func``) or 1 (``shift``).
+  cell. The ``func`` SDC holds ``scan_en`` at 0, and the ``shift`` SDC times
+  it as an input against ``clk`` and ``ring_clk``.
 * Both SPEF files are of design ``scmb`` and hold nets.
 
 We saw the check fail on three bad copies of the base views of commit

@@ -181,10 +181,11 @@ against ``clk`` unless stated. In mode ``shift`` every port has 2 ns.
    * - ``scan_en``
      - in
      - 1
-     -
+     - ``clk``, ``ring_clk``
      - west
-     - 339
-     - scan shift enable, test enable of the clock gates
+     - 2 ns in ``shift``
+     - scan shift enable, test enable of the clock gates; held low in
+       ``func``
    * - ``test_mode``
      - in
      - 1

@@ -104,9 +104,9 @@ Clocks
      - 16.276 ns
      - ring node, configuration registers, status copies
    * - both, mode ``shift``
-     - 100 MHz
+     - 100 MHz, in phase
      - 10 ns
-     - scan shift
+     - scan shift and capture
 
 Setup uncertainty is 20 ps and hold uncertainty 8 ps in both modes. Timing is
 signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
@@ -236,9 +236,9 @@ Modes and scan
      - 0
      - ``clk`` 1474.56 MHz, ``ring_clk`` 61.44 MHz
    * - ``shift``
+     - 1 to shift, 0 to capture, timed against both clocks
      - 1
-     - 1
-     - both at 100 MHz
+     - both at 100 MHz, in phase
 
 The design is full scan with eight chains. Chains 0 to 6 hold the core domain
 and chain 7 the ring domain, so no chain mixes clocks. The RTL ties

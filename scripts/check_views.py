@@ -11,7 +11,9 @@ import liberty_model
 VIEWS = ["scmb.gds", "scmb.lef", "scmb.v", "scmb_func.sdc", "scmb_shift.sdc",
          "scmb_ss.lib", "scmb_ff.lib", "scmb_ss.spef", "scmb_ff.spef"]
 CORNER_VOLTAGE = {"ss": 0.63, "ff": 0.77}
-SCAN_ENABLE = {"func": "0", "shift": "1"}
+# scan_en is held low in mode func, and in mode shift it is an input timed against both clocks.
+SCAN_ENABLE = {"func": "0", "shift": None}
+SCAN_ENABLE_CLOCKS = ["clk", "ring_clk"]
 
 # A fast model written with slow delays gives a ratio of 1 and a hold difference of 0.
 FAST_RATIO_MAX = 0.8
@@ -188,9 +190,20 @@ def main():
         for clock in clocks:
             if re.search(r"^set_driving_cell .*\[get_ports \{" + re.escape(clock) + r"\}\]", text, re.M):
                 fail(f"scmb_{mode}.sdc gives the clock port {clock} a driving cell")
-        if not re.search(r"^set_case_analysis " + enable + r" \[get_ports \{scan_en\}\]", text, re.M):
-            fail(f"scmb_{mode}.sdc does not hold scan_en at {enable}")
-        print(f"{mode} SDC: clocks {sorted(clocks)}, scan_en {enable}, "
+        held = re.findall(r"^set_case_analysis (\S+) \[get_ports \{scan_en\}\]", text, re.M)
+        timed = sorted(set(re.findall(r"^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{scan_en\}\]",
+                                      text, re.M)))
+        if enable is not None:
+            if held != [enable]:
+                fail(f"scmb_{mode}.sdc does not hold scan_en at {enable}")
+            state = f"held at {enable}"
+        else:
+            if held:
+                fail(f"scmb_{mode}.sdc holds scan_en at {held[0]}, where it must be timed")
+            if timed != SCAN_ENABLE_CLOCKS:
+                fail(f"scmb_{mode}.sdc times scan_en against {timed}, expected {SCAN_ENABLE_CLOCKS}")
+            state = f"timed against {timed}"
+        print(f"{mode} SDC: clocks {sorted(clocks)}, scan_en {state}, "
               f"{len(re.findall(r'^set_driving_cell ', text, re.M))} driving cells")
 
     # PARASITICS

@@ -1,6 +1,8 @@
 include = "signoff/scmb.limits.toml"
 design = "build/revd/design.json"
 patience = 3
+# In mode shift the tester drives both clocks in phase from one time base; the functional SDC keeps them unrelated.
+related_clocks = [["clk", "ring_clk"]]
 
 [files]
 synth = "build/scmb_revd/1_synth.v"

@@ -15,3 +15,11 @@ set_input_delay {*}$ring_arrival -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[7]}]
 set_output_delay {*}$ring_arrival -max 2000 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs
+
+# SCAN ENABLE
+# scan_en selects shift or capture at the scan flops and opens the clock gates in both domains, so it has the
+# tester budget against each clock.
+set_input_delay {*}$core_arrival -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_arrival -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_arrival -min 0 -add_delay [get_ports scan_en]

@@ -5,7 +5,7 @@ source $constraints/clocks.sdc
 source $constraints/test_mode.sdc
 
 # BOUNDARY AND VARIATION
-# Drivers, loads, derates and the clock crossings are those of functional operation.
+# Drivers, loads and derates are those of functional operation.
 source $constraints/../func/boundary.sdc
 source $constraints/../func/derates.sdc
 
@@ -16,5 +16,6 @@ set ring_arrival [at_mean_arrival ring_clk]
 
 source $constraints/ports.sdc
 
-# CROSSINGS
-source $constraints/../func/crossings.sdc
+# CLOCK RELATION
+# In mode shift the tester drives clk and ring_clk in phase from one time base, so the paths between them are
+# timed as synchronous and take none of the crossing bounds of functional operation.

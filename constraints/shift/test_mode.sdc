@@ -1,5 +1,3 @@
-# Shift holds scan_en high, so every scan flop takes its chain input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # test_mode is high for the whole test session and bypasses both reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds the core reset released while it shifts, because with test_mode high the pin drives the reset net directly.
