@@ -66,7 +66,7 @@ reason = "status snapshot, copied by the ring on the synchronized acknowledge wh
 # The erasure enable of Rev C stands in the spare flop that Rev C's ECO took for it (build/scmb_revc/9_eco.spares.rpt).
 [[crossing]]
 scheme = "qualified"
-from = ["spare_45_ff_ring"]
+from = ["spare_34_ff_ring"]
 reason = "erasure enable, CTRL bit 1 of the ring's configuration in a spare flop, loaded into the core with the rest of the configuration on the synchronized commit request"
 
 # SCAN
