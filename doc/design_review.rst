@@ -526,7 +526,10 @@ input; no occasion is buffered across a load, so every flag is taken under one
 committed enable; ``prune_held`` and ``pass_erased`` are safe across a commit;
 no path samples the ring bit while it changes; the ECO adds, moves, resizes and
 swaps no cell; and the new read-back differs from Rev B's only on a CTRL read
-with the enable set. It did not run the sign-off command or any layout.
+with the enable set. It did not run the sign-off command or any layout. On the
+base rebuilt with ``scan_en`` timed in shift, Rev C's ECO takes
+``spare_34_ff_ring`` (chain 7) and ``spare_35_ff_clk`` (chain 4) instead; the
+scan shift check passes on that layout.
 
 
 Review of Rev D

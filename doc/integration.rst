@@ -18,16 +18,16 @@ notes. The tables that follow a "From ..." line are written by
 ``scripts/integration_tables.py`` from the final database, the clock report and
 the timing views of a run, and each names the file and commit it was read from.
 ``make integration-tables`` rewrites them, and nothing in them is edited by
-hand. The base, Rev B and Rev C are signed off on these databases, which a
-rebuild at ``44ae085`` reproduced with the same routed slack. Rev D is signed
-off on its database by its recorded run and by its release run on
-``da0d81b``, the commit of release 1.2.
+hand. Each revision is signed off on these databases by its whole recorded
+run (run record *Scan enable timed in mode shift*), with ``scan_en`` timed in
+mode ``shift``. The databases of release 1.2 (``da0d81b``) differ from them
+from the clock tree on, and their views are that release's.
 
 .. generated: revisions
 
-Rev B's figures come from ``build/scmb_revb`` at commit ``5fb44cb``, Rev C's from
-``build/scmb_revc`` at commit ``7a8c653``, Rev D's from ``build/scmb_revd`` at commit ``22673ad``
-and the base's from ``build/scmb`` at commit ``f79fdcc``.
+Rev B's figures come from ``build/scmb_revb`` at commit ``6812e8e``, Rev C's from
+``build/scmb_revc`` at commit ``6812e8e``, Rev D's from ``build/scmb_revd`` at commit ``49f8026``
+and the base's from ``build/scmb`` at commit ``6812e8e``.
 
 .. end of generated: revisions
 
@@ -43,7 +43,7 @@ pin's exact shape.
 
 .. generated: pins
 
-From ``build/scmb/10_final.def`` of commit ``f79fdcc``. Positions are pin centers in um from the
+From ``build/scmb/10_final.def`` of commit ``6812e8e``. Positions are pin centers in um from the
 die's lower left corner, along the edge (y on the west and east edges, x on the north and south
 edges). The die is 393.768 by 199.260 um. Order is that of rising bit index along the edge, and
 pitch the least distance between two of its pins.
@@ -263,9 +263,9 @@ pitch the least distance between two of its pins.
 
 Each of the 257 ``tb_out`` pins stands at the x of its ``tb_in`` pin.
 
-The signal pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb``,
-``build/scmb_revc/10_final.def`` of commit ``7a8c653`` and ``build/scmb_revd/10_final.def`` of
-commit ``22673ad`` are the base's, shape for shape.
+The signal pins of ``build/scmb_revb/10_final.def`` of commit ``6812e8e``,
+``build/scmb_revc/10_final.def`` of commit ``6812e8e`` and ``build/scmb_revd/10_final.def`` of
+commit ``49f8026`` are the base's, shape for shape.
 
 .. end of generated: pins
 
@@ -294,9 +294,9 @@ tree builder can balance against.
 
 .. generated: clock
 
-From ``build/scmb/10_final.clock.rpt`` of commit ``f79fdcc``, ``build/scmb_revb/10_final.clock.rpt``
-of commit ``5fb44cb``, ``build/scmb_revc/10_final.clock.rpt`` of commit ``7a8c653`` and
-``build/scmb_revd/10_final.clock.rpt`` of commit ``22673ad``. Arrivals are in ps from the clock pin
+From ``build/scmb/10_final.clock.rpt`` of commit ``6812e8e``, ``build/scmb_revb/10_final.clock.rpt``
+of commit ``6812e8e``, ``build/scmb_revc/10_final.clock.rpt`` of commit ``6812e8e`` and
+``build/scmb_revd/10_final.clock.rpt`` of commit ``49f8026``. Arrivals are in ps from the clock pin
 to the clock pins of the registers or the macros, with the extracted wires.
 
 .. list-table::
@@ -317,134 +317,134 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - ``clk``
      - registers
      - 22,285
-     - 389.5
-     - 400.3
-     - 425.4
-     - 35.9
+     - 390.1
+     - 401.2
+     - 425.9
+     - 35.8
    * - base
      - SS
      - ``clk``
      - macros
      - 36
-     - 406.8
-     - 414.4
-     - 425.4
-     - 18.6
+     - 407.0
+     - 414.3
+     - 425.9
+     - 18.9
    * - base
      - SS
      - ``ring_clk``
      - registers
      - 384
-     - 268.5
-     - 278.4
-     - 283.7
-     - 15.2
+     - 268.4
+     - 279.4
+     - 283.8
+     - 15.4
    * - base
      - FF
      - ``clk``
      - registers
      - 22,285
-     - 213.1
-     - 228.7
-     - 241.8
-     - 28.7
+     - 212.6
+     - 229.2
+     - 241.6
+     - 29.0
    * - base
      - FF
      - ``clk``
      - macros
      - 36
-     - 229.6
-     - 236.4
-     - 241.8
-     - 12.3
+     - 229.5
+     - 236.2
+     - 241.6
+     - 12.1
    * - base
      - FF
      - ``ring_clk``
      - registers
      - 384
-     - 148.8
-     - 159.7
+     - 148.9
+     - 160.2
      - 164.7
-     - 15.9
+     - 15.7
    * - Rev B
      - SS
      - ``clk``
      - registers
      - 22,289
-     - 389.6
-     - 400.4
-     - 425.6
-     - 36.0
+     - 390.1
+     - 401.3
+     - 425.9
+     - 35.8
    * - Rev B
      - SS
      - ``clk``
      - macros
      - 36
-     - 406.8
-     - 414.5
-     - 425.6
-     - 18.8
+     - 407.0
+     - 414.4
+     - 425.9
+     - 18.9
    * - Rev B
      - SS
      - ``ring_clk``
      - registers
      - 384
      - 268.5
-     - 278.4
-     - 283.7
+     - 279.4
+     - 283.8
      - 15.3
    * - Rev B
      - FF
      - ``clk``
      - registers
      - 22,289
-     - 213.1
-     - 228.7
-     - 241.8
-     - 28.7
+     - 212.6
+     - 229.2
+     - 241.6
+     - 29.0
    * - Rev B
      - FF
      - ``clk``
      - macros
      - 36
-     - 229.6
-     - 236.4
-     - 241.8
-     - 12.2
+     - 229.5
+     - 236.3
+     - 241.6
+     - 12.1
    * - Rev B
      - FF
      - ``ring_clk``
      - registers
      - 384
-     - 148.8
-     - 159.7
+     - 149.0
+     - 160.2
      - 164.7
-     - 15.9
+     - 15.7
    * - Rev C
      - SS
      - ``clk``
      - registers
      - 22,289
-     - 389.6
-     - 400.4
-     - 425.6
-     - 36.0
+     - 390.1
+     - 401.3
+     - 425.9
+     - 35.8
    * - Rev C
      - SS
      - ``clk``
      - macros
      - 36
-     - 406.8
-     - 414.5
-     - 425.6
-     - 18.8
+     - 407.0
+     - 414.4
+     - 425.9
+     - 18.9
    * - Rev C
      - SS
      - ``ring_clk``
      - registers
      - 384
      - 268.6
-     - 278.6
+     - 279.4
      - 283.9
      - 15.2
    * - Rev C
@@ -452,82 +452,82 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - ``clk``
      - registers
      - 22,289
-     - 213.1
-     - 228.8
-     - 241.8
-     - 28.7
+     - 212.6
+     - 229.2
+     - 241.6
+     - 29.0
    * - Rev C
      - FF
      - ``clk``
      - macros
      - 36
-     - 229.6
-     - 236.5
-     - 241.8
-     - 12.2
+     - 229.5
+     - 236.3
+     - 241.6
+     - 12.1
    * - Rev C
      - FF
      - ``ring_clk``
      - registers
      - 384
-     - 148.9
-     - 159.8
-     - 164.8
-     - 15.9
+     - 149.0
+     - 160.3
+     - 164.7
+     - 15.7
    * - Rev D
      - SS
      - ``clk``
      - registers
      - 22,289
-     - 389.6
-     - 400.4
-     - 425.6
-     - 36.0
+     - 390.1
+     - 401.3
+     - 425.9
+     - 35.8
    * - Rev D
      - SS
      - ``clk``
      - macros
      - 36
-     - 406.8
-     - 414.5
-     - 425.6
-     - 18.8
+     - 407.0
+     - 414.4
+     - 425.9
+     - 18.9
    * - Rev D
      - SS
      - ``ring_clk``
      - registers
      - 384
-     - 269.3
-     - 279.3
-     - 284.6
+     - 268.7
+     - 279.5
+     - 283.9
      - 15.2
    * - Rev D
      - FF
      - ``clk``
      - registers
      - 22,289
-     - 213.1
-     - 228.8
-     - 241.8
-     - 28.7
+     - 212.6
+     - 229.2
+     - 241.6
+     - 29.0
    * - Rev D
      - FF
      - ``clk``
      - macros
      - 36
-     - 229.6
-     - 236.5
-     - 241.8
-     - 12.2
+     - 229.5
+     - 236.3
+     - 241.6
+     - 12.1
    * - Rev D
      - FF
      - ``ring_clk``
      - registers
      - 384
-     - 149.3
-     - 160.2
-     - 165.2
-     - 15.9
+     - 149.0
+     - 160.3
+     - 164.7
+     - 15.7
 
 .. end of generated: clock
 
@@ -541,7 +541,7 @@ layout that we traced, the maximum of the ``registers`` row is a macro.
 
 We traced the sinks of ``clk`` at SS in three layouts of the base: ``ee7488b``
 and ``bc41900``, each rebuilt with ``make layout`` from a checkout of its
-commit, and the current base of ``f79fdcc``. Both rebuilds gave the clock
+commit, and the base of ``f79fdcc`` (release 1.1). Both rebuilds gave the clock
 reports that these notes carried before (for ``ee7488b`` the one of
 ``659f6b9``, whose layout flow differs only in procedures shared among the
 scripts). Every arrival is read as the clock report reads it (the midpoint of
@@ -683,17 +683,19 @@ tree with the macro pins taken off the net. It reported 9.3 ps of skew for
 ``bc41900`` is also about 29 ps later than that of ``ee7488b`` (mean 438.5
 against 409.5 ps), which moves the whole range and does not widen it.
 
-The current base still has the cause but not the symptom. Its clock-tree
+The base of ``f79fdcc`` still has the cause but not the symptom. Its clock-tree
 stage is that of ``bc41900`` (no change to ``flow/cts.tcl``, its hook or the
 clock-tree settings), and the spare pool changed the placement and so the
 tree. No macro buffer is a BUFx2 this time (BUFx6f to BUFx24, 38.5 to
 60.1 ps). The maximum is lane 2's macros, 9.9 ps after the last flop, which is
 lane 2's own, so the 35.9 ps is the flops' 26.0 ps plus one ordinary macro
 buffer. The re-closure with the spare pool did not remove the cause, and a
-later rebuild can again copy a small leaf next to a macro pin. The fix at the
-cause is to give each macro buffer a master chosen for the macro pin and its
-wire instead of a copy of the nearest leaf. That change has not been made or
-run.
+later rebuild can again copy a small leaf next to a macro pin. The current
+base, rebuilt at ``6812e8e`` from the clock-tree stage on with the same
+placement, has the same tree within 1 ps (spread 35.8 ps in the generated table
+above); we did not trace it again. The fix at the cause is to give each macro
+buffer a master chosen for the macro pin and its wire instead of a copy of the
+nearest leaf. That change has not been made or run.
 
 
 Resets
@@ -772,10 +774,10 @@ of their slew and load tables, for a first check of the chip's paths.
 
 .. generated: timing
 
-From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``f79fdcc``,
-``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``5fb44cb``,
-``build/scmb_revc/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``7a8c653`` and
-``build/scmb_revd/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``22673ad``, mode ``func``. Each
+From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``6812e8e``,
+``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``6812e8e``,
+``build/scmb_revc/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``6812e8e`` and
+``build/scmb_revd/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``49f8026``, mode ``func``. Each
 figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read at
 20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and the
 earliest output at FF.
@@ -792,143 +794,143 @@ earliest output at FF.
    * - base
      - ``eq_valid``
      - ``clk``
-     - -115.2
-     - 174.3
+     - -84.2
+     - 172.0
    * - base
      - ``eq_data``
      - ``clk``
-     - -142.9
-     - 172.2
+     - -142.3
+     - 178.0
    * - base
      - ``dec_ready``
      - ``clk``
-     - -67.7
-     - 159.7
+     - -63.5
+     - 157.7
    * - base
      - ``tb_in_valid``
      - ``clk``
-     - -223.8
-     - 187.1
+     - -168.6
+     - 174.5
    * - base
      - ``tb_in_data``
      - ``clk``
-     - -183.8
-     - 195.2
+     - -168.4
+     - 193.0
    * - base
      - ``ring_in_valid``
      - ``ring_clk``
-     - 543.9
-     - 112.8
+     - 527.6
+     - 112.3
    * - base
      - ``ring_in_data``
      - ``ring_clk``
-     - 413.6
-     - 123.6
+     - 438.2
+     - 118.4
    * - Rev B
      - ``eq_valid``
      - ``clk``
-     - -115.3
-     - 174.4
+     - -84.2
+     - 172.0
    * - Rev B
      - ``eq_data``
      - ``clk``
-     - -143.0
-     - 172.2
+     - -142.3
+     - 178.0
    * - Rev B
      - ``dec_ready``
      - ``clk``
-     - -67.7
-     - 159.7
+     - -63.5
+     - 157.7
    * - Rev B
      - ``tb_in_valid``
      - ``clk``
-     - -223.9
-     - 187.2
+     - -168.7
+     - 174.5
    * - Rev B
      - ``tb_in_data``
      - ``clk``
-     - -183.9
-     - 195.2
+     - -168.4
+     - 193.0
    * - Rev B
      - ``ring_in_valid``
      - ``ring_clk``
-     - 543.7
-     - 112.8
+     - 527.7
+     - 112.4
    * - Rev B
      - ``ring_in_data``
      - ``ring_clk``
-     - 413.6
-     - 123.6
+     - 442.1
+     - 118.3
    * - Rev C
      - ``eq_valid``
      - ``clk``
-     - -115.4
-     - 174.4
+     - -84.4
+     - 172.1
    * - Rev C
      - ``eq_data``
      - ``clk``
-     - -143.0
-     - 172.3
+     - -142.5
+     - 178.1
    * - Rev C
      - ``dec_ready``
      - ``clk``
-     - -67.7
-     - 159.7
+     - -63.5
+     - 157.7
    * - Rev C
      - ``tb_in_valid``
      - ``clk``
-     - -223.9
-     - 187.2
+     - -168.7
+     - 174.5
    * - Rev C
      - ``tb_in_data``
      - ``clk``
-     - -184.1
-     - 195.3
+     - -168.5
+     - 193.0
    * - Rev C
      - ``ring_in_valid``
      - ``ring_clk``
-     - 542.8
-     - 112.9
+     - 528.4
+     - 112.3
    * - Rev C
      - ``ring_in_data``
      - ``ring_clk``
-     - 422.0
-     - 123.6
+     - 449.6
+     - 118.4
    * - Rev D
      - ``eq_valid``
      - ``clk``
-     - -93.8
-     - 174.4
+     - -84.4
+     - 172.1
    * - Rev D
      - ``eq_data``
      - ``clk``
-     - -143.0
-     - 172.3
+     - -142.5
+     - 178.1
    * - Rev D
      - ``dec_ready``
      - ``clk``
-     - -67.7
-     - 159.7
+     - -63.5
+     - 157.7
    * - Rev D
      - ``tb_in_valid``
      - ``clk``
-     - -223.9
-     - 187.2
+     - -168.7
+     - 174.5
    * - Rev D
      - ``tb_in_data``
      - ``clk``
-     - -184.1
-     - 195.3
+     - -168.5
+     - 193.0
    * - Rev D
      - ``ring_in_valid``
      - ``ring_clk``
-     - 542.4
-     - 113.3
+     - 528.4
+     - 112.3
    * - Rev D
      - ``ring_in_data``
      - ``ring_clk``
-     - 421.3
-     - 124.1
+     - 449.5
+     - 118.4
 
 .. list-table::
    :header-rows: 1
@@ -942,219 +944,219 @@ earliest output at FF.
    * - base
      - ``eq_ready``
      - ``clk``
-     - 677.0
-     - 331.8
+     - 621.8
+     - 327.7
    * - base
      - ``dec_valid``
      - ``clk``
-     - 678.8
-     - 325.4
+     - 689.9
+     - 345.7
    * - base
      - ``dec_llr``
      - ``clk``
-     - 615.3
-     - 300.6
+     - 629.4
+     - 304.2
    * - base
      - ``dec_desc``
      - ``clk``
-     - 658.8
-     - 304.9
+     - 681.1
+     - 309.3
    * - base
      - ``dec_last``
      - ``clk``
-     - 619.3
-     - 326.9
+     - 630.2
+     - 332.8
    * - base
      - ``dec_pass_done``
      - ``clk``
-     - 648.9
-     - 319.3
+     - 662.6
+     - 348.4
    * - base
      - ``tb_out_valid``
      - ``clk``
-     - 506.9
-     - 278.3
+     - 513.3
+     - 281.6
    * - base
      - ``tb_out_data``
      - ``clk``
-     - 559.1
-     - 270.1
+     - 567.7
+     - 269.3
    * - base
      - ``ring_out_valid``
      - ``ring_clk``
-     - 574.7
-     - 260.7
+     - 568.5
+     - 261.8
    * - base
      - ``ring_out_data``
      - ``ring_clk``
-     - 565.4
-     - 258.8
-   * - Rev B
-     - ``eq_ready``
-     - ``clk``
-     - 652.4
-     - 329.5
-   * - Rev B
-     - ``dec_valid``
-     - ``clk``
-     - 662.8
-     - 325.5
-   * - Rev B
-     - ``dec_llr``
-     - ``clk``
-     - 615.5
-     - 300.7
-   * - Rev B
-     - ``dec_desc``
-     - ``clk``
-     - 659.3
-     - 304.9
-   * - Rev B
-     - ``dec_last``
-     - ``clk``
-     - 619.4
-     - 327.0
-   * - Rev B
-     - ``dec_pass_done``
-     - ``clk``
-     - 634.4
-     - 319.4
-   * - Rev B
-     - ``tb_out_valid``
-     - ``clk``
-     - 506.9
-     - 278.3
-   * - Rev B
-     - ``tb_out_data``
-     - ``clk``
-     - 559.2
-     - 270.2
-   * - Rev B
-     - ``ring_out_valid``
-     - ``ring_clk``
-     - 574.7
-     - 260.7
-   * - Rev B
-     - ``ring_out_data``
-     - ``ring_clk``
-     - 565.4
-     - 258.8
-   * - Rev C
-     - ``eq_ready``
-     - ``clk``
-     - 652.5
-     - 329.5
-   * - Rev C
-     - ``dec_valid``
-     - ``clk``
-     - 662.9
-     - 325.5
-   * - Rev C
-     - ``dec_llr``
-     - ``clk``
-     - 615.5
-     - 300.7
-   * - Rev C
-     - ``dec_desc``
-     - ``clk``
-     - 659.4
-     - 304.9
-   * - Rev C
-     - ``dec_last``
-     - ``clk``
-     - 619.4
-     - 327.0
-   * - Rev C
-     - ``dec_pass_done``
-     - ``clk``
-     - 634.5
-     - 319.4
-   * - Rev C
-     - ``tb_out_valid``
-     - ``clk``
-     - 506.9
-     - 278.3
-   * - Rev C
-     - ``tb_out_data``
-     - ``clk``
-     - 559.2
-     - 270.2
-   * - Rev C
-     - ``ring_out_valid``
-     - ``ring_clk``
-     - 576.0
-     - 260.8
-   * - Rev C
-     - ``ring_out_data``
-     - ``ring_clk``
-     - 565.7
+     - 573.1
      - 258.9
+   * - Rev B
+     - ``eq_ready``
+     - ``clk``
+     - 609.2
+     - 325.5
+   * - Rev B
+     - ``dec_valid``
+     - ``clk``
+     - 685.2
+     - 346.0
+   * - Rev B
+     - ``dec_llr``
+     - ``clk``
+     - 629.4
+     - 304.3
+   * - Rev B
+     - ``dec_desc``
+     - ``clk``
+     - 682.6
+     - 309.3
+   * - Rev B
+     - ``dec_last``
+     - ``clk``
+     - 630.2
+     - 332.8
+   * - Rev B
+     - ``dec_pass_done``
+     - ``clk``
+     - 659.8
+     - 346.5
+   * - Rev B
+     - ``tb_out_valid``
+     - ``clk``
+     - 513.3
+     - 281.6
+   * - Rev B
+     - ``tb_out_data``
+     - ``clk``
+     - 567.7
+     - 269.3
+   * - Rev B
+     - ``ring_out_valid``
+     - ``ring_clk``
+     - 568.4
+     - 262.7
+   * - Rev B
+     - ``ring_out_data``
+     - ``ring_clk``
+     - 573.3
+     - 259.0
+   * - Rev C
+     - ``eq_ready``
+     - ``clk``
+     - 609.3
+     - 325.5
+   * - Rev C
+     - ``dec_valid``
+     - ``clk``
+     - 685.2
+     - 346.1
+   * - Rev C
+     - ``dec_llr``
+     - ``clk``
+     - 629.4
+     - 304.3
+   * - Rev C
+     - ``dec_desc``
+     - ``clk``
+     - 682.7
+     - 309.3
+   * - Rev C
+     - ``dec_last``
+     - ``clk``
+     - 630.3
+     - 332.9
+   * - Rev C
+     - ``dec_pass_done``
+     - ``clk``
+     - 659.8
+     - 346.5
+   * - Rev C
+     - ``tb_out_valid``
+     - ``clk``
+     - 513.3
+     - 281.6
+   * - Rev C
+     - ``tb_out_data``
+     - ``clk``
+     - 567.8
+     - 269.3
+   * - Rev C
+     - ``ring_out_valid``
+     - ``ring_clk``
+     - 575.5
+     - 261.9
+   * - Rev C
+     - ``ring_out_data``
+     - ``ring_clk``
+     - 573.6
+     - 259.2
    * - Rev D
      - ``eq_ready``
      - ``clk``
-     - 652.5
-     - 329.5
+     - 609.1
+     - 325.4
    * - Rev D
      - ``dec_valid``
      - ``clk``
-     - 662.9
-     - 325.5
+     - 685.2
+     - 346.1
    * - Rev D
      - ``dec_llr``
      - ``clk``
-     - 615.5
-     - 300.7
+     - 629.4
+     - 304.3
    * - Rev D
      - ``dec_desc``
      - ``clk``
-     - 659.4
-     - 304.9
+     - 682.7
+     - 309.3
    * - Rev D
      - ``dec_last``
      - ``clk``
-     - 619.4
-     - 327.0
+     - 630.3
+     - 332.9
    * - Rev D
      - ``dec_pass_done``
      - ``clk``
-     - 634.5
-     - 319.4
+     - 659.8
+     - 346.5
    * - Rev D
      - ``tb_out_valid``
      - ``clk``
-     - 506.9
-     - 278.3
+     - 513.3
+     - 281.6
    * - Rev D
      - ``tb_out_data``
      - ``clk``
-     - 559.2
-     - 270.2
+     - 567.8
+     - 269.3
    * - Rev D
      - ``ring_out_valid``
      - ``ring_clk``
-     - 576.7
-     - 261.2
+     - 575.5
+     - 261.9
    * - Rev D
      - ``ring_out_data``
      - ``ring_clk``
-     - 566.4
-     - 259.3
+     - 573.6
+     - 259.2
 
-In ``build/scmb/10_final.setup.rpt`` of commit ``f79fdcc``, the base's worst path from a through-bus
-input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.1 ps of setup slack at SS,
-the worst setup path of the block.
+In ``build/scmb/10_final.setup.rpt`` of commit ``6812e8e``, the base's worst path from a through-bus
+input runs from ``tb_in_data[231]`` to ``u_through_bus.stage1[231]`` with +12.2 ps of setup slack at
+SS, the worst setup path of the block.
 
-In ``build/scmb_revb/10_final.setup.rpt`` of commit ``5fb44cb``, Rev B's worst path from a
-through-bus input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.2 ps of setup
-slack at SS, the worst setup path of the block.
+In ``build/scmb_revb/10_final.setup.rpt`` of commit ``6812e8e``, Rev B's worst path from a
+through-bus input runs from ``tb_in_data[231]`` to ``u_through_bus.stage1[231]`` with +12.2 ps of
+setup slack at SS, the worst setup path of the block.
 
-In ``build/scmb_revc/10_final.setup.rpt`` of commit ``7a8c653``, Rev C's worst path from a
-through-bus input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.3 ps of setup
-slack at SS, the worst setup path of the block.
+In ``build/scmb_revc/10_final.setup.rpt`` of commit ``6812e8e``, Rev C's worst path from a
+through-bus input runs from ``tb_in_data[231]`` to ``u_through_bus.stage1[231]`` with +12.1 ps of
+setup slack at SS, the worst setup path of the block.
 
-In ``build/scmb_revd/10_final.setup.rpt`` of commit ``22673ad``, Rev D's worst path from a
-through-bus input runs from ``tb_in_data[2]`` to ``u_through_bus.stage1[2]`` with +12.3 ps of setup
-slack at SS, against +11.0 ps for the worst path of the block.
+In ``build/scmb_revd/10_final.setup.rpt`` of commit ``49f8026``, Rev D's worst path from a
+through-bus input runs from ``tb_in_data[231]`` to ``u_through_bus.stage1[231]`` with +12.1 ps of
+setup slack at SS, the worst setup path of the block.
 
 .. end of generated: timing
 
@@ -1213,9 +1215,9 @@ netlist.
 .. generated: scan
 
 Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in
-``build/scmb/10_final.v`` of commit ``f79fdcc``, ``build/scmb_revb/10_final.v`` of commit
-``5fb44cb``, ``build/scmb_revc/10_final.v`` of commit ``7a8c653`` and ``build/scmb_revd/10_final.v``
-of commit ``22673ad``.
+``build/scmb/10_final.v`` of commit ``6812e8e``, ``build/scmb_revb/10_final.v`` of commit
+``6812e8e``, ``build/scmb_revc/10_final.v`` of commit ``6812e8e`` and ``build/scmb_revd/10_final.v``
+of commit ``49f8026``.
 
 .. list-table::
    :header-rows: 1
@@ -1317,15 +1319,15 @@ of commit ``22673ad``.
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 3,182
-     - no
+     - 3,181
+     - yes
    * - Rev B
      - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 3,178
-     - no
+     - 3,179
+     - yes
    * - Rev B
      - 6
      - ``scan_in[6]``
@@ -1373,15 +1375,15 @@ of commit ``22673ad``.
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 3,182
-     - no
+     - 3,181
+     - yes
    * - Rev C
      - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 3,178
-     - no
+     - 3,179
+     - yes
    * - Rev C
      - 6
      - ``scan_in[6]``
@@ -1429,15 +1431,15 @@ of commit ``22673ad``.
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
-     - 3,182
-     - no
+     - 3,181
+     - yes
    * - Rev D
      - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
-     - 3,178
-     - no
+     - 3,179
+     - yes
    * - Rev D
      - 6
      - ``scan_in[6]``
@@ -1466,7 +1468,7 @@ over the whole core. The static IR-drop run of sign-off fed each supply at its
 
 .. generated: supply
 
-From the supply pins of ``build/scmb/10_final.def`` of commit ``f79fdcc``. The first stripe's lower
+From the supply pins of ``build/scmb/10_final.def`` of commit ``6812e8e``. The first stripe's lower
 or left edge is given in um from the die's lower left corner.
 
 .. list-table::
@@ -1509,9 +1511,9 @@ or left edge is given in um from the die's lower left corner.
      - 21.600
      - 3.360
 
-The supply pins of ``build/scmb_revb/10_final.def`` of commit ``5fb44cb``,
-``build/scmb_revc/10_final.def`` of commit ``7a8c653`` and ``build/scmb_revd/10_final.def`` of
-commit ``22673ad`` are the base's, shape for shape.
+The supply pins of ``build/scmb_revb/10_final.def`` of commit ``6812e8e``,
+``build/scmb_revc/10_final.def`` of commit ``6812e8e`` and ``build/scmb_revd/10_final.def`` of
+commit ``49f8026`` are the base's, shape for shape.
 
 .. end of generated: supply
 
@@ -1547,9 +1549,9 @@ the DEF and the database. All spares are LVT.
    * - Gates
      - 1,080
      - 1,080
-     - 1,023
-     - 1,002
-     - 1,001
+     - 1,042
+     - 1,021
+     - 1,019
    * - Flops on ``clk``
      - 72
      - 72
@@ -1565,11 +1567,10 @@ the DEF and the database. All spares are LVT.
 
 The figures for Rev B, Rev C and Rev D come from the reports of their ECO
 stages (``build/scmb_revb/9_route.log``, ``build/scmb_revc/9_eco.spares.rpt``
-and ``build/scmb_revd/9_eco.spares.rpt``), built on the base of ``f79fdcc``
-with the ECO scripts of ``7a8c653`` (Rev B and Rev C) and ``22673ad``
-(Rev D). Rev D took one AND2 of cluster 32, at (88.5, 123.4) um, which keeps
-12 of its 17 spares free. Every other cluster is as Rev C left it, and
-cluster 45 has no free flop.
+and ``build/scmb_revd/9_eco.spares.rpt``), built at ``6812e8e`` (base, Rev B
+and Rev C) and ``49f8026`` (Rev D). Rev D took one INV and one OR2 of
+cluster 45. Every other cluster is as Rev C left it, which took the flops
+``spare_34_ff_ring`` and ``spare_35_ff_clk``.
 
 A spare is free while its state is the base's:
 
@@ -1658,14 +1659,12 @@ and with it 1 as Rev B, so a chip needs no other revision.
 
 * Every cell of Rev C stands where it was with its master, so the ports,
   pins, outline, macros, power grid, clock tree, scan chains and base layers
-  are Rev C's. The change is one spare AND2 in front of the ingress ready
-  register, joined by 5 rerouted nets (run record *Rev D metal-only ECO on
-  Rev C*).
-* The AND2 stands between ``eq_valid`` and the ready register, so the setup
-  time of ``eq_valid`` in Rev D's model is 21.6 ps longer than Rev C's
-  (-93.8 ps against -115.4 ps at SS, in the timing table above). The
-  equalizer's input budget is still met, by +11.0 ps on that path in the
-  flow's own timing of the final database.
+  are Rev C's. The change is one spare INV and one spare OR2 on the input of
+  the ingress ready register's cone with the most slack, joined by 6 rerouted
+  nets (run record *Scan enable timed in mode shift*).
+* The two gates are off the path from ``eq_valid``, so the setup time of
+  ``eq_valid`` in Rev D's model is Rev C's (-84.4 ps at SS, in the timing
+  table above).
 * Rev D has its own netlist, GDS and SPEF, and timing models written from its
   database (``make views RUN=scmb_revd``).
 
@@ -1752,9 +1751,9 @@ gave ``clk`` and ``ring_clk`` a driving cell, it failed on both ports. Without
 
 .. generated: checks
 
-From the timing models in ``build/scmb/views/`` of commit ``f79fdcc``, ``build/scmb_revb/views/`` of
-commit ``5fb44cb``, ``build/scmb_revc/views/`` of commit ``7a8c653`` and ``build/scmb_revd/views/``
-of commit ``22673ad``, read as the check reads them.
+From the timing models in ``build/scmb/views/`` of commit ``6812e8e``, ``build/scmb_revb/views/`` of
+commit ``6812e8e``, ``build/scmb_revc/views/`` of commit ``6812e8e`` and ``build/scmb_revd/views/``
+of commit ``49f8026``, read as the check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -1767,23 +1766,23 @@ of commit ``22673ad``, read as the check reads them.
      - Hold arcs lower at FF
    * - base
      - 0.54 to 0.57
-     - 0.52 to 0.58 (406 arcs)
-     - 130.0 ps
+     - 0.52 to 0.59 (406 arcs)
+     - 103.5 ps
      - 342 of 342
    * - Rev B
      - 0.54 to 0.57
-     - 0.52 to 0.58 (406 arcs)
-     - 130.1 ps
+     - 0.52 to 0.59 (406 arcs)
+     - 103.6 ps
      - 342 of 342
    * - Rev C
      - 0.54 to 0.57
-     - 0.52 to 0.58 (406 arcs)
-     - 130.1 ps
+     - 0.51 to 0.59 (406 arcs)
+     - 103.6 ps
      - 342 of 342
    * - Rev D
      - 0.54 to 0.57
-     - 0.52 to 0.58 (406 arcs)
-     - 130.1 ps
+     - 0.51 to 0.59 (406 arcs)
+     - 103.6 ps
      - 342 of 342
 
 .. end of generated: checks

@@ -1116,8 +1116,8 @@ must be a spare flop on ``ring_clk`` in chain 7 and the core copy one on the
 free-running ``clk`` in a core chain. The path between them has the crossing's
 maximum delay of one core period.
 
-The ECO uses 23 spares (runs/, *Rev C metal-only ECO on Rev B*): the two flops
-of one cluster (``spare_45_ff_ring`` and ``spare_45_ff_clk``), four gates for
+The ECO uses 23 spares (runs/, *Scan enable timed in mode shift*): two flops
+(``spare_34_ff_ring`` and ``spare_35_ff_clk``), four gates for
 the two registers' load and clear terms, one OR2 for the flag, and 16 gates for
 the read-back. The netlist of the read select changes with synthesis's
 mapping, and the ECO copies the read-back cone of ``ring_out_data[1]`` down to

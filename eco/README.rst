@@ -300,9 +300,10 @@ The layout is built from spares alone (``flow/revc_eco.tcl``). The difference
 script runs with ``--spares-only``, so every new gate is one of the pool's
 functions, and with ``--prove-cuts``, so every net that it takes from the
 final netlist is proved equal by a SAT solver. It found 21 gates and the two
-registers. The ECO took 23 spares (both flops from cluster 45), routed 71 nets
-again and ended at +12.34 ps setup and +9.92 ps hold with no cell added,
-removed, moved or resized (``runs/eco-revc.rst``).
+registers. The ECO takes 23 spares (the flops ``spare_34_ff_ring`` and
+``spare_35_ff_clk``), routes 74 nets again and ends at +12.06 ps setup and
++6.08 ps hold in the flow, with no cell added, removed, moved or resized
+(``runs/scan-enable-shift.rst``).
 
 
 Rev C testbench runs
@@ -427,11 +428,15 @@ The RTL change adds one net and no register:
   ``eq_ready`` is low in the cycle after the load.
 * ``scmb`` carries the new net.
 
-The layout takes one spare AND2 (``spare_32_and2x2_0``) between the old next
-state of ``ready_q`` and its D pin, with the existing inverted load net as its
-second input, and routes 5 nets again (``runs/eco-revd.rst``). The difference
-script found it only with ``--prove-endpoints``, because random patterns never
-make the load true.
+The difference script finds the change as an AND2 of the old next state of
+``ready_q`` and the existing inverted load net, at the register's D pin. It
+found it only with ``--prove-endpoints``, because random patterns never make
+the load true. The old next state is an inverter of an OR4 there, so the
+layout stage (``flow/revd_eco.tcl``) builds the same function off the critical
+path: the inverted load net, inverted again by a spare INV, is ORed by a spare
+OR2 into the OR4's input with the most setup slack (440.7 ps, against 15.5 ps
+into the D pin). It takes ``spare_45_invx1_0`` and ``spare_45_or2x2_0`` and
+routes 6 nets again (``runs/scan-enable-shift.rst``).
 
 Rev D testbench runs
 --------------------
