@@ -42,14 +42,29 @@ proc distance {first second} {
 }
 
 # Of the nets that carry the same function, the one with a pin nearest to the point.
+# A net that a port drives is taken only when no other candidate is offered, because a gate on it would stand
+# between the pin and its input buffer, which sign-off does not allow.
 proc nearest_net {names point} {
   set best ""
   set best_distance {}
+  set nets {}
   foreach name $names {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
       error "patch names net $name, which the database lacks"
     }
+    lappend nets $net
+  }
+  set inner {}
+  foreach net $nets {
+    if {![llength [$net getBTerms]]} {
+      lappend inner $net
+    }
+  }
+  if {[llength $inner]} {
+    set nets $inner
+  }
+  foreach net $nets {
     foreach pin [net_points $net] {
       set length [distance $pin $point]
       if {$best eq "" || $length < $best_distance} {
