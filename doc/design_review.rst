@@ -581,13 +581,14 @@ risk and gaps in the documents and tests, with what we did.
        stands about 70 um west of those buffers. Rev D has no layout yet, so
        the routed path is not known.
      - risk
-     - The ECO built the term as one AND2 of spare cluster 32
-       (``spare_32_and2x2_0``), on the old next state of ``ready_q`` and on
-       the inverted load net that already drives the shadow's load muxes
-       (``net10301``), so the load net itself gained no reader. The worst path into
-       ``ready_q`` starts at ``eq_valid`` and has +11.0 ps in the flow and
-       +24.3 ps in sign-off, and sign-off's worst setup is Rev C's (+14.13
-       ps).
+     - The ECO builds the term from a spare INV and OR2 of cluster 45
+       (``spare_45_invx1_0``, ``spare_45_or2x2_0``) on an inverted load net
+       that already drives the shadow's load muxes, ORed into the input of
+       the ready cone's OR4 with 440.7 ps of slack, so the load net itself
+       gains no reader and the path from ``eq_valid`` into ``ready_q`` is Rev
+       C's (+15.5 ps in the flow). Sign-off's worst setup of Rev D was +7.9 ps,
+       on a through-bus input, in its run before the rebuild of ``83dff2c``,
+       which has no sign-off run yet.
      - routed slack of the Rev D ECO, the whole recorded sign-off run of
        Rev D, and the equivalence proofs of Rev D
    * - 2

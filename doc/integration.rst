@@ -18,15 +18,18 @@ notes. The tables that follow a "From ..." line are written by
 ``scripts/integration_tables.py`` from the final database, the clock report and
 the timing views of a run, and each names the file and commit it was read from.
 ``make integration-tables`` rewrites them, and nothing in them is edited by
-hand. Each revision is signed off on these databases by its whole recorded
-run (run record *Scan enable timed in mode shift*), with ``scan_en`` timed in
-mode ``shift``. The databases of release 1.2 (``da0d81b``) differ from them
-from the clock tree on, and their views are that release's.
+hand. The base and Rev B are signed off on these databases by their whole
+recorded runs, with ``scan_en`` timed in mode ``shift`` (run record *Scan
+enable timed in mode shift*). Rev C's and Rev D's databases have no whole
+sign-off run yet; the chip should take Rev D from release 1.2 (``da0d81b``),
+signed off there with ``scan_en`` untimed in mode ``shift``, until they have.
+The databases of release 1.2 differ from these from the clock tree on, and
+their views are that release's.
 
 .. generated: revisions
 
 Rev B's figures come from ``build/scmb_revb`` at commit ``6812e8e``, Rev C's from
-``build/scmb_revc`` at commit ``6812e8e``, Rev D's from ``build/scmb_revd`` at commit ``49f8026``
+``build/scmb_revc`` at commit ``83dff2c``, Rev D's from ``build/scmb_revd`` at commit ``83dff2c``
 and the base's from ``build/scmb`` at commit ``6812e8e``.
 
 .. end of generated: revisions
@@ -264,8 +267,8 @@ pitch the least distance between two of its pins.
 Each of the 257 ``tb_out`` pins stands at the x of its ``tb_in`` pin.
 
 The signal pins of ``build/scmb_revb/10_final.def`` of commit ``6812e8e``,
-``build/scmb_revc/10_final.def`` of commit ``6812e8e`` and ``build/scmb_revd/10_final.def`` of
-commit ``49f8026`` are the base's, shape for shape.
+``build/scmb_revc/10_final.def`` of commit ``83dff2c`` and ``build/scmb_revd/10_final.def`` of
+commit ``83dff2c`` are the base's, shape for shape.
 
 .. end of generated: pins
 
@@ -295,8 +298,8 @@ tree builder can balance against.
 .. generated: clock
 
 From ``build/scmb/10_final.clock.rpt`` of commit ``6812e8e``, ``build/scmb_revb/10_final.clock.rpt``
-of commit ``6812e8e``, ``build/scmb_revc/10_final.clock.rpt`` of commit ``6812e8e`` and
-``build/scmb_revd/10_final.clock.rpt`` of commit ``49f8026``. Arrivals are in ps from the clock pin
+of commit ``6812e8e``, ``build/scmb_revc/10_final.clock.rpt`` of commit ``83dff2c`` and
+``build/scmb_revd/10_final.clock.rpt`` of commit ``83dff2c``. Arrivals are in ps from the clock pin
 to the clock pins of the registers or the macros, with the extracted wires.
 
 .. list-table::
@@ -443,10 +446,10 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - ``ring_clk``
      - registers
      - 384
-     - 268.6
-     - 279.4
-     - 283.9
-     - 15.2
+     - 269.3
+     - 279.9
+     - 284.3
+     - 15.0
    * - Rev C
      - FF
      - ``clk``
@@ -470,10 +473,10 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - ``ring_clk``
      - registers
      - 384
-     - 149.0
-     - 160.3
-     - 164.7
-     - 15.7
+     - 149.3
+     - 160.5
+     - 164.9
+     - 15.6
    * - Rev D
      - SS
      - ``clk``
@@ -497,10 +500,10 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - ``ring_clk``
      - registers
      - 384
-     - 268.7
-     - 279.5
-     - 283.9
-     - 15.2
+     - 269.3
+     - 279.9
+     - 284.3
+     - 15.0
    * - Rev D
      - FF
      - ``clk``
@@ -524,10 +527,10 @@ to the clock pins of the registers or the macros, with the extracted wires.
      - ``ring_clk``
      - registers
      - 384
-     - 149.0
-     - 160.3
-     - 164.7
-     - 15.7
+     - 149.3
+     - 160.5
+     - 164.9
+     - 15.6
 
 .. end of generated: clock
 
@@ -776,8 +779,8 @@ of their slew and load tables, for a first check of the chip's paths.
 
 From ``build/scmb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``6812e8e``,
 ``build/scmb_revb/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``6812e8e``,
-``build/scmb_revc/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``6812e8e`` and
-``build/scmb_revd/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``49f8026``, mode ``func``. Each
+``build/scmb_revc/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``83dff2c`` and
+``build/scmb_revd/views/scmb_ss.lib`` and ``scmb_ff.lib`` of commit ``83dff2c``, mode ``func``. Each
 figure is the worst over the port's bits, in ps against the edge at the block's clock pin, read at
 20 ps of clock and data slew and a load of 5 fF. Setup and the latest output are at SS, hold and the
 earliest output at FF.
@@ -864,12 +867,12 @@ earliest output at FF.
    * - Rev C
      - ``eq_valid``
      - ``clk``
-     - -84.4
-     - 172.1
+     - -84.6
+     - 172.2
    * - Rev C
      - ``eq_data``
      - ``clk``
-     - -142.5
+     - -142.4
      - 178.1
    * - Rev C
      - ``dec_ready``
@@ -889,22 +892,22 @@ earliest output at FF.
    * - Rev C
      - ``ring_in_valid``
      - ``ring_clk``
-     - 528.4
-     - 112.3
+     - 527.4
+     - 112.8
    * - Rev C
      - ``ring_in_data``
      - ``ring_clk``
-     - 449.6
-     - 118.4
+     - 449.3
+     - 118.7
    * - Rev D
      - ``eq_valid``
      - ``clk``
-     - -84.4
-     - 172.1
+     - -84.6
+     - 172.2
    * - Rev D
      - ``eq_data``
      - ``clk``
-     - -142.5
+     - -142.4
      - 178.1
    * - Rev D
      - ``dec_ready``
@@ -924,13 +927,13 @@ earliest output at FF.
    * - Rev D
      - ``ring_in_valid``
      - ``ring_clk``
-     - 528.4
-     - 112.3
+     - 527.4
+     - 112.8
    * - Rev D
      - ``ring_in_data``
      - ``ring_clk``
-     - 449.5
-     - 118.4
+     - 449.3
+     - 118.7
 
 .. list-table::
    :header-rows: 1
@@ -1044,27 +1047,27 @@ earliest output at FF.
    * - Rev C
      - ``eq_ready``
      - ``clk``
-     - 609.3
+     - 609.5
      - 325.5
    * - Rev C
      - ``dec_valid``
      - ``clk``
-     - 685.2
+     - 685.3
      - 346.1
    * - Rev C
      - ``dec_llr``
      - ``clk``
-     - 629.4
+     - 629.5
      - 304.3
    * - Rev C
      - ``dec_desc``
      - ``clk``
-     - 682.7
+     - 682.8
      - 309.3
    * - Rev C
      - ``dec_last``
      - ``clk``
-     - 630.3
+     - 630.4
      - 332.9
    * - Rev C
      - ``dec_pass_done``
@@ -1084,37 +1087,37 @@ earliest output at FF.
    * - Rev C
      - ``ring_out_valid``
      - ``ring_clk``
-     - 575.5
-     - 261.9
+     - 569.8
+     - 262.2
    * - Rev C
      - ``ring_out_data``
      - ``ring_clk``
-     - 573.6
-     - 259.2
+     - 574.2
+     - 259.7
    * - Rev D
      - ``eq_ready``
      - ``clk``
-     - 609.1
+     - 609.4
      - 325.4
    * - Rev D
      - ``dec_valid``
      - ``clk``
-     - 685.2
+     - 685.3
      - 346.1
    * - Rev D
      - ``dec_llr``
      - ``clk``
-     - 629.4
+     - 629.5
      - 304.3
    * - Rev D
      - ``dec_desc``
      - ``clk``
-     - 682.7
+     - 682.8
      - 309.3
    * - Rev D
      - ``dec_last``
      - ``clk``
-     - 630.3
+     - 630.4
      - 332.9
    * - Rev D
      - ``dec_pass_done``
@@ -1134,13 +1137,13 @@ earliest output at FF.
    * - Rev D
      - ``ring_out_valid``
      - ``ring_clk``
-     - 575.5
-     - 261.9
+     - 569.8
+     - 262.2
    * - Rev D
      - ``ring_out_data``
      - ``ring_clk``
-     - 573.6
-     - 259.2
+     - 574.2
+     - 259.7
 
 In ``build/scmb/10_final.setup.rpt`` of commit ``6812e8e``, the base's worst path from a through-bus
 input runs from ``tb_in_data[231]`` to ``u_through_bus.stage1[231]`` with +12.2 ps of setup slack at
@@ -1150,11 +1153,11 @@ In ``build/scmb_revb/10_final.setup.rpt`` of commit ``6812e8e``, Rev B's worst p
 through-bus input runs from ``tb_in_data[231]`` to ``u_through_bus.stage1[231]`` with +12.2 ps of
 setup slack at SS, the worst setup path of the block.
 
-In ``build/scmb_revc/10_final.setup.rpt`` of commit ``6812e8e``, Rev C's worst path from a
+In ``build/scmb_revc/10_final.setup.rpt`` of commit ``83dff2c``, Rev C's worst path from a
 through-bus input runs from ``tb_in_data[231]`` to ``u_through_bus.stage1[231]`` with +12.1 ps of
 setup slack at SS, the worst setup path of the block.
 
-In ``build/scmb_revd/10_final.setup.rpt`` of commit ``49f8026``, Rev D's worst path from a
+In ``build/scmb_revd/10_final.setup.rpt`` of commit ``83dff2c``, Rev D's worst path from a
 through-bus input runs from ``tb_in_data[231]`` to ``u_through_bus.stage1[231]`` with +12.1 ps of
 setup slack at SS, the worst setup path of the block.
 
@@ -1216,8 +1219,8 @@ netlist.
 
 Traced from ``scan_out`` back to ``scan_in`` through the scan inputs of the flops in
 ``build/scmb/10_final.v`` of commit ``6812e8e``, ``build/scmb_revb/10_final.v`` of commit
-``6812e8e``, ``build/scmb_revc/10_final.v`` of commit ``6812e8e`` and ``build/scmb_revd/10_final.v``
-of commit ``49f8026``.
+``6812e8e``, ``build/scmb_revc/10_final.v`` of commit ``83dff2c`` and ``build/scmb_revd/10_final.v``
+of commit ``83dff2c``.
 
 .. list-table::
    :header-rows: 1
@@ -1512,8 +1515,8 @@ or left edge is given in um from the die's lower left corner.
      - 3.360
 
 The supply pins of ``build/scmb_revb/10_final.def`` of commit ``6812e8e``,
-``build/scmb_revc/10_final.def`` of commit ``6812e8e`` and ``build/scmb_revd/10_final.def`` of
-commit ``49f8026`` are the base's, shape for shape.
+``build/scmb_revc/10_final.def`` of commit ``83dff2c`` and ``build/scmb_revd/10_final.def`` of
+commit ``83dff2c`` are the base's, shape for shape.
 
 .. end of generated: supply
 
@@ -1567,8 +1570,8 @@ the DEF and the database. All spares are LVT.
 
 The figures for Rev B, Rev C and Rev D come from the reports of their ECO
 stages (``build/scmb_revb/9_route.log``, ``build/scmb_revc/9_eco.spares.rpt``
-and ``build/scmb_revd/9_eco.spares.rpt``), built at ``6812e8e`` (base, Rev B
-and Rev C) and ``49f8026`` (Rev D). Rev D took one INV and one OR2 of
+and ``build/scmb_revd/9_eco.spares.rpt``), built at ``6812e8e`` (Rev B) and
+``83dff2c`` (Rev C and Rev D). Rev D took one INV and one OR2 of
 cluster 45. Every other cluster is as Rev C left it, which took the flops
 ``spare_34_ff_ring`` and ``spare_35_ff_clk``.
 
@@ -1752,8 +1755,8 @@ gave ``clk`` and ``ring_clk`` a driving cell, it failed on both ports. Without
 .. generated: checks
 
 From the timing models in ``build/scmb/views/`` of commit ``6812e8e``, ``build/scmb_revb/views/`` of
-commit ``6812e8e``, ``build/scmb_revc/views/`` of commit ``6812e8e`` and ``build/scmb_revd/views/``
-of commit ``49f8026``, read as the check reads them.
+commit ``6812e8e``, ``build/scmb_revc/views/`` of commit ``83dff2c`` and ``build/scmb_revd/views/``
+of commit ``83dff2c``, read as the check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -1776,12 +1779,12 @@ of commit ``49f8026``, read as the check reads them.
      - 342 of 342
    * - Rev C
      - 0.54 to 0.57
-     - 0.51 to 0.59 (406 arcs)
+     - 0.52 to 0.59 (406 arcs)
      - 103.6 ps
      - 342 of 342
    * - Rev D
      - 0.54 to 0.57
-     - 0.51 to 0.59 (406 arcs)
+     - 0.52 to 0.59 (406 arcs)
      - 103.6 ps
      - 342 of 342
 

@@ -717,9 +717,11 @@ with the repair of placement, as the first freeze's did.
 Planned size
 ~~~~~~~~~~~~
 
-The plan's estimate of 82,000 cells at 16 lanes is replaced by about 107,000
-synthesized cells and about 129,000 placed logic cells. The causes, from the
-runs in runs/:
+The plan is 82,000 cells at 16 lanes, and sign-off's size check fails above
+1.5 times the plan (123,000 synthesized cells). The design has 107,226
+synthesized cells in the base (1.31 times the plan) and 131,944 placed cells
+with the 1,313 spares (runs/, *Scan enable timed in mode shift*). The causes,
+from the runs in runs/:
 
 .. list-table::
    :header-rows: 1

@@ -301,7 +301,7 @@ script runs with ``--spares-only``, so every new gate is one of the pool's
 functions, and with ``--prove-cuts``, so every net that it takes from the
 final netlist is proved equal by a SAT solver. It found 21 gates and the two
 registers. The ECO takes 23 spares (the flops ``spare_34_ff_ring`` and
-``spare_35_ff_clk``), routes 74 nets again and ends at +12.06 ps setup and
+``spare_35_ff_clk``), routes 73 nets again and ends at +12.10 ps setup and
 +6.08 ps hold in the flow, with no cell added, removed, moved or resized
 (``runs/scan-enable-shift.rst``).
 

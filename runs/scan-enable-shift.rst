@@ -72,7 +72,9 @@ Every revision was rebuilt from commit ``6812e8e`` (``make revd-layout``), the
 base from the clock-tree stage on, since synthesis, floorplan, scan and
 placement do not read the shift SDC. The clock-tree stage's second hold repair
 reported 3,611 endpoints with hold violations over its four scenes and
-inserted 7,254 hold buffers.
+inserted 7,254 hold buffers. The table gives the layouts of commit ``83dff2c``
+(Rev C and Rev D rebuilt with the ECO stages' port-net rule, section Sign-off
+runs; Rev B came out byte for byte the same).
 
 ======== ================ ================ =====================================
 Revision Flow setup (SS)  Flow hold (FF)   ECO
@@ -80,9 +82,9 @@ Revision Flow setup (SS)  Flow hold (FF)   ECO
 base     +12.16 ps        +6.08 ps         n/a
 Rev B    +12.16 ps        +6.08 ps         105 added, 18 removed, 3 resized,
                                            1 moved, 339 nets rerouted
-Rev C    +12.06 ps        +6.08 ps         23 spares (flops ``spare_34_ff_ring``
-                                           and ``spare_35_ff_clk``), 74 nets
-Rev D    +12.06 ps        +6.08 ps         2 spares, 6 nets
+Rev C    +12.10 ps        +6.08 ps         23 spares (flops ``spare_34_ff_ring``
+                                           and ``spare_35_ff_clk``), 73 nets
+Rev D    +12.10 ps        +6.08 ps         2 spares, 6 nets
 ======== ================ ================ =====================================
 
 On the rebuilt base, Rev C's ECO takes other spare flops than on the earlier
@@ -98,13 +100,14 @@ in Rev C. Commit ``49f8026`` builds the same function at the cone's OR4 input
 with the most slack (``flow/revd_eco.tcl``, section Term place): the stage's
 log reads 15.5, 202.2, 113.1 and 440.7 ps at inputs A to D and moves the term
 to D, through ``spare_45_invx1_0`` and ``spare_45_or2x2_0``. Rev D's flow then
-ends at +12.06 ps, Rev C's figure. ``make revd-equiv`` proved Rev D's final
+ended at +12.06 ps, Rev C's figure then. ``make revd-equiv`` proved Rev D's final
 netlist equivalent to its RTL and to its synthesized netlist.
 
 Scan enable paths
 -----------------
 
-``make scan-enable`` on each revision's final layout of ``49f8026``, worst
+``make scan-enable`` on each revision's final layout (base and Rev B of
+``6812e8e``, Rev C and Rev D of ``83dff2c``), worst
 slack in ps over the endpoints of each pair (22,268 flops on ``clk``, 22,264
 in the base, and 382 on ``ring_clk``):
 
@@ -114,11 +117,92 @@ Revision Setup SS  Setup SS  Hold FF   Hold FF   Gates     Gates
 ======== ========= ========= ========= ========= ========= =========
 base     +5761.5   +5972.3   +71.9     +239.3    +6079.3   +332.8
 Rev B    +5760.0   +5971.2   +71.9     +239.3    +6078.3   +332.7
-Rev C    +5761.2   +5972.4   +71.9     +239.3    +6079.5   +332.8
-Rev D    +5760.0   +5971.3   +71.9     +239.3    +6078.3   +332.8
+Rev C    +5759.8   +5971.4   +72.2     +239.2    +6078.1   +333.0
+Rev D    +5760.2   +5971.8   +72.2     +239.2    +6078.4   +333.0
 ======== ========= ========= ========= ========= ========= =========
 
 The columns (clk) and (ring) are the capture clock's registers, each the worse
 of the two budgets. The worst hold is the ``ring_clk`` budget at
 ``g_lane[8].u_lane.s6_quad[5]``, and the worst setup the ``clk`` budget at
 ``u_hyp_table.match_value[26]``.
+
+Sign-off runs
+-------------
+
+Each revision's whole recorded run (``signoff run signoff/NAME.toml
+--record``) on the clean clone ``/work/clone-13``, which stands beside the
+locked limits, so the lock was compared. The base's run was on ``6812e8e``;
+the clone was then moved to ``35e15b4`` for the others, whose changes since
+are Rev C's and Rev D's sign-off configurations (the spare flop's name) and
+Rev D's layout stage. Figures are the runs' own.
+
+======== ======================== ======= ========= ======== ========= =========
+Revision Verdict                  Minutes Setup SS  Hold FF  Port skew Size
+======== ======================== ======= ========= ======== ========= =========
+base     SIGNOFF PASS, 28 passed  76       +8.0 ps  +7.7 ps  18.0 ps   107,226
+Rev B    SIGNOFF PASS, 29 passed  86       +8.0 ps  +7.7 ps  18.0 ps   107,383
+Rev C    stopped                  n/a      n/a      n/a      n/a       n/a
+Rev D    SIGNOFF FAIL, 28 passed  102      +7.9 ps  +7.7 ps  18.1 ps   107,480
+======== ======================== ======= ========= ======== ========= =========
+
+- Rev D's run failed one check, electrical: "port_buffers: 1 ports meet logic
+  with no buffer or pad between: ring_in_data[1]". On the rebuilt base, Rev
+  C's ECO wired the B1 pin of the spare AO22 ``spare_32_ao22x1_0`` (a gate of
+  the read-back of CTRL bit 1) to the net of the port ``ring_in_data[1]``
+  itself. The difference script offers that net and the input buffer's
+  output (``net13832``) as equal, and the stage took the nearer one. On the
+  earlier base it took the buffered net. Rev D keeps Rev C's wiring, so it
+  fails the same way; Rev C's own run was stopped once this was known. All
+  other checks of Rev D passed: setup +7.9 ps, hold +7.7 ps, frozen (no base
+  layer, port, pin, clock-tree or outline change) and the goals of 0 cells
+  added and 0 moved. Its 102 minutes include 22 paused for memory.
+- The ECO stages now take a net that a port drives only when no other equal
+  net is offered (``flow/eco_procs.tcl``, ``nearest_net``, commit
+  ``83dff2c``), and Rev C and Rev D were rebuilt on it. Their whole sign-off
+  runs on it have not been made.
+- Size is the synthesized cell count that the size check reads, against its
+  bar of 123,000 (1.5 times the planned 82,000): 1.31 times the plan for the
+  base, Rev B and Rev D.
+- The base's worst setup path is ``tb_in_data[27]`` to
+  ``u_through_bus.stage1[27]`` (+8.0 ps). Release 1.2's base had +14.35 ps;
+  the cause of the lower margin was not traced. The worst shift-mode setup path
+  in sign-off is ``scan_en`` to ``g_lane[11].u_lane.in_write`` (+5.814 ns at
+  SS), and the worst hold in mode ``shift`` is that of mode ``func`` (+7.7 ps
+  at FF, not a ``scan_en`` path).
+- Rev B's goals: 105 cells added (at most 150) and 1 moved (at most 400);
+  sign-off counts 18 removed, 213 resized and 388 nets rerouted.
+- Two whole runs do not fit in memory side by side (each run's own process
+  grows to 12 to 15 GB). The Rev B run shared the machine first with a Rev C
+  run, stopped after 13 minutes and started again later, and then with Rev
+  D's, which was paused for memory from 07:41 until Rev B's run ended.
+- Our own checks passed on every rebuilt layout, run in the working tree on the
+  same build: base 8 of 8 (``make own-checks``), Rev B, Rev C and Rev D 7 of 7
+  each (``make revb-own-checks`` and so on).
+
+Excerpt of the base's run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  crossings    11 of 11 items passed, 366 s
+            note: declared related, and left to timing where the SDC times them together: clk, ring_clk
+    PASS  slack        39 of 39 items passed, 2314 s
+    PASS  drc          3 of 3 items passed, 2483 s
+    PASS  constrained  19 of 19 items passed, 3754 s
+    PASS  sdc          23 of 23 items passed, 3755 s
+    PASS  ir           2 of 2 items passed, 3924 s
+    SIGNOFF PASS scmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Rev C and Rev D at ``83dff2c``
+------------------------------
+
+After the rebuild with the port-net rule, in the working tree on the same
+build: ``make revc-own-checks`` and ``make revd-own-checks`` passed 7 of 7
+each (scan shift, four-state reset, layout targets, routed slack, clock leaves,
+macro places, equivalence), and the equivalence of Rev D's final netlist with
+its RTL and with its synthesized netlist passed again. ``make views`` for both
+passed its check (0 failures). A script of our own, run once and not
+committed, listed the loads of every input port's net in the four final
+netlists: Rev C and Rev D now have the same three as the base and Rev B
+(``scan_in[0]`` and ``test_mode``), and ``ring_in_data[1]`` reaches only its
+input buffer. This is no stand-in for the electrical check, which has not run
+on these layouts.

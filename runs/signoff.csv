@@ -1,34 +1,34 @@
 name,figure,value
 scmb,bench_combine_cycles,169
 scmb,bench_release_latency,6
-scmb,cell_area_um2,19333.8
+scmb,cell_area_um2,19548.7
 scmb,core_area_um2,75919
 scmb,die_area_um2,78462.2
-scmb,excepted_endpoints,1342
-scmb,exceptions,12
-scmb,hold_slack_ns,0.010191
+scmb,excepted_endpoints,676
+scmb,exceptions,11
+scmb,hold_slack_ns,0.007702
 scmb,max_delays_ns,0.678
 scmb,period_ns,0.678168
-scmb,power_mw,174.872
-scmb,setup_slack_ns,0.014351
+scmb,power_mw,174.644
+scmb,setup_slack_ns,0.007998
 scmb,synth_cells,107226
-scmb,timed_endpoints,96374
-scmb,wire_length_um,1.13917e+06
+scmb,timed_endpoints,119020
+scmb,wire_length_um,1.14934e+06
 scmb_revb,bench_combine_cycles,169
 scmb_revb,bench_release_latency,6
-scmb_revb,cell_area_um2,19345.9
+scmb_revb,cell_area_um2,19560
 scmb_revb,core_area_um2,75919
 scmb_revb,die_area_um2,78462.2
-scmb_revb,excepted_endpoints,1342
-scmb_revb,exceptions,12
-scmb_revb,hold_slack_ns,0.010033
+scmb_revb,excepted_endpoints,676
+scmb_revb,exceptions,11
+scmb_revb,hold_slack_ns,0.007702
 scmb_revb,max_delays_ns,0.678
 scmb_revb,period_ns,0.678168
-scmb_revb,power_mw,174.891
-scmb_revb,setup_slack_ns,0.014133
+scmb_revb,power_mw,174.662
+scmb_revb,setup_slack_ns,0.007951
 scmb_revb,synth_cells,107383
-scmb_revb,timed_endpoints,96390
-scmb_revb,wire_length_um,1.1446e+06
+scmb_revb,timed_endpoints,119040
+scmb_revb,wire_length_um,1.15412e+06
 scmb_revc,bench_combine_cycles,169
 scmb_revc,bench_release_latency,6
 scmb_revc,cell_area_um2,19345.9

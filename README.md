@@ -34,75 +34,75 @@ Release 1.1 is commit `4a983de`. It puts a spare-cell pool into the base,
 rebuilds Rev B on it, and adds Rev C, the erasure enable, as a metal-only ECO
 on Rev B. The RTL of the base stays frozen at `c4f368f`.
 
-Release 1.2 adds Rev D, the revision for the chip: Rev C with the erratum of
-the enabling load mended, as a metal-only ECO on Rev C from one spare gate
-(`runs/eco-revd.rst`). With CTRL bit 1 at 0 it behaves as the base and with it
-1 as Rev B. Release 1.2 is commit `da0d81b`. The release runs
-(`--release`) of all four revisions on a clean clone of it gave SIGNOFF PASS,
-lock and record among the checks (30 passed for Rev D, Rev C and Rev B, 29
-for the base, which has no frozen check). The figures below come from the
-runs named with them (`runs/release.rst`).
+Release 1.2 is commit `da0d81b`. It added Rev D, the revision for the chip:
+Rev C with the erratum of the enabling load mended, as a metal-only ECO on
+Rev C. With CTRL bit 1 at 0 it behaves as the base and with it 1 as Rev B.
+Its release runs are recorded in `runs/release.rst`. Its layouts were built
+and signed off with `scan_en` held at 1 in mode `shift`.
 
-- Base with the pool (flow of `f79fdcc`): **signed off**. Its whole recorded
-  run and its release runs (`--release`, on clean clones of `44ae085` for
-  release 1.1 and of `da0d81b`, 64 minutes) gave SIGNOFF PASS with 29 checks
-  passed. All eight of our own checks passed in both clones
-  (`runs/release.rst`).
-- Rev B on the new base (ECO scripts of `7a8c653`): **signed off** in release
-  1.1 by its release run (`--release`, on a clean clone of `8070083`), 30
-  checks passed, its figures within 2% of Rev B's recorded rows of release
-  1.0. Its whole recorded run on the new base (`--record`, on a clean clone
-  of `2cf3413`, 85 minutes) gave SIGNOFF PASS with 29 checks passed and wrote
-  its own rows of `runs/signoff.csv`, and its release run on a clean clone of
-  `da0d81b` (53 minutes) gave SIGNOFF PASS with 30. All seven of our own
-  checks passed in that clone (`runs/eco-revb.rst`, `runs/release.rst`).
-- Rev C (patch and ECO of `7a8c653`): **signed off**. Its whole recorded run
-  (on `44ae085`) and its release runs (`--release`, on clean clones of
-  `b79c606` and of `da0d81b`, 90 and 60 minutes) gave SIGNOFF PASS, among
-  them frozen (no cell added, removed, moved or resized). The run on
-  `b79c606` stood where no locked limits lay beside it and did not compare
-  the lock (29 passed); the run on `da0d81b` compared it (30 passed). All
-  seven of our own checks passed (`runs/eco-revc.rst`, `runs/release.rst`).
-- Rev D (patch of `728a064`, ECO of `22673ad`): **signed off**. Its whole
-  recorded run (`--record`, on a clean clone of `ccc1b30`, 82 minutes) gave
-  SIGNOFF PASS with 29 checks passed, and its release run (`--release`, on a
-  clean clone of `da0d81b`, 77 minutes) SIGNOFF PASS with 30, among them
-  lock, record, frozen (no cell added, removed, moved or resized, 5 nets
-  rerouted) and goals (cells added and moved at most 0). All seven of our own
-  checks passed in the release clone (`make revd-own-checks`), and so did the
-  ECO stage's own guard, which fails on any cell added, removed, moved or
-  swapped.
+Since release 1.2, mode `shift` times `scan_en` against both clocks, the size
+check compares against the plan of 82,000 cells, and all four revisions were
+rebuilt on that (`runs/scan-enable-shift.rst`). The base and Rev B are signed
+off again; Rev C and Rev D are not yet. The figures below come from whole
+recorded runs (`--record`), each on a clean clone of the commit named with it
+and reading the locked limits, so the lock was compared. The base's and Rev
+B's layouts are the same at `83dff2c`.
 
-`runs/signoff.csv` holds the recorded figures of every revision, each from
-its own recorded run, which every later run must meet within 2%.
+- Base (flow of `6812e8e`): **signed off**. SIGNOFF PASS with 28 checks
+  passed (frozen not applicable, record written), 76 minutes at 8 jobs on
+  `6812e8e`. All eight of our own checks passed on the same layout
+  (`make own-checks`).
+- Rev B (ECO of `6812e8e`): **signed off**. SIGNOFF PASS with 29 checks
+  passed (record written), 86 minutes at 6 jobs on `35e15b4`, beside another
+  run; 105 cells added, 18 removed and 1 moved (goals: at most 150 added and
+  400 moved). All seven of our own checks passed on the same layout
+  (`make revb-own-checks`).
+- Rev C (ECO of `83dff2c`): **not signed off at this commit**. Its ECO on the
+  rebuilt base took the port net `ring_in_data[1]` as an input of a spare
+  AO22, so a gate stood between that pin and its input buffer. Rev D's whole
+  recorded run on `35e15b4` found it (SIGNOFF FAIL, 28 passed, electrical
+  failed on `port_buffers` at `ring_in_data[1]`), and Rev C's run was
+  stopped for it. Commit `83dff2c` makes the ECO stages take a port's net only
+  when no other equal net is offered, and rebuilds Rev C and Rev D on it. The
+  whole sign-off runs of Rev C and Rev D on it are still to be made.
+- Rev D (ECO of `83dff2c`): **not signed off at this commit**, as Rev C. Apart
+  from electrical, its run on `35e15b4` passed every check (setup +7.9 ps,
+  hold +7.7 ps, frozen and the metal-only goals).
+
+`runs/signoff.csv` holds the recorded figures of every revision, which every
+later run must meet within 2%: the base's and Rev B's from the runs above, and
+Rev C's and Rev D's still from their recorded runs of release 1.2, so their
+next runs must write their rows again (`--record`).
 
 | Target (the specification's) | Base | Rev B | Rev C | Rev D | Sign-off item | State |
 |---|---|---|---|---|---|---|
-| Core clock 1474.56 MHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup +14.4 ps | setup +14.1 ps | setup +14.1 ps | setup +14.1 ps | slack | met |
-| Hold at FF, 8 ps uncertainty | +10.2 ps | +10.0 ps | +10.2 ps | +10.2 ps | slack | met |
-| Ring clock 61.44 MHz, scan shift 100 MHz | positive in both modes | positive in both modes | positive in both modes | positive in both modes | slack | met |
-| Combine cycles, reference search space, at most 230, at every input timing | 169 | 169 | 169 | 169 | bench, run workload | met |
-| Release latency, at most 7 cycles | 6 | 6 | 6 | 6 | bench, run workload | met |
-| Port budgets and port skew (at most 33.9 ps) | 16.0 ps | 16.1 ps | 16.1 ps | 16.1 ps | sdc, clocks | met |
-| Static IR drop at most 2% per rail | VDD 1.57%, VSS 1.28% (estimate: typical-only macro power) | VDD 1.57%, VSS 1.28% | VDD 1.57%, VSS 1.28% | VDD 1.57%, VSS 1.28% | ir | met |
-| Router DRC, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | routing, drc, lvs | met |
-| Signal routing M1 to M7, power on M8 and M9 | 0 nets above M7 | 0 nets above M7 | 0 nets above M7 | 0 nets above M7 | routing | met |
-| Netlist equal to the RTL | proved | proved | proved | proved | equiv, rtl, own equivalence checks | met |
-| Full scan, clock gating | 8 chains shifted bit by bit on the routed netlist, spare flops on their chains | 8 chains shifted, new flops on chain 4 | 8 chains shifted, the two spare flops on chains 6 and 7 | 8 chains shifted, chains as Rev C's | own check scan_shift | met |
-| SLVT at most 28% of cells | 0.71% (920 of 129,961) | 1.05% (1,360 of 130,055) | 1.05% (no cell swapped) | 1.05% (no cell swapped) | own check layout_targets | met |
+| Core clock 1474.56 MHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup +8.0 ps | setup +8.0 ps | not signed off at this commit | not signed off at this commit | slack | met in the base and Rev B |
+| Hold at FF, 8 ps uncertainty | +7.7 ps | +7.7 ps | not signed off at this commit | not signed off at this commit | slack | met in the base and Rev B |
+| Ring clock 61.44 MHz, scan shift 100 MHz | positive in both modes (shift +5.81 ns setup at SS) | positive in both modes (shift +5.81 ns setup at SS) | not signed off at this commit | not signed off at this commit | slack | met in the base and Rev B |
+| Combine cycles, reference search space, at most 230, at every input timing | 169 | 169 | not signed off at this commit | not signed off at this commit | bench, run workload | met in the base and Rev B |
+| Release latency, at most 7 cycles | 6 | 6 | not signed off at this commit | not signed off at this commit | bench, run workload | met in the base and Rev B |
+| Port budgets and port skew (at most 33.9 ps) | 18.0 ps | 18.0 ps | not signed off at this commit | not signed off at this commit | sdc, clocks | met in the base and Rev B |
+| Static IR drop at most 2% per rail | VDD 1.49%, VSS 1.28% | VDD 1.49%, VSS 1.28% | not signed off at this commit | not signed off at this commit | ir | met in the base and Rev B |
+| Router DRC, DRC deck, LVS | 0, pass, pass | 0, pass, pass | not signed off at this commit | not signed off at this commit | routing, drc, lvs | met in the base and Rev B |
+| Signal routing M1 to M7, power on M8 and M9 | 0 nets above M7 | 0 nets above M7 | not signed off at this commit | not signed off at this commit | routing | met in the base and Rev B |
+| Netlist equal to the RTL | proved | proved | not signed off at this commit | not signed off at this commit | equiv, rtl, own equivalence checks | met in the base and Rev B |
+| Full scan, clock gating | 8 chains shifted bit by bit on the routed netlist, spare flops on their chains | 8 chains shifted, new flops on chains 4 and 5 | 8 chains shifted, the two spare flops on chains 4 and 7 | 8 chains shifted, chains as Rev C's | own check scan_shift | met |
+| `scan_en` in mode `shift`, 2 ns budget against both clocks, to every scan flop and the 17 clock gates (`make scan-enable`) | setup +5,761.5 ps at SS, hold +71.9 ps at FF | +5,760.0 ps, +71.9 ps | +5,759.8 ps, +72.2 ps | +5,760.2 ps, +72.2 ps | slack (mode shift) in the base and Rev B, `make scan-enable` in all four | met |
+| SLVT at most 28% of cells | 0.18% (243 of 131,944) | 0.41% (535 of 132,031) | 0.41% (no cell swapped) | 0.41% (no cell swapped) | own check layout_targets | met |
 | Starting utilization 56%, 2:1 outline, die at most 78,463 um2 | 78,462 um2, core 389.448 x 194.940 um | same outline (frozen) | same outline (frozen) | same outline (frozen) | goals, own check layout_targets | met |
 | Zero pin-access failures at macro pins | 0 of 5,004 signal pins | 0 | 0 | 0 | own check layout_targets | met |
 | No control output unknown after reset | none, four-state from X | none | none | none | own check reset_state | met |
-| ECO: Rev B at most 150 cells added and 400 moved; Rev C and Rev D metal-only (0 added, 0 moved) | n/a | 121 added (57 spares taken), 27 removed, 0 moved | 0 added, removed, moved or resized, 75 nets rerouted; 23 spares taken; base layers frozen | 0 added, removed, moved or resized, 5 nets rerouted; 1 spare taken; base layers frozen | frozen, goals | met |
-| Planned size about 107,000 synthesized cells (specification, section Planned size) | 107,226 synthesized, 129,961 placed (1,313 spares) | 107,383 synthesized, 130,055 placed | 107,813 synthesized, 130,055 placed | 107,480 synthesized, 130,055 placed | size | met |
+| ECO: Rev B at most 150 cells added and 400 moved; Rev C and Rev D metal-only (0 added, 0 moved) | n/a | 105 added (38 spares taken), 18 removed, 1 moved | not signed off at this commit | not signed off at this commit | frozen, goals | met in the base and Rev B |
+| Planned size 82,000 cells at 16 lanes; the size check fails above 1.5 times the plan (123,000 synthesized) | 107,226 synthesized (1.31 times the plan), 131,944 placed | 107,383 synthesized (1.31 times the plan), 132,031 placed | not signed off at this commit | not signed off at this commit | size | met in the base and Rev B |
 | No beat kept in the cycle after an enabling load (interface, section Rev D) | erratum (`make revd-erratum-base` fails) | erratum | erratum (`make revd-erratum-revc` fails) | mended, bench run `erasure_commit` with `enabling_load` | bench | met in Rev D only |
 
-Figures come from the release run of each revision on `da0d81b`, which
-repeated the revision's recorded run within 2%, unless the item names one of
-our own checks, whose figures come from the same layouts. Power on the workload:
-174.9 mW in every revision (estimates: the macros' power is typical only). The plan's first estimate was 82,000 cells;
-the specification's section Planned size gives the measured size and its
-causes (pipelining, scan, repair).
+Figures come from the recorded run of each revision named above, unless the
+item names one of our own checks or `make scan-enable`, whose figures come
+from the same layouts. Power on the workload: 174.6 mW for the base and
+174.7 mW for Rev B (estimates: the macros' power is typical only; the IR drop
+uses the same estimate). The specification's section Planned size gives the
+measured size against the plan of 82,000 cells and its causes (pipelining,
+scan, repair).
 
 ## What is closed and what is open
 
@@ -151,17 +151,34 @@ Closed:
   fails on the base's and Rev C's RTL (`make revd-erratum-base`,
   `make revd-erratum-revc`, first mismatch in `eco/README.rst`). The
   metal-only ECO on Rev C's final database (`flow/revd_eco.tcl`) builds the
-  change from one spare AND2 and 5 rerouted nets, where the difference script
-  proves every endpoint whose cone reads a rare net (`runs/eco-revd.rst`).
-  Flow slack +10.98 ps setup and +9.92 ps hold.
+  change from a spare INV and a spare OR2 on the ready cone's input with the
+  most slack, and 6 rerouted nets, where the difference script proves every
+  endpoint whose cone reads a rare net (`runs/eco-revd.rst`,
+  `runs/scan-enable-shift.rst`). Flow slack +12.10 ps setup and +6.08 ps hold.
+- Mode `shift` times `scan_en` against both clocks with the 2 ns tester budget,
+  with the two clocks in phase, and the flow repairs those paths
+  (`make scan-enable` reports them per revision, `runs/scan-enable-shift.rst`).
+  The size check compares against the plan of 82,000 cells.
 - CI (`.ci/run`, `make ci`) runs the sign-off function checks, the base flow
   through detailed routing and GDS with its checks and equivalence, and the
-  Rev B, Rev C and Rev D testbenches (22 minutes on this machine at
-  `7c5f42f`, with an empty HOME, on a clean clone). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
+  Rev B, Rev C and Rev D testbenches (34 minutes on this machine at
+  `3d0c978`, with an empty HOME, on a clean clone, beside a sign-off run). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
   (about 20 minutes after the base), not in CI.
 
 Open:
 
+- Rev C and Rev D, rebuilt at `83dff2c` so that no ECO gate sits on a port's
+  net, have no whole sign-off run on that commit yet. Rev D's run on the
+  layout before it failed only electrical (`port_buffers` at
+  `ring_in_data[1]`), and Rev C's was stopped
+  (`runs/scan-enable-shift.rst`, section Sign-off runs). Their own checks,
+  Rev D's equivalence proofs and `make scan-enable` ran on the rebuilt
+  layouts (same record). Until their runs pass, the chip revision Rev D is
+  signed off only as released in 1.2 (`da0d81b`), with `scan_en` untimed in
+  mode `shift`.
+- Sign-off setup margin of the rebuilt base is +8.0 ps (release 1.2: +14.35
+  ps), on the through-bus input `tb_in_data[27]`; the cause of the lower
+  margin was not traced.
 - The erratum of the enabling load stays in the base, Rev B and Rev C, whose
   layouts are released as they were. With them the equalizer holds
   `eq_valid` low from the commit request until COMMIT reads 0 (interface,
@@ -180,15 +197,15 @@ Open:
   reset whenever a request is seen, without a load. No port shows it, because
   both the shadow's and the ready register's resets take priority.
 - Rev B's change is larger than the plan's sizing of about 60 gates and three
-  flops: on the base with spares it takes 145 gates (57 of them spares) and
+  flops: on the base with spares it takes 111 gates (38 of them spares) and
   four flops, because the held thresholds, repetition counts and `first`
   flags, the release unit's repetitions and the count of entries closed with
   every repetition erased change more than the lanes' write enables.
 - Rev C rebuilds the read-back cone of CTRL bit 1 (16 of its 21 gates), where
   one or two gates ORed into the old cone would do, because random patterns
-  never reach the read strobe. The endpoint proofs that built Rev D's one gate
+  never reach the read strobe. The endpoint proofs that found Rev D's change
   do not apply where a new register reaches an endpoint, and Rev C's stage
-  was not run with them, since its layout is released.
+  was not run with them.
 - Every spare flop hangs on a domain root, so a register behind a clock gate
   (two of Rev B's four flops) cannot be built metal-only from this pool.
 - A pass with both a void close and real prunes, one of the cases of the
@@ -208,8 +225,9 @@ Open:
 - The clock spread at SS of release 1.0 (89.9 ps at `bc41900`) came from two
   lane macros whose clock buffers the clock-tree stage had copied from a small
   leaf buffer (`doc/integration.rst`, section Clock-tree spread at SS). The
-  base of release 1.1 has no such buffer (spread 35.9 ps), but the stage still
-  copies the nearest leaf, so a later rebuild can bring it back. Sizing each
+  base of release 1.1 has no such buffer (spread 35.9 ps), nor has the base
+  rebuilt with `scan_en` timed in shift (35.8 ps), but the stage still copies
+  the nearest leaf, so a later rebuild can bring it back. Sizing each
   macro buffer for its own load would change the base's tree, and with it all
   four layouts, so it is left for the next base-layer revision.
 
@@ -232,6 +250,8 @@ OpenROAD, KLayout, Yosys, Verilator, Python 3 and ImageMagick.
 | `make revd`, `make revd-bench`, `make revd-layout`, `make revd-own-checks` | the same for Rev D, whose metal-only ECO runs on Rev C's final database |
 | `make revd-erratum-base`, `make revd-erratum-revc`, `make revd-erratum-revd` | the erratum case (`enabling_load`) with Rev D's testbench on the RTL of the base, Rev C or Rev D; it fails on the first two |
 | `make spares-picture` | the spare pool over the floorplan (`runs/scmb-spares.png`) |
+| `make scan-enable` (`RUN=scmb_revb` and so on) | the shift-mode paths from `scan_en` on a final layout, setup at SS and hold at FF against both clocks and at the 17 clock gates; fails where a pair has no path |
+| `make lane-combine` | combine counts of the reference search space at 8 lanes (`LANE_COUNT`), paced, with the last symbol back to back, and with occasions back to back |
 | `make sim` | every testbench run in four-state simulation |
 | `make scan-sim`, `make reset-sim` | the scan shift and four-state reset benches on the routed netlist |
 | `make equiv` | equivalence of the final netlist with the RTL and with the scan-swapped netlist |
