@@ -21,9 +21,9 @@ of 1,313 spare cells in 72 fixed clusters (`runs/scmb-spares.png`).
 
 Rev B's, Rev C's and Rev D's routed layouts (`runs/scmb_revb-routed.png`,
 `runs/scmb_revc-routed.png`, `runs/scmb_revd-routed.png`) are the same at
-this scale. Rev B adds 121 cells and takes 57 spare gates in the control
+this scale. Rev B adds 105 cells and takes 38 spare gates in the control
 logic of the hypothesis table, the lanes and the release unit. Rev C is built
-from 23 spares and new wiring only, and Rev D from one more spare gate.
+from 23 spares and new wiring only, and Rev D from two more spare gates.
 
 ## Status
 
@@ -162,7 +162,9 @@ Closed:
 - CI (`.ci/run`, `make ci`) runs the sign-off function checks, the base flow
   through detailed routing and GDS with its checks and equivalence, and the
   Rev B, Rev C and Rev D testbenches (34 minutes on this machine at
-  `3d0c978`, with an empty HOME, on a clean clone, beside a sign-off run). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
+  `3d0c978`, with an empty HOME, on a clean clone, beside a sign-off run;
+  the commits after it change the ECO stages' choice of nets, which CI does
+  not run, and documents). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
   (about 20 minutes after the base), not in CI.
 
 Open:
