@@ -48,15 +48,13 @@ proc nearest_net {names point} {
   set best ""
   set best_distance {}
   set nets {}
+  set inner {}
   foreach name $names {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
       error "patch names net $name, which the database lacks"
     }
     lappend nets $net
-  }
-  set inner {}
-  foreach net $nets {
     if {![llength [$net getBTerms]]} {
       lappend inner $net
     }
