@@ -41,6 +41,13 @@ Rev C at ``92a509d``    16     GDS (ECO)       +12.34    0           +9.92   n/a
 ``bc41900`` rebuilt     16     GDS             +12.80    0           +11.48  n/a       0    n/a          n/a      ``doc/integration.rst``
 rebuild at ``44ae085``  16     GDS, all three  +12.07    0           +9.89   n/a       0    44,932       129,961  ``release.rst``
 Rev D at ``790b73f``    16     GDS (ECO)       +10.98    0           +9.92   n/a       0    44,945       130,055  ``eco-revd.rst``
+shift first form        16     GDS             +4.42     0           +10.32  n/a       0    n/a          n/a      ``scan-enable-shift.rst``
+scmb at ``6812e8e``     16     GDS             +12.16    0           +6.08   n/a       0    45,147       131,944  ``scan-enable-shift.rst``
+Rev B at ``6812e8e``    16     GDS (ECO)       +12.16    0           +6.08   n/a       0    45,159       132,031  ``scan-enable-shift.rst``
+Rev D AND2 ``6812e8e``  16     GDS (ECO)       -23.77    -23.77      +6.08   n/a       0    45,159       132,031  ``scan-enable-shift.rst``
+Rev D at ``49f8026``    16     GDS (ECO)       +12.06    0           +6.08   n/a       0    45,159       132,031  ``scan-enable-shift.rst``
+Rev C at ``83dff2c``    16     GDS (ECO)       +12.10    0           +6.08   n/a       0    45,159       132,031  ``scan-enable-shift.rst``
+Rev D at ``83dff2c``    16     GDS (ECO)       +12.10    0           +6.08   n/a       0    45,159       132,031  ``scan-enable-shift.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
@@ -61,6 +68,17 @@ The Rev D row's layout was built again in the build folder of the release
 runs by ``make revd-layout`` at ``d6161d2``, after the ECO procedures were
 shared. Rev B's and Rev C's ECO stages ran again there with byte-identical
 databases, and Rev D's final DEF came out byte-identical to the row's.
+
+The row "shift first form" is the base built with an uncommitted shift SDC that
+kept the clocks unrelated in mode ``shift`` and cut each clock's ``scan_en``
+budget at the other's registers; sign-off refused those constraints, and on
+this layout the ``ring_clk`` budget missed hold at FF by 48.9 ps. From
+``6812e8e`` on, the rows are the layouts with ``scan_en`` timed in mode
+``shift``: Rev C at ``6812e8e`` (+12.06 ps) tapped a port's net and is
+replaced by its row at ``83dff2c``, and the Rev D rows show the AND2 at the
+ready register's data pin and the term moved to the cone's OR4 input. The
+base and Rev B came out byte for byte the same at ``83dff2c`` and ``4b39cfe``.
+Their sign-off verdicts are in ``scan-enable-shift.rst``.
 
 Rows from the "layout trial" on give routed slack at SS with extracted wires
 and hold at FF. From ``grt_fix`` on, the flow has a timing ECO stage after
@@ -85,7 +103,8 @@ directly: the two "placement" rows start from one power-grid database.
 Records
 -------
 
-- ``lane-count.rst``: cells at 8, 16 and 20 lanes, and the choice of 16.
+- ``lane-count.rst``: cells at 8, 16 and 20 lanes, the choice of 16, and the
+  combine counts at 8 lanes (``make lane-combine``).
 - ``first-placement.rst``: the floorplan at the real area, timing at
   placement, and the RTL and constraint causes of the worst paths.
 - ``unit-guides.rst``: region guides for the middle-region units, which failed.
@@ -114,6 +133,12 @@ Records
   checks and its whole sign-off run.
 - ``eco-revd.rst``: Rev D as a metal-only ECO on Rev C from one spare gate,
   the endpoint proofs that found the change, and its checks.
+- ``scan-enable-shift.rst``: ``scan_en`` timed in mode ``shift`` and the size
+  check at the plan: the constraints, the check that fails before the change,
+  the rebuilt layouts, the ``scan_en`` paths of every revision, and the
+  recorded sign-off runs (base and Rev B pass, Rev D fails electrical on a
+  port net that Rev C's ECO tapped, mended at ``83dff2c`` without a sign-off
+  run yet).
 - ``signoff.csv``: the main figures of the last recorded run, written by the sign-off
   command (``make signoff SIGNOFF_FLAGS=--record``), which later runs compare
   against. It is not edited by hand.

@@ -159,7 +159,9 @@ Rev D    SIGNOFF FAIL, 28 passed  102      +7.9 ps  +7.7 ps  18.1 ps   107,480
 - The ECO stages now take a net that a port drives only when no other equal
   net is offered (``flow/eco_procs.tcl``, ``nearest_net``, commit
   ``83dff2c``), and Rev C and Rev D were rebuilt on it. Their whole sign-off
-  runs on it have not been made.
+  runs on it have not been made. Rev B's and Rev C's and Rev D's layouts come
+  out byte for byte the same again at ``4b39cfe``, which only folds that rule
+  into one pass over the candidates.
 - Size is the synthesized cell count that the size check reads, against its
   bar of 123,000 (1.5 times the planned 82,000): 1.31 times the plan for the
   base, Rev B and Rev D.
@@ -191,6 +193,24 @@ Excerpt of the base's run::
     PASS  sdc          23 of 23 items passed, 3755 s
     PASS  ir           2 of 2 items passed, 3924 s
     SIGNOFF PASS scmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Excerpt of Rev B's run::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 609 s
+    PASS  electrical   13 of 13 items passed, 2087 s
+    PASS  slack        39 of 39 items passed, 2098 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS scmb_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Excerpt of Rev D's run, on the layout before ``83dff2c``::
+
+    PASS  frozen       6 of 6 items passed, 1998 s
+    FAIL  electrical   12 of 13 items passed, 3745 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_in_data[1]
+    PASS  slack        39 of 39 items passed, 3765 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL scmb_revd (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
 
 Rev C and Rev D at ``83dff2c``
 ------------------------------

@@ -46,7 +46,8 @@ rebuilt on that (`runs/scan-enable-shift.rst`). The base and Rev B are signed
 off again; Rev C and Rev D are not yet. The figures below come from whole
 recorded runs (`--record`), each on a clean clone of the commit named with it
 and reading the locked limits, so the lock was compared. The base's and Rev
-B's layouts are the same at `83dff2c`.
+B's layouts are the same at `83dff2c`, and all four at `4b39cfe` (byte for
+byte, rebuilt).
 
 - Base (flow of `6812e8e`): **signed off**. SIGNOFF PASS with 28 checks
   passed (frozen not applicable, record written), 76 minutes at 8 jobs on
