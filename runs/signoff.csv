@@ -31,19 +31,19 @@ scmb_revb,timed_endpoints,119040
 scmb_revb,wire_length_um,1.15412e+06
 scmb_revc,bench_combine_cycles,169
 scmb_revc,bench_release_latency,6
-scmb_revc,cell_area_um2,19345.9
+scmb_revc,cell_area_um2,19560
 scmb_revc,core_area_um2,75919
 scmb_revc,die_area_um2,78462.2
-scmb_revc,excepted_endpoints,1346
-scmb_revc,exceptions,12
-scmb_revc,hold_slack_ns,0.010249
+scmb_revc,excepted_endpoints,678
+scmb_revc,exceptions,11
+scmb_revc,hold_slack_ns,0.007702
 scmb_revc,max_delays_ns,0.678
 scmb_revc,period_ns,0.678168
-scmb_revc,power_mw,174.893
-scmb_revc,setup_slack_ns,0.014125
+scmb_revc,power_mw,174.664
+scmb_revc,setup_slack_ns,0.007202
 scmb_revc,synth_cells,107813
-scmb_revc,timed_endpoints,96394
-scmb_revc,wire_length_um,1.14594e+06
+scmb_revc,timed_endpoints,119044
+scmb_revc,wire_length_um,1.15567e+06
 scmb_revd,bench_combine_cycles,169
 scmb_revd,bench_release_latency,6
 scmb_revd,cell_area_um2,19345.9
