@@ -46,16 +46,16 @@ scmb_revc,timed_endpoints,119044
 scmb_revc,wire_length_um,1.15567e+06
 scmb_revd,bench_combine_cycles,169
 scmb_revd,bench_release_latency,6
-scmb_revd,cell_area_um2,19345.9
+scmb_revd,cell_area_um2,19560
 scmb_revd,core_area_um2,75919
 scmb_revd,die_area_um2,78462.2
-scmb_revd,excepted_endpoints,1346
-scmb_revd,exceptions,12
-scmb_revd,hold_slack_ns,0.010246
+scmb_revd,excepted_endpoints,678
+scmb_revd,exceptions,11
+scmb_revd,hold_slack_ns,0.007702
 scmb_revd,max_delays_ns,0.678
 scmb_revd,period_ns,0.678168
-scmb_revd,power_mw,174.893
-scmb_revd,setup_slack_ns,0.014125
+scmb_revd,power_mw,174.664
+scmb_revd,setup_slack_ns,0.007822
 scmb_revd,synth_cells,107480
-scmb_revd,timed_endpoints,96394
-scmb_revd,wire_length_um,1.14602e+06
+scmb_revd,timed_endpoints,119044
+scmb_revd,wire_length_um,1.15585e+06
