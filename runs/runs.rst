@@ -48,6 +48,7 @@ Rev D AND2 ``6812e8e``  16     GDS (ECO)       -23.77    -23.77      +6.08   n/a
 Rev D at ``49f8026``    16     GDS (ECO)       +12.06    0           +6.08   n/a       0    45,159       132,031  ``scan-enable-shift.rst``
 Rev C at ``83dff2c``    16     GDS (ECO)       +12.10    0           +6.08   n/a       0    45,159       132,031  ``scan-enable-shift.rst``
 Rev D at ``83dff2c``    16     GDS (ECO)       +12.10    0           +6.08   n/a       0    45,159       132,031  ``scan-enable-shift.rst``
+``da0d81b`` rebuilt     16     GDS             +12.07    0           +9.89   n/a       0    44,932       129,961  ``scan-enable-shift.rst``
 ======================  =====  ==============  ========  ==========  ======  ========  ===  ===========  =======  ========================
 
 (1) Overflowing tracks of a trial global route of this placement, outside the flow.
@@ -78,6 +79,9 @@ this layout the ``ring_clk`` budget missed hold at FF by 48.9 ps. From
 replaced by its row at ``83dff2c``, and the Rev D rows show the AND2 at the
 ready register's data pin and the term moved to the cone's OR4 input. The
 base and Rev B came out byte for byte the same at ``83dff2c`` and ``4b39cfe``.
+The row "``da0d81b`` rebuilt" is release 1.2's base built again from a clean
+clone with ``make layout``, for the trace of the setup margin (section Setup
+margin of the rebuilt base); it repeats the row "scmb with spares".
 Their sign-off verdicts are in ``scan-enable-shift.rst``.
 
 Rows from the "layout trial" on give routed slack at SS with extracted wires

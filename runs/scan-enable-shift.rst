@@ -130,47 +130,57 @@ Sign-off runs
 -------------
 
 Each revision's whole recorded run (``signoff run signoff/NAME.toml
---record``) on the clean clone ``/work/clone-13``, which stands beside the
-locked limits, so the lock was compared. The base's run was on ``6812e8e``;
-the clone was then moved to ``35e15b4`` for the others, whose changes since
-are Rev C's and Rev D's sign-off configurations (the spare flop's name) and
-Rev D's layout stage. Figures are the runs' own.
+--record``, 8 jobs) on a clean clone that stands beside the locked limits, so
+the lock was compared, with the build folder of these layouts. The first
+clone took the base's run on ``6812e8e`` and was then moved to ``35e15b4``
+for Rev B and Rev D; a second clone of ``3ccebad`` took Rev C's and Rev D's
+runs on the layouts of ``83dff2c`` (byte for byte those of ``4b39cfe``).
+Figures are the runs' own; port skew is the largest of the clock check's
+port-skew items (mode ``shift``, FF, ``clk``; mode ``func`` has 17.4 ps at
+most, against 33.9).
 
-======== ======================== ======= ========= ======== ========= =========
-Revision Verdict                  Minutes Setup SS  Hold FF  Port skew Size
-======== ======================== ======= ========= ======== ========= =========
-base     SIGNOFF PASS, 28 passed  76       +8.0 ps  +7.7 ps  18.0 ps   107,226
-Rev B    SIGNOFF PASS, 29 passed  86       +8.0 ps  +7.7 ps  18.0 ps   107,383
-Rev C    stopped                  n/a      n/a      n/a      n/a       n/a
-Rev D    SIGNOFF FAIL, 28 passed  102      +7.9 ps  +7.7 ps  18.1 ps   107,480
-======== ======================== ======= ========= ======== ========= =========
+======== ========= ======================== ======= ========= ======== ========= =========
+Revision Commit    Verdict                  Minutes Setup SS  Hold FF  Port skew Size
+======== ========= ======================== ======= ========= ======== ========= =========
+base     6812e8e   SIGNOFF PASS, 28 passed  76       +8.0 ps  +7.7 ps  18.0 ps   107,226
+Rev B    35e15b4   SIGNOFF PASS, 29 passed  86       +8.0 ps  +7.7 ps  18.0 ps   107,383
+Rev C    35e15b4   stopped                  n/a      n/a      n/a      n/a       n/a
+Rev D    35e15b4   SIGNOFF FAIL, 28 passed  102      +7.9 ps  +7.7 ps  18.1 ps   107,480
+Rev C    3ccebad   SIGNOFF PASS, 29 passed  65       +7.2 ps  +7.7 ps  18.1 ps   107,813
+Rev D    3ccebad   SIGNOFF PASS, 29 passed  58       +7.8 ps  +7.7 ps  18.1 ps   107,480
+======== ========= ======================== ======= ========= ======== ========= =========
 
-- Rev D's run failed one check, electrical: "port_buffers: 1 ports meet logic
-  with no buffer or pad between: ring_in_data[1]". On the rebuilt base, Rev
-  C's ECO wired the B1 pin of the spare AO22 ``spare_32_ao22x1_0`` (a gate of
-  the read-back of CTRL bit 1) to the net of the port ``ring_in_data[1]``
-  itself. The difference script offers that net and the input buffer's
-  output (``net13832``) as equal, and the stage took the nearer one. On the
-  earlier base it took the buffered net. Rev D keeps Rev C's wiring, so it
-  fails the same way; Rev C's own run was stopped once this was known. All
-  other checks of Rev D passed: setup +7.9 ps, hold +7.7 ps, frozen (no base
-  layer, port, pin, clock-tree or outline change) and the goals of 0 cells
-  added and 0 moved. Its 102 minutes include 22 paused for memory.
+- Rev D's run on ``35e15b4`` failed one check, electrical: "port_buffers: 1
+  ports meet logic with no buffer or pad between: ring_in_data[1]". On the
+  rebuilt base, Rev C's ECO had wired the B1 pin of the spare AO22
+  ``spare_32_ao22x1_0`` (a gate of the read-back of CTRL bit 1) to the net of
+  the port ``ring_in_data[1]`` itself. The difference script offers that net
+  and the input buffer's output (``net13832``) as equal, and the stage took
+  the nearer one; on the earlier base it took the buffered net. Rev D keeps
+  Rev C's wiring, so it failed the same way, and Rev C's own run was stopped
+  once this was known. Its 102 minutes include 22 paused for memory.
 - The ECO stages now take a net that a port drives only when no other equal
   net is offered (``flow/eco_procs.tcl``, ``nearest_net``, commit
-  ``83dff2c``), and Rev C and Rev D were rebuilt on it. Their whole sign-off
-  runs on it have not been made. Rev B's and Rev C's and Rev D's layouts come
-  out byte for byte the same again at ``4b39cfe``, which only folds that rule
-  into one pass over the candidates.
+  ``83dff2c``), and Rev C and Rev D were rebuilt on it. ``4b39cfe`` only
+  folds that rule into one pass over the candidates, and Rev B, Rev C and Rev
+  D come out byte for byte the same there.
+- On those layouts Rev C and Rev D pass every check, electrical included.
+  Frozen finds no change of the base layers, ports, pins, pin order, clock
+  tree or outline in either, and 0 cells added, removed, resized or moved
+  (the goals allow 0 added and 0 moved); Rev C reroutes 76 nets of Rev B's
+  layout and Rev D 6 of Rev C's. Static IR drop is 1.49% on VDD and 1.28% on
+  VSS in both, and power on the workload 174.7 mW. The two runs went one
+  after the other on the machine alone; the first ran beside the CI
+  pre-check for its first 30 minutes.
 - Size is the synthesized cell count that the size check reads, against its
-  bar of 123,000 (1.5 times the planned 82,000): 1.31 times the plan for the
-  base, Rev B and Rev D.
-- The base's worst setup path is ``tb_in_data[27]`` to
-  ``u_through_bus.stage1[27]`` (+8.0 ps). Release 1.2's base had +14.35 ps;
-  the cause of the lower margin was not traced. The worst shift-mode setup path
-  in sign-off is ``scan_en`` to ``g_lane[11].u_lane.in_write`` (+5.814 ns at
-  SS), and the worst hold in mode ``shift`` is that of mode ``func`` (+7.7 ps
-  at FF, not a ``scan_en`` path).
+  bar of 123,000 (1.5 times the planned 82,000): 1.31 times the plan in every
+  revision (107,813 is 1.315 times, Rev C).
+- The worst setup path at SS is ``tb_in_data[27]`` to
+  ``u_through_bus.stage1[27]`` in every revision (section Setup margin of the
+  rebuilt base). The worst shift-mode setup path in sign-off is ``scan_en``
+  to ``g_lane[11].u_lane.in_write`` (+5.814 ns at SS in the base, +5.813 in
+  Rev C, +5.814 in Rev D), and the worst hold in mode ``shift`` is that of
+  mode ``func`` (+7.7 ps at FF, not a ``scan_en`` path).
 - Rev B's goals: 105 cells added (at most 150) and 1 moved (at most 400);
   sign-off counts 18 removed, 213 resized and 388 nets rerouted.
 - Two whole runs do not fit in memory side by side (each run's own process
@@ -179,7 +189,8 @@ Rev D    SIGNOFF FAIL, 28 passed  102      +7.9 ps  +7.7 ps  18.1 ps   107,480
   D's, which was paused for memory from 07:41 until Rev B's run ended.
 - Our own checks passed on every rebuilt layout, run in the working tree on the
   same build: base 8 of 8 (``make own-checks``), Rev B, Rev C and Rev D 7 of 7
-  each (``make revb-own-checks`` and so on).
+  each (``make revb-own-checks`` and so on; Rev C's and Rev D's on the layouts
+  of ``83dff2c``).
 
 Excerpt of the base's run::
 
@@ -212,6 +223,57 @@ Excerpt of Rev D's run, on the layout before ``83dff2c``::
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF FAIL scmb_revd (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
 
+Setup margin of the rebuilt base
+--------------------------------
+
+Sign-off's worst setup at SS fell from +14.35 ps in release 1.2's base to
++8.0 ps in the rebuilt one, on ``tb_in_data[27]`` to
+``u_through_bus.stage1[27]``. To find why, release 1.2's base was built again
+from a clean clone of ``da0d81b`` (``make layout``, 8 threads, 7 minutes);
+it came out with release 1.2's flow figures (setup +12.07 ps, hold +9.89 ps,
+44,932 um2). Its reports and final netlist were compared with the rebuilt
+base's, by reading the stage logs and with two scripts of our own, run once
+and not committed, that follow the hold-buffer chains in the final netlists.
+
+- The through-bus inputs are the paths that bind at sign-off in both. Each
+  runs from the port through its input buffer and up to five hold buffers
+  to a stage-1 flop. Its budget is launched from the clock pin nearest the
+  tree's mean arrival, and the stage-1 flops are clocked 63 ps before it.
+- In the routed database the two bases differ most in the paths that miss
+  the flow's margin. Release 1.2's base ended detailed routing at -13.05 ps
+  (total -476.18 ps), and its timing ECO, which gives the logic cells of the
+  worst paths under 12 ps their SLVT twins, swapped 920 cells, among them the
+  hold buffers of 210 of the 256 through-bus data inputs
+  (``9_eco.cells.rpt`` lists them). The rebuilt base ended
+  routing at -4.97 ps (total -10.45 ps), and its ECO swapped 243 cells, the
+  hold buffers of only 29 inputs, because the flow read the others above
+  12 ps.
+- The flow reads these paths about 5 ps better than sign-off. For
+  ``tb_in_data[60]`` on the rebuilt base it reads +13.2 ps, and sign-off
+  +8.4 ps: sign-off's launch reference arrives at 437.1 ps, the flow's at
+  428.2 ps, and the capture clock 2.3 ps later in sign-off. So paths that the
+  ECO leaves just above its margin end 7 to 8 ps above zero at sign-off.
+- The timing of ``scan_en`` and of the in-phase clocks in mode ``shift``
+  added hold repair: 7,254 hold buffers at the clock-tree stage where
+  release 1.2's base had 5,373, and 10,600 in the final netlist against
+  8,642, 1,983 more placed cells in all. Those buffers lie mostly in the lanes
+  (2,695 against 2,381 chains end there), before the through-bus (913 against
+  783) and on nets with several loads (1,690 against 1,158). The placement
+  changed with them, and the routed base had fewer paths under the margin;
+  which buffers moved which paths was not traced.
+
+So the margin fell because the through-bus inputs kept their RVT hold
+buffers, not because their paths grew: the same four buffers stand on
+``tb_in_data[27]`` in both bases. Setup stays met. The flow's margin does not
+cover its 5 ps optimism on port paths; that stays open, since a higher margin
+would change the base's layout and with it all four revisions.
+
+In Rev C the same path has +7.2 ps: its metal-only ECO reroutes 76 nets, and
+the clock pin nearest the mean arrival moves from
+``u_hyp_table.threshold[129]`` (437.3 ps, Rev B) to
+``u_hyp_table.metric_acc[405]`` (438.0 ps), so the budget launches 0.7 ps
+later.
+
 Rev C and Rev D at ``83dff2c``
 ------------------------------
 
@@ -222,7 +284,29 @@ macro places, equivalence), and the equivalence of Rev D's final netlist with
 its RTL and with its synthesized netlist passed again. ``make views`` for both
 passed its check (0 failures). A script of our own, run once and not
 committed, listed the loads of every input port's net in the four final
-netlists: Rev C and Rev D now have the same three as the base and Rev B
-(``scan_in[0]`` and ``test_mode``), and ``ring_in_data[1]`` reaches only its
-input buffer. This is no stand-in for the electrical check, which has not run
-on these layouts.
+netlists: Rev C and Rev D have the same three loads other than a buffer as
+the base and Rev B (an inverter on ``scan_in[0]``, and an AO22 and an
+inverter on ``test_mode``), and ``ring_in_data[1]`` reaches only a buffer. Sign-off's electrical check then passed on both (section
+Sign-off runs).
+
+Excerpt of Rev C's run on ``3ccebad``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  frozen       6 of 6 items passed, 563 s
+    PASS  electrical   13 of 13 items passed, 2134 s
+    PASS  slack        39 of 39 items passed, 2152 s
+    PASS  clocks       16 of 16 items passed, 3327 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS scmb_revc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Excerpt of Rev D's run on ``3ccebad``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  frozen       6 of 6 items passed, 480 s
+    PASS  electrical   13 of 13 items passed, 1889 s
+    PASS  slack        39 of 39 items passed, 1900 s
+    PASS  clocks       16 of 16 items passed, 2991 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS scmb_revd: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
