@@ -586,9 +586,9 @@ risk and gaps in the documents and tests, with what we did.
        that already drives the shadow's load muxes, ORed into the input of
        the ready cone's OR4 with 440.7 ps of slack, so the load net itself
        gains no reader and the path from ``eq_valid`` into ``ready_q`` is Rev
-       C's (+15.5 ps in the flow). Sign-off's worst setup of Rev D was +7.9 ps,
-       on a through-bus input, in its run before the rebuild of ``83dff2c``,
-       which has no sign-off run yet.
+       C's (+15.5 ps in the flow). Sign-off's worst setup of Rev D is +7.8 ps,
+       on a through-bus input, in its whole recorded run on the layout of
+       ``83dff2c`` (SIGNOFF PASS).
      - routed slack of the Rev D ECO, the whole recorded sign-off run of
        Rev D, and the equivalence proofs of Rev D
    * - 2

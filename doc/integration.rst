@@ -18,13 +18,11 @@ notes. The tables that follow a "From ..." line are written by
 ``scripts/integration_tables.py`` from the final database, the clock report and
 the timing views of a run, and each names the file and commit it was read from.
 ``make integration-tables`` rewrites them, and nothing in them is edited by
-hand. The base and Rev B are signed off on these databases by their whole
+hand. All four revisions are signed off on these databases by their whole
 recorded runs, with ``scan_en`` timed in mode ``shift`` (run record *Scan
-enable timed in mode shift*). Rev C's and Rev D's databases have no whole
-sign-off run yet; the chip should take Rev D from release 1.2 (``da0d81b``),
-signed off there with ``scan_en`` untimed in mode ``shift``, until they have.
-The databases of release 1.2 differ from these from the clock tree on, and
-their views are that release's.
+enable timed in mode shift*); the chip takes Rev D. The databases of release
+1.2 differ from these from the clock tree on, and their views are that
+release's.
 
 .. generated: revisions
 

@@ -720,7 +720,9 @@ Planned size
 The plan is 82,000 cells at 16 lanes, and sign-off's size check fails above
 1.5 times the plan (123,000 synthesized cells). The design has 107,226
 synthesized cells in the base (1.31 times the plan) and 131,944 placed cells
-with the 1,313 spares (runs/, *Scan enable timed in mode shift*). The causes,
+with the 1,313 spares; Rev B has 107,383, Rev C 107,813 and Rev D 107,480
+synthesized cells, each 1.31 times the plan (runs/, *Scan enable timed in
+mode shift*). The causes,
 from the runs in runs/:
 
 .. list-table::

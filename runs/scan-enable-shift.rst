@@ -130,7 +130,7 @@ Sign-off runs
 -------------
 
 Each revision's whole recorded run (``signoff run signoff/NAME.toml
---record``, 8 jobs) on a clean clone that stands beside the locked limits, so
+--record``, 8 jobs, Rev B's run on ``35e15b4`` 6) on a clean clone that stands beside the locked limits, so
 the lock was compared, with the build folder of these layouts. The first
 clone took the base's run on ``6812e8e`` and was then moved to ``35e15b4``
 for Rev B and Rev D; a second clone of ``3ccebad`` took Rev C's and Rev D's

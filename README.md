@@ -42,65 +42,63 @@ and signed off with `scan_en` held at 1 in mode `shift`.
 
 Since release 1.2, mode `shift` times `scan_en` against both clocks, the size
 check compares against the plan of 82,000 cells, and all four revisions were
-rebuilt on that (`runs/scan-enable-shift.rst`). The base and Rev B are signed
-off again; Rev C and Rev D are not yet. The figures below come from whole
-recorded runs (`--record`), each on a clean clone of the commit named with it
-and reading the locked limits, so the lock was compared. The base's and Rev
-B's layouts are the same at `83dff2c`, and all four at `4b39cfe` (byte for
-byte, rebuilt).
+rebuilt on that and signed off again (`runs/scan-enable-shift.rst`). The
+figures below come from whole recorded runs (`--record`), each on a
+clean clone of the commit named with it and reading the locked limits, so the
+lock was compared. The base's and Rev B's layouts are the same at `83dff2c`,
+and all four at `4b39cfe` (byte for byte, rebuilt), whose RTL, constraints
+and flow are those of every later commit up to this README's.
 
 - Base (flow of `6812e8e`): **signed off**. SIGNOFF PASS with 28 checks
-  passed (frozen not applicable, record written), 76 minutes at 8 jobs on
-  `6812e8e`. All eight of our own checks passed on the same layout
-  (`make own-checks`).
+  passed (frozen not applicable, record written), 76 minutes at 8 jobs on `6812e8e`.
+  All eight of our own checks passed on the same layout (`make own-checks`).
 - Rev B (ECO of `6812e8e`): **signed off**. SIGNOFF PASS with 29 checks
-  passed (record written), 86 minutes at 6 jobs on `35e15b4`, beside another
-  run; 105 cells added, 18 removed and 1 moved (goals: at most 150 added and
-  400 moved). All seven of our own checks passed on the same layout
+  passed (record written), 86 minutes at 6 jobs on `35e15b4`, beside another run; 105
+  cells added, 18 removed and 1 moved (goals: at most 150 added and 400
+  moved). All seven of our own checks passed on the same layout
   (`make revb-own-checks`).
-- Rev C (ECO of `83dff2c`): **not signed off at this commit**. Its ECO on the
-  rebuilt base took the port net `ring_in_data[1]` as an input of a spare
-  AO22, so a gate stood between that pin and its input buffer. Rev D's whole
-  recorded run on `35e15b4` found it (SIGNOFF FAIL, 28 passed, electrical
-  failed on `port_buffers` at `ring_in_data[1]`), and Rev C's run was
-  stopped for it. Commit `83dff2c` makes the ECO stages take a port's net only
-  when no other equal net is offered, and rebuilds Rev C and Rev D on it. The
-  whole sign-off runs of Rev C and Rev D on it are still to be made.
-- Rev D (ECO of `83dff2c`): **not signed off at this commit**, as Rev C. Apart
-  from electrical, its run on `35e15b4` passed every check (setup +7.9 ps,
-  hold +7.7 ps, frozen and the metal-only goals).
+- Rev C (ECO of `83dff2c`): **signed off**. SIGNOFF PASS with 29 checks
+  passed (record written), 65 minutes at 8 jobs on `3ccebad`; metal-only, 0 cells
+  added, removed, resized or moved, 76 nets rerouted. All seven of our own
+  checks passed on the same layout (`make revc-own-checks`).
+- Rev D (ECO of `83dff2c`), the revision for the chip: **signed off**.
+  SIGNOFF PASS with 29 checks passed (record written), 58 minutes at 8 jobs
+  on `3ccebad`; metal-only, 0 cells added, removed, resized or moved, 6 nets
+  rerouted. All seven of our own checks passed on the same layout
+  (`make revd-own-checks`).
 
-`runs/signoff.csv` holds the recorded figures of every revision, which every
-later run must meet within 2%: the base's and Rev B's from the runs above, and
-Rev C's and Rev D's still from their recorded runs of release 1.2, so their
-next runs must write their rows again (`--record`).
+An earlier layout of Rev C and Rev D, whose Rev C ECO had wired a spare gate to
+the port net `ring_in_data[1]`, failed electrical (`port_buffers`) in Rev D's
+run on `35e15b4`; `83dff2c` mends the ECO stages' choice of nets (same
+record). `runs/signoff.csv` holds the recorded figures of every revision from
+the runs above, which every later run must meet within 2%.
 
 | Target (the specification's) | Base | Rev B | Rev C | Rev D | Sign-off item | State |
 |---|---|---|---|---|---|---|
-| Core clock 1474.56 MHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup +8.0 ps | setup +8.0 ps | not signed off at this commit | not signed off at this commit | slack | met in the base and Rev B |
-| Hold at FF, 8 ps uncertainty | +7.7 ps | +7.7 ps | not signed off at this commit | not signed off at this commit | slack | met in the base and Rev B |
-| Ring clock 61.44 MHz, scan shift 100 MHz | positive in both modes (shift +5.81 ns setup at SS) | positive in both modes (shift +5.81 ns setup at SS) | not signed off at this commit | not signed off at this commit | slack | met in the base and Rev B |
-| Combine cycles, reference search space, at most 230, at every input timing | 169 | 169 | not signed off at this commit | not signed off at this commit | bench, run workload | met in the base and Rev B |
-| Release latency, at most 7 cycles | 6 | 6 | not signed off at this commit | not signed off at this commit | bench, run workload | met in the base and Rev B |
-| Port budgets and port skew (at most 33.9 ps) | 18.0 ps | 18.0 ps | not signed off at this commit | not signed off at this commit | sdc, clocks | met in the base and Rev B |
-| Static IR drop at most 2% per rail | VDD 1.49%, VSS 1.28% | VDD 1.49%, VSS 1.28% | not signed off at this commit | not signed off at this commit | ir | met in the base and Rev B |
-| Router DRC, DRC deck, LVS | 0, pass, pass | 0, pass, pass | not signed off at this commit | not signed off at this commit | routing, drc, lvs | met in the base and Rev B |
-| Signal routing M1 to M7, power on M8 and M9 | 0 nets above M7 | 0 nets above M7 | not signed off at this commit | not signed off at this commit | routing | met in the base and Rev B |
-| Netlist equal to the RTL | proved | proved | not signed off at this commit | not signed off at this commit | equiv, rtl, own equivalence checks | met in the base and Rev B |
+| Core clock 1474.56 MHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | setup +8.0 ps | setup +8.0 ps | setup +7.2 ps | setup +7.8 ps | slack | met |
+| Hold at FF, 8 ps uncertainty | +7.7 ps | +7.7 ps | +7.7 ps | +7.7 ps | slack | met |
+| Ring clock 61.44 MHz, scan shift 100 MHz | positive in both modes (shift +5.81 ns setup at SS) | positive in both modes (shift +5.81 ns setup at SS) | positive in both modes (shift +5.81 ns setup at SS) | positive in both modes (shift +5.81 ns setup at SS) | slack | met |
+| Combine cycles, reference search space, at most 230, at every input timing | 169 | 169 | 169 | 169 | bench, run workload | met |
+| Release latency, at most 7 cycles | 6 | 6 | 6 | 6 | bench, run workload | met |
+| Port budgets and port skew (at most 33.9 ps) | 18.0 ps | 18.0 ps | 18.1 ps | 18.1 ps | sdc, clocks | met |
+| Static IR drop at most 2% per rail | VDD 1.49%, VSS 1.28% | VDD 1.49%, VSS 1.28% | VDD 1.49%, VSS 1.28% | VDD 1.49%, VSS 1.28% | ir | met |
+| Router DRC, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | routing, drc, lvs | met |
+| Signal routing M1 to M7, power on M8 and M9 | 0 nets above M7 | 0 nets above M7 | 0 nets above M7 | 0 nets above M7 | routing | met |
+| Netlist equal to the RTL | proved | proved | proved | proved | equiv, rtl, own equivalence checks | met |
 | Full scan, clock gating | 8 chains shifted bit by bit on the routed netlist, spare flops on their chains | 8 chains shifted, new flops on chains 4 and 5 | 8 chains shifted, the two spare flops on chains 4 and 7 | 8 chains shifted, chains as Rev C's | own check scan_shift | met |
-| `scan_en` in mode `shift`, 2 ns budget against both clocks, to every scan flop and the 17 clock gates (`make scan-enable`) | setup +5,761.5 ps at SS, hold +71.9 ps at FF | +5,760.0 ps, +71.9 ps | +5,759.8 ps, +72.2 ps | +5,760.2 ps, +72.2 ps | slack (mode shift) in the base and Rev B, `make scan-enable` in all four | met |
+| `scan_en` in mode `shift`, 2 ns budget against both clocks, to every scan flop and the 17 clock gates (`make scan-enable`) | setup +5,761.5 ps at SS, hold +71.9 ps at FF | +5,760.0 ps, +71.9 ps | +5,759.8 ps, +72.2 ps | +5,760.2 ps, +72.2 ps | slack (mode shift), `make scan-enable` | met |
 | SLVT at most 28% of cells | 0.18% (243 of 131,944) | 0.41% (535 of 132,031) | 0.41% (no cell swapped) | 0.41% (no cell swapped) | own check layout_targets | met |
 | Starting utilization 56%, 2:1 outline, die at most 78,463 um2 | 78,462 um2, core 389.448 x 194.940 um | same outline (frozen) | same outline (frozen) | same outline (frozen) | goals, own check layout_targets | met |
 | Zero pin-access failures at macro pins | 0 of 5,004 signal pins | 0 | 0 | 0 | own check layout_targets | met |
 | No control output unknown after reset | none, four-state from X | none | none | none | own check reset_state | met |
-| ECO: Rev B at most 150 cells added and 400 moved; Rev C and Rev D metal-only (0 added, 0 moved) | n/a | 105 added (38 spares taken), 18 removed, 1 moved | not signed off at this commit | not signed off at this commit | frozen, goals | met in the base and Rev B |
-| Planned size 82,000 cells at 16 lanes; the size check fails above 1.5 times the plan (123,000 synthesized) | 107,226 synthesized (1.31 times the plan), 131,944 placed | 107,383 synthesized (1.31 times the plan), 132,031 placed | not signed off at this commit | not signed off at this commit | size | met in the base and Rev B |
+| ECO: Rev B at most 150 cells added and 400 moved; Rev C and Rev D metal-only (0 added, 0 moved) | n/a | 105 added (38 spares taken), 18 removed, 1 moved | 0 added, 0 moved (23 spares wired, 76 nets rerouted) | 0 added, 0 moved (2 spares wired, 6 nets rerouted) | frozen, goals | met |
+| Planned size 82,000 cells at 16 lanes; the size check fails above 1.5 times the plan (123,000 synthesized) | 107,226 synthesized (1.31 times the plan), 131,944 placed | 107,383 synthesized (1.31 times the plan), 132,031 placed | 107,813 synthesized (1.31 times the plan), 132,031 placed | 107,480 synthesized (1.31 times the plan), 132,031 placed | size | met |
 | No beat kept in the cycle after an enabling load (interface, section Rev D) | erratum (`make revd-erratum-base` fails) | erratum | erratum (`make revd-erratum-revc` fails) | mended, bench run `erasure_commit` with `enabling_load` | bench | met in Rev D only |
 
 Figures come from the recorded run of each revision named above, unless the
 item names one of our own checks or `make scan-enable`, whose figures come
 from the same layouts. Power on the workload: 174.6 mW for the base and
-174.7 mW for Rev B (estimates: the macros' power is typical only; the IR drop
+174.7 mW for Rev B, Rev C and Rev D (estimates: the macros' power is typical only; the IR drop
 uses the same estimate). The specification's section Planned size gives the
 measured size against the plan of 82,000 cells and its causes (pipelining,
 scan, repair).
@@ -159,29 +157,28 @@ Closed:
 - Mode `shift` times `scan_en` against both clocks with the 2 ns tester budget,
   with the two clocks in phase, and the flow repairs those paths
   (`make scan-enable` reports them per revision, `runs/scan-enable-shift.rst`).
-  The size check compares against the plan of 82,000 cells.
+  The size check compares against the plan of 82,000 cells. All four
+  revisions are signed off with both (section Status).
 - CI (`.ci/run`, `make ci`) runs the sign-off function checks, the base flow
   through detailed routing and GDS with its checks and equivalence, and the
-  Rev B, Rev C and Rev D testbenches (34 minutes on this machine at
-  `3d0c978`, with an empty HOME, on a clean clone, beside a sign-off run;
-  the commits after it change the ECO stages' choice of nets, which CI does
-  not run, and documents). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
-  (about 20 minutes after the base), not in CI.
+  Rev B, Rev C and Rev D testbenches (30 minutes on this machine at
+  `3ccebad`, with an empty HOME, on a clean clone, beside a sign-off run; the
+  commits after it change run records and documents). The ECO stages of Rev
+  B, Rev C and Rev D run in `make signoff` (about 20 minutes after the base),
+  not in CI.
 
 Open:
 
-- Rev C and Rev D, rebuilt at `83dff2c` so that no ECO gate sits on a port's
-  net, have no whole sign-off run on that commit yet. Rev D's run on the
-  layout before it failed only electrical (`port_buffers` at
-  `ring_in_data[1]`), and Rev C's was stopped
-  (`runs/scan-enable-shift.rst`, section Sign-off runs). Their own checks,
-  Rev D's equivalence proofs and `make scan-enable` ran on the rebuilt
-  layouts (same record). Until their runs pass, the chip revision Rev D is
-  signed off only as released in 1.2 (`da0d81b`), with `scan_en` untimed in
-  mode `shift`.
-- Sign-off setup margin of the rebuilt base is +8.0 ps (release 1.2: +14.35
-  ps), on the through-bus input `tb_in_data[27]`; the cause of the lower
-  margin was not traced.
+- Sign-off setup margin is +8.0 ps in the base (release 1.2: +14.35 ps),
+  +7.2 ps in Rev C and +7.8 ps in Rev D, on the through-bus input
+  `tb_in_data[27]`. Traced on release 1.2's base built again
+  (`runs/scan-enable-shift.rst`, section Setup margin of the rebuilt base):
+  there the timing ECO had given the hold buffers of 210 of the 256
+  through-bus inputs their SLVT twins, and on the rebuilt base those of only
+  29, because the flow read the other paths above its 12 ps margin. The flow
+  reads these port paths about 5 ps better than sign-off, and its margin does
+  not allow for that; raising it would change the base's layout and all four
+  revisions, so it is left for the next base-layer revision.
 - The erratum of the enabling load stays in the base, Rev B and Rev C, whose
   layouts are released as they were. With them the equalizer holds
   `eq_valid` low from the commit request until COMMIT reads 0 (interface,
