@@ -161,9 +161,9 @@ Closed:
   revisions are signed off with both (section Status).
 - CI (`.ci/run`, `make ci`) runs the sign-off function checks, the base flow
   through detailed routing and GDS with its checks and equivalence, and the
-  Rev B, Rev C and Rev D testbenches (30 minutes on this machine at
-  `3ccebad`, with an empty HOME, on a clean clone, beside a sign-off run; the
-  commits after it change run records and documents). The ECO stages of Rev
+  Rev B, Rev C and Rev D testbenches (25 minutes on this machine at
+  `2894f3d`, with an empty HOME, on a clean clone; the commit after it changes
+  this README only). The ECO stages of Rev
   B, Rev C and Rev D run in `make signoff` (about 20 minutes after the base),
   not in CI.
 
