@@ -43,22 +43,22 @@ and signed off with `scan_en` held at 1 in mode `shift`.
 Since release 1.2, mode `shift` times `scan_en` against both clocks, the size
 check compares against the plan of 82,000 cells, and all four revisions were
 rebuilt on that and signed off again (`runs/scan-enable-shift.rst`). The
-figures below come from whole recorded runs (`--record`), each on a
-clean clone of the commit named with it and reading the locked limits, so the
-lock was compared. The base's and Rev B's layouts are the same at `83dff2c`,
-and all four at `4b39cfe` (byte for byte, rebuilt), whose RTL, constraints
-and flow are those of every later commit up to this README's.
+figures below come from whole recorded runs (`--record`), each on a clean
+clone of the commit named with it and reading the locked limits, so the lock
+was compared. The base's and Rev B's layouts are the same at `83dff2c`, and
+all four at `4b39cfe` (byte for byte, rebuilt), whose RTL, constraints and
+flow are those of every later commit up to this README's.
 
-- Base (flow of `6812e8e`): **signed off**. SIGNOFF PASS with 28 checks
-  passed (frozen not applicable, record written), 76 minutes at 8 jobs on `6812e8e`.
+- Base (flow of `6812e8e`): **signed off**. SIGNOFF PASS with 28 checks passed
+  (frozen not applicable, record written), 76 minutes at 8 jobs on `6812e8e`.
   All eight of our own checks passed on the same layout (`make own-checks`).
-- Rev B (ECO of `6812e8e`): **signed off**. SIGNOFF PASS with 29 checks
-  passed (record written), 86 minutes at 6 jobs on `35e15b4`, beside another run; 105
+- Rev B (ECO of `6812e8e`): **signed off**. SIGNOFF PASS with 29 checks passed
+  (record written), 86 minutes at 6 jobs on `35e15b4`, beside another run; 105
   cells added, 18 removed and 1 moved (goals: at most 150 added and 400
-  moved). All seven of our own checks passed on the same layout
-  (`make revb-own-checks`).
-- Rev C (ECO of `83dff2c`): **signed off**. SIGNOFF PASS with 29 checks
-  passed (record written), 65 minutes at 8 jobs on `3ccebad`; metal-only, 0 cells
+  moved). All seven of our own checks passed on the same layout (`make
+  revb-own-checks`).
+- Rev C (ECO of `83dff2c`): **signed off**. SIGNOFF PASS with 29 checks passed
+  (record written), 65 minutes at 8 jobs on `3ccebad`; metal-only, 0 cells
   added, removed, resized or moved, 76 nets rerouted. All seven of our own
   checks passed on the same layout (`make revc-own-checks`).
 - Rev D (ECO of `83dff2c`), the revision for the chip: **signed off**.
@@ -97,11 +97,11 @@ the runs above, which every later run must meet within 2%.
 
 Figures come from the recorded run of each revision named above, unless the
 item names one of our own checks or `make scan-enable`, whose figures come
-from the same layouts. Power on the workload: 174.6 mW for the base and
-174.7 mW for Rev B, Rev C and Rev D (estimates: the macros' power is typical only; the IR drop
-uses the same estimate). The specification's section Planned size gives the
-measured size against the plan of 82,000 cells and its causes (pipelining,
-scan, repair).
+from the same layouts. Power on the workload: 174.6 mW for the base and 174.7
+mW for Rev B, Rev C and Rev D (estimates: the macros' power is typical only;
+the IR drop uses the same estimate). The specification's section Planned size
+gives the measured size against the plan of 82,000 cells and its causes
+(pipelining, scan, repair).
 
 ## What is closed and what is open
 
@@ -161,11 +161,10 @@ Closed:
   revisions are signed off with both (section Status).
 - CI (`.ci/run`, `make ci`) runs the sign-off function checks, the base flow
   through detailed routing and GDS with its checks and equivalence, and the
-  Rev B, Rev C and Rev D testbenches (25 minutes on this machine at
-  `2894f3d`, with an empty HOME, on a clean clone; the commit after it changes
-  this README only). The ECO stages of Rev
-  B, Rev C and Rev D run in `make signoff` (about 20 minutes after the base),
-  not in CI.
+  Rev B, Rev C and Rev D testbenches (25 minutes on this machine at `2894f3d`,
+  with an empty HOME, on a clean clone; the commits after it change this
+  README only). The ECO stages of Rev B, Rev C and Rev D run in `make signoff`
+  (about 20 minutes after the base), not in CI.
 
 Open:
 
